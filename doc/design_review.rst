@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviews that saw only the
+requirements and the plan and worked concrete cases through it. A second
+reading of the plan and the requirements added S1 to S4. Each row gives the
+failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it. Bench runs are named as in the test plan
+(``doc/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The ten macros cover 2.752 mm2. A 2.8 x 1.4 mm core gave 38.5%
+       utilization at 0.45 mm2 of cells, and three macro rows with four 40 um
+       channels did not fit its height.
+     - high
+     - Outline derived from the LEF sizes and the measured cell area, with the
+       channels counted in the height.
+     - floorplan check in CI; global route of the base with no overflow
+   * - R2
+     - The macros have pins on all four sides. Read addresses landed in the
+       write channel, and one channel carried more nets than it had tracks.
+     - high
+     - A channel on every macro side. Writes travel one pixel a cycle and are
+       packed beside each macro, and a strip's three read words are
+       multiplexed beside the macros.
+     - global route with the congestion map in the run record
+   * - R3
+     - Most cells sat in the west zone, about 59% placed and more after the
+       tree and repair, while the channels stayed a quarter full.
+     - high
+     - West zone held at or below 55% placed; the selector and re-gather logic
+       live in the channels.
+     - floorplan check (zone densities), base and soft netlists
+   * - R4
+     - A window reaching 16 + ``LAGS`` columns to the right never measured
+       period 20 in block 30, and the last blocks' look-ahead fell outside the
+       line.
+     - high
+     - Symmetric sample pairs (reach 8 + ``LAGS``/2 each side), lags outside
+       the line not voted, and the array clocked through the look-ahead.
+     - bench runs ``edges`` and ``short_line``
+   * - R5
+     - Reference streams had no ``sof`` and arrival was bounded on one side,
+       so a row one line early was filed one row off.
+     - medium
+     - ``prev_sof`` and ``next_sof``; each reference row has a window, and a
+       breach makes the lines that need it pass unchanged.
+     - bench run ``reference``
+   * - R6
+     - Splitting the vector in halves put a replaced block about 8 pixels off
+       at 24 Hz film phases.
+     - medium
+     - ``stripe_phase`` in 32nds, with the offsets rounded from ``a * v``.
+     - bench run ``phase`` (phases 0, 6, 16, 26)
+   * - R7
+     - Five bins a word in 7 words held only 35 lags and lost the word kept
+       for the drop's margin.
+     - medium
+     - Bins packed across the 256-bit record of each block column, bits
+       255:240 kept for the margin.
+     - bench run ``saturate``
+   * - R8
+     - An acknowledge in flight during a core reset reached ``reg_ack``, and
+       the request was answered twice. Reset values moved the latency
+       silently.
+     - medium
+     - Acknowledges counted only while core-ready has stayed high; requests
+       caught by the reset issued again; ``ENABLE`` resets to 0 and
+       ``CORE_RESET`` tells software.
+     - bench runs ``core_reset`` and ``port_reset``
+   * - R9
+     - A fourth line arriving late made block 0 miss its output time.
+     - medium
+     - Lines start exactly ``LINE_PERIOD`` apart; a late or early line sets a
+       status bit and its block row passes unchanged.
+     - bench run ``line_timing``
+   * - R10
+     - A clock trunk from the west edge put the east output registers about
+       2 ns after the west input registers.
+     - medium
+     - Clock enters at the south middle, runs to the centre of the macro
+       block and splits into delay-matched arms.
+     - skew script and sign-off's clocks check (not run yet)
+   * - S1
+     - The SRAM views are typical only. A 10% derate covers variation, not the
+       move to the slow corner, so a half-period strip read could sign off
+       clean and fail in slow silicon.
+     - high
+     - The constraints scale the SRAMs' delays by the standard cells' own
+       ratio between each corner and typical before adding the 10%.
+     - constraints; timing at placement and sign-off's timing check
+   * - S2
+     - The last block row of a 1080-line frame at ``a = 1/2`` and ``vy = 2``
+       read row 1080, which does not exist, from an older slot.
+     - medium
+     - ``FRAME_LINES`` register; rows outside the frame count as outside the
+       strips when the block is decided.
+     - bench run ``frame_edge``
+   * - S3
+     - Columns 16 to 23 and 489 to 495 cannot test lag 32, so the first and
+       last own blocks collect at most half their votes for long periods.
+     - medium
+     - Those columns vote nothing, and the nearest column with every lag
+       valid counts once for each of them.
+     - bench run ``boundary``
+   * - S4
+     - A core reset between the acknowledge and the capture of read data
+       could hand the host reset values with a valid acknowledge.
+     - medium
+     - Read data held on the ``clk`` side in a register that only a read
+       loads and no reset clears.
+     - bench run ``core_reset`` (reset in each handshake phase)

@@ -1,0 +1,325 @@
+RPR specification
+=================
+
+RPR, the repeated-pattern resolver, sits in one stripe engine of the 1080p
+frame-rate converter, right after the motion compensator's gather. On a
+repeating texture the motion search can lock onto a vector that is off by a
+whole period of the texture. RPR measures the horizontal period of the luma
+around every pixel, takes a vote over each 16x4 block, and picks whichever of
+the block's vector and its one- and two-period aliases agrees best with the
+blocks to the left and above. Where that choice differs from the incoming
+vector, both references are fetched again at the new vector and the block is
+replaced by their average. Everything else passes through, delayed by a
+constant latency.
+
+This document is the specification that the reference model (``model/``), the
+RTL (``rtl/``) and the testbench (``tb/``) are written from. Ports and
+registers are listed in the interface description (``doc/interface.rst``).
+
+Streams
+-------
+
+Three streams come in on the west edge and one leaves on the east edge, all in
+the ``clk`` domain, each qualified by its valid and without backpressure.
+
+A pixel is 16 bits: luma in bits 7:0 and chroma in bits 15:8, with Cb on even
+columns and Cr on odd columns. The vector is the whole displacement from the
+previous to the next frame in integer pixels: ``vector[11:0]`` is the
+horizontal component and ``vector[19:12]`` the vertical one, both two's
+complement. It is constant over the 16 pixels of a block on each of the
+block's four lines. ``stripe_phase`` is sampled in the cycle that carries
+``stripe_sof`` and gives the position of the interpolated frame between the
+references in 32nds, ``a = phase / 32``.
+
+A line is a run of exactly ``L`` consecutive valid cycles whose first cycle
+carries ``sol`` (``L`` is ``LINE_LENGTH``). The first line of a frame also
+carries ``sof``. Columns are numbered 0 to ``L - 1`` in arrival order and rows
+from 0 at ``sof``. Within a frame, stripe lines start exactly ``T`` cycles
+apart (``T`` is ``LINE_PERIOD``). A frame has a multiple of four lines, and
+its first line starts at least ``D + L + 16`` cycles after the ``sol`` of the
+previous frame's last line, so that frames never overlap inside the block.
+1080p video has 45 lines of vertical blanking, far more than this.
+
+Reference row ``r`` (previous or next frame) must arrive inside the window of
+stripe row ``r``. The window opens in the cycle of stripe row ``r``'s ``sol``
+and closes at the earlier of the next stripe ``sol`` and ``T`` cycles after
+it. The reference line's ``sol`` may share the opening cycle, and its last
+pixel must come before the closing cycle. Each reference stream marks its row
+0 with its own ``sof``.
+
+Configuration (``CTRL``, ``LINE_LENGTH``, ``LINE_PERIOD``, ``FRAME_LINES`` and
+``DETECT``) is copied from the register bank in the cycle of every stripe
+``sof`` and stays fixed for that frame. A frame is accepted only if the copied
+``ENABLE`` is 1, and the first frame accepted after ``ENABLE`` is set, or
+after a reset, is the next one that starts with ``sof``. Reference lines are
+taken only while a frame is accepted.
+
+Latency
+-------
+
+Every line of an accepted frame comes out on the east stream exactly
+
+    ``D = 3 * T + P``,  ``P = 112``
+
+cycles after it came in, pixel for pixel, with ``out_sof`` and ``out_sol`` in
+the same places. The block keeps ``L`` and ``T`` of the frame, so ``D`` is the
+same for every pixel of a frame. The testbench reports ``P`` as
+``latency_excess_cycles``, and the specification's limit on it is 128 cycles.
+While ``out_valid`` is low, every other ``out_*`` output is 0.
+
+Why ``P`` is 112
+^^^^^^^^^^^^^^^^
+
+Line ``4R`` of block row ``R`` leaves ``3T + P`` cycles after it came in,
+which is ``P`` cycles after line ``4R + 3`` came in. So a block's decision,
+which needs its fourth line and the correlation look-ahead, must be made
+within ``P`` cycles of its first column on the fourth line, less the lead that
+the output needs to read both strips.
+
+============================================================  ======================
+step                                                          cycles, at ``LAGS`` 40
+============================================================  ======================
+rest of the block on its fourth line                          15
+correlation look-ahead (``8 + LAGS/2``) and the sums           30
+histogram merge and peak search                               6
+selection and block table write                               4
+strip address, read, capture, align, average, output register  10
+spare, for the final RTL drop and for stages across the die    47
+============================================================  ======================
+
+The spare cycles are slack in the schedule, not idle pipeline stages, so the
+drop can add stages without moving ``D``. The RTL must have written block
+``bx``'s decision by cycle ``16 * bx + 90`` after the ``sol`` of the block
+row's fourth line, and the output path reads it no earlier than that.
+
+Correlation
+-----------
+
+Each stripe pixel's luma ``Y(c)`` is taken, with ``Y(c) = 0`` for columns
+outside 0 to ``L - 1``. For column ``x`` and lag ``k`` (1 to ``LAGS``)::
+
+    S(k, x) = sum over j = -8 .. 7 of | Y(x + j - floor(k/2)) - Y(x + j + ceil(k/2)) |
+
+Each lag's sample pair sits symmetrically about the 16-pixel window, so the
+reach is ``8 + LAGS/2`` columns on either side. A lag is valid at ``x`` only
+where its whole window lies inside the line, which gives the valid lags 1 to
+``K(x)``::
+
+    K(x) = min(LAGS, 2 * (x - 8) + 1, 2 * (L - 8 - x))
+
+The sums need 12 bits (at most 16 x 255 = 4,080). Over the valid lags:
+
+* the contrast is ``C(x) = max S(k, x)`` for ``k`` in 1 to ``K(x)``,
+* the threshold is ``H(x) = (C(x) * DEPTH) >> 4``,
+* lag ``k`` is a candidate if ``2 <= k <= K(x) - 1``,
+  ``S(k, x) < S(k - 1, x)`` and ``S(k, x) <= S(k + 1, x)``,
+* a candidate is deep if ``S(k, x) <= H(x)``.
+
+The period at ``x`` is the smallest deep candidate, provided that
+``C(x) >= CONTRAST_MIN``. Otherwise, and wherever ``K(x) < 3``, the period is
+0, meaning none. The strict test on the left keeps the first lag of a flat
+valley. ``DEPTH`` and ``CONTRAST_MIN`` are fields of ``DETECT``.
+
+For example, on a texture that repeats every 20 columns ``S(20, x)`` is 0
+while its neighbours are not, and lags 2 to 19 climb to a maximum near 10 and
+fall again, so 20 is the only candidate and it is deep for any ``DEPTH``.
+
+Vote
+----
+
+The periods of each block's 64 pixels (16 columns on 4 lines) are counted in
+``LAGS`` bins of 6 bits that saturate at 63. Period 0 is not counted.
+
+Columns beside the stripe boundary cannot test the longest lags. So where
+column ``F = 8 + floor(LAGS/2)``, the first with all lags valid, lies at or
+before ``G = L - 8 - ceil(LAGS/2)``, the last one, columns 16 to ``F - 1``
+vote nothing and column ``F`` counts ``F - 15`` times, and columns ``G + 1`` to
+``L - 17`` vote nothing and column ``G`` counts ``L - 16 - G`` times. With
+``LAGS`` 32 and ``L`` 512 that is column 24 counted 9 times and column 488
+counted 8 times. Columns 0 to 15 and ``L - 16`` to ``L - 1``, the 16-column
+overlaps shared with the neighbouring stripes, count as measured.
+
+After the fourth line of a block row, each block's peak is the lag with the
+highest count, the smallest lag on a tie, provided that count is at least
+``VOTE_MIN``. Otherwise the peak is 0.
+
+The bins live in the vote memory, a 256x32 macro. Block column ``bx`` owns
+words ``8 * bx`` to ``8 * bx + 7``, read as one 256-bit record with word
+``8 * bx`` in bits 31:0. Bin ``k`` is bits ``6k - 1`` to ``6k - 6``, so 40
+lags take bits 239:0, and bits 255:240 are kept for the summed margin of the
+final RTL drop. A block row's first line writes its own counts without
+reading the memory, so no clearing is needed.
+
+Selection
+---------
+
+A block's incoming vector ``v`` is the stripe vector at the block's first
+column on its fourth line. With peak ``p``, the candidates are ``v`` with the
+horizontal component replaced by ``vx + m * p``, tried in the order
+``m = 0, +1, -1, +2, -2``. Candidates whose horizontal component leaves
+-2048 to 2047 are dropped, and with ``p = 0`` only ``v`` stands.
+
+Each candidate costs ``|cx - lx| + |cx - ux|``, where ``lx`` is the horizontal
+component of the corrected vector of the block to the left (same block row)
+and ``ux`` that of the block above (previous block row, same column). A
+missing neighbour (block column 0, or block row 0) adds nothing. The first
+candidate in the order above with the least cost is chosen, so ``v`` wins
+every tie.
+
+The corrected vector is what the block puts out as ``out_vector``: the chosen
+vector if the block is replaced, and ``v`` otherwise. The block table holds,
+for each of the 32 block columns, the incoming and corrected vectors and
+whether the block is replaced. An entry serves as the upper neighbour of the
+next block row and is rewritten after that read.
+
+Replacement
+-----------
+
+For a chosen vector ``(vx, vy)`` and phase ``phase``::
+
+    round(n) = (phase * n + 15) >>> 5     (to nearest, halves down)
+    previous sample:  dxp = -round(vx),       dyp = -round(vy)
+    next sample:      dxn = vx - round(vx),   dyn = vy - round(vy)
+
+Output pixel ``(x, y)`` of a replaced block takes its luma from column
+``x + dx`` of row ``y + dy`` of each reference, and its chroma from column
+``x + (dx & ~1)`` of the same row, which has the parity of ``x``, so Cb and Cr
+never swap. Each component is the rounded average of the two references,
+``(p + n + 1) >> 1``.
+
+A block is replaced only when all of these hold:
+
+* the chosen vector differs from ``v``,
+* for both references, ``-1 <= dy <= 2``, ``4R + dy >= 0`` and
+  ``4R + 3 + dy < FRAME_LINES``,
+* for both references, ``16 * bx + (dx & ~1) >= 0`` and
+  ``16 * bx + 15 + dx <= L - 1``,
+* none of the block row's lines broke the stripe rules (see below).
+
+The strips keep six rows of each reference. While output row ``y`` leaves,
+row ``y + 3`` is still arriving, so rows ``y - 1`` to ``y + 2`` are the reach.
+With the rounding above that serves vertical components of -3 to +3 at
+``a = 1/2``. ``FRAME_LINES`` stops the top and bottom block rows from reading
+rows that the frame does not have, which the strips would otherwise supply
+from an older row.
+
+A replaced block's lines also need their reference rows. Output line ``y`` is
+replaced only where rows ``y - 1`` to ``y + 2`` of both references, those of
+them inside 0 to ``FRAME_LINES - 1``, each arrived whole inside its window.
+Otherwise the whole line passes unchanged, with each block's incoming vector
+and ``out_replaced`` low.
+
+Broken lines
+------------
+
+The block checks each stripe line against the rules above and sets a sticky
+``STATUS`` bit for any breach.
+
+* A ``sol`` that is not a ``sof`` and comes earlier or later than ``T`` after
+  the previous one is a timing breach. The next line is expected ``T`` after
+  the one that broke the rule.
+* A line whose valid drops, or which meets a new ``sol``, before ``L`` cycles
+  is short. Its missing columns are taken as luma 0 by the correlation, and
+  their output pixels are unspecified.
+* Valid cycles after the ``L``-th, or without a line, are ignored.
+
+A timing breach on any line of a block row, or a short line among its first
+three, makes the whole block row pass unchanged. A short fourth line makes
+the blocks from the one that holds its first missing column onwards pass
+unchanged, and the earlier blocks keep their decisions. A reference row that
+breaks its rules sets ``STATUS.PREV_TIMING`` or ``STATUS.NEXT_TIMING`` when
+its window closes, and the lines that need it pass unchanged.
+
+Register port
+-------------
+
+The register bank lives in the ``clk`` domain. The port is a four-phase
+handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata``, and holds them until ``reg_ack`` rises. It
+then drops ``reg_req``, and the block drops ``reg_ack``. The request is
+captured in ``reg_clk`` flops, its level crosses into ``clk`` through
+``rpr_sync``, the access is made there, and the acknowledge level crosses back
+through ``rpr_sync``. ``reg_ack`` and the read data are driven from
+``reg_clk`` flops.
+
+Reads take their data from a ``clk``-side holding register that only a read
+loads and no reset clears, so a core reset in the last cycles of a read cannot
+change data that is already on its way.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through
+``rpr_reset_sync`` in its own domain. In ``test_mode`` the synchronizers are
+bypassed, so the tester owns both resets.
+
+``rst_n`` alone clears the video pipeline, the line timing, the block table,
+the register bank and the ``clk`` side of the port. ``ENABLE`` comes out at
+0, so ``out_valid`` stays low until software enables the block again and a
+``sof`` arrives. While ``rst_n`` is asserted, no stream is accepted and no
+register access is made. The ``reg_clk`` side keeps its held address, write
+data and read data, and sets the sticky ``STATUS.CORE_RESET`` bit while the
+synchronized core-ready is low. It counts an acknowledge only if core-ready
+has been high since the request was issued. A request caught by a core reset
+is issued again once core-ready returns, so every request gets exactly one
+acknowledge.
+
+``reg_rst_n`` alone clears the port's handshake state and ``CORE_RESET``. The
+video path runs on. A write that was in flight may or may not have been made.
+After release the port starts a new request only once the acknowledge from
+before the reset has dropped.
+
+Clocks and modes
+----------------
+
+=========  ===========================  ========================================
+clock      period                       use
+=========  ===========================  ========================================
+clk        12.121 ns (82.5 MHz)         every stream, unit and macro
+reg_clk    37.037 ns (27 MHz)           register port, asynchronous to ``clk``
+=========  ===========================  ========================================
+
+In mode ``func`` ``scan_en`` and ``test_mode`` are 0 and both clocks run at
+their periods. In mode ``shift`` both are 1 and both clocks shift at 40 ns
+(25 MHz). Every flop is a scan flop, and chains never cross clocks. Every
+clock gate is ``rpr_clock_gate``, around ``sky130_fd_sc_hd__sdlclkp`` with its
+test enable on ``scan_en``. Gates sit on the correlation array, the vote
+histogram, the block table and the register bank.
+
+Setup is timed at ss, 1.60 V, 100 C, and hold at ff, 1.95 V, -40 C as well,
+with 5% on-chip variation on cells and nets. The SRAM views are typical only.
+A 10% margin covers variation but not the move from typical to a corner, so
+the constraints first scale the SRAMs' delays and checks by the standard
+cells' own ratio between the corner and typical, and then add the 10%.
+Uncertainty is 0.36 ns for setup and 50 ps for hold in every mode.
+
+Memories
+--------
+
+All ten macros are 1rw1r SRAMs from the PDK's ``sky130_sram_macros``, behind
+``rpr_sram_512x32`` and ``rpr_sram_256x32``. Port 0 writes and port 1 reads.
+Read data appears after the falling edge, so every read is captured by flops
+beside the macro's output pins, with half a period to reach them.
+
+==============  ===================================  =====  ===================================
+role            macro                                count  organization
+==============  ===================================  =====  ===================================
+stripe delay    ``sky130_sram_2kbyte_1rw1r_32x512_8``  3    six line slots of 512 pixels, two a word
+previous strip  same                                 3      six rows, row ``r`` in slot ``r mod 6``
+next strip      same                                 3      as the previous strip
+vote            ``sky130_sram_1kbyte_1rw1r_32x256_8``  1    32 block columns of 256 bits
+==============  ===================================  =====  ===================================
+
+A slot of 512 pixels takes 256 words, so each 512-word macro holds two slots.
+A write and a read can meet in one macro but never on one word, because the
+slot being written is never one being read.
+
+Registers
+---------
+
+``LINE_LENGTH`` is 16 to 512 in steps of 16, and the stripe is 480 columns
+plus 16 of overlap on each side. ``LINE_PERIOD`` must be at least
+``LINE_LENGTH + 64`` and at least 256, so that slots are freed before they are
+used again and the correlation array runs through its look-ahead between
+lines. ``FRAME_LINES`` is a multiple of 4. Other values give unspecified
+output, but never stop the block.
