@@ -1,0 +1,459 @@
+import argparse
+import bisect
+import sys
+from pathlib import Path
+
+import numpy as np
+
+P = 112
+BIN_MAX = 63
+
+
+# stream fields
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def unpack_vector(word):
+    return signed(word, 12), signed(word >> 12, 8)
+
+
+def pack_vector(vector):
+    vx, vy = vector
+    return (vy & 0xFF) << 12 | (vx & 0xFFF)
+
+
+def luma(pixel):
+    return pixel & 0xFF
+
+
+def chroma(pixel):
+    return pixel >> 8 & 0xFF
+
+
+def delay(config):
+    return 3 * config["line_period"] + P
+
+
+# stripe line rules
+
+def split_stripe(stripe, config):
+    length = config["line_length"]
+    period = config["line_period"]
+    frames = []
+    line = None
+    last_cycle = None
+    for cycle, sof, sol, pixel, vector, phase in stripe:
+        starts = bool(sof or sol)
+
+        # a line ends at its L-th pixel, when valid drops, or at a new sol
+        if line is not None and line["open"] and (starts or cycle != last_cycle + 1):
+            line["open"] = False
+            if starts and len(line["columns"]) < length:
+                line["cut"] = cycle
+
+        if sof:
+            frames.append({"sof": cycle, "phase": phase, "lines": []})
+        if starts and frames:
+            lines = frames[-1]["lines"]
+            previous = None if sof or not lines else lines[-1]["sol"]
+            line = {
+                "row": len(lines),
+                "sol": cycle,
+                "columns": [],
+                "open": True,
+                "cut": None,
+                "breach": previous is not None and cycle - previous != period,
+            }
+            lines.append(line)
+
+        # valid cycles after the L-th or without a line are ignored
+        if line is not None and line["open"]:
+            line["columns"].append((cycle, pixel, unpack_vector(vector)))
+            if len(line["columns"]) == length:
+                line["open"] = False
+        last_cycle = cycle
+
+    for frame in frames:
+        for line in frame["lines"]:
+            line["short"] = len(line["columns"]) < length
+    return frames
+
+
+# reference rows and windows
+
+def split_reference(stream, length):
+    frames = []
+    row = None
+    last_cycle = None
+    for cycle, sof, sol, pixel in stream:
+        starts = bool(sof or sol)
+        if row is not None and row["open"] and (starts or cycle != last_cycle + 1):
+            row["open"] = False
+        if sof:
+            frames.append([])
+        if starts and frames:
+            row = {"sol": cycle, "pixels": [], "open": True}
+            frames[-1].append(row)
+        if row is not None and row["open"]:
+            row["pixels"].append((cycle, pixel))
+            if len(row["pixels"]) == length:
+                row["open"] = False
+        last_cycle = cycle
+    return frames
+
+
+def windows(frames, config):
+    sols = sorted(line["sol"] for frame in frames for line in frame["lines"])
+    result = []
+    for frame in frames:
+        frame_windows = []
+        for line in frame["lines"]:
+            opening = line["sol"]
+            closing = opening + config["line_period"]
+            following = bisect.bisect_right(sols, opening)
+            if following < len(sols):
+                closing = min(closing, sols[following])
+            frame_windows.append((opening, closing))
+        result.append(frame_windows)
+    return result
+
+
+def row_arrived(row, window, length):
+    if row is None or len(row["pixels"]) < length:
+        return False
+    opening, closing = window
+    return row["sol"] >= opening and row["pixels"][-1][0] < closing
+
+
+def good_rows(reference_frame, frame_windows, length):
+    rows = reference_frame or []
+    return [
+        row_arrived(rows[r] if r < len(rows) else None, window, length)
+        for r, window in enumerate(frame_windows)
+    ]
+
+
+# correlation
+
+def valid_lags(x, length, lags):
+    return min(lags, 2 * (x - 8) + 1, 2 * (length - 8 - x))
+
+
+def sums(line_luma, lags):
+    length = len(line_luma)
+    pad = 8 + lags
+    padded = np.zeros(length + 2 * pad, dtype=np.int64)
+    padded[pad:pad + length] = line_luma
+    columns = np.arange(length) + pad
+    table = np.zeros((lags + 1, length), dtype=np.int64)
+    for k in range(1, lags + 1):
+        for j in range(-8, 8):
+            table[k] += np.abs(padded[columns + j - k // 2] - padded[columns + j + (k + 1) // 2])
+    return table
+
+
+def period_at(column_sums, valid, contrast_min, depth):
+    if valid < 3:
+        return 0
+    contrast = int(max(column_sums[1:valid + 1]))
+    if contrast < contrast_min:
+        return 0
+    threshold = contrast * depth >> 4
+    for k in range(2, valid):
+        here = column_sums[k]
+        if here < column_sums[k - 1] and here <= column_sums[k + 1] and here <= threshold:
+            return k
+    return 0
+
+
+def line_luma(line, length):
+    values = np.zeros(length, dtype=np.int64)
+    for column, (_, pixel, _) in enumerate(line["columns"]):
+        values[column] = luma(pixel)
+    return values
+
+
+def periods(line, config):
+    length = config["line_length"]
+    lags = config["lags"]
+    table = sums(line_luma(line, length), lags)
+    return [
+        period_at(table[:, x], valid_lags(x, length, lags), config["contrast_min"], config["depth"])
+        for x in range(length)
+    ]
+
+
+# vote
+
+def vote_weights(length, lags):
+    weights = [1] * length
+    first = 8 + lags // 2
+    last = length - 8 - (lags + 1) // 2
+    if first <= last:
+        for x in range(16, first + 1):
+            weights[x] = 0
+        for x in range(last, length - 16):
+            weights[x] = 0
+
+        # when first == last the column takes both counts
+        weights[first] += first - 15
+        weights[last] += length - 16 - last
+    return weights
+
+
+def vote(row_periods, length, lags):
+    weights = vote_weights(length, lags)
+    bins = np.zeros((length // 16, lags + 1), dtype=np.int64)
+    for line_periods in row_periods:
+        for x, lag in enumerate(line_periods):
+            if lag and weights[x]:
+                block = x // 16
+                bins[block, lag] = min(BIN_MAX, bins[block, lag] + weights[x])
+    return bins
+
+
+def peak(block_bins, vote_min):
+    counts = block_bins[1:]
+    best = int(counts.max())
+    return int(counts.argmax()) + 1 if best >= vote_min else 0
+
+
+# selection
+
+def select(incoming, lag, neighbours):
+    vx, vy = incoming
+    steps = (0, 1, -1, 2, -2) if lag else (0,)
+    chosen = None
+    least = None
+    for m in steps:
+        cx = vx + m * lag
+        if not -2048 <= cx <= 2047:
+            continue
+        cost = sum(abs(cx - nx) for nx in neighbours)
+        if least is None or cost < least:
+            chosen, least = cx, cost
+    return chosen, vy
+
+
+# replacement
+
+def rounded(n, phase):
+    return (phase * n + 15) >> 5
+
+
+def offsets(vector, phase):
+    vx, vy = vector
+    rx = rounded(vx, phase)
+    ry = rounded(vy, phase)
+    return (-rx, -ry), (vx - rx, vy - ry)
+
+
+def within_reach(vector, phase, block_row, block, config):
+    for dx, dy in offsets(vector, phase):
+        if not -1 <= dy <= 2:
+            return False
+        if 4 * block_row + dy < 0 or 4 * block_row + 3 + dy >= config["frame_lines"]:
+            return False
+        if 16 * block + (dx & ~1) < 0 or 16 * block + 15 + dx > config["line_length"] - 1:
+            return False
+    return True
+
+
+def average(first, second):
+    return (first + second + 1) >> 1
+
+
+def replaced_pixel(x, y, vector, phase, previous_rows, next_rows):
+    samples = []
+    for (dx, dy), rows in zip(offsets(vector, phase), (previous_rows, next_rows)):
+        row = rows[y + dy]
+        samples.append((luma(row[x + dx]), chroma(row[x + (dx & ~1)])))
+    (previous_luma, previous_chroma), (next_luma, next_chroma) = samples
+    return average(previous_chroma, next_chroma) << 8 | average(previous_luma, next_luma)
+
+
+# block row decision
+
+def decide_block_row(lines, row_periods, block_row, phase, upper_table, config):
+    length = config["line_length"]
+    bins = vote(row_periods, length, config["lags"])
+    fourth = lines[3]
+    row_held = any(line["breach"] for line in lines) or any(line["short"] for line in lines[:3])
+    first_held = len(fourth["columns"]) // 16 if fourth["short"] else length // 16
+
+    table = []
+    for block in range(length // 16):
+        first_column = 16 * block
+        incoming = fourth["columns"][first_column][2] if first_column < len(fourth["columns"]) else None
+        lag = peak(bins[block], config["vote_min"])
+        entry = {"incoming": incoming, "corrected": incoming, "replaced": False, "peak": lag}
+        table.append(entry)
+        if row_held or block >= first_held:
+            continue
+
+        # a neighbour whose vector never came in leaves the decision open
+        neighbours = []
+        if block > 0:
+            neighbours.append(table[block - 1]["corrected"])
+        if upper_table is not None:
+            neighbours.append(upper_table[block]["corrected"])
+        if any(vector is None for vector in neighbours):
+            entry.update(corrected=None, replaced=None)
+            continue
+
+        chosen = select(incoming, lag, [vector[0] for vector in neighbours])
+        if chosen != incoming and within_reach(chosen, phase, block_row, block, config):
+            entry.update(corrected=chosen, replaced=True)
+    return table, bins
+
+
+# output
+
+def line_output(line, y, table, lines_ok, phase, previous_rows, next_rows, config):
+    length = config["line_length"]
+    latency = delay(config)
+    end = length if line["cut"] is None else min(length, line["cut"] - line["sol"])
+    entries = []
+    for x in range(end):
+        entry = table[x // 16]
+        present = x < len(line["columns"])
+        in_cycle = line["columns"][x][0] if present else -1
+        mask = 7
+        pixel = 0
+        vector = (0, 0)
+        replaced = False
+        if lines_ok and entry["replaced"] is None:
+            mask = 0
+        else:
+            replaced = bool(entry["replaced"]) and lines_ok
+            if replaced:
+                vector = entry["corrected"]
+                pixel = replaced_pixel(x, y, vector, phase, previous_rows, next_rows)
+            else:
+                vector = entry["incoming"]
+                if present:
+                    pixel = line["columns"][x][1]
+                else:
+                    mask &= ~1
+                if vector is None:
+                    vector = (0, 0)
+                    mask &= ~2
+        entries.append((
+            line["sol"] + x + latency, in_cycle, int(y == 0 and x == 0), int(x == 0),
+            pixel, pack_vector(vector), int(replaced), mask,
+        ))
+    return entries
+
+
+def row_pixels(reference_frame, frame_lines, length):
+    rows = {}
+    for r, row in enumerate(reference_frame or []):
+        if r < frame_lines and len(row["pixels"]) >= length:
+            rows[r] = [pixel for _, pixel in row["pixels"][:length]]
+    return rows
+
+
+def run(config, stripe, previous, next_):
+    length = config["line_length"]
+    frame_lines = config["frame_lines"]
+    frames = split_stripe(stripe, config)
+    frame_windows = windows(frames, config)
+    references = [split_reference(previous, length), split_reference(next_, length)]
+
+    expect = []
+    stats = {"periods": 0, "peaks": 0, "replaced": 0, "held_rows": 0, "held_lines": 0, "open_blocks": 0}
+    for index, frame in enumerate(frames):
+        lines = frame["lines"]
+        if len(lines) % 4:
+            raise ValueError(f"frame {index} has {len(lines)} lines, not a multiple of four")
+        phase = frame["phase"]
+        reference_frames = [side[index] if index < len(side) else None for side in references]
+        good = [good_rows(reference, frame_windows[index], length) for reference in reference_frames]
+        previous_rows, next_rows = (row_pixels(reference, frame_lines, length) for reference in reference_frames)
+
+        upper_table = None
+        for block_row in range(len(lines) // 4):
+            row_lines = lines[4 * block_row:4 * block_row + 4]
+            row_periods = [periods(line, config) for line in row_lines]
+            table, _ = decide_block_row(row_lines, row_periods, block_row, phase, upper_table, config)
+
+            stats["periods"] += sum(1 for line_periods in row_periods for lag in line_periods if lag)
+            stats["peaks"] += sum(1 for entry in table if entry["peak"])
+            stats["replaced"] += sum(1 for entry in table if entry["replaced"])
+            stats["open_blocks"] += sum(1 for entry in table if entry["replaced"] is None)
+            if any(line["breach"] for line in row_lines) or any(line["short"] for line in row_lines):
+                stats["held_rows"] += 1
+
+            for y in range(4 * block_row, 4 * block_row + 4):
+                needed = [r for r in range(y - 1, y + 3) if 0 <= r < frame_lines]
+                lines_ok = all(side[r] if r < len(side) else False for side in good for r in needed)
+                if not lines_ok and any(entry["replaced"] for entry in table):
+                    stats["held_lines"] += 1
+                expect += line_output(lines[y], y, table, lines_ok, phase, previous_rows, next_rows, config)
+            upper_table = table
+
+    expect.sort()
+    for earlier, later in zip(expect, expect[1:]):
+        if later[0] <= earlier[0]:
+            raise ValueError(f"two outputs in cycle {later[0]}")
+    return expect, stats
+
+
+# case files
+
+def read_rows(path):
+    for text in Path(path).read_text().splitlines():
+        text = text.strip()
+        if text and not text.startswith("#"):
+            yield text.split()
+
+
+def read_config(folder):
+    return {key: int(value) for key, value in read_rows(Path(folder) / "config.txt")}
+
+
+def read_stripe(folder):
+    return [
+        (int(cycle), int(sof), int(sol), int(pixel, 16), int(vector, 16), int(phase, 16))
+        for cycle, sof, sol, pixel, vector, phase in read_rows(Path(folder) / "stripe.txt")
+    ]
+
+
+def read_reference(folder, name):
+    return [
+        (int(cycle), int(sof), int(sol), int(pixel, 16))
+        for cycle, sof, sol, pixel in read_rows(Path(folder) / f"{name}.txt")
+    ]
+
+
+def expect_line(entry):
+    out_cycle, in_cycle, sof, sol, pixel, vector, replaced, mask = entry
+    return f"{out_cycle} {in_cycle} {sof} {sol} {pixel:04x} {vector:05x} {replaced} {mask:x}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the RPR model on a case folder and compare with its expect.txt.")
+    parser.add_argument("case", type=Path)
+    args = parser.parse_args()
+
+    config = read_config(args.case)
+    expect, _ = run(config, read_stripe(args.case), read_reference(args.case, "prev"), read_reference(args.case, "next"))
+    computed = [expect_line(entry) for entry in expect]
+    stored = [" ".join(fields) for fields in read_rows(args.case / "expect.txt")]
+    if computed == stored:
+        print(f"{args.case}: {len(computed)} outputs match")
+        return 0
+    for index, (mine, theirs) in enumerate(zip(computed, stored)):
+        if mine != theirs:
+            print(f"{args.case}: first difference at output {index}: model '{mine}', file '{theirs}'")
+            break
+    else:
+        print(f"{args.case}: model gives {len(computed)} outputs, file has {len(stored)}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

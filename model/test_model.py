@@ -1,0 +1,153 @@
+import numpy as np
+
+import rpr_model as model
+
+
+def configuration(**changes):
+    config = {"lags": 32, "line_length": 512, "line_period": 576, "frame_lines": 16,
+              "contrast_min": 128, "depth": 4, "vote_min": 16}
+    config.update(changes)
+    return config
+
+
+def triangle(length, period):
+    return np.array([30 + 20 * abs(x % period - period // 2) for x in range(length)], dtype=np.int64)
+
+
+# correlation
+
+def test_period_20_texture_has_zero_sum_at_lag_20():
+    table = model.sums(triangle(512, 20), 32)
+    for x in range(40, 470):
+        assert table[20, x] == 0
+        assert table[19, x] > 0 and table[21, x] > 0
+
+
+def test_period_20_is_deep_for_any_depth():
+    config = configuration()
+    table = model.sums(triangle(512, 20), 32)
+    for depth in range(16):
+        assert model.period_at(table[:, 256], 32, config["contrast_min"], depth) == 20
+
+
+def test_sums_follow_the_formula():
+    rng = np.random.default_rng(5)
+    line = rng.integers(0, 256, size=64)
+
+    def y(c):
+        return int(line[c]) if 0 <= c < 64 else 0
+
+    table = model.sums(line, 32)
+    for k in (1, 2, 7, 20, 31, 32):
+        for x in (0, 5, 17, 40, 63):
+            direct = sum(abs(y(x + j - k // 2) - y(x + j + (k + 1) // 2)) for j in range(-8, 8))
+            assert table[k, x] == direct
+
+
+def test_valid_lags_at_line_edges():
+    assert model.valid_lags(8, 512, 32) == 1
+    assert model.valid_lags(9, 512, 32) == 3
+    assert model.valid_lags(23, 512, 32) == 31
+    assert model.valid_lags(24, 512, 32) == 32
+    assert model.valid_lags(488, 512, 32) == 32
+    assert model.valid_lags(489, 512, 32) == 30
+    assert model.valid_lags(502, 512, 32) == 4
+    assert model.valid_lags(503, 512, 32) == 2
+
+
+def test_no_period_where_fewer_than_three_lags():
+    config = configuration(line_length=16)
+    line = {"columns": [(x, int(v), (0, 0)) for x, v in enumerate(triangle(16, 4))]}
+    assert model.periods(line, config) == [0] * 16
+
+
+# vote
+
+def test_boundary_weights_at_lags_32_length_512():
+    weights = model.vote_weights(512, 32)
+    assert weights[24] == 9
+    assert weights[488] == 8
+    assert weights[16:24] == [0] * 8
+    assert weights[489:496] == [0] * 7
+    assert weights[0:16] == [1] * 16 and weights[496:512] == [1] * 16
+    assert weights[25:488] == [1] * 463
+    for block in range(32):
+        assert sum(weights[16 * block:16 * block + 16]) == 16
+
+
+def test_no_boundary_weights_when_first_lies_after_last():
+    assert model.vote_weights(32, 32) == [1] * 32
+
+
+def test_bins_saturate_and_peak_takes_smallest_lag():
+    row_periods = [[20] * 16 + [0] * 496] * 4
+    bins = model.vote(row_periods, 512, 32)
+    assert bins[0, 20] == 63
+    assert model.peak(bins[0], 63) == 20
+
+    tied = np.zeros(33, dtype=np.int64)
+    tied[9] = tied[7] = 30
+    assert model.peak(tied, 16) == 7
+    assert model.peak(tied, 31) == 0
+
+
+# selection
+
+def test_incoming_vector_wins_a_tie():
+    assert model.select((10, 1), 20, [0, 20]) == (10, 1)
+
+
+def test_first_in_order_wins_a_tie_between_aliases():
+    assert model.select((0, 0), 10, [10, 20]) == (10, 0)
+    assert model.select((0, 0), 10, [-10, -20]) == (-10, 0)
+
+
+def test_missing_neighbours_and_range():
+    assert model.select((6, 0), 20, []) == (6, 0)
+    assert model.select((30, 0), 12, [6]) == (6, 0)
+    assert model.select((2030, 0), 20, [2047, 2047]) == (2030, 0)
+    assert model.select((6, 0), 0, [50]) == (6, 0)
+
+
+# replacement
+
+def test_rounding_at_phase_16():
+    assert model.rounded(3, 16) == 1
+    assert model.rounded(-3, 16) == -2
+    assert model.offsets((3, -3), 16) == ((-1, 2), (2, -1))
+
+
+def test_reach_checks():
+    config = configuration()
+    assert model.within_reach((2, 0), 16, 1, 1, config)
+    assert not model.within_reach((2, 0), 16, 1, 0, config)
+    assert not model.within_reach((2, 1), 16, 3, 5, config)
+    assert not model.within_reach((2, 2), 16, 0, 5, config)
+    assert model.within_reach((2, 3), 16, 1, 5, config)
+    assert not model.within_reach((2, 4), 16, 1, 5, config)
+
+
+def test_chroma_keeps_parity():
+    previous_rows = {0: [(2 * x) << 8 | x for x in range(32)]}
+    next_rows = {0: [(2 * x + 1) << 8 | x for x in range(32)]}
+    pixel = model.replaced_pixel(10, 0, (-3, 0), 0, previous_rows, next_rows)
+    assert pixel & 0xFF == (10 + 7 + 1) >> 1
+    assert pixel >> 8 == (20 + 13 + 1) >> 1
+
+
+# whole stream
+
+def test_pass_through_latency():
+    config = configuration(line_length=16, line_period=256, frame_lines=4)
+    stripe = []
+    reference = []
+    for row in range(4):
+        for x in range(16):
+            cycle = 20 + 256 * row + x
+            stripe.append((cycle, int(row == 0 and x == 0), int(x == 0), 0x8000 + x, 0x00005, 16))
+            reference.append((cycle, int(row == 0 and x == 0), int(x == 0), 0x8000))
+    expect, _ = model.run(config, stripe, reference, reference)
+    assert len(expect) == 64
+    for entry, source in zip(expect, stripe):
+        assert entry[0] - entry[1] == 3 * 256 + 112
+        assert entry[4] == source[3] and entry[5] == 0x00005 and entry[6] == 0 and entry[7] == 7
