@@ -1,0 +1,127 @@
+# RPR block: synthesis, equivalence, sign-off and the continuous-integration run
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+TOP := rpr
+LAGS ?= 32
+THREADS ?= 2
+PYTHON ?= python3
+
+# Design sources, from the design description
+DESIGN_JSON := design.json
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+endif
+ifeq ($(origin RTL_INC),undefined)
+RTL_INC := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"]))')
+endif
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS := $(foreach name,$(SRAMS),$(SRAM_DIR)/lef/$(name).lef)
+
+# The macros have typical Liberty only, with a 0.04 ns slew limit on address and mask pins that
+# no cell of the kit meets. The flow reads copies without it; the constraints set 0.5 ns there.
+KIT_DIR := build/kit
+MACRO_LIBS := $(foreach name,$(SRAMS),$(KIT_DIR)/$(name)_TT_1p8V_25C.lib)
+
+# Constraints
+SDC_FUNC := constraints/rpr_func.sdc
+SDC_SHIFT := constraints/rpr_shift.sdc
+SDC_FLOW := constraints/rpr_flow.sdc
+SDC_FILES := constraints/rpr.sdc constraints/rpr_ports.sdc $(SDC_FUNC) $(SDC_SHIFT) $(SDC_FLOW)
+
+# Results handed between the stages
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/rpr.v
+PLACED_NETLIST ?= build/layout/rpr_gpl.v
+PLACED_DEF ?= build/layout/rpr_gpl.def
+FINAL_DEF ?= build/layout/rpr_final.def
+FINAL_GDS ?= build/layout/rpr_final.gds
+EQCHECK_DIR := build/eqcheck
+SIGNOFF_CONFIG := signoff/rpr.toml
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: all synth eqcheck cases bench model-tests early ci signoff clean-synth
+all: synth
+
+# Kit copies
+$(KIT_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -E '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Settings that the file dates don't show; the file changes only when they do
+$(SYNTH_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo 'TOP=$(TOP) LAGS=$(LAGS) RTL_FILES=$(RTL_FILES) RTL_INC=$(RTL_INC) SDC=$(SDC_FLOW)' | cmp -s - $@ || \
+	 echo 'TOP=$(TOP) LAGS=$(LAGS) RTL_FILES=$(RTL_FILES) RTL_INC=$(RTL_INC) SDC=$(SDC_FLOW)' > $@
+FORCE:
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(SYNTH_DIR)/settings $(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) $(SYNTH_SCRIPT)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@echo "synthesis: $(TOP), LAGS $(LAGS), constraints $(SDC_FLOW)"
+	@SYNTH_OUT=$(SYNTH_DIR) TOP=$(TOP) LAGS=$(LAGS) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" SDC=$(SDC_FLOW) \
+	SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(PYTHON) tools/synth_summary.py $(SYNTH_DIR) | tee $(SYNTH_DIR)/summary.txt
+
+# Equivalence of the last netlist of the flow with the RTL: the placed one once it exists
+EQ_NETLIST ?= $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	@EQ_DIR=$(EQCHECK_DIR) EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages TOP=$(TOP) LAGS=$(LAGS) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	$(EQUIVALENCE_COMMAND)
+
+# Test inputs written by the reference model
+cases:
+	$(PYTHON) model/make_cases.py --lags $(LAGS) --out tests/cases
+
+# Sign-off's checks of the design description and the testbench
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+
+model-tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Constraints and taps of the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF)
+
+# What CI runs. The checks of the placed design follow only a placement that succeeded.
+CI_FLOW_CHECKS := eqcheck early floorplan-check
+ci:
+	@passed=0; failed=0; \
+	for step in bench model-tests placement $(CI_FLOW_CHECKS); do \
+	    case $$step in \
+	        placement) goal="$(PLACED_DEF) $(PLACED_NETLIST)";; \
+	        eqcheck) goal="eqcheck EQ_NETLIST=$(PLACED_NETLIST)";; \
+	        *) goal=$$step;; \
+	    esac; \
+	    if [ "$$placed" = no ] && [[ " $(CI_FLOW_CHECKS) " == *" $$step "* ]]; then \
+	        echo "ci: $$step not run, as placement failed"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$goal; then passed=$$((passed + 1)); \
+	    else echo "ci: $$step FAILED"; failed=$$((failed + 1)); [ $$step = placement ] && placed=no; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The whole sign-off, from the sources to the GDS
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) $(KIT_DIR)
