@@ -1,0 +1,801 @@
+// Output side of the block: the stripe delay, both reference strips and the refetch. Every accepted
+// stripe line leaves a start time (its sol plus D) in a small queue, and the line is replayed from
+// the stripe delay when that time comes, so every pixel leaves exactly D cycles after it came in.
+// Ahead of each block the output path reads the block table, turns the chosen vector and the phase
+// into column and row offsets for both strips, and replaces the block's pixels by the rounded mean
+// of the two references where the block and the line's reference rows allow it.
+module rpr_regather (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // frame settings
+  input  logic [9:0]  line_length,
+  input  logic [11:0] frame_lines,
+  input  logic [4:0]  phase,
+  input  logic [14:0] line_delay,
+
+  // line starts
+  input  logic        start_valid,
+  input  logic [10:0] start_row,
+  input  logic [2:0]  start_slot,
+  input  logic        start_sof,
+  input  logic        row_held,
+  output logic        queue_overrun,
+
+  // memory write streams
+  input  logic        stripe_wr_valid,
+  input  logic [2:0]  stripe_wr_slot,
+  input  logic [8:0]  stripe_wr_column,
+  input  logic [15:0] stripe_wr_pixel,
+  input  logic        prev_wr_valid,
+  input  logic [2:0]  prev_wr_slot,
+  input  logic [8:0]  prev_wr_column,
+  input  logic [15:0] prev_wr_pixel,
+  input  logic        next_wr_valid,
+  input  logic [2:0]  next_wr_slot,
+  input  logic [8:0]  next_wr_column,
+  input  logic [15:0] next_wr_pixel,
+  input  logic [5:0]  prev_good,
+  input  logic [5:0]  next_good,
+
+  // block table
+  output logic [4:0]  table_block,
+  input  logic [19:0] table_incoming,
+  input  logic [19:0] table_corrected,
+  input  logic        table_replaced,
+
+  // east stream
+  output logic        out_valid,
+  output logic        out_sof,
+  output logic        out_sol,
+  output logic [15:0] out_pixel,
+  output logic [19:0] out_vector,
+  output logic        out_replaced
+);
+
+  // A line is launched 13 cycles before its first pixel leaves. Its entry is pushed 3 cycles
+  // after its sol, so the launch is due D - 16 cycles after the push.
+  localparam logic [14:0] LAUNCH_AHEAD = 15'd16;
+  localparam int QUEUE_DEPTH = 8;
+
+  function automatic logic [2:0] slot_step(input logic [2:0] slot, input logic [2:0] offset);
+    logic [3:0] sum;
+    sum = {1'b0, slot} + {offset[2], offset};
+    if (sum[3]) begin
+      return 3'(sum + 4'd6);
+    end
+    if (sum >= 4'd6) begin
+      return 3'(sum - 4'd6);
+    end
+    return sum[2:0];
+  endfunction
+
+  // frame settings
+  // A local copy takes the long wire from the line timing out of the offset and queue arithmetic.
+  // New settings reach the copy two cycles after the stripe sof and due_now one cycle later, just
+  // in time for the entry of the frame's first line.
+  logic [9:0]  frame_length;
+  logic [11:0] frame_rows;
+  logic [4:0]  frame_phase;
+  logic [14:0] frame_lead;
+  logic [8:0]  last_column;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_length <= '0;
+      frame_rows <= '0;
+      frame_phase <= '0;
+      frame_lead <= '0;
+    end else begin
+      frame_length <= line_length;
+      frame_rows <= frame_lines;
+      frame_phase <= phase;
+      frame_lead <= line_delay - LAUNCH_AHEAD;
+    end
+  end
+
+  assign last_column = 9'(frame_length - 10'd1);
+
+  // cycle count for the start times
+  // due_now runs frame_lead ahead of now, so an entry only copies it.
+  logic [14:0] now;
+  logic [14:0] due_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now <= '0;
+      due_now <= '0;
+    end else begin
+      now <= now + 15'd1;
+      due_now <= now + frame_lead + 15'd1;
+    end
+  end
+
+  // output timestamp queue
+  // need holds which of rows y-1, y, y+1 and y+2 lie inside the frame, since only those must
+  // have arrived whole in both references for the line to be replaced.
+  logic [14:0] entry_due [QUEUE_DEPTH];
+  logic [2:0]  entry_slot [QUEUE_DEPTH];
+  logic        entry_sof [QUEUE_DEPTH];
+  logic [3:0]  entry_need [QUEUE_DEPTH];
+  logic        entry_first [QUEUE_DEPTH];
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic [3:0]  count;
+  logic        full;
+  logic        push;
+  logic        launch;
+  logic        arrival;
+  logic [10:0] arrival_row;
+  logic [2:0]  arrival_slot;
+  logic        arrival_sof;
+  logic [11:0] row_wide;
+  logic [3:0]  need;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival <= 1'b0;
+    end else begin
+      arrival <= start_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_row <= start_row;
+    arrival_slot <= start_slot;
+    arrival_sof <= start_sof;
+  end
+
+  assign full = count == 4'(QUEUE_DEPTH);
+  assign push = arrival & ~full;
+  assign queue_overrun = arrival & full;
+  assign launch = (count != 4'd0) & (entry_due[head] == now);
+  assign row_wide = {1'b0, arrival_row};
+  assign need[0] = arrival_row != 11'd0;
+  assign need[1] = row_wide < frame_rows;
+  assign need[2] = row_wide + 12'd1 < frame_rows;
+  assign need[3] = row_wide + 12'd2 < frame_rows;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        tail <= tail + 3'd1;
+      end
+      if (launch) begin
+        head <= head + 3'd1;
+      end
+      if (push && !launch) begin
+        count <= count + 4'd1;
+      end else if (launch && !push) begin
+        count <= count - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_due[tail] <= due_now;
+      entry_slot[tail] <= arrival_slot;
+      entry_sof[tail] <= arrival_sof;
+      entry_need[tail] <= need;
+      entry_first[tail] <= arrival_row[1:0] == 2'd0;
+    end
+  end
+
+  // line launch
+  // A line is replaced only where rows y-1 to y+2 of both references that lie inside the frame
+  // arrived whole, and a block row's first line also not while the line timing holds the row.
+  // Lines alternate between two halves of the vector store.
+  logic [7:0] both_good;
+  logic [3:0] rows_ok;
+  logic       line_lane;
+  logic [2:0] line_slot;
+  logic       line_sof;
+  logic       line_ok;
+  logic [4:0] launch_delay;
+
+  assign both_good = {2'b00, prev_good & next_good};
+
+  for (genvar k = 0; k < 4; k++) begin : g_rows
+    assign rows_ok[k] = ~entry_need[head][k] | both_good[slot_step(entry_slot[head], 3'(k - 1))];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_lane <= 1'b0;
+      line_slot <= '0;
+      line_sof <= 1'b0;
+      line_ok <= 1'b0;
+      launch_delay <= '0;
+    end else begin
+      if (launch) begin
+        line_lane <= ~line_lane;
+        line_slot <= entry_slot[head];
+        line_sof <= entry_sof[head];
+        line_ok <= (&rows_ok) & ~(entry_first[head] & row_held);
+      end
+      launch_delay <= {launch_delay[3:0], launch};
+    end
+  end
+
+  // block table reads, 12 cycles ahead of each block's first pixel
+  logic       front_active;
+  logic [8:0] front_column;
+  logic       front_lane;
+  logic       front_ok;
+  logic       read_done;
+  logic [4:0] read_block;
+
+  assign table_block = front_column[8:4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_active <= 1'b0;
+      front_column <= '0;
+      front_lane <= 1'b0;
+      front_ok <= 1'b0;
+      read_done <= 1'b0;
+      read_block <= '0;
+    end else begin
+      if (launch) begin
+        front_active <= 1'b1;
+        front_column <= '0;
+      end else if (front_active) begin
+        front_active <= front_column != last_column;
+        front_column <= front_column + 9'd1;
+      end
+      if (launch_delay[0]) begin
+        front_lane <= line_lane;
+        front_ok <= line_ok;
+      end
+      read_done <= front_active & (front_column[3:0] == 4'd0);
+      read_block <= front_column[8:4];
+    end
+  end
+
+  // block decision, kept for the output stage
+  // Entries are indexed by line lane and block parity, so a line that cuts the last one short
+  // never overwrites a vector that the last one still has in flight.
+  logic        block_replaced;
+  logic [19:0] block_vector;
+  logic [20:0] vector_store [4];
+
+  assign block_replaced = table_replaced & front_ok;
+  assign block_vector = block_replaced ? table_corrected : table_incoming;
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      vector_store[{front_lane, read_block[0]}] <= {block_replaced, block_vector};
+    end
+  end
+
+  // offsets, round(n) = (phase * n + 15) >>> 5
+  logic              first_replaced;
+  logic [4:0]        first_block;
+  logic signed [11:0] first_x;
+  logic signed [7:0]  first_y;
+  logic signed [16:0] wide_x;
+  logic signed [12:0] wide_y;
+  logic signed [16:0] sum_x_low;
+  logic signed [16:0] sum_x_high;
+  logic signed [12:0] sum_y_low;
+  logic signed [12:0] sum_y_high;
+
+  always_ff @(posedge clk) begin
+    first_replaced <= block_replaced;
+    first_block <= read_block;
+    first_x <= table_corrected[11:0];
+    first_y <= table_corrected[19:12];
+  end
+
+  assign wide_x = {{5{first_x[11]}}, first_x};
+  assign wide_y = {{5{first_y[7]}}, first_y};
+
+  always_comb begin
+    sum_x_low = '0;
+    sum_x_high = 17'sd15;
+    sum_y_low = '0;
+    sum_y_high = 13'sd15;
+    for (int i = 0; i < 3; i++) begin
+      if (frame_phase[i]) begin
+        sum_x_low = sum_x_low + (wide_x <<< i);
+        sum_y_low = sum_y_low + (wide_y <<< i);
+      end
+    end
+    for (int i = 3; i < 5; i++) begin
+      if (frame_phase[i]) begin
+        sum_x_high = sum_x_high + (wide_x <<< i);
+        sum_y_high = sum_y_high + (wide_y <<< i);
+      end
+    end
+  end
+
+  logic              second_replaced;
+  logic [4:0]        second_block;
+  logic signed [11:0] second_x;
+  logic signed [7:0]  second_y;
+  logic signed [16:0] product_x_low;
+  logic signed [16:0] product_x_high;
+  logic signed [12:0] product_y_low;
+  logic signed [12:0] product_y_high;
+  logic signed [16:0] product_x;
+  logic signed [12:0] product_y;
+
+  always_ff @(posedge clk) begin
+    second_replaced <= first_replaced;
+    second_block <= first_block;
+    second_x <= first_x;
+    second_y <= first_y;
+    product_x_low <= sum_x_low;
+    product_x_high <= sum_x_high;
+    product_y_low <= sum_y_low;
+    product_y_high <= sum_y_high;
+  end
+
+  assign product_x = product_x_low + product_x_high;
+  assign product_y = product_y_low + product_y_high;
+
+  logic              third_replaced;
+  logic [4:0]        third_block;
+  logic signed [11:0] third_x;
+  logic signed [7:0]  third_y;
+  logic signed [11:0] round_x;
+  logic signed [7:0]  round_y;
+
+  always_ff @(posedge clk) begin
+    third_replaced <= second_replaced;
+    third_block <= second_block;
+    third_x <= second_x;
+    third_y <= second_y;
+    round_x <= 12'(product_x >>> 5);
+    round_y <= 8'(product_y >>> 5);
+  end
+
+  // previous sample at -round(v), next sample at v - round(v)
+  logic [8:0]  offset_x_prev;
+  logic [8:0]  offset_x_next;
+  logic [2:0]  offset_y_prev;
+  logic [2:0]  offset_y_next;
+  logic        fourth_replaced;
+  logic [8:0]  start_column_prev;
+  logic [8:0]  start_column_next;
+  logic [2:0]  row_offset_prev;
+  logic [2:0]  row_offset_next;
+  logic        odd_offset_prev;
+  logic        odd_offset_next;
+
+  // Only the low bits count: the selector replaces a block only where both columns lie in the
+  // line and both rows in y-1 to y+2.
+  assign offset_x_prev = 9'(-round_x);
+  assign offset_x_next = 9'(third_x - round_x);
+  assign offset_y_prev = 3'(-round_y);
+  assign offset_y_next = 3'(third_y - round_y);
+
+  always_ff @(posedge clk) begin
+    fourth_replaced <= third_replaced;
+    start_column_prev <= {third_block + offset_x_prev[8:4], offset_x_prev[3:0]};
+    start_column_next <= {third_block + offset_x_next[8:4], offset_x_next[3:0]};
+    row_offset_prev <= offset_y_prev;
+    row_offset_next <= offset_y_next;
+    odd_offset_prev <= offset_x_prev[0];
+    odd_offset_next <= offset_x_next[0];
+  end
+
+  // pixel counter, 7 cycles ahead of the output
+  logic       pixel_active;
+  logic [8:0] pixel_column;
+  logic [2:0] pixel_slot;
+  logic       pixel_sof;
+  logic       pixel_lane;
+  logic       block_start;
+
+  assign block_start = pixel_active & (pixel_column[3:0] == 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_active <= 1'b0;
+      pixel_column <= '0;
+      pixel_slot <= '0;
+      pixel_sof <= 1'b0;
+      pixel_lane <= 1'b0;
+    end else begin
+      if (launch_delay[4]) begin
+        pixel_active <= 1'b1;
+        pixel_column <= '0;
+        pixel_slot <= line_slot;
+        pixel_sof <= line_sof;
+        pixel_lane <= line_lane;
+      end else if (pixel_active) begin
+        pixel_active <= pixel_column != last_column;
+        pixel_column <= pixel_column + 9'd1;
+      end
+    end
+  end
+
+  // read addresses
+  // The reference columns run on from the block's start column. A block's rows and banks are
+  // fixed for its 16 pixels.
+  logic       address_valid;
+  logic [8:0] address_column;
+  logic [2:0] address_slot;
+  logic       address_sof;
+  logic       address_lane;
+  logic       address_replaced;
+  logic [2:0] address_slot_prev;
+  logic [2:0] address_slot_next;
+  logic [8:0] address_column_prev;
+  logic [8:0] address_column_next;
+  logic       address_odd_prev;
+  logic       address_odd_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_valid <= 1'b0;
+      address_replaced <= 1'b0;
+    end else begin
+      address_valid <= pixel_active;
+      if (block_start) begin
+        address_replaced <= fourth_replaced;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_column <= pixel_column;
+    address_slot <= pixel_slot;
+    address_sof <= pixel_sof;
+    address_lane <= pixel_lane;
+    if (block_start) begin
+      address_slot_prev <= slot_step(pixel_slot, row_offset_prev);
+      address_slot_next <= slot_step(pixel_slot, row_offset_next);
+      address_column_prev <= start_column_prev;
+      address_column_next <= start_column_next;
+      address_odd_prev <= odd_offset_prev;
+      address_odd_next <= odd_offset_next;
+    end else if (pixel_active) begin
+      address_column_prev <= address_column_prev + 9'd1;
+      address_column_next <= address_column_next + 9'd1;
+    end
+  end
+
+  // macro read ports
+  // Stripe words are read at even columns and hold for the odd one. A slot's two halves share a
+  // bank, so bank = slot / 2 and the slot's low bit is the top address bit.
+  logic [2:0] stripe_rd_en;
+  logic [8:0] stripe_rd_addr;
+  logic [2:0] prev_rd_en;
+  logic [8:0] prev_rd_addr;
+  logic [2:0] next_rd_en;
+  logic [8:0] next_rd_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_rd_en <= '0;
+      prev_rd_en <= '0;
+      next_rd_en <= '0;
+    end else begin
+      for (int m = 0; m < 3; m++) begin
+        stripe_rd_en[m] <= address_valid & ~address_column[0] & (address_slot[2:1] == 2'(m));
+        prev_rd_en[m] <= address_valid & address_replaced & (address_slot_prev[2:1] == 2'(m));
+        next_rd_en[m] <= address_valid & address_replaced & (address_slot_next[2:1] == 2'(m));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stripe_rd_addr <= {address_slot[0], address_column[8:1]};
+    prev_rd_addr <= {address_slot_prev[0], address_column_prev[8:1]};
+    next_rd_addr <= {address_slot_next[0], address_column_next[8:1]};
+  end
+
+  // pixel pipeline across the read
+  localparam int STAGES = 4;
+
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_sol;
+  logic [STAGES-1:0] stage_sof;
+  logic [STAGES-1:0] stage_lane;
+  logic [STAGES-1:0] stage_parity;
+  logic [STAGES-1:0] stage_half;
+  logic [STAGES-1:0] stage_odd_column_prev;
+  logic [STAGES-1:0] stage_odd_offset_prev;
+  logic [STAGES-1:0] stage_odd_column_next;
+  logic [STAGES-1:0] stage_odd_offset_next;
+  logic [1:0]        stage_bank_stripe [3];
+  logic [1:0]        stage_bank_prev [3];
+  logic [1:0]        stage_bank_next [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], address_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_sol <= {stage_sol[STAGES-2:0], address_column == 9'd0};
+    stage_sof <= {stage_sof[STAGES-2:0], address_sof & (address_column == 9'd0)};
+    stage_lane <= {stage_lane[STAGES-2:0], address_lane};
+    stage_parity <= {stage_parity[STAGES-2:0], address_column[4]};
+    stage_half <= {stage_half[STAGES-2:0], address_column[0]};
+    stage_odd_column_prev <= {stage_odd_column_prev[STAGES-2:0], address_column_prev[0]};
+    stage_odd_offset_prev <= {stage_odd_offset_prev[STAGES-2:0], address_odd_prev};
+    stage_odd_column_next <= {stage_odd_column_next[STAGES-2:0], address_column_next[0]};
+    stage_odd_offset_next <= {stage_odd_offset_next[STAGES-2:0], address_odd_next};
+    stage_bank_stripe[0] <= address_slot[2:1];
+    stage_bank_prev[0] <= address_slot_prev[2:1];
+    stage_bank_next[0] <= address_slot_next[2:1];
+    for (int s = 1; s < 3; s++) begin
+      stage_bank_stripe[s] <= stage_bank_stripe[s-1];
+      stage_bank_prev[s] <= stage_bank_prev[s-1];
+      stage_bank_next[s] <= stage_bank_next[s-1];
+    end
+  end
+
+  // memories
+  // Writes arrive one pixel a cycle. The even pixel waits beside its macro and the word is written
+  // in the next cycle with the odd one. The write goes ahead even if no odd pixel comes, so the
+  // last pixel of a short line is kept.
+  logic [2:0]  stripe_wr_en;
+  logic [2:0]  prev_wr_en;
+  logic [2:0]  next_wr_en;
+  logic [15:0] stripe_hold [3];
+  logic [15:0] prev_hold [3];
+  logic [15:0] next_hold [3];
+  logic        stripe_pending;
+  logic        prev_pending;
+  logic        next_pending;
+  logic [1:0]  stripe_pending_bank;
+  logic [1:0]  prev_pending_bank;
+  logic [1:0]  next_pending_bank;
+  logic [8:0]  stripe_wr_addr;
+  logic [8:0]  prev_wr_addr;
+  logic [8:0]  next_wr_addr;
+  logic [31:0] stripe_rd_data [3];
+  logic [31:0] prev_rd_data [3];
+  logic [31:0] next_rd_data [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_pending <= 1'b0;
+      prev_pending <= 1'b0;
+      next_pending <= 1'b0;
+    end else begin
+      stripe_pending <= stripe_wr_valid & ~stripe_wr_column[0];
+      prev_pending <= prev_wr_valid & ~prev_wr_column[0];
+      next_pending <= next_wr_valid & ~next_wr_column[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stripe_pending_bank <= stripe_wr_slot[2:1];
+    prev_pending_bank <= prev_wr_slot[2:1];
+    next_pending_bank <= next_wr_slot[2:1];
+    stripe_wr_addr <= {stripe_wr_slot[0], stripe_wr_column[8:1]};
+    prev_wr_addr <= {prev_wr_slot[0], prev_wr_column[8:1]};
+    next_wr_addr <= {next_wr_slot[0], next_wr_column[8:1]};
+  end
+
+  for (genvar m = 0; m < 3; m++) begin : g_write
+    assign stripe_wr_en[m] = stripe_pending & (stripe_pending_bank == 2'(m));
+    assign prev_wr_en[m] = prev_pending & (prev_pending_bank == 2'(m));
+    assign next_wr_en[m] = next_pending & (next_pending_bank == 2'(m));
+
+    always_ff @(posedge clk) begin
+      if (stripe_wr_valid && !stripe_wr_column[0] && stripe_wr_slot[2:1] == 2'(m)) begin
+        stripe_hold[m] <= stripe_wr_pixel;
+      end
+      if (prev_wr_valid && !prev_wr_column[0] && prev_wr_slot[2:1] == 2'(m)) begin
+        prev_hold[m] <= prev_wr_pixel;
+      end
+      if (next_wr_valid && !next_wr_column[0] && next_wr_slot[2:1] == 2'(m)) begin
+        next_hold[m] <= next_wr_pixel;
+      end
+    end
+  end
+
+  rpr_sram_512x32 u_stripe_ram0 (
+    .clk    (clk),
+    .wr_en  (stripe_wr_en[0]),
+    .wr_addr(stripe_wr_addr),
+    .wr_data({stripe_wr_pixel, stripe_hold[0]}),
+    .rd_en  (stripe_rd_en[0]),
+    .rd_addr(stripe_rd_addr),
+    .rd_data(stripe_rd_data[0])
+  );
+
+  rpr_sram_512x32 u_stripe_ram1 (
+    .clk    (clk),
+    .wr_en  (stripe_wr_en[1]),
+    .wr_addr(stripe_wr_addr),
+    .wr_data({stripe_wr_pixel, stripe_hold[1]}),
+    .rd_en  (stripe_rd_en[1]),
+    .rd_addr(stripe_rd_addr),
+    .rd_data(stripe_rd_data[1])
+  );
+
+  rpr_sram_512x32 u_stripe_ram2 (
+    .clk    (clk),
+    .wr_en  (stripe_wr_en[2]),
+    .wr_addr(stripe_wr_addr),
+    .wr_data({stripe_wr_pixel, stripe_hold[2]}),
+    .rd_en  (stripe_rd_en[2]),
+    .rd_addr(stripe_rd_addr),
+    .rd_data(stripe_rd_data[2])
+  );
+
+  rpr_sram_512x32 u_prev_ram0 (
+    .clk    (clk),
+    .wr_en  (prev_wr_en[0]),
+    .wr_addr(prev_wr_addr),
+    .wr_data({prev_wr_pixel, prev_hold[0]}),
+    .rd_en  (prev_rd_en[0]),
+    .rd_addr(prev_rd_addr),
+    .rd_data(prev_rd_data[0])
+  );
+
+  rpr_sram_512x32 u_prev_ram1 (
+    .clk    (clk),
+    .wr_en  (prev_wr_en[1]),
+    .wr_addr(prev_wr_addr),
+    .wr_data({prev_wr_pixel, prev_hold[1]}),
+    .rd_en  (prev_rd_en[1]),
+    .rd_addr(prev_rd_addr),
+    .rd_data(prev_rd_data[1])
+  );
+
+  rpr_sram_512x32 u_prev_ram2 (
+    .clk    (clk),
+    .wr_en  (prev_wr_en[2]),
+    .wr_addr(prev_wr_addr),
+    .wr_data({prev_wr_pixel, prev_hold[2]}),
+    .rd_en  (prev_rd_en[2]),
+    .rd_addr(prev_rd_addr),
+    .rd_data(prev_rd_data[2])
+  );
+
+  rpr_sram_512x32 u_next_ram0 (
+    .clk    (clk),
+    .wr_en  (next_wr_en[0]),
+    .wr_addr(next_wr_addr),
+    .wr_data({next_wr_pixel, next_hold[0]}),
+    .rd_en  (next_rd_en[0]),
+    .rd_addr(next_rd_addr),
+    .rd_data(next_rd_data[0])
+  );
+
+  rpr_sram_512x32 u_next_ram1 (
+    .clk    (clk),
+    .wr_en  (next_wr_en[1]),
+    .wr_addr(next_wr_addr),
+    .wr_data({next_wr_pixel, next_hold[1]}),
+    .rd_en  (next_rd_en[1]),
+    .rd_addr(next_rd_addr),
+    .rd_data(next_rd_data[1])
+  );
+
+  rpr_sram_512x32 u_next_ram2 (
+    .clk    (clk),
+    .wr_en  (next_wr_en[2]),
+    .wr_addr(next_wr_addr),
+    .wr_data({next_wr_pixel, next_hold[2]}),
+    .rd_en  (next_rd_en[2]),
+    .rd_addr(next_rd_addr),
+    .rd_data(next_rd_data[2])
+  );
+
+  // bank select beside the macros, one word a strip goes on
+  logic [31:0] stripe_word;
+  logic [31:0] prev_word;
+  logic [31:0] next_word;
+  logic [7:0]  prev_chroma_last;
+  logic [7:0]  next_chroma_last;
+
+  function automatic logic [31:0] bank_word(input logic [1:0] bank, input logic [31:0] word0,
+                                            input logic [31:0] word1, input logic [31:0] word2);
+    if (bank == 2'd2) begin
+      return word2;
+    end
+    if (bank == 2'd1) begin
+      return word1;
+    end
+    return word0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    stripe_word <= bank_word(stage_bank_stripe[2], stripe_rd_data[0], stripe_rd_data[1],
+                             stripe_rd_data[2]);
+    prev_word <= bank_word(stage_bank_prev[2], prev_rd_data[0], prev_rd_data[1], prev_rd_data[2]);
+    next_word <= bank_word(stage_bank_next[2], next_rd_data[0], next_rd_data[1], next_rd_data[2]);
+    prev_chroma_last <= prev_word[31:24];
+    next_chroma_last <= next_word[31:24];
+  end
+
+  // sample select and average
+  // Chroma comes from column x + (dx & ~1). With an odd offset that is the column left of the
+  // luma one, which for an even luma column is the high half of the word read one cycle earlier.
+  logic [15:0] stripe_sample;
+  logic [7:0]  prev_luma;
+  logic [7:0]  prev_chroma;
+  logic [7:0]  next_luma;
+  logic [7:0]  next_chroma;
+  logic [7:0]  luma_mean;
+  logic [7:0]  chroma_mean;
+  logic [15:0] held_sample;
+  logic [15:0] mean_sample;
+
+  assign stripe_sample = stage_half[STAGES-1] ? stripe_word[31:16] : stripe_word[15:0];
+
+  always_comb begin
+    prev_luma = stage_odd_column_prev[STAGES-1] ? prev_word[23:16] : prev_word[7:0];
+    prev_chroma = stage_odd_column_prev[STAGES-1] ? prev_word[31:24] : prev_word[15:8];
+    if (stage_odd_offset_prev[STAGES-1]) begin
+      prev_chroma = stage_odd_column_prev[STAGES-1] ? prev_word[15:8] : prev_chroma_last;
+    end
+    next_luma = stage_odd_column_next[STAGES-1] ? next_word[23:16] : next_word[7:0];
+    next_chroma = stage_odd_column_next[STAGES-1] ? next_word[31:24] : next_word[15:8];
+    if (stage_odd_offset_next[STAGES-1]) begin
+      next_chroma = stage_odd_column_next[STAGES-1] ? next_word[15:8] : next_chroma_last;
+    end
+  end
+
+  assign luma_mean = 8'(({1'b0, prev_luma} + {1'b0, next_luma} + 9'd1) >> 1);
+  assign chroma_mean = 8'(({1'b0, prev_chroma} + {1'b0, next_chroma} + 9'd1) >> 1);
+
+  logic output_valid;
+  logic output_sol;
+  logic output_sof;
+  logic output_lane;
+  logic output_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else begin
+      output_valid <= stage_valid[STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    output_sol <= stage_sol[STAGES-1];
+    output_sof <= stage_sof[STAGES-1];
+    output_lane <= stage_lane[STAGES-1];
+    output_parity <= stage_parity[STAGES-1];
+    held_sample <= stripe_sample;
+    mean_sample <= {chroma_mean, luma_mean};
+  end
+
+  // east stream, zero between pixels
+  logic [20:0] output_block;
+
+  assign output_block = vector_store[{output_lane, output_parity}];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_sof <= 1'b0;
+      out_sol <= 1'b0;
+      out_pixel <= '0;
+      out_vector <= '0;
+      out_replaced <= 1'b0;
+    end else begin
+      out_valid <= output_valid;
+      out_sof <= output_valid & output_sof;
+      out_sol <= output_valid & output_sol;
+      out_pixel <= '0;
+      out_vector <= '0;
+      out_replaced <= 1'b0;
+      if (output_valid) begin
+        out_pixel <= output_block[20] ? mean_sample : held_sample;
+        out_vector <= output_block[19:0];
+        out_replaced <= output_block[20];
+      end
+    end
+  end
+
+endmodule
