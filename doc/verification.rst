@@ -1,0 +1,288 @@
+RPR verification
+================
+
+RPR is checked at its ports by one self-checking testbench, ``rpr_tb``. It
+holds the block once, as ``dut``, with its default parameters, and plays test
+cases that the reference model writes. Each case gives the register settings,
+the three west streams cycle by cycle and the east stream that must come out.
+The bench drives the streams, compares every output in every cycle, and works
+the register port through its four-phase handshake. Nothing inside ``dut`` is
+looked at, so the same bench runs on the RTL and on netlists.
+
+Testbench
+---------
+
+=======================  =====================================================
+file                     contents
+=======================  =====================================================
+``tb/rpr_tb_pkg.sv``     register map, reset values, case records and error log
+``tb/rpr_tb_stream.sv``  case reader, stream drivers and output checker
+``tb/rpr_tb_host.sv``    register-port host and handshake monitor
+``tb/rpr_tb.sv``         clocks, resets, the block and the runs
+=======================  =====================================================
+
+The package is compiled first and the top last.
+
+``clk`` runs at the period given by ``+period_ns`` (12.121 ns), split into
+whole picoseconds so that the period is exact. ``reg_clk`` runs at 37.037 ns
+and starts 5.3 ns late, so the two clocks drift against each other through
+every run. Both resets start high and fall 1 ns into the run, so asynchronous
+resets see an edge also in a simulator whose variables start at 0. The port
+reset is released first. The core stays in reset for four more ``reg_clk``
+cycles, so ``STATUS.CORE_RESET`` must read 1 at the first access.
+``scan_en``, ``test_mode`` and ``scan_in`` stay at 0.
+
+Cycle numbers
+^^^^^^^^^^^^^
+
+Case cycle ``n`` is the ``clk`` cycle in which a value stands on the pins. An
+input of cycle ``n`` is sampled by the rising edge that ends it, and an output
+of cycle ``n`` is driven by the rising edge that starts it. So a block with one
+register from input to output has a latency of one cycle. The bench drives the
+inputs of cycle ``n`` and reads its outputs on the falling edge inside it,
+where neither can race a rising edge. Cycle 0 is the first falling edge after
+the bench has programmed the registers and read back ``CTRL.ENABLE`` as 1.
+
+The register host also works on falling edges, of ``reg_clk``. It raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, waits for
+``reg_ack``, takes ``reg_rdata``, drops ``reg_req`` and waits for ``reg_ack`` to
+fall. Every wait gives up after 256 ``reg_clk`` cycles and counts an error.
+While no request is up, direction, address and write data carry random values,
+because the port must work from what it captured.
+
+Test cases
+----------
+
+A case is a folder ``tests/cases/<case>/`` of five text files written by the
+reference model's generator. Lines that start with ``#`` and blank lines are
+skipped. Numbers are decimal, pixels and vectors hexadecimal.
+
+===========  =================================================================
+file         one line for
+===========  =================================================================
+config.txt   each setting: ``lags``, ``line_length``, ``line_period``,
+             ``frame_lines``, ``contrast_min``, ``depth``, ``vote_min``, ``p``,
+             ``d`` and ``cycles``, the last cycle of the case
+stripe.txt   each valid stripe cycle: ``cycle sof sol pixel vector phase``
+prev.txt     each valid previous-frame cycle: ``cycle sof sol pixel``
+next.txt     each valid next-frame cycle, as ``prev.txt``
+expect.txt   each output cycle with ``out_valid`` high:
+             ``out_cycle in_cycle sof sol pixel vector replaced mask``
+===========  =================================================================
+
+``in_cycle`` is the cycle at which the source pixel came in, or -1 for a
+column that never came in (the missing end of a short line). The mask says
+which of pixel (bit 0), vector (bit 1) and replaced (bit 2) are compared.
+``sof`` and ``sol`` are always compared.
+
+The bench refuses a case that it cannot read whole. It checks that ``p`` is
+112, that ``d`` is ``3 * line_period + p``, that the cycles in each file rise,
+that nothing is driven or expected after ``cycles``, and that
+``out_cycle - in_cycle`` is ``d`` on every expected line with ``in_cycle`` at 0
+or above. A missing file or key fails the run.
+
+Checks
+------
+
+Output stream
+^^^^^^^^^^^^^
+
+In every cycle of a case the bench compares the east stream with
+``expect.txt``:
+
+* ``out_valid`` is 1 exactly in the listed cycles and 0 in all others,
+* ``out_sof`` and ``out_sol`` match on every listed cycle,
+* ``out_pixel``, ``out_vector`` and ``out_replaced`` match where the mask asks,
+* every ``out_*`` output is 0 in every cycle with ``out_valid`` low.
+
+All comparisons use ``!==``, so an unknown value fails. Between cases, and
+before the first, the outputs must also stay at 0. Each mismatching cycle
+counts once, and the first twelve are printed with the cycle, the field, the
+expected value and the value seen.
+
+Inputs that are not valid carry random values, ``sof``, ``sol`` and the phase
+included, because the block must read them only with their valid.
+
+Latency and throughput
+^^^^^^^^^^^^^^^^^^^^^^
+
+Output pixels are paired with the lines of ``expect.txt`` in order, whatever
+their cycle, and for each pair with a known ``in_cycle`` the bench takes
+``out_cycle - in_cycle - 3 * line_period``. This must be the same for every
+pixel of the run, or the run fails. Because the pairing does not use the
+expected cycle, a latency that is off by a constant is still measured, and
+the cycle check fails on it as well. Every run that plays a case prints the
+value as
+
+::
+
+    FIGURE latency_excess_cycles 112
+
+The specification's limit on it is 128, and sign-off also requires that it be
+equal in all runs.
+
+The workload run prints the output pixels over the stripe cycles with valid,
+which must be 1 for one pixel per cycle:
+
+::
+
+    FIGURE pixels_per_cycle 1.0000
+
+Register port
+^^^^^^^^^^^^^
+
+A monitor samples the port on every falling edge of ``reg_clk`` and counts an
+error when:
+
+* ``reg_ack`` rises while ``rst_n`` is asserted (this one is watched on the edge
+  itself),
+* ``reg_ack`` rises with no request outstanding,
+* ``reg_ack`` falls while ``reg_req`` is still high, outside a port reset,
+* ``reg_ack`` is high while ``reg_rst_n`` is asserted,
+* ``reg_rdata`` is not 0 while no read is acknowledged,
+* ``reg_ack`` is unknown.
+
+The host counts the rises of ``reg_ack`` between raising a request and seeing
+the acknowledge fall, and that count must be exactly one. A request that a
+port reset drops is written off. An acknowledge that comes for it later then
+falls on the next request, which fails its count or its read data.
+
+Runs
+----
+
+Each run is one simulation with ``+test=NAME``. The first nine play the case
+of the same name after a clean power-up.
+
+=============  ================================================================
+run            what it adds
+=============  ================================================================
+workload       two frames of 16 lines at ``L`` 512 and ``T`` 576, textures and
+               noise mixed, and the throughput figure and activity for power
+edges          period-20 textures in blocks 1 and 30 with aliased vectors
+short_line     ``L`` 16, the shortest line, where no lag can be a candidate
+reference      reference rows at the earliest and latest times in their windows,
+               and one row a cycle outside its window in each stream
+phase          phases 0, 6, 16 and 26 with vertical components at and beyond
+               the reach of the strips
+saturate       ``VOTE_MIN`` 63 with blocks whose 64 pixels all vote one lag
+line_timing    stripe lines early and late, short, overlong and stray
+frame_edge     vertical components in the top and bottom block rows against
+               ``FRAME_LINES``
+boundary       the longest line, with textures at both stripe edges, so the
+               vote weights of columns ``F`` and ``G`` count
+core_reset     ``rst_n`` alone, in mid-traffic and in each handshake phase
+port_reset     ``reg_rst_n`` alone in each handshake phase while a case runs
+registers      reset values, read-back, read-only and reserved addresses, W1C
+=============  ================================================================
+
+Core reset
+^^^^^^^^^^
+
+The run programs case ``reset_a`` and plays it. Near the middle of its output
+the host raises a read of ``LINE_PERIOD``, and one ``reg_clk`` cycle later,
+with the read still waiting, ``rst_n`` is asserted just after a ``clk`` edge.
+The outputs must match the case up to that cycle and stay at 0 from then on,
+through the rest of ``reset_a``, which is still driven. After eight
+``reg_clk`` cycles the reset is released. The waiting read must then get
+exactly one acknowledge and the reset value 611, because it is made again once
+the core is out of reset. ``STATUS.CORE_RESET`` must read 1 and clear when 1
+is written to it, and every register must read its reset value.
+
+Two more resets follow in the same run:
+
+* A write of 8 to ``FRAME_LINES`` is acknowledged, and the reset comes while
+  ``reg_req`` is still high. The host drops the request two cycles into the
+  reset. Since the acknowledge was counted, the write was made and then
+  cleared, so a read of ``FRAME_LINES`` raised in the cycle of the release must
+  return 1080.
+* A read of ``ID`` is acknowledged and its request dropped, and the reset
+  comes before ``reg_ack`` falls. A read of ``STATUS`` raised in the cycle of
+  the release must show ``CORE_RESET``.
+
+Each reset checks at its start that the handshake really was in the intended
+phase. At the end the run reprograms the block, enables it and plays case
+``reset_b``, which must match in full.
+
+Port reset
+^^^^^^^^^^
+
+The run plays case ``reset_a`` in full while the host keeps the port busy with
+reads of ``ID``, ``LINE_PERIOD`` and ``STATUS`` and writes that leave the
+frame's configuration as it is (``CTRL`` and ``LINE_PERIOD`` with the values
+already programmed, and a write of 0 to ``STATUS``). At a quarter, half and
+three quarters of the case, ``reg_rst_n`` is asserted alone for four
+``reg_clk`` cycles with a read waiting, with a write acknowledged and its
+request high, and with a read acknowledged and its request dropped. The host
+drops its request with the reset, as a host in the same reset domain would.
+In the cycle of each release it raises a read of ``ID``, which must get
+exactly one acknowledge and the right value, and ``CORE_RESET`` must then read
+0. The video must match in full.
+
+Registers
+^^^^^^^^^
+
+The run reads every register after power-up, then writes all ones, all zeros
+and both alternating patterns to each writable register and reads them back
+through the masks below. It writes ``ID`` and the unused bits of ``STATUS``
+and reads them unchanged, and checks that ``LINE_LENGTH`` reads back 16, 480
+and 512 as written and 16 after 31. Sixteen unlisted addresses (``0x07`` to
+``0xff``, among them ``0x81`` to ``0x86``, which alias the real registers in
+their low bits) are written with ones and must read 0, and every register must
+keep its value through these writes. ``ID`` must read ``0x5250`` in bits 31:16,
+the ``lags`` of the workload case in bits 15:8 and 1 in bits 7:0.
+
+================  ==============  ==========
+register          read mask       reset
+================  ==============  ==========
+``CTRL``          ``0x00000001``  0
+``LINE_LENGTH``   ``0x000003f0``  ``0x200``
+``LINE_PERIOD``   ``0x00001fff``  611
+``FRAME_LINES``   ``0x00000fff``  1080
+``DETECT``        ``0x3f0f0fff``  ``0x10040080``
+``STATUS``        ``0x8000000f``  0
+================  ==============  ==========
+
+For the core's ``STATUS`` bits the bench builds a frame of its own with
+``LINE_LENGTH`` 64, ``LINE_PERIOD`` 256 and ``FRAME_LINES`` 4. Row 2 comes five
+cycles late and row 3 a line period after it, and row 0 of both references
+starts a few cycles before its window closes, so that its last pixels fall
+after the close. All four lines must come out unchanged, ``d`` cycles after
+they came in, with their incoming vectors and ``out_replaced`` low.
+``STATUS`` must then read ``0x7``. Writing 0 must change nothing, writing 1 to
+each bit must clear that bit alone, and writing 1 to bits that are already
+clear must not set them.
+
+Running
+-------
+
+The bench builds in Verilator with ``--binary --timing``, as sign-off builds
+it, together with the RTL, the SRAM models in ``tb/models/`` and the PDK's
+model of ``sky130_fd_sc_hd__sdlclkp``, read as a library with ``FUNCTIONAL``
+and an empty ``UNIT_DELAY`` defined. Sign-off runs it from the project's root
+once for each entry of the bench's plusargs, and adds ``+period_ns`` last. The
+bench also runs in the four-state simulator with the same files. Each run
+prints its simulated time and ends with ``BENCH PASS``, or with ``BENCH FAIL``
+and the number of output mismatches and other errors. A global watchdog ends
+a run that is still going 0.4 ms of simulated time after the cycles its
+cases need.
+
+How the bench reads the specification
+-------------------------------------
+
+A few points that the specification leaves open are read as follows.
+
+* An output of cycle ``n`` is the value driven by the rising edge that starts
+  it, and an input of cycle ``n`` the value sampled by the edge that ends it.
+  ``D`` counts between the two.
+* The handshake rule that the block drops ``reg_ack`` only after ``reg_req``
+  has dropped also holds during a core reset, so an acknowledge caught by
+  ``rst_n`` must stay high until the host drops its request.
+* A port reset clears ``reg_ack`` and ``reg_rdata`` at once, since it is
+  asserted asynchronously, and a port reset alone never sets ``CORE_RESET``,
+  which tells only of core resets.
+* After a core reset only ``CORE_RESET`` is checked in ``STATUS``, because the
+  remaining traffic of the case is driven on into a block that is not enabled,
+  and the specification does not say whether lines outside an accepted frame
+  are checked against the rules.
+* A reference row whose last pixel comes after its window has closed breaks
+  the rules and sets ``PREV_TIMING`` or ``NEXT_TIMING``.
