@@ -12,6 +12,9 @@ PLACE_ROUTE_RUN := $(PLACE_ROUTE) -no_init -no_splash -exit -threads $(THREADS)
 # Simulation
 SIMULATOR := poppy
 SIMULATE := $(SIMULATOR) sim
+# A four-state run of top $(1) with include folders $(2), and the kit's cell models for netlists and clock gates
+SIM_RUN = $(SIMULATE) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --top $(1) $(addprefix -I,$(2))
+SIM_CELL_MODELS = -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify $(CELL_DIR)/verilog/primitives.v -v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
 
 # Equivalence: reference, job and run
 EQUIVALENCE := eqcheck
