@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 
 TOP := rpr
-LAGS ?= 32
+LAGS ?= 40
 THREADS ?= 2
 PYTHON ?= python3
 

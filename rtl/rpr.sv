@@ -1,6 +1,6 @@
 // RPR, the repeated-pattern resolver of one stripe engine
 module rpr #(
-  parameter int LAGS = 32
+  parameter int LAGS = 40
 ) (
   input  logic        clk,
   input  logic        rst_n,
