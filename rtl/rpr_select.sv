@@ -1,0 +1,395 @@
+// Alias selection of every block on the fourth line of a block row, and the block table.
+//
+// Each block's vector waits in a slot until its peak comes. The pair then runs
+// through five stages: neighbour read, neighbour sums with the rounding
+// products, choice among the candidates 0, +1, -1, +2, -2 periods (the first
+// least cost wins), the chosen vector's rounded offset, and the reach check with
+// the table write. The table keeps one entry per block column and serves as the
+// upper neighbour of the next block row.
+module rpr_select (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        peak_valid,
+  input  logic [4:0]  peak_block,
+  input  logic [5:0]  peak_lag,
+  input  logic [10:0] peak_row,
+  input  logic        vec_valid,
+  input  logic [4:0]  vec_block,
+  input  logic [19:0] vec_vector,
+  input  logic        vec_ok,
+  input  logic [9:0]  line_length,
+  input  logic [11:0] frame_lines,
+  input  logic [4:0]  phase,
+  input  logic [4:0]  table_block,
+  output logic [19:0] table_incoming,
+  output logic [19:0] table_corrected,
+  output logic        table_replaced
+);
+
+  // candidate m = 0, +1, -1, +2, -2 in trial order
+  localparam int CANDIDATES = 5;
+
+  // flag of the candidate pair (i, j), i < j
+  function automatic int pair_index(input int i, input int j);
+    return 4 * i + j - 1 - i * (i + 1) / 2;
+  endfunction
+
+  function automatic logic [13:0] magnitude(input logic signed [14:0] value);
+    return value[14] ? 14'(-value) : value[13:0];
+  endfunction
+
+  // the row offset of one reference
+  function automatic logic row_fits(input logic signed [9:0] dy, input logic has_row_above,
+                                    input logic signed [12:0] room_below);
+    return dy >= -10'sd1 && dy <= 10'sd2 && (has_row_above || dy >= 10'sd0) && 13'(dy) <= room_below;
+  endfunction
+
+  // The column offset of one reference. 16bx is even, so the chroma column
+  // (dx & ~1) passes the left edge whenever the luma column does.
+  function automatic logic column_fits(input logic signed [13:0] dx, input logic [4:0] block,
+                                       input logic signed [10:0] block_room);
+    return 15'(dx) >= -$signed({6'b000000, block, 4'b0000}) && 15'(dx) <= 15'(block_room);
+  endfunction
+
+  // table
+  logic [19:0] entry_incoming [32];
+  logic [11:0] entry_corrected_x [32];
+  logic        entry_replaced [32];
+  logic [11:0] left_x;
+
+  // Waiting vectors, one slot per block modulo 4. A row's first vector clears
+  // the other slots, and a peak pairs only with its own block, so a vector or
+  // peak lost on a broken line never pairs across blocks or rows.
+  logic        waiting_valid [4];
+  logic [4:0]  waiting_block [4];
+  logic [19:0] waiting_vector [4];
+  logic        waiting_ok [4];
+  logic [1:0]  slot;
+  logic        paired;
+
+  assign slot = peak_block[1:0];
+  assign paired = peak_valid && waiting_valid[slot] && waiting_block[slot] == peak_block;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        waiting_valid[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (vec_valid && vec_block[1:0] == 2'(i)) begin
+          waiting_valid[i] <= 1'b1;
+        end else if (paired && slot == 2'(i)) begin
+          waiting_valid[i] <= 1'b0;
+        end else if (vec_valid && vec_block == 5'd0) begin
+          waiting_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (vec_valid && vec_block[1:0] == 2'(i)) begin
+        waiting_block[i] <= vec_block;
+        waiting_vector[i] <= vec_vector;
+        waiting_ok[i] <= vec_ok;
+      end
+    end
+  end
+
+  // neighbour read
+  logic        pair_valid;
+  logic [4:0]  pair_block;
+  logic [19:0] pair_vector;
+  logic        pair_ok;
+  logic [5:0]  pair_lag;
+  logic [11:0] pair_up_x;
+  logic [11:0] pair_left_x;
+  logic        pair_has_up;
+  logic        pair_has_left;
+  logic [8:0]  pair_block_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= paired;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (paired) begin
+      pair_block <= peak_block;
+      pair_vector <= waiting_vector[slot];
+      pair_ok <= waiting_ok[slot];
+      pair_lag <= peak_lag;
+      pair_up_x <= entry_corrected_x[peak_block];
+      pair_left_x <= left_x;
+      pair_has_up <= peak_row[10:2] != 9'd0;
+      pair_has_left <= peak_block != 5'd0;
+      pair_block_row <= peak_row[10:2];
+    end
+  end
+
+  // Neighbour sums. With neighbours a and b, |c - a| + |c - b| equals
+  // max(|a - b|, |2c - a - b|), so each candidate needs one difference. A single
+  // neighbour stands in for both, which doubles every cost and keeps the order.
+  logic signed [12:0] incoming_x;
+  logic signed [12:0] first_neighbour;
+  logic signed [12:0] second_neighbour;
+  logic signed [13:0] neighbour_spread;
+
+  always_comb begin
+    incoming_x = $signed({pair_vector[11], pair_vector[11:0]});
+    first_neighbour = pair_has_left ? $signed({pair_left_x[11], pair_left_x})
+                                    : $signed({pair_up_x[11], pair_up_x});
+    second_neighbour = pair_has_up ? $signed({pair_up_x[11], pair_up_x})
+                                   : $signed({pair_left_x[11], pair_left_x});
+    neighbour_spread = 14'(first_neighbour) - 14'(second_neighbour);
+  end
+
+  logic               sum_valid;
+  logic [4:0]         sum_block;
+  logic [19:0]        sum_vector;
+  logic               sum_ok;
+  logic [5:0]         sum_lag;
+  logic               sum_has_neighbour;
+  logic               sum_has_up;
+  logic [8:0]         sum_block_row;
+  logic signed [13:0] sum_offset;
+  logic [11:0]        sum_spread;
+  logic signed [17:0] sum_phase_x;
+  logic signed [13:0] sum_phase_y;
+  logic [10:0]        sum_phase_lag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      sum_block <= pair_block;
+      sum_vector <= pair_vector;
+      sum_ok <= pair_ok;
+      sum_lag <= pair_lag;
+      sum_has_neighbour <= pair_has_left || pair_has_up;
+      sum_has_up <= pair_has_up;
+      sum_block_row <= pair_block_row;
+      sum_offset <= (14'(incoming_x) - 14'(first_neighbour)) + (14'(incoming_x) - 14'(second_neighbour));
+      sum_spread <= neighbour_spread[13] ? 12'(-neighbour_spread) : neighbour_spread[11:0];
+      sum_phase_x <= $signed({1'b0, phase}) * $signed(pair_vector[11:0]) + 18'sd15;
+      sum_phase_y <= $signed({1'b0, phase}) * $signed(pair_vector[19:12]) + 14'sd15;
+      sum_phase_lag <= {1'b0, phase} * {4'd0, pair_lag};
+    end
+  end
+
+  // Choice. Candidates outside -2048..2047 are kept: all five lie within 80 of
+  // vx, so when one leaves the range none can pass the column reach
+  // (|cx| <= L - 16) and the block keeps v whichever of them wins.
+  logic signed [14:0] lag_twice;
+  logic signed [14:0] centre [CANDIDATES];
+  logic [13:0]        distance [CANDIDATES];
+  logic [9:0]         undercut;
+  logic [CANDIDATES-1:0] wins;
+  logic signed [8:0]  round_y;
+  logic signed [9:0]  dy_previous;
+  logic signed [9:0]  dy_next;
+  logic signed [12:0] room_below;
+
+  always_comb begin
+    lag_twice = $signed({8'd0, sum_lag, 1'b0});
+    centre[0] = 15'(sum_offset);
+    centre[1] = 15'(sum_offset) + lag_twice;
+    centre[2] = 15'(sum_offset) - lag_twice;
+    centre[3] = 15'(sum_offset) + (lag_twice <<< 1);
+    centre[4] = 15'(sum_offset) - (lag_twice <<< 1);
+    for (int m = 0; m < CANDIDATES; m++) begin
+      distance[m] = magnitude(centre[m]);
+    end
+
+    // a flag is set where the later candidate of the pair costs less
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (j > i) begin
+          undercut[pair_index(i, j)] = sum_has_neighbour && distance[j] < distance[i]
+                                       && {2'b00, sum_spread} < distance[i];
+        end
+      end
+    end
+
+    for (int m = 0; m < CANDIDATES; m++) begin
+      wins[m] = 1'b1;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (i < m && !undercut[pair_index(i, m)]) begin
+          wins[m] = 1'b0;
+        end
+        if (i > m && undercut[pair_index(m, i)]) begin
+          wins[m] = 1'b0;
+        end
+      end
+    end
+
+    round_y = sum_phase_y[13:5];
+    dy_previous = -10'(round_y);
+    dy_next = $signed({sum_vector[19], sum_vector[19:12]}) - 10'(round_y);
+    room_below = $signed({1'b0, frame_lines}) - $signed({2'b00, sum_block_row, 2'b00}) - 13'sd4;
+  end
+
+  logic               choice_valid;
+  logic [4:0]         choice_block;
+  logic [19:0]        choice_vector;
+  logic               choice_ok;
+  logic [5:0]         choice_lag;
+  logic               choice_alias;
+  logic               choice_negative;
+  logic               choice_double;
+  logic               choice_rows_fit;
+  logic signed [17:0] choice_phase_x;
+  logic [10:0]        choice_phase_lag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+    end else begin
+      choice_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      choice_block <= sum_block;
+      choice_vector <= sum_vector;
+      choice_ok <= sum_ok;
+      choice_lag <= sum_lag;
+      choice_alias <= !wins[0];
+      choice_negative <= wins[2] || wins[4];
+      choice_double <= wins[3] || wins[4];
+      choice_rows_fit <= row_fits(dy_previous, sum_has_up, room_below)
+                         && row_fits(dy_next, sum_has_up, room_below);
+      choice_phase_x <= sum_phase_x;
+      choice_phase_lag <= sum_phase_lag;
+    end
+  end
+
+  // chosen vector and its rounded offset
+  logic signed [12:0] step_x;
+  logic signed [17:0] step_phase;
+  logic signed [17:0] phase_chosen;
+
+  always_comb begin
+    step_x = $signed({7'd0, choice_lag});
+    step_phase = $signed({7'd0, choice_phase_lag});
+    if (choice_double) begin
+      step_x = step_x <<< 1;
+      step_phase = step_phase <<< 1;
+    end
+    if (choice_negative) begin
+      step_x = -step_x;
+      step_phase = -step_phase;
+    end
+    if (!choice_alias) begin
+      step_x = 13'sd0;
+      step_phase = 18'sd0;
+    end
+    phase_chosen = choice_phase_x + step_phase;
+  end
+
+  logic               reach_valid;
+  logic [4:0]         reach_block;
+  logic [19:0]        reach_vector;
+  logic               reach_wanted;
+  logic signed [12:0] reach_x;
+  logic signed [12:0] reach_round;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reach_valid <= 1'b0;
+    end else begin
+      reach_valid <= choice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choice_valid) begin
+      reach_block <= choice_block;
+      reach_vector <= choice_vector;
+      reach_wanted <= choice_ok && choice_alias && choice_rows_fit;
+      reach_x <= $signed({choice_vector[11], choice_vector[11:0]}) + step_x;
+      reach_round <= phase_chosen[17:5];
+    end
+  end
+
+  // column reach and the corrected vector
+  logic signed [13:0] dx_previous;
+  logic signed [13:0] dx_next;
+  logic signed [10:0] block_room;
+  logic               replace;
+  logic [11:0]        corrected_x;
+
+  always_comb begin
+    dx_previous = -14'(reach_round);
+    dx_next = 14'(reach_x) - 14'(reach_round);
+    block_room = $signed({1'b0, line_length}) - 11'sd16 - $signed({2'b00, reach_block, 4'b0000});
+    replace = reach_wanted
+              && column_fits(dx_previous, reach_block, block_room)
+              && column_fits(dx_next, reach_block, block_room);
+    corrected_x = replace ? reach_x[11:0] : reach_vector[11:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reach_valid) begin
+      left_x <= corrected_x;
+    end
+  end
+
+  // table write, one gated clock per entry
+  for (genvar i = 0; i < 32; i++) begin : g_entry
+    logic        entry_clk;
+    logic [19:0] incoming;
+    logic [11:0] stored_x;
+    logic        replaced;
+
+    rpr_clock_gate u_entry_gate (
+      .clk    (clk),
+      .enable (reach_valid && reach_block == 5'(i)),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        incoming <= 20'd0;
+        stored_x <= 12'd0;
+        replaced <= 1'b0;
+      end else begin
+        incoming <= reach_vector;
+        stored_x <= corrected_x;
+        replaced <= replace;
+      end
+    end
+
+    assign entry_incoming[i] = incoming;
+    assign entry_corrected_x[i] = stored_x;
+    assign entry_replaced[i] = replaced;
+  end
+
+  // table read port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_incoming <= 20'd0;
+      table_corrected <= 20'd0;
+      table_replaced <= 1'b0;
+    end else begin
+      table_incoming <= entry_incoming[table_block];
+      table_corrected <= {entry_incoming[table_block][19:12], entry_corrected_x[table_block]};
+      table_replaced <= entry_replaced[table_block];
+    end
+  end
+
+endmodule
