@@ -323,3 +323,111 @@ plus 16 of overlap on each side. ``LINE_PERIOD`` must be at least
 used again and the correlation array runs through its look-ahead between
 lines. ``FRAME_LINES`` is a multiple of 4. Other values give unspecified
 output, but never stop the block.
+
+Size and LAGS
+-------------
+
+The number of lags moves the size most: it sets the correlation array and
+the vote bins, and changes the longest period caught, not the throughput.
+Because a candidate needs a lag on either side, the longest period found is
+``LAGS - 1``. The first synthesis of the whole design (slow corner, flow
+constraints, before the scan swap) gave:
+
+=====  ======  ==========  =========  ===========  ========  ===========
+LAGS   cells   registers   rpr_corr   rpr_select   rpr_vote  logic area
+=====  ======  ==========  =========  ===========  ========  ===========
+28     21,765  5,501       8,709      4,867        2,838     0.236 mm2
+32     22,854  5,697       --         --           3,001     0.247 mm2
+36     24,411  5,950       10,881     4,841        3,404     0.261 mm2
+40     26,400  6,178       12,483     4,884        3,705     0.276 mm2
+=====  ======  ==========  =========  ===========  ========  ===========
+
+Each lag costs about 390 cells (310 in the array and 70 in the vote), against
+the planned 450, and the rest of the design also came out smaller than
+planned. So ``LAGS`` is 40, the end of
+the accepted range, and the design is still about 20% below the planned
+33,000 cells. No logic is added to make up the difference.
+
+The smallest ``LINE_LENGTH`` that yields any period is 32. A period needs
+three valid lags, which holds only for ``9 <= x <= L - 10``, so ``L`` must be
+at least 19. At 32 the longest period found is 15.
+
+Floorplan
+---------
+
+The ten macros cover 2.752 mm2 (nine of 683.1 x 416.54 um and one of
+479.78 x 397.5 um), so they fix the outline. Three rows of three 512x32
+macros stand in the east part of the core: the previous strip on the north
+row, mirrored (MX) so that its read data faces the read channel, the stripe
+delay in the middle and the next strip on the south row, both R0. Every macro
+keeps a channel on each side.
+
+=============================  =========  ===========================================
+channel                        width, um  carries
+=============================  =========  ===========================================
+south and north edge            22        strip writes, from one pixel a cycle
+between next and stripe rows    80        stripe writes and next-strip reads
+between stripe and prev rows    100       both strips' reads, and the output east
+between macro columns           60        the reads' column multiplexers
+east zone                       40        output registers
+=============================  =========  ===========================================
+
+The plan's 40 um inner channels overflowed in global route. Widening them
+took the overflow from 3,600 gcell edges to 1, with the selector moved into
+the west zone (see the run records). The height is then
+3 x 416.54 um of macros plus 22 + 80 + 100 + 22 um of channels.
+
+The west zone holds the vote macro in its south corner, and two placement
+regions stacked north of it: the correlation array beside the ``stripe_*``
+pins and the selector with its block table. Both regions are held to 50%
+density, under the 55% that the zone may reach, because timing repair adds
+buffers later. A 40 um strip along the west pins is kept for the input
+registers. Pins are on met3 on the west and east edges and met2 on the north
+and south edges, in the order of ``flow/pins.order``: ``prev_*`` north,
+``stripe_*`` in the middle and ``next_*`` south on the west edge, ``out_*``
+on the east edge, ``reg_*`` on the north edge over the west zone, ``clk`` and
+``rst_n`` at the middle of the south edge with the scan ports.
+
+With the measured logic (0.28 mm2 at ``LAGS`` 40 before the scan swap), 44%
+utilization would need a core of about 3.4 mm2, which the macros and their
+channels cannot fit into. The core is therefore as small as the macro
+arrangement allows, about 2.87 x 1.48 mm, and utilization is near 23%. This
+is listed as an open target.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge, in the column gap nearest the
+centre, and runs north to the centre of the macro block before it splits east
+and west along the inner channels. Port registers sit on leaves of equal
+depth, and each macro's clock pins are balanced with its capture flops. The
+target is 300 ps of skew across all registers and macro clock pins at ss, so
+that the port registers stay inside sign-off's window around the mean
+arrival, and the project's skew report measures it at every corner.
+``reg_clk`` has its own small tree from the north edge.
+
+Power grid
+----------
+
+The grid uses met1 rails, met4 straps in pairs every 40 um over the logic
+zones and channels, and met5 straps every 54.4 um east-west over the whole
+block, joined to the macros' met4 supply pins. The block is fed only at the
+met5 strap ends on its west and east edges, where the neighbouring stripe
+engines continue the straps. Signals use met1 to met4. Static drop must stay
+within 3% on each rail with every SRAM taken as 10 mW. At the chip level this
+block's share of the drop adds to the grid above it.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan and stitched by
+location after global placement into 8 chains: 7 on ``clk`` and 1 on
+``reg_clk``, so no chain crosses clocks. Clock gates open on ``scan_en``.
+Shift runs at 25 MHz on both clock pins with ``test_mode`` high, which also
+bypasses the reset synchronizers.
+
+Timing at sign-off
+------------------
+
+RPR is one flat level, so sign-off's own timing of the flat layout is the
+block's flat timing, and no separate flat run is needed.
