@@ -10,10 +10,13 @@ source [file join $here rpr.sdc]
 source [file join $here rpr_ports.sdc]
 
 # Test pins
-# Static in use, but timed like the west streams here so that each gets a buffer tree
-set test_pins [get_ports {scan_en test_mode}]
-set_input_delay {*}$clk_edge -max 5.5 $test_pins
-set_input_delay {*}$clk_edge -min 0.0 $test_pins
+# Static in use, but scan_en is timed like the west streams here so that it gets a buffer tree
+set_input_delay {*}$clk_edge -max 5.5 [get_ports scan_en]
+set_input_delay {*}$clk_edge -min 0.0 [get_ports scan_en]
+# test_mode only switches the reset synchronizers' bypass, which no functional or shift path
+# crosses at speed, so like rst_n it keeps a bound of one period and no hold check
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
 
 # Scan ports
 # Also timed here, so that the first and last flop of each chain have a clocked path and get
