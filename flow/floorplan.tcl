@@ -127,7 +127,10 @@ set x_col2 [on_sites [expr {$core_x1 - $floorplan::east_zone - $ram_w}]]
 set x_col1 [on_sites [expr {$x_col2 - $gap - $ram_w}]]
 set x_col0 [on_sites [expr {$x_col1 - $gap - $ram_w}]]
 set west_x1 [expr {$x_col0 - $gap}]
-set x_vote [on_sites [expr {($margin_x + $west_x1 - $vote_w) / 2}]]
+# The vote macro stands flush with the west core edge, which leaves its unit the whole 120 um
+# between the macro and the first column. Centred in the zone, the unit had 60 um on either side
+# and packed the mouth of the write channel to overflow.
+set x_vote $margin_x
 
 source [file join $flow_dir macros.tcl]
 
@@ -143,15 +146,7 @@ foreach {name pattern density} $floorplan::regions {
     if {![llength $members]} {
         fail "no cells match $pattern for the $name region"
     }
-    set area 0.0
-    foreach inst $members {
-        set master [$inst getMaster]
-        set twin_name [scan_twin $master]
-        if {$twin_name ne ""} {
-            set master [$db findMaster $twin_name]
-        }
-        set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-    }
+    set area [placed_area $members]
     set region_y0 $region_y1
     set region_y1 [expr {$region_y0 + ceil($area / $density / $region_w / $row) * $row}]
     if {$region_y1 > $room_y1} {
@@ -163,16 +158,89 @@ foreach {name pattern density} $floorplan::regions {
     dict set region_box $name [list $region_y0 $region_y1]
 
     set region [odb::dbRegion_create $block ${name}_region]
-    odb::dbBox_create $region [um $margin_x] [um $region_y0] [um $west_x1] [um $region_y1]
     set group [odb::dbGroup_create $region ${name}_group]
     foreach inst $members {
         $group addInst $inst
     }
 }
+# Read capture: each macro wrapper's cells (the read-data flops) in a strip along the macro's read
+# pins, so that the half-period read reaches them and they share a clock leaf with the macro.
+# Left free, the capture flops of the outer columns drifted to the bank multiplexer over the
+# middle column and overflowed the read channel there.
+foreach macro [concat $prev $stripe $next $vote] {
+    set name [$macro getName]
+    set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+    set members {}
+    foreach inst [instances_matching $wrapper.*] {
+        if {![[$inst getMaster] isBlock]} {
+            lappend members $inst
+        }
+    }
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {[string match $floorplan::read_pins [[$iterm getMTerm] getName]]} {
+            lappend pins [$iterm getBBox]
+        }
+    }
+    if {![llength $members] || ![llength $pins]} {
+        fail "$name has no wrapper cells or no pins $floorplan::read_pins"
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $pins {to_um [$box xMin]}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $pins {to_um [$box xMax]}]]
+    set pin_y [to_um [[lindex $pins 0] yMin]]
+    set depth [expr {ceil([placed_area $members] / $floorplan::capture_density / ($x1 - $x0) / $row) * $row}]
+    set box [$macro getBBox]
+    if {abs($pin_y - [to_um [$box yMax]]) < abs($pin_y - [to_um [$box yMin]])} {
+        set y0 [expr {$margin_y + ceil(([to_um [$box yMax]] + $floorplan::halo - $margin_y) / $row) * $row}]
+        set y1 [expr {$y0 + $depth}]
+    } else {
+        set y1 [expr {$margin_y + floor(([to_um [$box yMin]] - $floorplan::halo - $margin_y) / $row) * $row}]
+        set y0 [expr {$y1 - $depth}]
+    }
+    puts [format "%s capture region %.0f x %.0f um at %.2f %.2f for %d cells" $wrapper \
+        [expr {$x1 - $x0}] $depth $x0 $y0 [llength $members]]
+    set region [odb::dbRegion_create $block ${wrapper}_capture]
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    set group [odb::dbGroup_create $region ${wrapper}_capture_group]
+    foreach inst $members {
+        $group addInst $inst
+    }
+}
+
 lassign [dict get $region_box corr] corr_y0 corr_y1
 set region_cy [expr {($corr_y0 + $corr_y1) / 2}]
 
 source [file join $flow_dir pins.tcl]
+
+# Region boxes, leaving the strip along the west pins to the input stage. Each region still
+# reaches the west edge over a band of the strip's width at its ends.
+set pins_y0 $core_y1
+set pins_y1 $margin_y
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box xMin] <= [[$block getDieArea] xMin]} {
+            set pins_y0 [expr {min($pins_y0, [to_um [$box yMin]])}]
+            set pins_y1 [expr {max($pins_y1, [to_um [$box yMax]])}]
+        }
+    }
+}
+set band $floorplan::pin_strip
+set strip_x [expr {$margin_x + $band}]
+dict for {name span} $region_box {
+    lassign $span region_y0 region_y1
+    set region [$block findRegion ${name}_region]
+    set strip_y0 [expr {max($pins_y0, $region_y0 + $band)}]
+    set strip_y1 [expr {min($pins_y1, $region_y1 - $band)}]
+    if {$strip_y1 <= $strip_y0} {
+        odb::dbBox_create $region [um $margin_x] [um $region_y0] [um $west_x1] [um $region_y1]
+        continue
+    }
+    odb::dbBox_create $region [um $strip_x] [um $region_y0] [um $west_x1] [um $region_y1]
+    odb::dbBox_create $region [um $margin_x] [um $region_y0] [um $strip_x] [um $strip_y0]
+    odb::dbBox_create $region [um $margin_x] [um $strip_y1] [um $strip_x] [um $region_y1]
+    puts [format "%s region leaves the west strip from %.0f to %.0f um to the input stage" $name $strip_y0 $strip_y1]
+}
 
 # Channel mouths: where a column gap, or the east zone, crosses a channel between macro rows
 set crossings_x [list \

@@ -1,5 +1,7 @@
-# Layout of rpr from the synthesized netlist: floorplan to global route, with the checks of CI
+# Layout of rpr from the synthesized netlist: floorplan to the final DEF and GDS, with the checks of CI
 # Each stage reads the last one's database, so a change restarts the flow at the stage it touches.
+# Stages 1 to 6 place the design and route it globally for CI; 7 to 12 take the placement on to
+# the tree, repair, routing, the ECO round and fill.
 
 ifndef PLACE_ROUTE_RUN
 $(error PLACE_ROUTE_RUN is not set: the tool definitions must be included before the layout)
@@ -28,8 +30,14 @@ $(LAYOUT_KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT *;/ { print "    ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# Cell Liberty of any corner, and the kit's extraction rules of min, nom or max
+CELL_LIB_PATTERN ?= $(dir $(SLOW_LIB))sky130_fd_sc_hd__CORNER.lib
+FAST_LIB ?= $(subst CORNER,ff_n40C_1v95,$(CELL_LIB_PATTERN))
+RC_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.KIND.calibre
+
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
-    PLACED_NETLIST=$(PLACED_NETLIST) SDC_FLOW=$(SDC_FLOW) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+    PLACED_NETLIST=$(PLACED_NETLIST) SDC_FLOW=$(SDC_FLOW) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+    MACRO_LIBS="$(MACRO_LIBS)" CELL_LIB_PATTERN=$(CELL_LIB_PATTERN) RC_RULES=$(RC_RULES) \
     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LAYOUT_MACRO_LEFS="$(LAYOUT_MACRO_LEFS)"
 
 # Each stage depends on its own sections of the settings, which change only when their text does
@@ -70,6 +78,45 @@ $(LAYOUT)/5_place.odb: $(LAYOUT)/4_scan.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)
 $(LAYOUT)/6_groute.odb: $(LAYOUT)/5_place.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/groute.tcl $(call settings_of,route)
 	$(call run_stage,groute,6_groute)
 
+$(LAYOUT)/7_cts.odb: $(LAYOUT)/5_place.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/cts.tcl $(FLOW)/balance.tcl \
+    $(call settings_of,cts)
+	$(call run_stage,cts,7_cts)
+
+$(LAYOUT)/8_repair.odb: $(LAYOUT)/7_cts.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/repair.tcl $(call settings_of,repair)
+	$(call run_stage,repair,8_repair)
+
+$(LAYOUT)/9_global_route.odb: $(LAYOUT)/8_repair.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/global_route.tcl \
+    $(call settings_of,route repair)
+	$(call run_stage,global_route,9_global_route)
+
+$(LAYOUT)/10_detail_route.odb: $(LAYOUT)/9_global_route.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/detail_route.tcl \
+    $(call settings_of,route)
+	$(call run_stage,detail_route,10_detail_route)
+
+$(LAYOUT)/11_eco.odb: $(LAYOUT)/10_detail_route.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/eco.tcl $(FLOW)/balance.tcl \
+    $(call settings_of,eco cts route repair)
+	$(call run_stage,eco,11_eco)
+
+$(LAYOUT)/12_final.odb: $(LAYOUT)/11_eco.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/final.tcl $(call settings_of,final)
+	$(call run_stage,final,12_final)
+
+# The final DEF is the final stage's; the GDS is merged from it by KLayout, with the kit's cell
+# layouts and the SRAMs'
+KLAYOUT ?= klayout
+FINAL_DEF ?= $(LAYOUT)/rpr_final.def
+FINAL_GDS ?= $(LAYOUT)/rpr_final.gds
+CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS ?= $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds)
+GDS_LAYER_MAP ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+$(FINAL_DEF): $(LAYOUT)/12_final.odb
+	ln -f $(LAYOUT)/12_final.def $@
+$(FINAL_GDS): $(FINAL_DEF) $(FLOW)/gds.py $(LAYOUT_MACRO_LEFS)
+	@echo "layout: GDS"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r $(FLOW)/gds.py -rd def=$(FINAL_DEF) -rd out=$@ \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(LAYOUT_MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	    -rd map=$(GDS_LAYER_MAP) > $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LAYOUT)/gds.log
+
 # The placed netlist is written after the database, the DEF is the placement stage's
 $(PLACED_NETLIST): $(LAYOUT)/5_place.odb
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
@@ -87,13 +134,29 @@ $(LAYOUT_PICTURE): $(LAYOUT)/6_groute.odb $(FLOW)/picture.tcl $(call settings_of
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW)/picture.tcl \
 	    > $(LAYOUT)/picture.log 2>&1 || { tail -40 $(LAYOUT)/picture.log; exit 1; }
 
+# Clock skew and insertion delay at every corner, of the last stage with a tree
+SKEW_STAGE ?= 12_final
+SKEW_TARGET ?= 0.300
+skew: $(LAYOUT)/$(SKEW_STAGE).odb $(FLOW)/skew.tcl
+	@$(LAYOUT_ENV) SKEW_STAGE=$(SKEW_STAGE) SKEW_TARGET=$(SKEW_TARGET) $(PLACE_ROUTE_RUN) $(FLOW)/skew.tcl \
+	    > $(LAYOUT)/skew_$(SKEW_STAGE).log 2>&1 || { tail -40 $(LAYOUT)/skew_$(SKEW_STAGE).log; exit 1; }
+	@cat $(LAYOUT)/skew_$(SKEW_STAGE).rpt
+
+# Picture of the routed design
+ROUTED_PICTURE := $(LAYOUT)/rpr_routed.png
+$(ROUTED_PICTURE): $(FINAL_DEF) $(FLOW)/picture_routed.tcl
+	@echo "layout: routed picture"
+	@$(LAYOUT_ENV) FINAL_DEF=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
+	    $(FLOW)/picture_routed.tcl > $(LAYOUT)/picture_routed.log 2>&1 || { tail -40 $(LAYOUT)/picture_routed.log; exit 1; }
+
 # The placed design against the floorplan and scan targets
 floorplan-check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CELL_LEF) $(LAYOUT_MACRO_LEFS) \
 	    --settings $(FLOW)/settings.tcl --pins $(FLOW)/pins.order
 
-.PHONY: layout layout-place layout-groute layout-picture layout-timing floorplan-check clean-layout
+.PHONY: skew layout layout-place layout-groute layout-picture layout-timing layout-final floorplan-check clean-layout
 layout: layout-groute layout-picture layout-timing
+layout-final: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PICTURE)
 layout-place: $(PLACED_DEF) $(PLACED_NETLIST)
 layout-groute: $(LAYOUT)/6_groute.odb
 layout-picture: $(LAYOUT_PICTURE)

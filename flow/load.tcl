@@ -26,9 +26,63 @@ proc read_lefs {} {
     }
 }
 
+# The kit's extraction rules for a corner: RC_RULES names them with KIND for min, nom or max
+proc rc_rules {corner} {
+    string map [list KIND [dict get $::layout::rc_kind $corner]] $::env(RC_RULES)
+}
+
 proc open_stage {name} {
     read_libraries
     read_db [file join $::layout_dir $name.odb]
+}
+
+# Both timing corners: slow for setup, fast for hold as well. The SRAMs have a typical view
+# only, which both corners read; the constraints scale it.
+proc open_stage_corners {name} {
+    define_corners slow fast
+    foreach corner {slow fast} lib [list $::env(SLOW_LIB) $::env(FAST_LIB)] {
+        read_liberty -corner $corner $lib
+        foreach macro_lib $::env(MACRO_LIBS) {
+            read_liberty -corner $corner $macro_lib
+        }
+    }
+    read_db [file join $::layout_dir $name.odb]
+}
+
+# Constraints once the tree stands: port budgets then count from the mean clock arrival, which
+# needs the wires, and the loads that the constraints set need the wires estimated again
+proc read_constraints_propagated {estimate} {
+    set ::clock_tree_built 1
+    estimate_parasitics $estimate
+    read_constraints
+    estimate_parasitics $estimate
+}
+
+# Worst setup slack of the paths that start elsewhere than at the test pins. The flow's
+# constraints time scan_en and test_mode like stream inputs to get them buffer trees, but in
+# either mode of sign-off both are constant, so their paths exist in the flow alone.
+proc functional_slack {corner} {
+    set test_pins [get_ports $::layout::test_pins]
+    set starts [concat [all_registers] [lmap port [all_inputs] {
+        expr {[lsearch -exact [lmap pin $test_pins {get_full_name $pin}] [get_full_name $port]] < 0 ? $port : [continue]}
+    }]]
+    set ends [find_timing_paths -path_delay max -scenes $corner -from $starts -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return 0.0
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
+# Worst setup and hold slack and total negative slack at each corner, on one line
+proc report_corners {label} {
+    set line [format "%-12s" $label]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        append line [format "  %s setup %7.3f tns %9.3f functional %7.3f hold %7.3f" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [functional_slack $corner] [worst_slack -min -scene $corner]]
+    }
+    puts "Timing $line"
 }
 
 proc save_stage {name} {
@@ -51,10 +105,92 @@ proc read_constraints {} {
     }
 }
 
+# Global route with the stage's layer adjustments; returns the count of gcell edges over capacity
+proc global_route_counted {report {adjustments ""}} {
+    if {$adjustments eq ""} {
+        set adjustments $::route::layer_adjustments
+    }
+    foreach {layer adjustment} $adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    clear_overflow
+    global_route -congestion_report_file $report -congestion_iterations $::route::congestion_iterations \
+        -allow_congestion -verbose
+    return [overflow]
+}
+
+# The router marks each gcell edge over capacity in the database, and writes its report only when
+# it marked some; an incremental route that marks none leaves the last route's markers in place,
+# so they are cleared before each route
+proc clear_overflow {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
+proc overflow {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+    puts "Global route: $count gcell edges over capacity"
+    return $count
+}
+
+# Wire values of each corner in the session; a session without corners takes the slow ones
 proc set_wire_values {} {
     set_routing_layers -signal $::layout::signal_layers -clock $::layout::clock_layers
-    set_wire_rc -signal -layer $::layout::signal_rc_layer
-    set_wire_rc -clock -layer $::layout::clock_rc_layer
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        if {[dict exists $::layout::rc_kind $corner]} {
+            set kind [dict get $::layout::rc_kind $corner]
+            set where [list -corner $corner]
+        } else {
+            set kind max
+            set where {}
+        }
+        foreach {layer capacitance resistance} [dict get $::layout::layer_rc $kind] {
+            set_layer_rc -layer $layer -capacitance $capacitance -resistance $resistance {*}$where
+        }
+        foreach {via resistance} $::layout::via_rc {
+            set_layer_rc -via $via -resistance $resistance {*}$where
+        }
+        set_wire_rc -signal -layer $::layout::signal_rc_layer {*}$where
+        set_wire_rc -clock -layer $::layout::clock_rc_layer {*}$where
+    }
+}
+
+# Cells inside a region, new buffers among them, join its group before each legalization. The
+# regions only hold their own cells in, but the legalizer keeps all others out of them and would
+# move a clock or repair buffer by hundreds of microns.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        if {[$group getRegion] eq "NULL"} {
+            continue
+        }
+        set boxes [[$group getRegion] getBoundaries]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach boundary $boxes {
+                if {$x > [$boundary xMin] && $x < [$boundary xMax] && $y > [$boundary yMin] && $y < [$boundary yMax]} {
+                    $group addInst $inst
+                    break
+                }
+            }
+        }
+    }
+}
+
+# Legal placement: tie cells keep a site free each side, and region members stay inside
+proc legalize {} {
+    join_regions
+    set_placement_padding -masters $::layout::tie_cells -left 1 -right 1
+    detailed_placement
 }
 
 proc um {value} {
@@ -73,6 +209,21 @@ proc scan_twin {master} {
         return ""
     }
     return $twin[string range $name [string length $plain] end]
+}
+
+# Cell area of instances once swapped to scan flops
+proc placed_area {insts} {
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set twin_name [scan_twin $master]
+        if {$twin_name ne ""} {
+            set master [$db findMaster $twin_name]
+        }
+        set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+    return $area
 }
 
 proc instances_matching {pattern} {

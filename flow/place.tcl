@@ -17,33 +17,34 @@ global_placement {*}$options
 
 source [file join $flow_dir scan_stitch.tcl]
 
-# The scan enable and other wide nets get their buffer trees here
+# A buffer at every switching port, which sign-off asks for; the scan enable and other wide nets
+# get their buffer trees here
+buffer_ports
+
+# Later timing repair swapped some port buffers for inverter pairs, which leaves logic at the
+# port, so each buffered port's own net is held from here on
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || ![llength [$net getITerms]]} {
+        continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} {
+        $net setDoNotTouch 1
+        incr held
+    }
+}
+puts "Port nets held with their buffers: $held"
 estimate_parasitics -placement
 repair_design
 global_connect
-
-# Cells that the placer left inside a region, the repairs' buffers among them, join its group.
-# The regions only hold their own cells in, but the legalizer keeps all others out of them and
-# would move these by hundreds of microns.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-    set boxes [[$group getRegion] getBoundaries]
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach boundary $boxes {
-            if {$x > [$boundary xMin] && $x < [$boundary xMax] && $y > [$boundary yMin] && $y < [$boundary yMax]} {
-                $group addInst $inst
-                break
-            }
-        }
-    }
-}
-detailed_placement
+legalize
 
 source [file join $flow_dir checks.tcl]
 

@@ -96,6 +96,31 @@ proc first_sync_stage {inst clock} {
     return 0
 }
 
+# A chain's last flop drives scan_out in functional mode too, so it must be cleared by a reset
+# that is asserted asynchronously: a flop without one leaves scan_out unknown after reset.
+proc has_async_reset {inst} {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set tied 0
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal] && [string match *conb* [[[$candidate getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc fit_to_end {inst clock} {
+    expr {[has_async_reset $inst] && ![first_sync_stage $inst $clock]}
+}
+
 # Scan flops by clock: {inst x y falling}
 set by_clock {}
 foreach inst [$block getInsts] {
@@ -156,18 +181,19 @@ foreach clock $clocks {
         set last [expr {($strip + 1) * $total / $count - 1}]
         set order [serpentine [lrange $flops $first $last]]
 
-        # Swap a synchronizer off the end for the nearest flop before it on the same edge
+        # End on a flop with an asynchronous reset that is no synchronizer's first stage: the
+        # nearest one before the end on the same edge moves there
         set end [expr {[llength $order] - 1}]
-        if {[first_sync_stage [lindex $order end 0] $clock]} {
+        if {![fit_to_end [lindex $order end 0] $clock]} {
             for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
                 set flop [lindex $order $other]
-                if {[lindex $flop 3] == [lindex $order end 3] && ![first_sync_stage [lindex $flop 0] $clock]} {
+                if {[lindex $flop 3] == [lindex $order end 3] && [fit_to_end [lindex $flop 0] $clock]} {
                     set order [linsert [lreplace $order $other $other] end $flop]
                     break
                 }
             }
             if {$other < 0} {
-                fail "every flop of a $clock chain is a synchronizer's first stage"
+                fail "no flop of a $clock chain on the last one's edge has an asynchronous reset and can end it"
             }
         }
         set middle_x 0.0

@@ -23,11 +23,38 @@ namespace eval layout {
     variable signal_layers met1-met4
     variable clock_layers met3-met4
     variable signal_rc_layer met2
-    variable clock_rc_layer met4
+    variable clock_rc_layer met3
+
+    # Wire values for estimates, fitted by correlate_rc.py to this block routed and extracted with
+    # the kit's rules: layer, pF/um, kohm/um. The technology LEF gives less than half this
+    # capacitance, and a tree built on it came out 0.7 ns skewed once routed.
+    variable layer_rc {
+        max {met1 1.731e-4 1.562e-3 met2 1.692e-4 1.658e-3 met3 1.679e-4 1.926e-4 met4 1.484e-4 2.448e-4}
+        nom {met1 1.604e-4 1.135e-3 met2 1.476e-4 1.232e-3 met3 1.565e-4 1.315e-4 met4 1.322e-4 1.837e-4}
+        min {met1 1.440e-4 8.342e-4 met2 1.328e-4 9.315e-4 met3 1.398e-4 8.769e-5 met4 1.234e-4 1.399e-4}
+    }
+    # Rules of each corner: slow and fast in the flow, and the library corners of the skew report
+    variable rc_kind {
+        slow max fast min
+        ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min
+    }
+    variable via_rc {via 1.17e-2 via2 2.84e-3 via3 4.22e-3}
 
     variable dont_use {
         sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     }
+
+    # Corners of the skew report
+    variable skew_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+
+    # Stream ports, whose registers the skew report follows apart
+    variable stream_ports {stripe_* prev_* next_* out_*}
+
+    # Static pins in either mode of sign-off
+    variable test_pins {scan_en test_mode}
+
+    # A tie cell that abuts some cells breaks the kit's npc.2 rule, so it keeps a site free each side
+    variable tie_cells {sky130_fd_sc_hd__conb_1}
 }
 
 # Floorplan
@@ -70,6 +97,14 @@ namespace eval floorplan {
         corr {u_corr.*} 0.50
         select {u_select.*} 0.50
     }
+    # The regions leave a strip this wide along the west pins to the input stage that registers
+    # them. Covering the pins, they pushed that stage to their edges, and its port nets ran
+    # 300 um up the west edge through the selector's corner.
+    variable pin_strip 40.0
+
+    # Read capture flops in a strip beside each macro's read data pins
+    variable read_pins {dout1*}
+    variable capture_density 0.50
 
     # Pins
     variable pin_order pins.order
@@ -115,15 +150,89 @@ namespace eval scan {
 
 # Placement
 namespace eval place {
-    variable density 0.55
+    # Under the west zone's 55%, since timing-driven placement adds some 13% of buffers and
+    # sizing, and the channels carry the east-west traffic besides their own cells
+    variable density 0.50
     variable timing_driven 1
     variable routability_driven 0
     variable seed 1
 }
 
+# Clock tree
+namespace eval cts {
+    variable root_buffer sky130_fd_sc_hd__clkbuf_16
+    variable buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    variable macro_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+    # No skew on purpose: the port budgets count from the mean arrival, and sign-off holds port
+    # registers near it. With a limit above 0 the builder spent 600 ps on timing.
+    variable max_skew 0
+    variable ndr root_only
+    # Sign-off allows 150 ps at register clock pins at tt. The builder's own aim of 163 ps at ss
+    # came out at 230 ps at tt once routed in the dense west zone, and this one at 206 ps.
+    variable max_sink_slew 0.16
+    variable macro_clock_pins {clk*}
+
+    # Leaf balancing: delay cells with a first guess of their delay at ss in ns, the spread
+    # left at the leaves, and the rounds of insertion
+    variable delay_cells {
+        sky130_fd_sc_hd__clkbuf_16 0.30 sky130_fd_sc_hd__clkbuf_4 0.31 sky130_fd_sc_hd__clkbuf_1 0.24
+        sky130_fd_sc_hd__clkdlybuf4s15_1 0.55 sky130_fd_sc_hd__clkdlybuf4s25_1 0.75
+        sky130_fd_sc_hd__clkdlybuf4s50_1 1.10
+    }
+    variable balance_tolerance 0.03
+    variable balance_rounds 6
+    # leaf drivers from small to large, for steps finer than a cell; a clkbuf_4 on a full leaf
+    # passed the slew limit once routed, so the smallest is clkbuf_8
+    variable driver_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    # a leaf driver shrunk to clkbuf_8 gave up to 204 ps at tt once routed, so only small leaves shrink
+    variable shrink_fanout 8
+    # delay cells whose output edge is too slow to drive another of them
+    variable slow_delay_cells sky130_fd_sc_hd__clkdlybuf4s*
+}
+
+# Repair after the tree
+namespace eval repair {
+    # Global routes read some 0.6 ns worse than the placement's estimates on the longest paths, so
+    # the repair after the tree keeps that in hand, and the one on the routes needs no margin
+    variable setup_margin_placed 0.6
+    variable setup_margin_routed 0.0
+    variable hold_margin 0.10
+}
+
 # Global route
 namespace eval route {
     # met1 is mostly cell pins and met2 their access, so both keep a larger share back
-    variable layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+    variable layer_adjustments {met1 0.40 met2 0.30 met3 0.10 met4 0.10}
+    # After the tree the detailed router gets the design, and it closes with less held back: the
+    # first route of this block went clean in five passes
+    variable detail_layer_adjustments {met1 0.30 met2 0.25 met3 0.05 met4 0.05}
     variable congestion_report congestion.rpt
+    variable congestion_iterations 50
+
+    # Antennas, with a margin under the kit's ratios
+    variable diode_cell sky130_fd_sc_hd__diode_2
+    variable antenna_margin 30
+
+    # Detailed route: layers, threads, and what global route must reach first
+    variable bottom_layer met1
+    variable top_layer met4
+    variable detail_threads 8
+    variable end_iteration 64
+    # nearly met: 2% of the clk period, which the repair on extracted wires after routing takes up
+    variable least_setup -0.25
+    variable least_hold -0.02
+}
+
+# ECO on the routed database: the spread of clock leaves at ss that it leaves alone, and its
+# rounds of balancing
+namespace eval eco {
+    variable leaf_spread 0.20
+    variable balance_rounds 1
+    # the first round's delays are those guessed for placement; routed cells came out slower
+    variable first_caution 1.3
+}
+
+# Final
+namespace eval final {
+    variable fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 }

@@ -393,11 +393,16 @@ def main():
             region_faults.append(f"{len(outside)} {name} cells outside their region, such as {outside[0]}")
         if any(b[0] < core[0] - 1e-6 or b[2] > west_x1 + 1e-6 for b in boxes):
             region_faults.append(f"the {name} region leaves the west zone")
-        if not any(b[0] <= core[0] + 1e-6 for b in boxes):
-            region_faults.append(f"the {name} region does not reach the west edge")
+        # The region's main body must start at the strip kept free for the west pins' input stage.
+        # A band at its ends that reaches the edge does not count, since the body could lie far east.
+        strip = number("floorplan::pin_strip")
+        tallest = max(b[3] - b[1] for b in boxes)
+        body = [b for b in boxes if b[3] - b[1] >= tallest - 1e-6]
+        if not all(b[0] <= core[0] + strip + 1e-6 for b in body):
+            region_faults.append(f"the {name} region does not start within the {strip:.0f} um pin strip at the west edge")
         region_notes.append(f"{len(members)} {name} cells")
     report.check(not region_faults, "west-zone regions",
-                 "; ".join(region_faults) or ", ".join(region_notes) + " inside their regions at the west edge")
+                 "; ".join(region_faults) or ", ".join(region_notes) + " inside their regions, which start within the pin strip at the west edge")
     taps_by_row = collections.defaultdict(list)
     for name, box, _, kind in placed:
         if "WELLTAP" in kind:

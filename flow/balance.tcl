@@ -1,0 +1,182 @@
+# Leaf balancing after the tree builder: each leaf net whose sinks see the clock early gets a
+# delay cell in front of its driver, until every leaf is within the tolerance of the latest one.
+# The builder leaves its leaves spread over 0.5 ns at ss on this floorplan, more than the skew
+# that the clock plan allows.
+
+# Scene whose latency is balanced; empty in a session of one corner
+set balance_scene ""
+
+# Midway latency of a clock pin, or "" where the clock does not reach it
+proc pin_latency {pin} {
+    set scene [expr {$::balance_scene eq "" ? {} : [list -scene $::balance_scene]}]
+    with_output_to_variable text { report_arrival {*}$scene -digits 5 $pin }
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# Leaf nets of one clock: {net {driver input pin, mean sink latency}}
+proc clock_leaves {clock} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        set iterm [$inst findITerm [get_name [$pin port]]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        # the clock gates' own pins belong to the tree above them
+        if {[string match *clkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict lappend sinks [[$iterm getNet] getName] [get_full_name $pin]
+    }
+    set leaves {}
+    dict for {name pins} $sinks {
+        set net [$block findNet $name]
+        set input ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            foreach candidate [$driver getITerms] {
+                if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+                    set input "[$driver getName]/[[$candidate getMTerm] getName]"
+                }
+            }
+        }
+        if {$input eq ""} {
+            continue
+        }
+        set values {}
+        foreach pin $pins {
+            set value [pin_latency $pin]
+            if {$value ne ""} {
+                lappend values $value
+            }
+        }
+        if {[llength $values]} {
+            dict set leaves $name [list $input [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
+    }
+    return $leaves
+}
+
+# Name of an instance that a command returned, as a timer object or a database one
+proc instance_name {object} {
+    if {[string match *dbInst* $object]} {
+        return [$object getName]
+    }
+    return [get_full_name $object]
+}
+
+# Latest and earliest leaf of a clock
+proc leaf_span {leaves} {
+    set times [lmap {name leaf} $leaves {lindex $leaf 1}]
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# One pass over the leaves: each leaf that is early on the target by more than the tolerance gets
+# the delay cell that comes nearest its deficit without passing it, or, for a deficit under any
+# cell's delay, a smaller driver. Returns the new cells as {name cell}, and the count resized.
+proc balance_pass {leaves target tolerance delay} {
+    set block [ord::get_db_block]
+    set inserted {}
+    set resized 0
+    dict for {name leaf} $leaves {
+        lassign $leaf input latency
+        set deficit [expr {$target - $latency}]
+        set driver [$block findInst [lindex [split $input /] 0]]
+        set output_net [$block findNet $name]
+        set size [lsearch -exact $::cts::driver_sizes [[$driver getMaster] getName]]
+        # a leaf that came out later than the target gets a larger driver
+        if {$deficit < -$tolerance} {
+            if {$size >= 0 && $size < [llength $::cts::driver_sizes] - 1} {
+                replace_cell [$driver getName] [lindex $::cts::driver_sizes [expr {$size + 1}]]
+                incr resized
+            }
+            continue
+        }
+        if {$deficit <= $tolerance} {
+            continue
+        }
+        # A delay cell driving another gives the second one an edge slower than the slew limit,
+        # so a leaf behind one gets a plain buffer
+        set upstream ""
+        foreach iterm [[[$driver findITerm [lindex [split $input /] 1]] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upstream [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        set best ""
+        dict for {cell time} $delay {
+            if {[string match $::cts::slow_delay_cells $cell] && [string match $::cts::slow_delay_cells $upstream]} {
+                continue
+            }
+            set time [expr {$time * $::balance_caution}]
+            if {$time <= $deficit && ($best eq "" || abs($deficit - $time) < abs($deficit - [dict get $delay $best] * $::balance_caution))} {
+                set best $cell
+            }
+        }
+        if {$best eq ""} {
+            if {$size > 0 && $deficit > 2 * $tolerance && [llength [$output_net getITerms]] <= $::cts::shrink_fanout + 1} {
+                replace_cell [$driver getName] [lindex $::cts::driver_sizes [expr {$size - 1}]]
+                incr resized
+            }
+            continue
+        }
+        set box [$driver getBBox]
+        set buffer [insert_buffer -buffer_cell $best -load_pins [get_pins $input] \
+            -location [list [to_um [$box xMin]] [to_um [$box yMin]]] \
+            -buffer_name clock_delay_$::balance_count -net_name clock_delay_$::balance_count]
+        lappend inserted [list [instance_name $buffer] $best]
+        incr ::balance_count
+    }
+    puts "Balance: [llength $inserted] delay cells, $resized drivers made smaller"
+    return [list $inserted $resized]
+}
+set balance_count 0
+# Delays in the table count this much more while they are guesses, so that a cell rarely
+# overshoots: a leaf made later than the target can only be mended by a larger driver
+set balance_caution 1.0
+
+# What each kind of inserted cell gave, into the table of delays
+proc measured_delays {inserted delay} {
+    set measured {}
+    foreach pair $inserted {
+        lassign $pair name cell
+        set input [pin_latency [get_pins $name/A]]
+        set output [pin_latency [get_pins $name/X]]
+        if {$input ne "" && $output ne ""} {
+            dict lappend measured $cell [expr {$output - $input}]
+        }
+    }
+    dict for {cell times} $measured {
+        dict set delay $cell [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $delay
+}
+
+# Rounds of passes, each followed by the command that brings the wires up to date. The target
+# stays the latest leaf of the tree as it came: a leaf made later than that would move it for all.
+proc balance_clock {clock cells tolerance rounds refresh} {
+    set delay [dict create {*}$cells]
+    set leaves [clock_leaves $clock]
+    lassign [leaf_span $leaves] earliest target
+    for {set round 1} {$round <= $rounds} {incr round} {
+        lassign [leaf_span $leaves] earliest latest
+        puts [format "Balance %s round %d: %d leaves from %.3f to %.3f ns, target %.3f" $clock $round \
+            [dict size $leaves] $earliest $latest $target]
+        lassign [balance_pass $leaves $target $tolerance $delay] inserted resized
+        if {![llength $inserted] && !$resized} {
+            break
+        }
+        uplevel #0 $refresh
+        set delay [measured_delays $inserted $delay]
+        set leaves [clock_leaves $clock]
+    }
+    lassign [leaf_span $leaves] earliest latest
+    puts [format "Balance %s: leaves from %.3f to %.3f ns" $clock $earliest $latest]
+}

@@ -1,0 +1,35 @@
+# Detailed route on met1 to met4, once global route has no overflow and timing nearly met
+source [file join [file dirname [info script]] load.tcl]
+
+set status [open [file join $layout_dir 9_global_route.status]]
+set found [dict create {*}[read $status]]
+close $status
+if {[dict get $found overflow] > 0} {
+    fail "global route left [dict get $found overflow] gcell edges over capacity"
+}
+# Setup counts without the paths from the test pins, which sign-off holds constant
+if {[dict get $found setup] < $route::least_setup || [dict get $found hold] < $route::least_hold} {
+    fail "timing at global route is too far off for detailed routing: setup [dict get $found setup], hold [dict get $found hold]"
+}
+
+open_stage_corners 9_global_route
+set_wire_values
+read_constraints_propagated -global_routing
+
+# The count of threads is pinned, so that runs repeat
+set_thread_count $route::detail_threads
+set drc [file join $layout_dir route_drc.rpt]
+file delete $drc
+detailed_route -bottom_routing_layer $route::bottom_layer -top_routing_layer $route::top_layer \
+    -output_drc $drc -droute_end_iter $route::end_iteration -verbose 1
+
+set violations 0
+if {[file exists $drc]} {
+    set file [open $drc]
+    set violations [regexp -all {violation type} [read $file]]
+    close $file
+}
+puts "Router violations after detailed route: $violations"
+set antennas [check_antennas]
+puts "Antenna violations after detailed route: $antennas"
+save_stage 10_detail_route

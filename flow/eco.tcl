@@ -1,0 +1,136 @@
+# ECO round on the routed database, run only where the extracted wires show a miss: clock leaves
+# over the skew target, or setup or hold
+source [file join [file dirname [info script]] load.tcl]
+source [file join $flow_dir balance.tcl]
+open_stage_corners 10_detail_route
+set_wire_values
+set block [ord::get_db_block]
+
+# Both corners from the kit's rules, read again after the constraints set their loads
+proc extract_corners {} {
+    foreach corner {slow fast} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file [rc_rules $corner]
+        set spef [file join $::layout_dir eco_$corner.spef]
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+}
+extract_corners
+set ::clock_tree_built 1
+read_constraints
+extract_corners
+report_corners "routed"
+
+# Pins over their slew limit at either corner
+proc slew_misses {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    return [llength [lsearch -all -inline [split $text \n] *VIOLATED*]]
+}
+
+# Cells as they stand, to find the nets that an edit touches
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+
+# Everything but new and resized cells stays put; the nets of all that changed lose their wires
+# and are routed again
+proc route_changes {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+    global_route -end_incremental -congestion_report_file [file join $::layout_dir congestion_eco.rpt] -allow_congestion
+    set_thread_count $::route::detail_threads
+    detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
+        -output_drc [file join $::layout_dir route_drc_eco.rpt] -droute_end_iter $::route::end_iteration -verbose 0
+    extract_corners
+    puts "ECO: [dict size $touched] nets routed again"
+}
+
+# Clock leaves against the target at the slow corner
+set balance_scene slow
+set leaves [clock_leaves clk]
+lassign [leaf_span $leaves] earliest latest
+puts [format "ECO: clk leaves from %.3f to %.3f ns at the slow corner" $earliest $latest]
+set skew_miss [expr {$latest - $earliest > $eco::leaf_spread}]
+set timing_miss [expr {[functional_slack slow] < 0 || [worst_slack -min] < 0 || [slew_misses]}]
+if {!$skew_miss && !$timing_miss} {
+    puts "ECO: nothing to mend"
+    save_stage 11_eco
+    exit
+}
+
+# Leaf balancing on the extracted wires, each round routed and extracted again. The target
+# stays the latest leaf as routed.
+set delay [dict create {*}$cts::delay_cells]
+set target $latest
+for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
+    set before [cell_states]
+    global_route -start_incremental
+    set balance_caution [expr {$round == 1 ? $eco::first_caution : 1.0}]
+    lassign [balance_pass $leaves $target $cts::balance_tolerance $delay] inserted resized
+    route_changes $before
+    set delay [measured_delays $inserted $delay]
+    set leaves [clock_leaves clk]
+    lassign [leaf_span $leaves] earliest latest
+    puts [format "ECO round %d: clk leaves from %.3f to %.3f ns" $round $earliest $latest]
+    report_corners "eco $round"
+    if {$latest - $earliest <= $eco::leaf_spread} {
+        break
+    }
+}
+
+# Timing and slew on what is left
+if {[functional_slack slow] < 0 || [worst_slack -min] < 0 || [slew_misses]} {
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup_margin 0 -hold_margin $repair::hold_margin
+    route_changes $before
+    report_corners "eco timing"
+}
+
+set violations 0
+set drc [file join $layout_dir route_drc_eco.rpt]
+if {[file exists $drc]} {
+    set file [open $drc]
+    set violations [regexp -all {violation type} [read $file]]
+    close $file
+}
+puts "Router violations after the ECO: $violations"
+puts "Antenna violations after the ECO: [check_antennas]"
+save_stage 11_eco
