@@ -151,7 +151,10 @@ Runs
 ----
 
 Each run is one simulation with ``+test=NAME``. The first nine play the case
-of the same name after a clean power-up.
+of the same name after a clean power-up. Four of them then play further cases
+(second table). Each further case is loaded, the registers are programmed and
+the block is enabled again, with no reset in between, so the outputs must stay
+at 0 from the end of one case to the first output of the next.
 
 =============  ================================================================
 run            what it adds
@@ -165,7 +168,9 @@ reference      reference rows at the earliest and latest times in their windows,
 phase          phases 0, 6, 16 and 26 with vertical components at and beyond
                the reach of the strips
 saturate       ``VOTE_MIN`` 63 with blocks whose 64 pixels all vote one lag
-line_timing    stripe lines early and late, short, overlong and stray
+line_timing    stripe lines early and late, short, overlong and stray, and a
+               line cut after 40 pixels by the next, so the two leave back to
+               back
 frame_edge     vertical components in the top and bottom block rows against
                ``FRAME_LINES``
 boundary       the longest line, with textures at both stripe edges, so the
@@ -174,6 +179,38 @@ core_reset     ``rst_n`` alone, in mid-traffic and in each handshake phase
 port_reset     ``reg_rst_n`` alone in each handshake phase while a case runs
 registers      reset values, read-back, read-only and reserved addresses, W1C
 =============  ================================================================
+
+==============  ============  ==================================================
+case            played by     what it adds
+==============  ============  ==================================================
+short_line_32   short_line    ``L`` 32, the shortest line with periods, and
+                              block 0 replaced in block row 1
+reference_gaps  reference     ``L`` 512 with block 0 replaced from column 0 of
+                              the previous frame, previous rows early in their
+                              windows so that idle cycles follow them, a
+                              previous row that pauses, a row of each stream
+                              that stops one pixel short, and block 0 of the
+                              bottom block row one row out of reach
+vote_ties       saturate      blocks whose two strongest lags tie or differ by
+                              one, with odd and even counts, at every level of
+                              the peak search, and blocks whose highest count
+                              is ``VOTE_MIN`` or one less
+detect_edge     saturate      square waves whose contrast is exactly
+                              ``CONTRAST_MIN``, and ``DEPTH`` 0, so that only a
+                              sum of exactly 0 is deep
+tall_frame      frame_edge    a whole frame of 1032 lines at ``L`` 32 and
+                              ``T`` 256, with replaced blocks in block rows 1,
+                              2, 100, 256 and 257, a previous row a cycle early
+                              under block row 2, and block 0 of the bottom
+                              block row out of reach
+==============  ============  ==================================================
+
+Exact ties are rare in natural textures, so the generator builds
+``vote_ties``. Around each target block it draws lines that hold one texture,
+the other, or a split between them, and keeps four whose counts in the block
+stand as the table asks. The square waves of ``detect_edge`` step by exactly
+100, so every sum is a multiple of 100 and the contrast is 1600 wherever the
+window lies inside one wave.
 
 Core reset
 ^^^^^^^^^^
@@ -264,7 +301,8 @@ bench also runs in the four-state simulator with the same files. Each run
 prints its simulated time and ends with ``BENCH PASS``, or with ``BENCH FAIL``
 and the number of output mismatches and other errors. A global watchdog ends
 a run that is still going 0.4 ms of simulated time after the cycles its
-cases need.
+cases need. All twelve runs take about 6 s together in Verilator, half of it
+the tall frame.
 
 How the bench reads the specification
 -------------------------------------
@@ -286,3 +324,12 @@ A few points that the specification leaves open are read as follows.
   are checked against the rules.
 * A reference row whose last pixel comes after its window has closed breaks
   the rules and sets ``PREV_TIMING`` or ``NEXT_TIMING``.
+* A frame has ``FRAME_LINES`` lines, so ``FRAME_LINES`` above 1023 is tested
+  with a whole frame of that height, not with a short frame.
+* A line that breaks the timing rules moves at most a few cycles, or comes
+  early to cut the line before it short while the fourth line of its block
+  row stays on time. The specification does not say how far a line may move
+  before the block rows around it are affected. A row more than about ``P``
+  cycles late closes the window of a reference row after the line two rows
+  above has already left, and a fourth line far ahead of its time rewrites the
+  block table while the block row above is still leaving.

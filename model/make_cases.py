@@ -11,6 +11,10 @@ MARGIN = 64
 PERIODIC = ("texture", "faint", "noisy")
 FIRST_SOF = 32
 
+# square waves step by exactly this much, so their sums are multiples of it
+SQUARE_LOW = 70
+SQUARE_STEP = 100
+
 
 # configuration
 
@@ -50,7 +54,11 @@ def image(rng, length, frame_lines, bands, row_offsets=True):
             left = 0 if index == 0 else start + MARGIN
             right = width if index == len(regions) - 1 else end + MARGIN
             shape = (bottom - top, right - left)
-            if kind in PERIODIC:
+            if kind == "square":
+                wave = SQUARE_LOW + SQUARE_STEP * (columns[left:right] % period < period // 2)
+                offset = rng.integers(-6, 7, size=(shape[0], 1)) if row_offsets else 0
+                plane[top:bottom, left:right] = wave[None, :] + offset
+            elif kind in PERIODIC:
                 scale = rng.uniform(0.08, 0.2) if kind == "faint" else 1.0
                 wave = waveform(rng, period, scale)[columns[left:right] % period]
                 offset = rng.integers(-6, 7, size=(shape[0], 1)) if row_offsets else 0
@@ -62,8 +70,11 @@ def image(rng, length, frame_lines, bands, row_offsets=True):
                 plane[top:bottom, left:right] = rng.integers(0, 256, size=shape)
             else:
                 plane[top:bottom, left:right] = rng.integers(40, 220)
+    return with_chroma(rng, plane)
 
-    # chroma
+
+def with_chroma(rng, plane):
+    height, width = plane.shape
     row_index, column_index = np.mgrid[0:height, 0:width]
     chroma = 128 + 40 * np.sin(column_index / 23.0 + row_index / 7.0) + rng.integers(-8, 9, size=(height, width))
     return np.clip(np.rint(chroma), 0, 255).astype(np.int64) << 8 | plane
@@ -94,9 +105,9 @@ def uniform_vectors(config, vector):
 
 # region layouts
 
-def mixed_regions(rng, length, lags):
+def mixed_regions(rng, length, lags, start=0):
     regions = []
-    x = 0
+    x = start
     while x < length:
         kind = str(rng.choice(["texture", "faint", "noisy", "noise", "flat"], p=[0.4, 0.1, 0.15, 0.2, 0.15]))
         blocks = rng.integers(1, 4) if kind in ("noise", "flat") else rng.integers(3, 8)
@@ -193,10 +204,12 @@ def stripe_events(rng, frames, sols, config, lines=None, junk_phase=False):
     return events
 
 
-def reference_events(rng, frames, sols, config, key, offset=None):
+def reference_events(rng, frames, sols, config, key, offset=None, gaps=None):
     # offset(frame, row, room) -> first cycle after the window opens; room is the latest allowed
+    # gaps: (frame, row) -> (column, cycles), valid drops for that many cycles ahead of the column
     length = config["line_length"]
     period = config["line_period"]
+    gaps = gaps or {}
     flat = sorted(cycle for rows in sols for cycle in rows)
     events = []
     for index, (data, rows) in enumerate(zip(frames, sols)):
@@ -204,11 +217,101 @@ def reference_events(rng, frames, sols, config, key, offset=None):
             later = [cycle for cycle in flat if cycle > opening]
             closing = min(opening + period, later[0]) if later else opening + period
             room = closing - opening - length
+
+            # A window shorter than a line gets only what fits, so the row cannot run into the next one.
+            count = length if room >= 0 else closing - opening
+            room = max(room, 0)
             start = opening + (offset(index, row, room) if offset else int(rng.integers(0, room + 1)))
-            for x in range(length):
-                events.append((start + x, int(row == 0 and x == 0), int(x == 0), int(data[key][row, x])))
+            column, cycles = gaps.get((index, row), (length, 0))
+            for x in range(count):
+                cycle = start + x + (cycles if x >= column else 0)
+                events.append((cycle, int(row == 0 and x == 0), int(x == 0), int(data[key][row, x])))
     events.sort()
     return events
+
+
+# vote ties
+
+# Each target block gets a region of four lines that holds its whole correlation reach. The lines
+# are drawn from a pool that mixes textures of the chosen lags, until the counts that they give the
+# block stand as asked. Counts add up over the lines, so each pool line is measured once.
+TIE_LEAD = 40
+TIE_WIDTH = 96
+TIE_POOL = 64
+TIE_TRIES = 50000
+FLAT = 128
+TIE_TARGETS = (
+    (((26, 30), "tie_odd"), ((26, 30), "next_even"), ((9, 10), "tie_even"), ((16, 17), "next_odd")),
+    (((28, 29), "tie_odd"), ((24, 25), "next_even"), ((12, 13), "tie_even")),
+    (((32, 33), "next_even"), ((6, 7), "tie_odd"), ((20, 21), "next_odd"), ((28, 29), "tie_even")),
+    (((14,), "at_min"), ((14,), "below_min"), ((22,), "at_min")),
+)
+
+
+def line_counts(luma, config):
+    lags = config["lags"]
+    counts = np.zeros(lags + 1, dtype=np.int64)
+    table = model.sums(luma, lags)
+    for x in range(TIE_LEAD, TIE_LEAD + 16):
+        counts[model.period_at(table[:, x].tolist(), lags, config["contrast_min"], config["depth"])] += 1
+    counts[0] = 0
+    return counts
+
+
+def tie_line(rng, chosen):
+    # one texture, the other, or a split between them
+    columns = np.arange(TIE_WIDTH)
+    waves = [waveform(rng, lag)[columns % lag] for lag in chosen]
+    if len(waves) == 1:
+        waves.append(np.full(TIE_WIDTH, FLAT))
+    kind = int(rng.integers(0, 4))
+    first, second = waves if kind % 2 == 0 else waves[::-1]
+    split = int(rng.integers(24, 72))
+    return first if kind < 2 else np.where(columns < split, first, second)
+
+
+def relation_holds(counts, chosen, relation, vote_min):
+    values = [int(counts[lag]) for lag in chosen]
+    rest = max(int(count) for lag, count in enumerate(counts) if lag not in chosen)
+    if rest >= min(values):
+        return False
+    if relation == "at_min":
+        return values[0] == vote_min
+    if relation == "below_min":
+        return values[0] == vote_min - 1
+    low, high = values
+    odd = relation.endswith("odd")
+    if low < vote_min or low % 2 != odd:
+        return False
+    return high == low if relation.startswith("tie") else high == low + 1
+
+
+def winner(chosen, relation):
+    # the lag that the vote must pick
+    if relation.startswith("next"):
+        return chosen[1]
+    return chosen[0]
+
+
+def tie_region(rng, chosen, relation, config):
+    pool = [tie_line(rng, chosen) for _ in range(TIE_POOL)]
+    counts = np.array([line_counts(line, config) for line in pool])
+    for _ in range(TIE_TRIES):
+        picks = rng.choice(TIE_POOL, 4, replace=False)
+        if relation_holds(counts[picks].sum(axis=0), chosen, relation, config["vote_min"]):
+            return np.array([pool[pick] for pick in picks], dtype=np.int64)
+    raise ValueError(f"no region found for lags {chosen} with {relation}")
+
+
+def designed_frame(rng, rows, config, phase, true_vector, vectors):
+    # a plane whose stripe view holds exactly the given luma rows
+    frame_lines, length = rows.shape
+    tvx, tvy = true_vector
+    plane = np.full((frame_lines + 2 * MARGIN, length + 2 * MARGIN), FLAT, dtype=np.int64)
+    top = MARGIN - model.rounded(tvy, phase)
+    left = MARGIN - model.rounded(tvx, phase)
+    plane[top:top + frame_lines, left:left + length] = rows
+    return frame(with_chroma(rng, plane), config, phase, true_vector, vectors)
 
 
 # cases
@@ -321,12 +424,21 @@ def case_saturate(rng, lags):
 def case_line_timing(rng, lags):
     config = configuration(lags, 256, 384, 24)
     frames = [mixed_frame(rng, config, 16, (4, 0), share=0.7), mixed_frame(rng, config, 16, (-5, 0), share=0.7)]
-    shifts = {(0, 5): 3, (0, 14): -5}
+    cut = 40
+    period = config["line_period"]
+    shifts = {(0, 5): 3, (0, 14): -5, (1, 6): cut - period, (1, 7): period - cut}
     lines = {
         (0, 9): {"valid": 256 + 6},
         (0, 17): {"valid": 150, "stray": (170, 11)},
         (0, 23): {"valid": 200},
+        (1, 5): {"valid": cut},
     }
+
+    # Row 6 of the second frame starts while row 5 is running, so their outputs leave back to back.
+    # Each block of that block row gets its own vertical component to tell them apart.
+    row = frames[1]["vectors"][1]
+    for block, (vx, _) in enumerate(row):
+        row[block] = (vx, block % 5 - 2)
     return config, frames, {"shifts": shifts, "lines": lines}
 
 
@@ -373,6 +485,103 @@ def case_boundary(rng, lags):
     return config, [data], {}
 
 
+def case_detect_edge(rng, lags):
+    # Square waves have a contrast of exactly 16 steps, which is CONTRAST_MIN here, and with
+    # DEPTH 0 only a sum of exactly 0 is deep.
+    config = configuration(lags, 256, 320, 8, contrast_min=16 * SQUARE_STEP, depth=0)
+    true_vector = (3, 0)
+    frames = []
+    for phase, periods in ((16, (28, 10)), (6, (10, 28))):
+        regions = [(0, 128, "square", periods[0]), (128, 256, "square", periods[1])]
+        plane = image(rng, 256, 8, [(0, regions)])
+        vectors = uniform_vectors(config, true_vector)
+        for block_row in range(2):
+            for blocks, period in (((2, 3, 4, 5), periods[0]), ((10, 11, 12, 13), periods[1])):
+                for block, m in zip(blocks, (1, -1, 2, -2)):
+                    vectors[block_row][block] = (true_vector[0] + m * period, 0)
+        frames.append(frame(plane, config, phase, true_vector, vectors))
+    return config, frames, {}
+
+
+def case_vote_ties(rng, lags):
+    config = configuration(lags, 512, 576, 4 * len(TIE_TARGETS))
+    true_vector = (2, 0)
+    rows = np.full((config["frame_lines"], 512), FLAT, dtype=np.int64)
+    vectors = uniform_vectors(config, true_vector)
+    for block_row, targets in enumerate(TIE_TARGETS):
+        # targets sit in other block columns than those of the row above, whose vectors stay right
+        blocks = range(3, 32, 8) if block_row % 2 == 0 else range(7, 32, 8)
+        for index, (block, (chosen, relation)) in enumerate(zip(blocks, targets)):
+            if max(chosen) >= lags:
+                continue
+            first = 16 * block - TIE_LEAD
+            lines = tie_region(rng, chosen, relation, config)
+            rows[4 * block_row:4 * block_row + 4, first:first + TIE_WIDTH] = lines
+            m = 1 if index % 2 == 0 else -1
+            vectors[block_row][block] = (true_vector[0] + m * winner(chosen, relation), 0)
+    return config, [designed_frame(rng, rows, config, 16, true_vector, vectors)], {}
+
+
+def case_reference_gaps(rng, lags):
+    # The longest line, whose block 0 is replaced from column 0 of the previous frame, and
+    # reference rows that stop a pixel short or pause.
+    config = configuration(lags, 512, 576, 16)
+    true_vector = (1, 0)
+    period = 5
+    frames = []
+    for _ in range(2):
+        regions = [(0, 64, "texture", period)] + mixed_regions(rng, 512, lags, start=64)
+        plane = image(rng, 512, 16, [(0, regions)])
+        vectors = uniform_vectors(config, true_vector)
+        for block_row in range(4):
+            mark_wrong(rng, vectors, block_row, texture_blocks(regions, 512), true_vector, 0.5)
+        vectors[1][0] = (true_vector[0] + period, 0)
+        vectors[2][0] = (true_vector[0] - period, 0)
+
+        # in the bottom block row the next sample would need row 16
+        vectors[3][0] = (true_vector[0] + period, 2)
+        frames.append(frame(plane, config, 16, true_vector, vectors))
+
+    # Previous rows come first in their windows, so idle cycles follow them.
+    def earliest(index, row, room):
+        return 0
+
+    def following(index, row, room):
+        return room if row % 2 == 0 else 0
+
+    return config, frames, {
+        "previous": earliest,
+        "next": following,
+        "previous_gaps": {(0, 3): (200, 2), (0, 13): (511, 2)},
+        "next_gaps": {(0, 9): (511, 3)},
+    }
+
+
+def case_tall_frame(rng, lags):
+    # FRAME_LINES above 1023, with decisions near the top, in the middle and at the bottom
+    frame_lines = 1032
+    config = configuration(lags, 32, 256, frame_lines)
+    period = 6
+    true_vector = (0, 0)
+    plane = image(rng, 32, frame_lines, [(0, [(0, 32, "texture", period)])])
+    vectors = uniform_vectors(config, true_vector)
+    bottom = frame_lines // 4 - 1
+    vectors[1][0] = (period, 0)
+    vectors[2][1] = (-period, 0)
+    vectors[100][1] = (period, 0)
+    vectors[bottom - 1][0] = (-period, 0)
+    vectors[bottom - 1][1] = (2 * period, 0)
+    vectors[bottom][0] = (period, 2)
+    vectors[bottom][1] = (-period, 0)
+    data = frame(plane, config, 16, true_vector, vectors)
+
+    # previous row 10 starts a cycle before its window, so block row 2 passes unchanged
+    def previous(index, row, room):
+        return -1 if row == 10 else room // 2
+
+    return config, [data], {"previous": previous}
+
+
 def case_reset(rng, lags, period, true_vector, phase, **detect):
     config = configuration(lags, 64, 256, 8, **detect)
     frames = []
@@ -398,6 +607,10 @@ CASES = {
     "line_timing": case_line_timing,
     "frame_edge": case_frame_edge,
     "boundary": case_boundary,
+    "detect_edge": case_detect_edge,
+    "vote_ties": case_vote_ties,
+    "reference_gaps": case_reference_gaps,
+    "tall_frame": case_tall_frame,
     "reset_a": lambda rng, lags: case_reset(rng, lags, 10, (2, 0), 16),
     "reset_b": lambda rng, lags: case_reset(rng, lags, 14, (-2, 0), 10, contrast_min=1400, depth=6, vote_min=20),
 }
@@ -416,8 +629,13 @@ def build(name, lags, seed, out):
     sols = schedule(config, len(frames), options.get("shifts"))
 
     stripe = stripe_events(rng, frames, sols, config, options.get("lines"), options.get("junk_phase", False))
-    previous = reference_events(rng, frames, sols, config, "previous", options.get("previous"))
-    next_ = reference_events(rng, frames, sols, config, "next", options.get("next"))
+    previous = reference_events(rng, frames, sols, config, "previous", options.get("previous"),
+                                options.get("previous_gaps"))
+    next_ = reference_events(rng, frames, sols, config, "next", options.get("next"), options.get("next_gaps"))
+    for stream, events in (("stripe", stripe), ("previous", previous), ("next", next_)):
+        cycles = [event[0] for event in events]
+        if any(later <= earlier for earlier, later in zip(cycles, cycles[1:])):
+            raise ValueError(f"{name}: two {stream} pixels in one cycle")
 
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)

@@ -290,15 +290,19 @@ module rpr_tb;
     return ok;
   endfunction
 
-  // plain case runs
-  task automatic test_case(string name);
-    if (!load(name)) begin
-      return;
+  // plain case runs, the cases after the first played on without a reset
+  task automatic test_cases(string names[$]);
+    foreach (names[i]) begin
+      if (!load(names[i])) begin
+        return;
+      end
+      if (i == 0) begin
+        power_up();
+      end
+      program_case();
+      u_stream.run_case();
+      show_status();
     end
-    power_up();
-    program_case();
-    u_stream.run_case();
-    show_status();
   endtask
 
   // core reset alone, in mid-traffic and in each handshake phase
@@ -570,8 +574,20 @@ module rpr_tb;
     end
     $display("test %s, clk period %0.3f ns, reg_clk period %0.3f ns", test, period_ns, REG_PERIOD_NS);
     case (test)
-      "workload", "edges", "short_line", "reference", "phase", "saturate", "line_timing", "frame_edge", "boundary": begin
-        test_case(test);
+      "workload", "edges", "phase", "line_timing", "boundary": begin
+        test_cases('{test});
+      end
+      "short_line": begin
+        test_cases('{"short_line", "short_line_32"});
+      end
+      "reference": begin
+        test_cases('{"reference", "reference_gaps"});
+      end
+      "saturate": begin
+        test_cases('{"saturate", "vote_ties", "detect_edge"});
+      end
+      "frame_edge": begin
+        test_cases('{"frame_edge", "tall_frame"});
       end
       "core_reset": begin
         test_core_reset();
