@@ -91,7 +91,7 @@ cases:
 
 # Sign-off's checks of the design description and the testbench
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 model-tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -35,7 +35,7 @@ A line is a run of exactly ``L`` consecutive valid cycles whose first cycle
 carries ``sol`` (``L`` is ``LINE_LENGTH``). The first line of a frame also
 carries ``sof``. Columns are numbered 0 to ``L - 1`` in arrival order and rows
 from 0 at ``sof``. Within a frame, stripe lines start exactly ``T`` cycles
-apart (``T`` is ``LINE_PERIOD``). A frame has a multiple of four lines, and
+apart (``T`` is ``LINE_PERIOD``). A frame has exactly ``FRAME_LINES`` lines, a multiple of four, and
 its first line starts at least ``D + L + 16`` cycles after the ``sol`` of the
 previous frame's last line, so that frames never overlap inside the block.
 1080p video has 45 lines of vertical blanking, far more than this.
@@ -229,6 +229,15 @@ the blocks from the one that holds its first missing column onwards pass
 unchanged, and the earlier blocks keep their decisions. A reference row that
 breaks its rules sets ``STATUS.PREV_TIMING`` or ``STATUS.NEXT_TIMING`` when
 its window closes, and the lines that need it pass unchanged.
+
+These outcomes hold for lines that move by less than ``P`` cycles from their
+predicted times, which is all the checks need to see a breach. A line that
+moves further can also reach the block row above: more than about 170 cycles
+early it rewrites block table entries that the row above still reads, and
+more than ``P`` cycles late it closes a reference window after a line that
+needed that row has left. The outputs of those lines are then unspecified.
+So is every output of a line that is cut short by a new line that itself
+lasts 8 cycles or less.
 
 Register port
 -------------
