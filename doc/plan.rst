@@ -236,8 +236,6 @@ moves further can also reach the block row above: more than about 170 cycles
 early it rewrites block table entries that the row above still reads, and
 more than ``P`` cycles late it closes a reference window after a line that
 needed that row has left. The outputs of those lines are then unspecified.
-So is every output of a line that is cut short by a new line that itself
-lasts 8 cycles or less.
 
 Register port
 -------------
