@@ -51,6 +51,7 @@ SIGNOFF_CONFIG := signoff/rpr.toml
 include tools/tools.mk
 -include flow/layout.mk
 -include scripts/checks.mk
+-include scripts/misses.mk
 
 .PHONY: all synth eqcheck cases bench model-tests early ci signoff clean-synth
 all: synth

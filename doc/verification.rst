@@ -304,6 +304,41 @@ a run that is still going 0.4 ms of simulated time after the cycles its
 cases need. All twelve runs take about 6 s together in Verilator, half of it
 the tall frame.
 
+Known misses
+------------
+
+A case that the RTL fails stays in the project as a known miss. The generator
+writes it like every other case, and the bench plays it with its own
+``+test``, but it is not one of the twelve runs, so sign-off judges the bench
+on runs that must pass. ``make known-misses`` builds the bench with the RTL in
+Verilator under ``build/misses``, plays each miss at the ``clk`` period and
+prints one line per case. The target reports and does not gate. It exits 0
+whether a case still fails or passes, and fails only when the bench does not
+build or a run ends without a clean verdict. The build takes about two
+minutes, the run well under a second.
+
+============  ================================================================
+case          what it shows
+============  ================================================================
+double_cut    a line cut short by a new line that is itself cut after 6
+              pixels
+============  ================================================================
+
+In the second frame of ``double_cut``, row 4 comes 100 cycles late and row 5
+cuts it after 40 pixels. Row 6 cuts row 5 after 6 pixels, and row 7 keeps its
+place four line periods after row 3. The timing breach makes block row 1 pass
+unchanged, so columns 0 to 39 of row 4 must leave with their incoming vectors.
+The RTL gives the last three of them the vector of block 0 instead of that of
+block 2:
+
+::
+
+    MISS double_cut: 3 mismatches (first: case cycle 8737, in_cycle 7473: out_vector expected 00014 got feffb)
+
+Once the RTL is fixed, the line reads
+``FIXED double_cut: passes now, move it into the bench``, and the case can
+then be played by the ``line_timing`` run as a further case.
+
 How the bench reads the specification
 -------------------------------------
 

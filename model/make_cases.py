@@ -442,6 +442,28 @@ def case_line_timing(rng, lags):
     return config, frames, {"shifts": shifts, "lines": lines}
 
 
+def case_double_cut(rng, lags):
+    config = configuration(lags, 256, 384, 12)
+    frames = [mixed_frame(rng, config, 16, (4, 0), share=0.7), mixed_frame(rng, config, 16, (-5, 0), share=0.7)]
+    period = config["line_period"]
+    late = 100
+    first = 40
+    second = 6
+
+    # In the second frame row 4 comes late and row 5 cuts it after 40 pixels. Row 6 cuts row 5
+    # after 6. Row 7 keeps its place four line periods after row 3, because a fourth line that
+    # came earlier would rewrite the block table while block row 0 is still leaving.
+    shifts = {(1, 4): late, (1, 5): first - period, (1, 6): second - period,
+              (1, 7): 2 * period - late - first - second}
+    lines = {(1, 4): {"valid": first}, (1, 5): {"valid": second}}
+
+    # vertical components tell the blocks of block row 1 apart
+    row = frames[1]["vectors"][1]
+    for block, (vx, _) in enumerate(row):
+        row[block] = (vx, block % 5 - 2)
+    return config, frames, {"shifts": shifts, "lines": lines}
+
+
 def case_frame_edge(rng, lags):
     config = configuration(lags, 256, 320, 16)
     frames = []
@@ -605,6 +627,7 @@ CASES = {
     "phase": case_phase,
     "saturate": case_saturate,
     "line_timing": case_line_timing,
+    "double_cut": case_double_cut,
     "frame_edge": case_frame_edge,
     "boundary": case_boundary,
     "detect_edge": case_detect_edge,

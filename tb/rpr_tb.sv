@@ -574,7 +574,7 @@ module rpr_tb;
     end
     $display("test %s, clk period %0.3f ns, reg_clk period %0.3f ns", test, period_ns, REG_PERIOD_NS);
     case (test)
-      "workload", "edges", "phase", "line_timing", "boundary": begin
+      "workload", "edges", "phase", "line_timing", "boundary", "double_cut": begin
         test_cases('{test});
       end
       "short_line": begin
