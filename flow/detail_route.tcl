@@ -23,6 +23,9 @@ file delete $drc
 detailed_route -bottom_routing_layer $route::bottom_layer -top_routing_layer $route::top_layer \
     -output_drc $drc -droute_end_iter $route::end_iteration -verbose 1
 
+set_thread_count $::env(LAYOUT_THREADS)
+set antennas [repair_routed_antennas $route::antenna_rounds $drc]
+
 set violations 0
 if {[file exists $drc]} {
     set file [open $drc]
@@ -30,6 +33,5 @@ if {[file exists $drc]} {
     close $file
 }
 puts "Router violations after detailed route: $violations"
-set antennas [check_antennas]
 puts "Antenna violations after detailed route: $antennas"
 save_stage 10_detail_route

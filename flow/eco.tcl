@@ -77,6 +77,7 @@ proc route_changes {before} {
     set_thread_count $::route::detail_threads
     detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
         -output_drc [file join $::layout_dir route_drc_eco.rpt] -droute_end_iter $::route::end_iteration -verbose 0
+    set_thread_count $::env(LAYOUT_THREADS)
     extract_corners
     puts "ECO: [dict size $touched] nets routed again"
 }
@@ -124,6 +125,11 @@ if {[functional_slack slow] < 0 || [worst_slack -min] < 0 || [slew_misses]} {
     report_corners "eco timing"
 }
 
+# Rerouted long nets can break the antenna rule again, and each repair routes a few more nets
+set antennas [repair_routed_antennas $route::antenna_rounds [file join $layout_dir route_drc_eco.rpt]]
+extract_corners
+report_corners "antennas"
+
 set violations 0
 set drc [file join $layout_dir route_drc_eco.rpt]
 if {[file exists $drc]} {
@@ -132,5 +138,5 @@ if {[file exists $drc]} {
     close $file
 }
 puts "Router violations after the ECO: $violations"
-puts "Antenna violations after the ECO: [check_antennas]"
+puts "Antenna violations after the ECO: $antennas"
 save_stage 11_eco

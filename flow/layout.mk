@@ -30,6 +30,14 @@ $(LAYOUT_KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT *;/ { print "    ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# A run-time copy of the cell LEF whose antenna diode has no gate area. The kit's LEF gives its
+# DIODE pin one, which lowers the ratio of each net that a diode joins, so that antenna repair
+# stops short where sign-off, which counts only the diode's diffusion, still finds the rule broken.
+LAYOUT_CELL_LEF := $(LAYOUT)/cells/$(notdir $(CELL_LEF))
+$(LAYOUT_CELL_LEF): $(CELL_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO / { diode = ($$2 ~ /__diode_/) } !(diode && /ANTENNAGATEAREA/) { print }' $< > $@
+
 # Cell Liberty of any corner, and the kit's extraction rules of min, nom or max
 CELL_LIB_PATTERN ?= $(dir $(SLOW_LIB))sky130_fd_sc_hd__CORNER.lib
 FAST_LIB ?= $(subst CORNER,ff_n40C_1v95,$(CELL_LIB_PATTERN))
@@ -38,7 +46,7 @@ RC_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.KIND.ca
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
     PLACED_NETLIST=$(PLACED_NETLIST) SDC_FLOW=$(SDC_FLOW) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
     MACRO_LIBS="$(MACRO_LIBS)" CELL_LIB_PATTERN=$(CELL_LIB_PATTERN) RC_RULES=$(RC_RULES) \
-    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LAYOUT_MACRO_LEFS="$(LAYOUT_MACRO_LEFS)"
+    TECH_LEF=$(TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) LAYOUT_MACRO_LEFS="$(LAYOUT_MACRO_LEFS)"
 
 # Each stage depends on its own sections of the settings, which change only when their text does
 $(LAYOUT)/settings/%.tcl: $(FLOW)/settings.tcl
@@ -48,7 +56,7 @@ $(LAYOUT)/settings/%.tcl: $(FLOW)/settings.tcl
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 settings_of = $(foreach name,$(1),$(LAYOUT)/settings/$(name).tcl)
 
-LAYOUT_COMMON := $(FLOW)/load.tcl $(LAYOUT_MACRO_LEFS) $(MACRO_LIBS) $(call settings_of,layout)
+LAYOUT_COMMON := $(FLOW)/load.tcl $(LAYOUT_CELL_LEF) $(LAYOUT_MACRO_LEFS) $(MACRO_LIBS) $(call settings_of,layout)
 
 # One stage: script, log, and the tail of the log if it fails
 define run_stage

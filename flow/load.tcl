@@ -136,6 +136,22 @@ proc overflow {} {
     return $count
 }
 
+# Antenna repair on the routed design and detailed route again, until the check passes or the
+# rounds run out; returns the count of nets that still break the rule
+proc repair_routed_antennas {rounds drc} {
+    set antennas [check_antennas]
+    for {set round 1} {$antennas > 0 && $round <= $rounds} {incr round} {
+        repair_antennas $::route::diode_cell -ratio_margin $::route::antenna_margin
+        set_thread_count $::route::detail_threads
+        detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
+            -output_drc $drc -droute_end_iter $::route::end_iteration -verbose 0
+        set_thread_count $::env(LAYOUT_THREADS)
+        set antennas [check_antennas]
+        puts "Antenna round $round: $antennas nets left"
+    }
+    return $antennas
+}
+
 # Wire values of each corner in the session; a session without corners takes the slow ones
 proc set_wire_values {} {
     set_routing_layers -signal $::layout::signal_layers -clock $::layout::clock_layers

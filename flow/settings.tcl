@@ -212,6 +212,8 @@ namespace eval route {
     # Antennas, with a margin under the kit's ratios
     variable diode_cell sky130_fd_sc_hd__diode_2
     variable antenna_margin 30
+    # rounds of repair and detailed route once routed, since rerouted nets can break the rule again
+    variable antenna_rounds 3
 
     # Detailed route: layers, threads, and what global route must reach first
     variable bottom_layer met1
@@ -227,7 +229,8 @@ namespace eval route {
 # rounds of balancing
 namespace eval eco {
     variable leaf_spread 0.20
-    variable balance_rounds 1
+    # one round left the sinks 313 ps apart at ss; the second, on measured delays, brings them under 300
+    variable balance_rounds 2
     # the first round's delays are those guessed for placement; routed cells came out slower
     variable first_caution 1.3
 }
