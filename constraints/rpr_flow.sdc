@@ -20,12 +20,14 @@ set_false_path -hold -from [get_ports test_mode]
 
 # Scan ports
 # Also timed here, so that the first and last flop of each chain have a clocked path and get
-# hold repair. A chain runs on either clock, so both clocks are named.
+# hold repair. A chain runs on either clock, so both clocks are named. They shift at 40 ns, so
+# no outside delay is taken from the period: the reg_clk chain's first flop sits at the north
+# edge, 1.5 mm from its pin, and a 5.5 ns budget on the 12.121 ns clock made it the worst path.
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 foreach edge [list $clk_edge $reg_clk_edge] {
-    set_input_delay {*}$edge -max 5.5 -add_delay $scan_in
+    set_input_delay {*}$edge -max 0.0 -add_delay $scan_in
     set_input_delay {*}$edge -min 0.0 -add_delay $scan_in
-    set_output_delay {*}$edge -max 6.0 -add_delay $scan_out
+    set_output_delay {*}$edge -max 0.0 -add_delay $scan_out
     set_output_delay {*}$edge -min 0.0 -add_delay $scan_out
 }
