@@ -157,12 +157,18 @@ $(ROUTED_PICTURE): $(FINAL_DEF) $(FLOW)/picture_routed.tcl
 	@$(LAYOUT_ENV) FINAL_DEF=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
 	    $(FLOW)/picture_routed.tcl > $(LAYOUT)/picture_routed.log 2>&1 || { tail -40 $(LAYOUT)/picture_routed.log; exit 1; }
 
+# The README's small picture of the routed design, committed
+readme-picture: $(FINAL_DEF) $(FLOW)/picture_routed.tcl
+	@$(LAYOUT_ENV) FINAL_DEF=$(FINAL_DEF) PICTURE=doc/rpr_layout.png PICTURE_WIDTH=760 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit $(FLOW)/picture_routed.tcl > $(LAYOUT)/picture_readme.log 2>&1 || \
+	    { tail -40 $(LAYOUT)/picture_readme.log; exit 1; }
+
 # The placed design against the floorplan and scan targets
 floorplan-check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CELL_LEF) $(LAYOUT_MACRO_LEFS) \
 	    --settings $(FLOW)/settings.tcl --pins $(FLOW)/pins.order
 
-.PHONY: skew layout layout-place layout-groute layout-picture layout-timing layout-final floorplan-check clean-layout
+.PHONY: readme-picture skew layout layout-place layout-groute layout-picture layout-timing layout-final floorplan-check clean-layout
 layout: layout-groute layout-picture layout-timing
 layout-final: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_PICTURE)
 layout-place: $(PLACED_DEF) $(PLACED_NETLIST)

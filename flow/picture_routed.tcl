@@ -13,6 +13,11 @@ read_def $::env(FINAL_DEF)
 set die [[ord::get_db_block] getDieArea]
 set width_um [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set picture [file normalize [file join $layout_dir rpr_routed.png]]
+set picture_width 2400
+if {[info exists ::env(PICTURE)]} {
+    set picture [file normalize $::env(PICTURE)]
+    set picture_width $::env(PICTURE_WIDTH)
+}
 gui::show {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -23,7 +28,7 @@ gui::show {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Shape Types/Special Routing/*" visible false
-    save_image -resolution [expr {$::width_um / 2400.0}] $::picture
+    save_image -resolution [expr {$::width_um / double($::picture_width)}] $::picture
 } false
 if {![file exists $picture]} {
     puts "ERROR: [file tail $picture] was not drawn"

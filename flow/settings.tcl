@@ -53,8 +53,10 @@ namespace eval layout {
     # Static pins in either mode of sign-off
     variable test_pins {scan_en test_mode}
 
-    # A tie cell that abuts some cells breaks the kit's npc.2 rule, so it keeps a site free each side
-    variable tie_cells {sky130_fd_sc_hd__conb_1}
+    # These cells abutting some others (o21ai, and3) break the kit's npc.2 rule, which only the
+    # DRC deck sees (and2_0 beside o21ai in sign-off's first full run), so each keeps a site free
+    # each side
+    variable tie_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 }
 
 # Floorplan
