@@ -76,16 +76,16 @@ which needs its fourth line and the correlation look-ahead, must be made
 within ``P`` cycles of its first column on the fourth line, less the lead that
 the output needs to read both strips.
 
-============================================================  ======================
-step                                                          cycles, at ``LAGS`` 40
-============================================================  ======================
-rest of the block on its fourth line                          15
-correlation look-ahead (``8 + LAGS/2``) and the sums           30
-histogram merge and peak search                               6
-selection and block table write                               4
+=============================================================  ======================
+step                                                           cycles, at ``LAGS`` 40
+=============================================================  ======================
+rest of the block on its fourth line                           15
+correlation look-ahead (``8 + LAGS/2``) and the sums            30
+histogram merge and peak search                                6
+selection and block table write                                4
 strip address, read, capture, align, average, output register  10
 spare, for the final RTL drop and for stages across the die    47
-============================================================  ======================
+=============================================================  ======================
 
 The spare cycles are slack in the schedule, not idle pipeline stages, so the
 drop can add stages without moving ``D``. The RTL must have written block
@@ -308,14 +308,14 @@ All ten macros are 1rw1r SRAMs from the PDK's ``sky130_sram_macros``, behind
 Read data appears after the falling edge, so every read is captured by flops
 beside the macro's output pins, with half a period to reach them.
 
-==============  ===================================  =====  ===================================
-role            macro                                count  organization
-==============  ===================================  =====  ===================================
-stripe delay    ``sky130_sram_2kbyte_1rw1r_32x512_8``  3    six line slots of 512 pixels, two a word
-previous strip  same                                 3      six rows, row ``r`` in slot ``r mod 6``
-next strip      same                                 3      as the previous strip
-vote            ``sky130_sram_1kbyte_1rw1r_32x256_8``  1    32 block columns of 256 bits
-==============  ===================================  =====  ===================================
+==============  =======================================  =====  ========================================
+role            macro                                    count  organization
+==============  =======================================  =====  ========================================
+stripe delay    ``sky130_sram_2kbyte_1rw1r_32x512_8``    3      six line slots of 512 pixels, two a word
+previous strip  same                                     3      six rows, row ``r`` in slot ``r mod 6``
+next strip      same                                     3      as the previous strip
+vote            ``sky130_sram_1kbyte_1rw1r_32x256_8``    1      32 block columns of 256 bits
+==============  =======================================  =====  ========================================
 
 A slot of 512 pixels takes 256 words, so each 512-word macro holds two slots.
 A write and a read can meet in one macro but never on one word, because the
@@ -438,3 +438,23 @@ Timing at sign-off
 
 RPR is one flat level, so sign-off's own timing of the flat layout is the
 block's flat timing, and no separate flat run is needed.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit e32ab70, after the first whole sign-off runs
+called for no RTL change. From here on an RTL change needs a reason from a
+report, a review or a failing test. The frozen outline, which the
+specification's limits can now take in, is:
+
+========  =====================  =========
+outline   width x height, um     area, um2
+========  =====================  =========
+die       2,889.72 x 1,498.72    4,330,881
+core      2,869.48 x 1,476.96    4,238,107
+macros    ten, as placed         2,751,559
+========  =====================  =========
+
+Standard-cell utilization on that outline is given in the README with the run
+that measured it. The known miss of the double-cut line (see the test plan)
+is open against the frozen RTL.

@@ -304,6 +304,30 @@ a run that is still going 0.4 ms of simulated time after the cycles its
 cases need. All twelve runs take about 6 s together in Verilator, half of it
 the tall frame.
 
+Checks beside the bench
+-----------------------
+
+Sign-off runs the bench on the RTL and on both netlists. The project's own
+checks cover what it does not.
+
+=========================  =============================================  ==========================
+target                     what it checks                                 seen to fail on
+=========================  =============================================  ==========================
+``make scan-shift``        a pseudo-random pattern through all 8 chains   ``scan-shift-fault``: one
+                           of the placed netlist, in ``shift`` at 40 ns,  link cut, two flops
+                           compared at ``scan_out`` and in every flop     swapped
+``make reset-x``           a four-state run from all-X, on the RTL and    ``reset-x-fault``:
+                           the placed netlist: no control output and no   ``out_valid`` without its
+                           read data unknown after reset                  reset
+``make floorplan-check``   utilization, zone densities, pin sides and     a DEF with a macro turned,
+                           order, macro orientation, chains, layers       a pin moved, a link cut
+``make skew``              clock skew and insertion delay at ss, tt and   (a report against the
+                           ff, over registers and macro clock pins        300 ps target)
+=========================  =============================================  ==========================
+
+Latency and its constancy across runs are sign-off goals on the bench's
+figures, so they need no script of their own.
+
 Known misses
 ------------
 

@@ -5,13 +5,13 @@ One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file.
 
-=====  ===============  ===========================  =========  =====  =========  ========  ========  ============  =============================
-run    commit           stage reached                setup WNS  TNS    hold       overflow  DRC       cell area     note
-=====  ===============  ===========================  =========  =====  =========  ========  ========  ============  =============================
-r01    before 219c741   global route, LAGS 32        +0.382     0      +0.268     1 edge    --        0.261 mm2 (1)  channel widths, selector region
-r02    e32ab70          synthesis, LAGS 28 to 40     --         --     --         --        --        0.276 mm2 (1)  LAGS set to 40
-r03    2382d50 (draft)  GDS, LAGS 32, sign-off probe +0.526     0      +0.072     0         not run   --            clock RC, slew, GDS macros
-r04    2382d50          whole sign-off, LAGS 40      +0.670     0      +0.106     0         5         0.433 mm2     antenna, npc.2, hold buffer
-=====  ===============  ===========================  =========  =====  =========  ========  ========  ============  =============================
+===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
+run  commit           stage reached                 setup WNS  TNS  hold    overflow  DRC      cell area      note
+===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
+r01  before 219c741   global route, LAGS 32         +0.382     0    +0.268  1 edge    --       0.261 mm2 (1)  channel widths, selector region
+r02  e32ab70          synthesis, LAGS 28 to 40      --         --   --      --        --       0.276 mm2 (1)  LAGS set to 40
+r03  2382d50 (draft)  GDS, LAGS 32, sign-off probe  +0.526     0    +0.072  0         not run  --             clock RC, slew, GDS macros
+r04  2382d50          whole sign-off, LAGS 40       +0.670     0    +0.106  0         5        0.433 mm2      antenna, npc.2, hold buffer
+===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.

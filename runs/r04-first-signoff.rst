@@ -8,20 +8,32 @@ aside, clock tree and repair buffers included), run on a copy
 
 Verdict SIGNOFF FAIL, 25 checks passed. What failed, its cause and the fix:
 
-=============  ================================================================  =====================================
-check          report line                                                       cause and fix
-=============  ================================================================  =====================================
-antenna        3 nets on met4: net10978 at a flop's D (ratio 4,683, at most      the flow's cell LEF gives the diode a
-               3,610), net18076 at a stripe macro's addr0[3], net4405 at a        gate area, so repair stopped one diode
-               stripe macro's csb0 (ratio 10,125)                                short; fixed in 5702cd4
-crossings      u_regs.held_core_reset matches no crossing                        it is read in reg_clk only; taken off
-                                                                                 the list
-drc            npc.2: 5 markers, e.g. at (655.12, 736.02)                         and2_0 abutting o21ai; and2_0 now
-                                                                                 keeps a site free each side
-electrical     4 pins over 0.5 ns at ss, worst rebuffer129/A and hold24527/X     an ECO hold buffer on a long net;
-               1.62 ns; hold24527/X 87.9 fF over 81.5 fF                         not yet mended (see r05)
-record         no runs/signoff.csv                                               recorded after the next run
-=============  ================================================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - check
+     - report line
+     - cause and fix
+   * - antenna
+     - 3 nets on met4: net10978 at a flop's D (ratio 4,683, at most 3,610),
+       net18076 at a stripe macro's addr0[3], net4405 at a stripe macro's csb0
+       (ratio 10,125)
+     - the flow's cell LEF gives the diode a gate area, so repair stopped one
+       diode short; fixed in 5702cd4
+   * - crossings
+     - u_regs.held_core_reset matches no crossing
+     - it is read in reg_clk only; taken off the list
+   * - drc
+     - npc.2: 5 markers, e.g. at (655.12, 736.02)
+     - and2_0 abutting o21ai; and2_0 now keeps a site free each side (9819631)
+   * - electrical
+     - 4 pins over 0.5 ns at ss, worst rebuffer129/A and hold24527/X 1.62 ns;
+       hold24527/X 87.9 fF over 81.5 fF
+     - an ECO hold buffer on a long net; gone in r05's layout
+   * - record
+     - no runs/signoff.csv
+     - recorded by r05
 
 Passed: lock, design, bench, coverage (99.8% of lines, 99.2% of branches),
 mutants (30 of 30, control 19 of 20), gatesim, size, structure, equiv, rtl,
