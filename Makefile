@@ -122,8 +122,15 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The whole sign-off, from the sources to the GDS
+# The project's own checks run beside it, and every one of them is reported before make fails
+OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) $(KIT_DIR)

@@ -3,7 +3,8 @@ Runs
 
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
-corners. Each run has a record beside this file.
+corners. Each run has a record beside this file, and ``signoff.csv`` holds the
+figures that sign-off recorded in r05.
 
 ===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
 run  commit           stage reached                 setup WNS  TNS  hold    overflow  DRC      cell area      note
@@ -12,6 +13,7 @@ r01  before 219c741   global route, LAGS 32         +0.382     0    +0.268  1 ed
 r02  e32ab70          synthesis, LAGS 28 to 40      --         --   --      --        --       0.276 mm2 (1)  LAGS set to 40
 r03  2382d50 (draft)  GDS, LAGS 32, sign-off probe  +0.526     0    +0.072  0         not run  --             clock RC, slew, GDS macros
 r04  2382d50          whole sign-off, LAGS 40       +0.670     0    +0.106  0         5        0.433 mm2      antenna, npc.2, hold buffer
+r05  9819631          whole sign-off, LAGS 40       +0.493     0    +0.023  0         0        0.441 mm2      SIGNOFF PASS
 ===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
