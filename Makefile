@@ -45,7 +45,7 @@ PLACED_NETLIST ?= build/layout/rpr_gpl.v
 PLACED_DEF ?= build/layout/rpr_gpl.def
 FINAL_DEF ?= build/layout/rpr_final.def
 FINAL_GDS ?= build/layout/rpr_final.gds
-EQCHECK_DIR := build/eqcheck
+EQUIV_DIR := build/equivalence
 SIGNOFF_CONFIG := signoff/rpr.toml
 
 include tools/tools.mk
@@ -53,7 +53,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/misses.mk
 
-.PHONY: all synth eqcheck cases bench model-tests early ci signoff clean-synth
+.PHONY: all synth equivalence cases bench model-tests early ci signoff clean-synth
 all: synth
 
 # Kit copies
@@ -81,8 +81,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/settings $(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) 
 
 # Equivalence of the last netlist of the flow with the RTL: the placed one once it exists
 EQ_NETLIST ?= $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
-	@EQ_DIR=$(EQCHECK_DIR) EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages TOP=$(TOP) LAGS=$(LAGS) THREADS=$(THREADS) \
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	@EQ_DIR=$(EQUIV_DIR) EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages TOP=$(TOP) LAGS=$(LAGS) THREADS=$(THREADS) \
 	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
 	$(EQUIVALENCE_COMMAND)
 
@@ -102,13 +102,13 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
 # What CI runs. The checks of the placed design follow only a placement that succeeded.
-CI_FLOW_CHECKS := eqcheck early floorplan-check
+CI_FLOW_CHECKS := equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; \
 	for step in bench model-tests placement $(CI_FLOW_CHECKS); do \
 	    case $$step in \
 	        placement) goal="$(PLACED_DEF) $(PLACED_NETLIST)";; \
-	        eqcheck) goal="eqcheck EQ_NETLIST=$(PLACED_NETLIST)";; \
+	        equivalence) goal="equivalence EQ_NETLIST=$(PLACED_NETLIST)";; \
 	        *) goal=$$step;; \
 	    esac; \
 	    if [ "$$placed" = no ] && [[ " $(CI_FLOW_CHECKS) " == *" $$step "* ]]; then \
@@ -133,4 +133,4 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	exit $$status
 
 clean-synth:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) $(KIT_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(KIT_DIR)

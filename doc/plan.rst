@@ -73,8 +73,8 @@ Why ``P`` is 112
 Line ``4R`` of block row ``R`` leaves ``3T + P`` cycles after it came in,
 which is ``P`` cycles after line ``4R + 3`` came in. So a block's decision,
 which needs its fourth line and the correlation look-ahead, must be made
-within ``P`` cycles of its first column on the fourth line, less the lead that
-the output needs to read both strips.
+within ``P`` cycles of its first column on the fourth line, less the cycles
+that the output needs ahead of a pixel to read both strips.
 
 =============================================================  ======================
 step                                                           cycles, at ``LAGS`` 40
