@@ -80,3 +80,10 @@ max = 128
 figure = "latency_spread_cycles"
 value = "bench_max_latency_excess_cycles - bench_min_latency_excess_cycles"
 max = 0
+
+# outline at 44% utilization, set at RTL freeze: the ten macros (2,751,559 um2) and the
+# frozen design's 440,763 um2 of standard cells over 0.44 give a core of 3.754 mm2, about
+# 2,740 x 1,370 um at 2:1; with the core margins the die is 3.842 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 3850000
