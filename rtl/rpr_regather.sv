@@ -689,34 +689,61 @@ module rpr_regather (
     .rd_data(next_rd_data[2])
   );
 
-  // bank select beside the macros, one word a strip goes on
-  logic [31:0] stripe_word;
-  logic [31:0] prev_word;
-  logic [31:0] next_word;
+  // sample select beside each macro, then the bank select
+  // Only the chosen samples travel on along the read channels: the stripe's half word, and of a
+  // reference word its luma, its chroma and the high chroma byte that an odd offset takes one
+  // column later. Selecting after the bank multiplexer sent whole words from all three columns.
+  logic [15:0] stripe_part;
+  logic [23:0] prev_part;
+  logic [23:0] next_part;
   logic [7:0]  prev_chroma_last;
   logic [7:0]  next_chroma_last;
 
-  function automatic logic [31:0] bank_word(input logic [1:0] bank, input logic [31:0] word0,
-                                            input logic [31:0] word1, input logic [31:0] word2);
+  function automatic logic [15:0] half_word(input logic high, input logic [31:0] word);
+    return high ? word[31:16] : word[15:0];
+  endfunction
+
+  function automatic logic [23:0] reference_part(input logic odd_column, input logic odd_offset,
+                                                 input logic [31:0] word);
+    logic [7:0] luma;
+    logic [7:0] chroma;
+    luma = odd_column ? word[23:16] : word[7:0];
+    chroma = odd_column ? word[31:24] : word[15:8];
+    if (odd_offset) begin
+      chroma = word[15:8];
+    end
+    return {word[31:24], chroma, luma};
+  endfunction
+
+  function automatic logic [23:0] bank_part(input logic [1:0] bank, input logic [23:0] part0,
+                                            input logic [23:0] part1, input logic [23:0] part2);
     if (bank == 2'd2) begin
-      return word2;
+      return part2;
     end
     if (bank == 2'd1) begin
-      return word1;
+      return part1;
     end
-    return word0;
+    return part0;
   endfunction
 
   always_ff @(posedge clk) begin
-    stripe_word <= bank_word(stage_bank_stripe[2], stripe_rd_data[0], stripe_rd_data[1],
-                             stripe_rd_data[2]);
-    prev_word <= bank_word(stage_bank_prev[2], prev_rd_data[0], prev_rd_data[1], prev_rd_data[2]);
-    next_word <= bank_word(stage_bank_next[2], next_rd_data[0], next_rd_data[1], next_rd_data[2]);
-    prev_chroma_last <= prev_word[31:24];
-    next_chroma_last <= next_word[31:24];
+    stripe_part <= 16'(bank_part(stage_bank_stripe[2],
+                                 24'(half_word(stage_half[2], stripe_rd_data[0])),
+                                 24'(half_word(stage_half[2], stripe_rd_data[1])),
+                                 24'(half_word(stage_half[2], stripe_rd_data[2]))));
+    prev_part <= bank_part(stage_bank_prev[2],
+                           reference_part(stage_odd_column_prev[2], stage_odd_offset_prev[2], prev_rd_data[0]),
+                           reference_part(stage_odd_column_prev[2], stage_odd_offset_prev[2], prev_rd_data[1]),
+                           reference_part(stage_odd_column_prev[2], stage_odd_offset_prev[2], prev_rd_data[2]));
+    next_part <= bank_part(stage_bank_next[2],
+                           reference_part(stage_odd_column_next[2], stage_odd_offset_next[2], next_rd_data[0]),
+                           reference_part(stage_odd_column_next[2], stage_odd_offset_next[2], next_rd_data[1]),
+                           reference_part(stage_odd_column_next[2], stage_odd_offset_next[2], next_rd_data[2]));
+    prev_chroma_last <= prev_part[23:16];
+    next_chroma_last <= next_part[23:16];
   end
 
-  // sample select and average
+  // sample average
   // Chroma comes from column x + (dx & ~1). With an odd offset that is the column left of the
   // luma one, which for an even luma column is the high half of the word read one cycle earlier.
   logic [15:0] stripe_sample;
@@ -729,18 +756,18 @@ module rpr_regather (
   logic [15:0] held_sample;
   logic [15:0] mean_sample;
 
-  assign stripe_sample = stage_half[STAGES-1] ? stripe_word[31:16] : stripe_word[15:0];
+  assign stripe_sample = stripe_part;
 
   always_comb begin
-    prev_luma = stage_odd_column_prev[STAGES-1] ? prev_word[23:16] : prev_word[7:0];
-    prev_chroma = stage_odd_column_prev[STAGES-1] ? prev_word[31:24] : prev_word[15:8];
-    if (stage_odd_offset_prev[STAGES-1]) begin
-      prev_chroma = stage_odd_column_prev[STAGES-1] ? prev_word[15:8] : prev_chroma_last;
+    prev_luma = prev_part[7:0];
+    prev_chroma = prev_part[15:8];
+    if (stage_odd_offset_prev[STAGES-1] && !stage_odd_column_prev[STAGES-1]) begin
+      prev_chroma = prev_chroma_last;
     end
-    next_luma = stage_odd_column_next[STAGES-1] ? next_word[23:16] : next_word[7:0];
-    next_chroma = stage_odd_column_next[STAGES-1] ? next_word[31:24] : next_word[15:8];
-    if (stage_odd_offset_next[STAGES-1]) begin
-      next_chroma = stage_odd_column_next[STAGES-1] ? next_word[15:8] : next_chroma_last;
+    next_luma = next_part[7:0];
+    next_chroma = next_part[15:8];
+    if (stage_odd_offset_next[STAGES-1] && !stage_odd_column_next[STAGES-1]) begin
+      next_chroma = next_chroma_last;
     end
   end
 
