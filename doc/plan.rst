@@ -363,43 +363,95 @@ Floorplan
 ---------
 
 The ten macros cover 2.752 mm2 (nine of 683.1 x 416.54 um and one of
-479.78 x 397.5 um), so they fix the outline. Three rows of three 512x32
-macros stand in the east part of the core: the previous strip on the north
-row, mirrored (MX) so that its read data faces the read channel, the stripe
-delay in the middle and the next strip on the south row, both R0. Every macro
-keeps a channel on each side.
+479.78 x 397.5 um). Three rows of three 512x32 macros stand in the east part
+of the core: the previous strip on the north row, mirrored (MX) so that its
+read port faces the read channel, the stripe delay in the middle and the next
+strip on the south row, both R0. Each row's write port faces the channel on
+the other side. The vote macro stands in the south-west corner, and the west
+zone above it holds the logic that the west pins feed.
 
-=============================  =========  ===========================================
+The outline follows from the 44% utilization target and the specification's
+limit of 3.85 mm2 on the die. The core is the macros plus the cells over 0.44,
+and the die adds the core margins of 10.12 and 10.88 um. The rows of macros
+and their channels fix the height, and the macro columns with their gaps fix
+the width, which comes out slightly under what the area alone would give:
+
+========================  ====================  ==========
+outline                   width x height, um    area, mm2
+========================  ====================  ==========
+die                       2,665.70 x 1,438.88   3.836
+core                      2,645.46 x 1,417.12   3.749
+rows after the macros     --                    0.867
+========================  ====================  ==========
+
+Utilization is the placed cells and taps over the rows that remain once the
+macros and their 5 um halos have cut them. The floorplan sizes the core for
+44% at placement from the synthesized cells, the scan swap and the 21% that
+timing-driven placement adds (measured on the first full pass). Because the
+columns set the width, placement reaches 46%, and the floorplan check allows
+43% to 47%. Over the core less the macros the same cells fill 40%.
+
+Channels are sized from the traffic that must run along them, counted by
+``runs/channel_demand.py`` from a placement (nets whose pins lie in or beside
+a channel and whose span crosses a column), and then checked in global route.
+
+=============================  =========  ==========================================
 channel                        width, um  carries
-=============================  =========  ===========================================
-south and north edge            22        strip writes, from one pixel a cycle
-between next and stripe rows    80        stripe writes and next-strip reads
-between stripe and prev rows    100       both strips' reads, and the output east
-between macro columns           60        the reads' column multiplexers
-east zone                       40        output registers
-=============================  =========  ===========================================
+=============================  =========  ==========================================
+south edge                      22        next-strip writes
+between next and stripe rows    52        next-strip reads, stripe writes
+between stripe and prev rows    64        stripe and prev reads, output assembly
+north edge                      26        prev-strip writes, block table eastward
+west zone to column 0           25        line starts and addresses north-south
+between columns 0 and 1         40        output-path control north-south
+between columns 1 and 2         20        clock and a few control nets
+beside the vote macro           25        vote write port, west zone routes
+east zone                       6         ``out_*`` pin access
+=============================  =========  ==========================================
 
-The plan's 40 um inner channels overflowed in global route. Widening them
-took the overflow from 3,600 gcell edges to 1, with the selector moved into
-the west zone (see the run records). The height is then
-3 x 416.54 um of macros plus 22 + 80 + 100 + 22 um of channels.
+The gap between columns 0 and 1 is the widest, because the output path's
+control sits at the west end of the channels and reaches the write channel
+and the south edge through it. The gap between columns 1 and 2 carries little.
+Global route still counts a few hundred gcell edges over by one to five tracks
+at the gap mouths, where macro edges and met4 straps cut the gcells, and the
+detailed router closes them (see the run records).
 
-The west zone holds the vote macro in its south corner, and two placement
-regions stacked north of it: the correlation array beside the ``stripe_*``
-pins and the selector with its block table. Both regions are held to 50%
-density, under the 55% that the zone may reach, because timing repair adds
-buffers later. A 40 um strip along the west pins is kept for the input
-registers. Pins are on met3 on the west and east edges and met2 on the north
-and south edges, in the order of ``flow/pins.order``: ``prev_*`` north,
-``stripe_*`` in the middle and ``next_*`` south on the west edge, ``out_*``
-on the east edge, ``reg_*`` on the north edge over the west zone, ``clk`` and
-``rst_n`` at the middle of the south edge with the scan ports.
+Three rules keep that traffic small.
 
-With the measured logic (0.28 mm2 at ``LAGS`` 40 before the scan swap), 44%
-utilization would need a core of about 3.4 mm2, which the macros and their
-channels cannot fit into. The core is therefore as small as the macro
-arrangement allows, about 2.87 x 1.48 mm, and utilization is near 23%. This
-is listed as an open target.
+1. Each strip's write path (the pixel stream, the even pixel that waits for
+   its odd partner, the write address) is placed in a band along its three
+   macros' write pins, so it runs along the channel that the pins face and
+   not through the column gaps.
+2. Each macro's read data is captured in a strip along its read pins, and the
+   samples that the output needs are chosen there: the stripe's half word
+   (16 bits) and a reference word's luma, chroma and high chroma byte
+   (24 bits). Only they reach the bank multiplexer, which took whole words
+   from three columns before.
+3. The output assembly (bank multiplexers, averaging, output registers)
+   stands at the east end of the read channel, beside the ``out_*`` pins.
+
+The column gaps follow no rule of the kit: 20 um already holds the pins on
+the macros' east and west sides (6 and 10) with their access, and the rest is
+the vertical traffic between the channels. The edge channels are 22 um or more so that rows
+remain under the macros' halos for the write paths.
+
+The west zone is the vote macro's width and 25 um. Three placement regions are stacked
+north of the macro: the vote unit next to its macro's read pins, the
+correlation array beside the ``stripe_*`` pins, and the selector with its
+block table. Each region is sized at 50% density. Placement and repair add
+buffers in the zone, which then reaches about 56%, and the floorplan check
+holds it to 58%. A 40 um strip along the west pins is kept for the input
+registers.
+
+Pins are on met3 on the west and east edges and met2 on the north and south
+edges, in the order of ``flow/pins.order``: ``prev_*`` north, ``stripe_*`` in
+the middle and ``next_*`` south on the west edge, ``out_*`` on the east edge,
+``reg_*`` on the north edge over the west zone, ``clk`` and ``rst_n`` at the
+middle of the south edge with the scan ports.
+
+The final RTL drop adds about 2,700 cells in the vote unit's peak search and in
+the output assembly. Its cells take the vote and output regions, whose density
+then rises by a few percent, and the outline stays as it is.
 
 Clock tree
 ----------

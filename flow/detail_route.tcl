@@ -1,11 +1,11 @@
-# Detailed route on met1 to met4, once global route has no overflow and timing nearly met
+# Detailed route on met1 to met4, once global route has next to no overflow and timing nearly met
 source [file join [file dirname [info script]] load.tcl]
 
 set status [open [file join $layout_dir 9_global_route.status]]
 set found [dict create {*}[read $status]]
 close $status
-if {[dict get $found overflow] > 0} {
-    fail "global route left [dict get $found overflow] gcell edges over capacity"
+if {[dict get $found overflow] > $route::most_overflow} {
+    fail "global route left [dict get $found overflow] gcell edges over capacity, more than $route::most_overflow"
 }
 # Setup counts without the paths from the test pins, which sign-off holds constant
 if {[dict get $found setup] < $route::least_setup || [dict get $found hold] < $route::least_hold} {

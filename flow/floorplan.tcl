@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # Taps take a share of every row, so the free area is sized for cells and taps together
 set tap_master [$db findMaster $taps::tap_cell]
 set tap_share [expr {[to_um [$tap_master getWidth]] / $taps::step}]
-set free_area [expr {($cell_area + $scan_growth) / ($floorplan::utilization - $tap_share)}]
+set free_area [expr {($cell_area + $scan_growth) * $floorplan::placement_growth / ($floorplan::utilization - $tap_share)}]
 puts [format "Cell area %.0f um2, scan swap %.0f um2, taps %.1f%%, free area %.0f um2" \
     $cell_area $scan_growth [expr {100 * $tap_share}] $free_area]
 
@@ -91,13 +91,13 @@ set y_stripe [gcell_snap [expr {$y_next + $ram_h + $floorplan::write_channel}] $
 set y_prev [gcell_snap [expr {$y_stripe + $ram_h + $floorplan::read_channel}] $ram_h]
 set y_vote [gcell_snap [expr {$margin_y + $floorplan::edge_channel}] $vote_h]
 set row $layout::row_height
-set core_h [expr {ceil(($y_prev + $ram_h + $floorplan::edge_channel - $margin_y) / $row) * $row}]
+set core_h [expr {ceil(($y_prev + $ram_h + $floorplan::north_channel - $margin_y) / $row) * $row}]
 
 # Width from the free area, but never under what the west zone and the three columns need
 set site $layout::site_width
-set gap $floorplan::column_gap
+lassign $floorplan::column_gaps gap_west gap_01 gap_12
 set width_for_area [expr {($free_area + $macro_area) / $core_h}]
-set width_for_macros [expr {$vote_w + 2 * $gap + 3 * ($gap + $ram_w) + $floorplan::east_zone}]
+set width_for_macros [expr {$vote_w + $floorplan::vote_room + $gap_west + $gap_01 + $gap_12 + 3 * $ram_w + $floorplan::east_zone}]
 set core_w [expr {ceil(max($width_for_area, $width_for_macros) / $site) * $site}]
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
@@ -124,9 +124,9 @@ proc on_sites {x} {
     expr {$margin + floor(($x - $margin) / $site + 1e-6) * $site}
 }
 set x_col2 [on_sites [expr {$core_x1 - $floorplan::east_zone - $ram_w}]]
-set x_col1 [on_sites [expr {$x_col2 - $gap - $ram_w}]]
-set x_col0 [on_sites [expr {$x_col1 - $gap - $ram_w}]]
-set west_x1 [expr {$x_col0 - $gap}]
+set x_col1 [on_sites [expr {$x_col2 - $gap_12 - $ram_w}]]
+set x_col0 [on_sites [expr {$x_col1 - $gap_01 - $ram_w}]]
+set west_x1 [expr {$x_col0 - $gap_west}]
 # The vote macro stands flush with the west core edge, which leaves its unit the whole 120 um
 # between the macro and the first column. Centred in the zone, the unit had 60 um on either side
 # and packed the mouth of the write channel to overflow.
@@ -138,11 +138,16 @@ source [file join $flow_dir macros.tcl]
 # order: the correlation array, then the selector, whose block table the output path reads
 # from the read channel beside it
 set region_w [expr {$west_x1 - $margin_x}]
-set region_y1 [expr {$margin_y + ceil(($y_vote + $vote_h + $gap - $margin_y) / $row) * $row}]
-set room_y1 [expr {$core_y1 - $floorplan::edge_channel}]
+set region_y1 [expr {$margin_y + ceil(($y_vote + $vote_h + $gap_west - $margin_y) / $row) * $row}]
+set room_y1 [expr {$core_y1 - $floorplan::north_channel}]
 set region_box {}
 foreach {name pattern density} $floorplan::regions {
-    set members [instances_matching $pattern]
+    set members {}
+    foreach inst [instances_matching $pattern] {
+        if {![string match $floorplan::wrapper_cells [$inst getName]]} {
+            lappend members $inst
+        }
+    }
     if {![llength $members]} {
         fail "no cells match $pattern for the $name region"
     }
@@ -205,6 +210,80 @@ foreach macro [concat $prev $stripe $next $vote] {
     foreach inst $members {
         $group addInst $inst
     }
+}
+
+# Write paths: one band a strip, along the write pins of its three macros
+foreach {strip patterns} $floorplan::write_paths {
+    set members {}
+    foreach pattern $patterns {
+        lappend members {*}[instances_matching $pattern]
+    }
+    set pins {}
+    foreach macro [set $strip] {
+        foreach iterm [$macro getITerms] {
+            if {[string match $floorplan::write_pins [[$iterm getMTerm] getName]]} {
+                lappend pins [$iterm getBBox]
+            }
+        }
+    }
+    if {![llength $members] || ![llength $pins]} {
+        fail "the $strip write path has no cells or no pins $floorplan::write_pins"
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $pins {to_um [$box xMin]}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $pins {to_um [$box xMax]}]]
+    set pin_y [to_um [[lindex $pins 0] yMin]]
+    set depth [expr {max(2, ceil([placed_area $members] / $floorplan::write_density / ($x1 - $x0) / $row)) * $row}]
+    set box [[lindex [set $strip] 0] getBBox]
+    if {abs($pin_y - [to_um [$box yMax]]) < abs($pin_y - [to_um [$box yMin]])} {
+        set y0 [expr {$margin_y + ceil(([to_um [$box yMax]] + $floorplan::halo - $margin_y) / $row) * $row}]
+        set y1 [expr {$y0 + $depth}]
+    } else {
+        set y1 [expr {$margin_y + floor(([to_um [$box yMin]] - $floorplan::halo - $margin_y) / $row) * $row}]
+        set y0 [expr {$y1 - $depth}]
+    }
+    puts [format "%s write path %.0f x %.0f um at %.2f %.2f for %d cells" $strip \
+        [expr {$x1 - $x0}] $depth $x0 $y0 [llength $members]]
+    set region [odb::dbRegion_create $block ${strip}_write]
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    set group [odb::dbGroup_create $region ${strip}_write_group]
+    foreach inst $members {
+        $group addInst $inst
+    }
+}
+
+# Output assembly: the east end of the read channel, clear of the capture strips
+set members {}
+foreach pattern $floorplan::output_cells {
+    lappend members {*}[instances_matching $pattern]
+}
+if {![llength $members]} {
+    fail "no cells match the output assembly"
+}
+set output_y0 [to_um [[[lindex $stripe 0] getBBox] yMax]]
+set output_y1 [to_um [[[lindex $prev 0] getBBox] yMin]]
+foreach region [$block getRegions] {
+    if {![string match *_capture [$region getName]]} {
+        continue
+    }
+    foreach box [$region getBoundaries] {
+        if {[to_um [$box yMin]] >= $output_y0 && [to_um [$box yMax]] <= $output_y1} {
+            if {[to_um [$box yMin]] - $output_y0 < $output_y1 - [to_um [$box yMax]]} {
+                set output_y0 [to_um [$box yMax]]
+            } else {
+                set output_y1 [to_um [$box yMin]]
+            }
+        }
+    }
+}
+set output_x1 [expr {$core_x1 - $floorplan::east_zone}]
+set output_x0 [expr {$output_x1 - ceil([placed_area $members] / $floorplan::output_density / ($output_y1 - $output_y0))}]
+puts [format "output assembly %.0f x %.0f um at %.2f %.2f for %d cells" [expr {$output_x1 - $output_x0}] \
+    [expr {$output_y1 - $output_y0}] $output_x0 $output_y0 [llength $members]]
+set region [odb::dbRegion_create $block output_region]
+odb::dbBox_create $region [um $output_x0] [um $output_y0] [um $output_x1] [um $output_y1]
+set group [odb::dbGroup_create $region output_group]
+foreach inst $members {
+    $group addInst $inst
 }
 
 lassign [dict get $region_box corr] corr_y0 corr_y1

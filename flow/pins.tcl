@@ -84,7 +84,7 @@ foreach group [lsearch -all -inline -index 0 $groups north] {
         fail "the north group [lindex $group 1] is wider than the west zone"
     }
 }
-set gap_middles [list [expr {$x_col0 - $gap / 2}] [expr {$x_col1 - $gap / 2}] [expr {$x_col2 - $gap / 2}]]
+set gap_middles [list [expr {$x_col0 - $gap_west / 2}] [expr {$x_col1 - $gap_01 / 2}] [expr {$x_col2 - $gap_12 / 2}]]
 set clock_x [lindex $gap_middles 0]
 foreach middle $gap_middles {
     if {abs($middle - $die_w / 2) < abs($clock_x - $die_w / 2)} {

@@ -63,6 +63,8 @@ namespace eval layout {
 namespace eval floorplan {
     # placed standard cells and taps over the core less the macros
     variable utilization 0.44
+    # placed over synthesized cell area: timing-driven placement's buffers and sizing (r05)
+    variable placement_growth 1.21
     variable core_margin_x 10.12
     variable core_margin_y 10.88
 
@@ -82,10 +84,14 @@ namespace eval floorplan {
     # route, so the column gaps take the kit's 60 um beside SRAMs. The read channel, with two read
     # ports and most of the traffic to the east, still overflowed at 80 um and is 100 um wide.
     variable edge_channel 22.0
-    variable read_channel 100.0
-    variable write_channel 80.0
-    variable column_gap 60.0
-    variable east_zone 40.0
+    variable north_channel 26.0
+    variable read_channel 64.0
+    variable write_channel 52.0
+    # column gaps west of column 0, between columns 0 and 1, and between 1 and 2
+    variable column_gaps {25.0 40.0 20.0}
+    variable east_zone 6.0
+    # the west zone reaches this far past the vote macro, whose unit sits in a region above it
+    variable vote_room 25.0
     variable halo 5.0
 
     # Global-route cells are 6.9 um (15 met2 tracks) on a grid from the die corner. A macro edge
@@ -96,6 +102,7 @@ namespace eval floorplan {
     # West-zone regions, stacked north from the vote macro: name, cells and placed density.
     # The stripe pins face the correlation region.
     variable regions {
+        vote {u_vote.*} 0.50
         corr {u_corr.*} 0.50
         select {u_select.*} 0.50
     }
@@ -106,7 +113,29 @@ namespace eval floorplan {
 
     # Read capture flops in a strip beside each macro's read data pins
     variable read_pins {dout1*}
+    # the macro wrappers' cells, which their capture regions take
+    variable wrapper_cells {*_ram*}
     variable capture_density 0.50
+
+    # Write path of each strip in a band along its macros' write pins, so that the pixel stream,
+    # the waiting even pixels and the address run along the channel that the pins face. Left free,
+    # they sat between the rows and their nets crowded the column gaps on the way to the edge rows.
+    variable write_pins {din0*}
+    variable write_paths {
+        stripe {u_regather.stripe_hold* u_regather.stripe_wr_addr* u_regather.stripe_pending* u_line_timing.stripe_wr_*}
+        prev {u_regather.prev_hold* u_regather.prev_wr_addr* u_regather.prev_pending* u_line_timing.prev_wr_*}
+        next {u_regather.next_hold* u_regather.next_wr_addr* u_regather.next_pending* u_line_timing.next_wr_*}
+    }
+    variable write_density 0.40
+
+    # Output assembly at the east end of the read channel, between the strips' read data and the
+    # out_* pins. Left free, it sat at the west end beside the selector, and every read word and
+    # the whole output ran the length of the channel.
+    variable output_cells {
+        u_regather.stripe_part* u_regather.prev_part* u_regather.next_part* u_regather.*_chroma_last*
+        u_regather.held_sample* u_regather.mean_sample* u_regather.output_* u_regather.out_*
+    }
+    variable output_density 0.40
 
     # Pins
     variable pin_order pins.order
@@ -225,6 +254,10 @@ namespace eval route {
     # nearly met: 2% of the clk period, which the repair on extracted wires after routing takes up
     variable least_setup -0.25
     variable least_hold -0.02
+    # Global route reads the gcells that macro edges and met4 straps cut as nearly full. On the
+    # 44% outline it left 301 edges over by one to five tracks at the mouths of the column gaps,
+    # and the detailed router closed them with no violation, so a few hundred such edges may go on.
+    variable most_overflow 400
 }
 
 # ECO on the routed database: the spread of clock leaves at ss that it leaves alone, and its

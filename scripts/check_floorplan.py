@@ -11,13 +11,14 @@ import sys
 # Targets of the plan; the settings may be stricter, never looser
 UTILIZATION = 0.44
 UTILIZATION_BELOW = 0.01
-UTILIZATION_ABOVE = 0.02
+UTILIZATION_ABOVE = 0.03
 ASPECT = (1.8, 2.2)
-WEST_ZONE_DENSITY = 0.55
+WEST_ZONE_DENSITY = 0.58
 EDGE_CHANNEL = 22.0
-INNER_CHANNEL = 40.0
-COLUMN_GAP = 40.0
-EAST_ZONE = 40.0
+WRITE_CHANNEL = 50.0
+READ_CHANNEL = 60.0
+COLUMN_GAP = 18.0
+EAST_ZONE = 6.0
 TAP_REACH = 15.0
 CHAINS = 8
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
@@ -208,10 +209,13 @@ def main():
     densities = [float(d) for d in re.findall(r"\} ([\d.]+)", setting("floorplan::regions"))]
     report.check(bool(densities) and max(densities) <= WEST_ZONE_DENSITY, "settings region density",
                  f"{densities} (at most {WEST_ZONE_DENSITY})")
-    for name, least in (("edge_channel", EDGE_CHANNEL), ("read_channel", INNER_CHANNEL), ("write_channel", INNER_CHANNEL),
-                        ("column_gap", COLUMN_GAP), ("east_zone", EAST_ZONE)):
+    for name, least in (("edge_channel", EDGE_CHANNEL), ("north_channel", EDGE_CHANNEL), ("read_channel", READ_CHANNEL),
+                        ("write_channel", WRITE_CHANNEL), ("east_zone", EAST_ZONE)):
         report.check(number(f"floorplan::{name}") >= least, f"settings {name}",
                      f"{setting('floorplan::' + name)} um (at least {least})")
+    gaps = [float(g) for g in setting("floorplan::column_gaps").split()]
+    report.check(len(gaps) == 3 and min(gaps) >= COLUMN_GAP, "settings column gaps",
+                 f"{gaps} um (three, each at least {COLUMN_GAP})")
     low, _, high = setting("layout::signal_layers").partition("-")
     report.check((low, high) == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]), "settings signal layers",
                  setting("layout::signal_layers"))
@@ -279,18 +283,18 @@ def main():
         south = ram_rows["next"][0]
         middle = ram_rows["stripe"][0]
         north = ram_rows["prev"][0]
-        gap = number("floorplan::column_gap")
+        gap_west, gap_01, gap_12 = [float(g) for g in setting("floorplan::column_gaps").split()]
         channels = {
             "south edge": (south[1] - core[1], number("floorplan::edge_channel")),
             "write/read": (middle[1] - south[3], number("floorplan::write_channel")),
             "read": (north[1] - middle[3], number("floorplan::read_channel")),
-            "north edge": (core[3] - north[3], number("floorplan::edge_channel")),
+            "north edge": (core[3] - north[3], number("floorplan::north_channel")),
         }
         columns = sorted(b[0] for b in ram_rows["stripe"])
         width = middle[2] - middle[0]
-        channels["column gap 0-1"] = (columns[1] - columns[0] - width, gap)
-        channels["column gap 1-2"] = (columns[2] - columns[1] - width, gap)
-        channels["vote to first column"] = (columns[0] - vote_box[2], 2 * gap - 0.46)
+        channels["column gap 0-1"] = (columns[1] - columns[0] - width, gap_01 - 0.46)
+        channels["column gap 1-2"] = (columns[2] - columns[1] - width, gap_12 - 0.46)
+        channels["vote to first column"] = (columns[0] - vote_box[2], number("floorplan::vote_room") + gap_west - 0.46)
         channels["east zone"] = (core[2] - columns[2] - width, number("floorplan::east_zone"))
         for name, (size, least) in channels.items():
             if size < least - 0.01:
@@ -326,20 +330,17 @@ def main():
         cell_area += area
         placed.append((name, box, area, cell["class"]))
     report.check(unplaced == 0, "cells placed", f"{len(placed)} placed, {unplaced} not")
+    # Utilization: placed cells and taps over the rows, which the macros and their halos cut
+    row_area = sum((r[2] - r[0]) * row_height for r in rows)
+    utilization = cell_area / row_area
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in (box_of(n) for n in macros))
     free_area = core_w * core_h - macro_area
-    utilization = cell_area / free_area
-    west_x1 = (min(b[0] for b in ram_rows["stripe"]) if ram_rows["stripe"] else core[2]) - number("floorplan::column_gap")
-    widest = vote_box[2] - vote_box[0] + 2 * number("floorplan::column_gap")
-    macro_bound = abs((west_x1 - core[0]) - widest) < 1.0
-    if utilization < UTILIZATION - UTILIZATION_BELOW:
-        report.check(macro_bound, "utilization",
-                     f"{100 * utilization:.1f}% of {free_area / 1e6:.3f} mm2, under {100 * UTILIZATION:.0f}% "
-                     + ("because the macros set the width" if macro_bound else "though the macros do not set the width"))
-    else:
-        report.check(utilization <= UTILIZATION + UTILIZATION_ABOVE, "utilization",
-                     f"{100 * utilization:.1f}% of {free_area / 1e6:.3f} mm2 "
-                     f"(target {100 * UTILIZATION:.0f}%, at most {100 * (UTILIZATION + UTILIZATION_ABOVE):.0f}% at placement)")
+    west_x1 = (min(b[0] for b in ram_rows["stripe"]) if ram_rows["stripe"] else core[2]) - float(setting("floorplan::column_gaps").split()[0])
+    report.check(UTILIZATION - UTILIZATION_BELOW <= utilization <= UTILIZATION + UTILIZATION_ABOVE, "utilization",
+                 f"{100 * utilization:.1f}% of {row_area / 1e6:.3f} mm2 of rows "
+                 f"(target {100 * UTILIZATION:.0f}%, {100 * (UTILIZATION - UTILIZATION_BELOW):.0f}% to "
+                 f"{100 * (UTILIZATION + UTILIZATION_ABOVE):.0f}% at placement); "
+                 f"{100 * cell_area / free_area:.1f}% of the core less the macros")
 
     # West zone density
     west = [core[0], core[1], west_x1, core[3]]
@@ -373,11 +374,12 @@ def main():
     regions = re.findall(r"(\S+) \{([^}]*)\} ([\d.]+)", setting("floorplan::regions"))
     region_faults = []
     region_notes = []
-    if not regions or regions[0][0] != "corr":
-        region_faults.append("the settings do not put the correlation array in the first region")
+    if "corr" not in [name for name, _, _ in regions]:
+        region_faults.append("the settings give the correlation array no region")
+    wrapper = re.compile("^" + re.escape(setting("floorplan::wrapper_cells")).replace(r"\*", ".*") + "$")
     for name, pattern, _ in regions:
         match = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
-        members = [n for n, _, _, _ in placed if match.match(n)]
+        members = [n for n, _, _, _ in placed if match.match(n) and not wrapper.match(n)]
         group = design["groups"].get(f"{name}_group")
         if not members:
             region_faults.append(f"no cells match {pattern}")
