@@ -169,7 +169,9 @@ def main():
         print(f"{name:24} {y1 - y0:7.1f} {cut_name:26} {total:5d} {horizontal * (y1 - y0):6.0f} {total / horizontal:8.1f}  {groups}")
 
     # Column gaps: nets that run north-south through a gap
-    gaps = [("west of column 0", cols[0][0] - 60.0, cols[0][0])]
+    others = [b for b in boxes.values() if b not in grid]
+    west_edge_of_gap = max(b[2] for b in others) if others else cols[0][0] - 60.0
+    gaps = [("west of column 0", west_edge_of_gap, cols[0][0])]
     gaps += [(f"between columns {i} and {i + 1}", cols[i][1], cols[i + 1][0]) for i in range(2)]
     for name, x0, x1 in gaps:
         worst = None
