@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work began, by reviews that saw only the
 requirements and the plan and worked concrete cases through it. A second
-reading of the plan and the requirements added S1 to S4. Each row gives the
+reading of the plan and the requirements added S1 to S4. The F rows are faults
+of the function found after the RTL freeze, each shown by a failing case and
+settled in the specification and the model before the RTL was fixed. Each row
+gives the
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named as in the test plan
 (``doc/verification.rst``).
@@ -119,3 +122,20 @@ the test or run that covers it. Bench runs are named as in the test plan
      - Read data held on the ``clk`` side in a register that only a read
        loads and no reset clears.
      - bench run ``core_reset`` (reset in each handshake phase)
+   * - F1
+     - Row 4 comes 100 cycles late, row 5 cuts it after 40 pixels and row 6
+       cuts row 5 after 6. Row 6's block 0 decision overwrote the entry that
+       row 4 was still using for block 2, so row 4's last 3 pixels left with
+       block 0's vector.
+     - medium
+     - The output keeps eight block decisions in the order they are read,
+       instead of one for each of two line lanes and each block parity.
+     - cases ``double_cut`` and ``block_cut``, bench run ``line_timing``
+   * - F4
+     - Row 4 comes 100 cycles late, row 5 cuts it after 33 pixels and row 6
+       cuts row 5 after one. The pixel counter takes the strip slot of the
+       last line launched five cycles after a launch, so row 5's pixel left
+       as row 6's first.
+     - low
+     - None yet. Found while testing F1, after the three fixes were planned.
+     - case ``one_pixel_line``, listed as a known miss (``make known-misses``)

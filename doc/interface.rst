@@ -121,6 +121,8 @@ a block table entry being rewritten              the entry is read as the upper 
                                                  above has left; with lines at their times and
                                                  ``LINE_PERIOD`` at least 256 this holds with
                                                  over 170 cycles to spare
-a stripe line starting while the last one        the last one is short (see the specification);
-  is still running                               the new one starts
+a stripe line starting while the last one        the last one is short (see the specification),
+  is still running                               and the new one starts. Each keeps its blocks'
+                                                 vectors unless seven lines start within nine
+                                                 cycles
 ===============================================  ===============================================

@@ -456,5 +456,6 @@ macros    ten, as placed         2,751,559
 ========  =====================  =========
 
 Standard-cell utilization on that outline is given in the README with the run
-that measured it. The known miss of the double-cut line (see the test plan)
-is open against the frozen RTL.
+that measured it. Faults of the function found after the freeze are fixed in
+this specification, the model and the RTL, and listed in the design review as
+its F rows.

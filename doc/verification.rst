@@ -203,6 +203,13 @@ tall_frame      frame_edge    a whole frame of 1032 lines at ``L`` 32 and
                               2, 100, 256 and 257, a previous row a cycle early
                               under block row 2, and block 0 of the bottom
                               block row out of reach
+double_cut      line_timing   a line cut short by a new line that is itself cut
+                              after 6 pixels, so three lines wait on the output
+                              at once (see below)
+block_cut       line_timing   as ``double_cut``, with the first cut one pixel
+                              into block 2, so that the decision of block 2 and
+                              that of the next line's block 0 follow each other
+                              on the output
 ==============  ============  ==================================================
 
 Exact ties are rare in natural textures, so the generator builds
@@ -341,27 +348,43 @@ whether a case still fails or passes, and fails only when the bench does not
 build or a run ends without a clean verdict. The build takes about two
 minutes, the run well under a second.
 
-============  ================================================================
-case          what it shows
-============  ================================================================
-double_cut    a line cut short by a new line that is itself cut after 6
-              pixels
-============  ================================================================
+==============  ==============================================================
+case            what it shows
+==============  ==============================================================
+one_pixel_line  a line cut short after one pixel by the next line
+==============  ==============================================================
 
-In the second frame of ``double_cut``, row 4 comes 100 cycles late and row 5
-cuts it after 40 pixels. Row 6 cuts row 5 after 6 pixels, and row 7 keeps its
-place four line periods after row 3. The timing breach makes block row 1 pass
-unchanged, so columns 0 to 39 of row 4 must leave with their incoming vectors.
-The RTL gives the last three of them the vector of block 0 instead of that of
-block 2:
+In the second frame of ``one_pixel_line``, row 4 comes 100 cycles late and
+row 5 cuts it after 33 pixels. Row 6 cuts row 5 after a single pixel, and row
+7 keeps its place. Row 5's pixel leaves as a copy of row 6's first pixel:
+
+::
+
+    MISS one_pixel_line: 1 mismatches (first: case cycle 8733, in_cycle 7469: out_pixel expected 84c4 got 95c2)
+
+The output path takes a line's strip slot at its launch and passes it to the
+pixel counter five cycles later, so a line of fewer than five pixels leaves
+with the slot of the line after it (design review, F4).
+
+With an empty list the target prints ``known misses: none listed`` without
+building the bench.
+
+The first miss was ``double_cut``. In its second frame, row 4 comes 100 cycles
+late and row 5 cuts it after 40 pixels. Row 6 cuts row 5 after 6 pixels, and
+row 7 keeps its place four line periods after row 3. The timing breach makes
+block row 1 pass unchanged, so columns 0 to 39 of row 4 must leave with their
+incoming vectors. The frozen RTL gave the last three of them the vector of
+block 0 instead of that of block 2:
 
 ::
 
     MISS double_cut: 3 mismatches (first: case cycle 8737, in_cycle 7473: out_vector expected 00014 got feffb)
 
-Once the RTL is fixed, the line reads
-``FIXED double_cut: passes now, move it into the bench``, and the case can
-then be played by the ``line_timing`` run as a further case.
+The output kept one block decision for each of two line lanes and each block
+parity, and the third line's block 0 overwrote the entry that the first line
+was still using (design review, F1). After the fix the target printed
+``FIXED double_cut: passes now, move it into the bench``, and the case is now
+played by the ``line_timing`` run.
 
 How the bench reads the specification
 -------------------------------------

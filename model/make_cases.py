@@ -442,17 +442,15 @@ def case_line_timing(rng, lags):
     return config, frames, {"shifts": shifts, "lines": lines}
 
 
-def case_double_cut(rng, lags):
+def case_double_cut(rng, lags, first=40, second=6):
     config = configuration(lags, 256, 384, 12)
     frames = [mixed_frame(rng, config, 16, (4, 0), share=0.7), mixed_frame(rng, config, 16, (-5, 0), share=0.7)]
     period = config["line_period"]
     late = 100
-    first = 40
-    second = 6
 
-    # In the second frame row 4 comes late and row 5 cuts it after 40 pixels. Row 6 cuts row 5
-    # after 6. Row 7 keeps its place four line periods after row 3, because a fourth line that
-    # came earlier would rewrite the block table while block row 0 is still leaving.
+    # In the second frame row 4 comes late and row 5 cuts it after the first count of pixels. Row 6
+    # cuts row 5 after the second. Row 7 keeps its place four line periods after row 3, because a
+    # fourth line that came earlier would rewrite the block table while block row 0 is still leaving.
     shifts = {(1, 4): late, (1, 5): first - period, (1, 6): second - period,
               (1, 7): 2 * period - late - first - second}
     lines = {(1, 4): {"valid": first}, (1, 5): {"valid": second}}
@@ -628,6 +626,8 @@ CASES = {
     "saturate": case_saturate,
     "line_timing": case_line_timing,
     "double_cut": case_double_cut,
+    "block_cut": lambda rng, lags: case_double_cut(rng, lags, first=33, second=6),
+    "one_pixel_line": lambda rng, lags: case_double_cut(rng, lags, first=33, second=1),
     "frame_edge": case_frame_edge,
     "boundary": case_boundary,
     "detect_edge": case_detect_edge,

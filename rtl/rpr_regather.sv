@@ -189,10 +189,8 @@ module rpr_regather (
   // line launch
   // A line is replaced only where rows y-1 to y+2 of both references that lie inside the frame
   // arrived whole, and a block row's first line also not while the line timing holds the row.
-  // Lines alternate between two halves of the vector store.
   logic [7:0] both_good;
   logic [3:0] rows_ok;
-  logic       line_lane;
   logic [2:0] line_slot;
   logic       line_sof;
   logic       line_ok;
@@ -206,14 +204,12 @@ module rpr_regather (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_lane <= 1'b0;
       line_slot <= '0;
       line_sof <= 1'b0;
       line_ok <= 1'b0;
       launch_delay <= '0;
     end else begin
       if (launch) begin
-        line_lane <= ~line_lane;
         line_slot <= entry_slot[head];
         line_sof <= entry_sof[head];
         line_ok <= (&rows_ok) & ~(entry_first[head] & row_held);
@@ -225,7 +221,6 @@ module rpr_regather (
   // block table reads, 12 cycles ahead of each block's first pixel
   logic       front_active;
   logic [8:0] front_column;
-  logic       front_lane;
   logic       front_ok;
   logic       read_done;
   logic [4:0] read_block;
@@ -236,7 +231,6 @@ module rpr_regather (
     if (!rst_n) begin
       front_active <= 1'b0;
       front_column <= '0;
-      front_lane <= 1'b0;
       front_ok <= 1'b0;
       read_done <= 1'b0;
       read_block <= '0;
@@ -249,7 +243,6 @@ module rpr_regather (
         front_column <= front_column + 9'd1;
       end
       if (launch_delay[0]) begin
-        front_lane <= line_lane;
         front_ok <= line_ok;
       end
       read_done <= front_active & (front_column[3:0] == 4'd0);
@@ -257,19 +250,30 @@ module rpr_regather (
     end
   end
 
-  // block decision, kept for the output stage
-  // Entries are indexed by line lane and block parity, so a line that cuts the last one short
-  // never overwrites a vector that the last one still has in flight.
+  // block decisions, kept for the output stage
+  // The output takes the decisions in the order they were read, one at each block start, ten
+  // cycles after the read. Lines cut short can put several block starts into those cycles, so
+  // the store holds eight decisions in that order rather than one per line and block parity. It
+  // overflows only when seven lines start within nine cycles.
   logic        block_replaced;
   logic [19:0] block_vector;
-  logic [20:0] vector_store [4];
+  logic [20:0] vector_store [8];
+  logic [2:0]  store_write;
 
   assign block_replaced = table_replaced & front_ok;
   assign block_vector = block_replaced ? table_corrected : table_incoming;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write <= '0;
+    end else if (read_done) begin
+      store_write <= store_write + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_done) begin
-      vector_store[{front_lane, read_block[0]}] <= {block_replaced, block_vector};
+      vector_store[store_write] <= {block_replaced, block_vector};
     end
   end
 
@@ -390,7 +394,6 @@ module rpr_regather (
   logic [8:0] pixel_column;
   logic [2:0] pixel_slot;
   logic       pixel_sof;
-  logic       pixel_lane;
   logic       block_start;
 
   assign block_start = pixel_active & (pixel_column[3:0] == 4'd0);
@@ -401,14 +404,12 @@ module rpr_regather (
       pixel_column <= '0;
       pixel_slot <= '0;
       pixel_sof <= 1'b0;
-      pixel_lane <= 1'b0;
     end else begin
       if (launch_delay[4]) begin
         pixel_active <= 1'b1;
         pixel_column <= '0;
         pixel_slot <= line_slot;
         pixel_sof <= line_sof;
-        pixel_lane <= line_lane;
       end else if (pixel_active) begin
         pixel_active <= pixel_column != last_column;
         pixel_column <= pixel_column + 9'd1;
@@ -423,7 +424,6 @@ module rpr_regather (
   logic [8:0] address_column;
   logic [2:0] address_slot;
   logic       address_sof;
-  logic       address_lane;
   logic       address_replaced;
   logic [2:0] address_slot_prev;
   logic [2:0] address_slot_next;
@@ -448,7 +448,6 @@ module rpr_regather (
     address_column <= pixel_column;
     address_slot <= pixel_slot;
     address_sof <= pixel_sof;
-    address_lane <= pixel_lane;
     if (block_start) begin
       address_slot_prev <= slot_step(pixel_slot, row_offset_prev);
       address_slot_next <= slot_step(pixel_slot, row_offset_next);
@@ -498,8 +497,7 @@ module rpr_regather (
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0] stage_sol;
   logic [STAGES-1:0] stage_sof;
-  logic [STAGES-1:0] stage_lane;
-  logic [STAGES-1:0] stage_parity;
+  logic [STAGES-1:0] stage_start;
   logic [STAGES-1:0] stage_half;
   logic [STAGES-1:0] stage_odd_column_prev;
   logic [STAGES-1:0] stage_odd_offset_prev;
@@ -520,8 +518,7 @@ module rpr_regather (
   always_ff @(posedge clk) begin
     stage_sol <= {stage_sol[STAGES-2:0], address_column == 9'd0};
     stage_sof <= {stage_sof[STAGES-2:0], address_sof & (address_column == 9'd0)};
-    stage_lane <= {stage_lane[STAGES-2:0], address_lane};
-    stage_parity <= {stage_parity[STAGES-2:0], address_column[4]};
+    stage_start <= {stage_start[STAGES-2:0], address_column[3:0] == 4'd0};
     stage_half <= {stage_half[STAGES-2:0], address_column[0]};
     stage_odd_column_prev <= {stage_odd_column_prev[STAGES-2:0], address_column_prev[0]};
     stage_odd_offset_prev <= {stage_odd_offset_prev[STAGES-2:0], address_odd_prev};
@@ -750,8 +747,7 @@ module rpr_regather (
   logic output_valid;
   logic output_sol;
   logic output_sof;
-  logic output_lane;
-  logic output_parity;
+  logic output_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -764,16 +760,26 @@ module rpr_regather (
   always_ff @(posedge clk) begin
     output_sol <= stage_sol[STAGES-1];
     output_sof <= stage_sof[STAGES-1];
-    output_lane <= stage_lane[STAGES-1];
-    output_parity <= stage_parity[STAGES-1];
+    output_start <= stage_start[STAGES-1];
     held_sample <= stripe_sample;
     mean_sample <= {chroma_mean, luma_mean};
   end
 
   // east stream, zero between pixels
+  // Each block start takes the next decision from the store, and the block's other pixels keep
+  // the one on the outputs, since a line leaves without gaps.
   logic [20:0] output_block;
+  logic [2:0]  store_read;
 
-  assign output_block = vector_store[{output_lane, output_parity}];
+  assign output_block = output_start ? vector_store[store_read] : {out_replaced, out_vector};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_read <= '0;
+    end else if (output_valid && output_start) begin
+      store_read <= store_read + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

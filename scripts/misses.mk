@@ -1,6 +1,6 @@
 # Known misses: cases that the RTL fails today, run outside the bench
 
-MISSES := double_cut
+MISSES ?= one_pixel_line
 MISSES_DIR := build/misses
 MISS_BENCH := $(MISSES_DIR)/obj/bench
 MISS_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
@@ -21,7 +21,8 @@ $(MISS_BENCH): $(RTL_FILES) $(MISS_BENCH_FILES) $(DESIGN_JSON)
 # One line per case. A case that fails is reported and does not fail the target. A run that
 # crashes, hangs, has errors besides output mismatches or gives no verdict does.
 .PHONY: known-misses
-known-misses: $(MISS_BENCH)
+known-misses: $(if $(strip $(MISSES)),$(MISS_BENCH))
+	@test -n "$(strip $(MISSES))" || echo "known misses: none listed"
 	@status=0; \
 	for name in $(MISSES); do \
 	    log=$(MISSES_DIR)/$$name.log; \

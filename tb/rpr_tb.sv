@@ -574,8 +574,11 @@ module rpr_tb;
     end
     $display("test %s, clk period %0.3f ns, reg_clk period %0.3f ns", test, period_ns, REG_PERIOD_NS);
     case (test)
-      "workload", "edges", "phase", "line_timing", "boundary", "double_cut": begin
+      "workload", "edges", "phase", "boundary", "one_pixel_line": begin
         test_cases('{test});
+      end
+      "line_timing": begin
+        test_cases('{"line_timing", "double_cut", "block_cut"});
       end
       "short_line": begin
         test_cases('{"short_line", "short_line_32"});
