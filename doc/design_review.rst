@@ -131,6 +131,13 @@ the test or run that covers it. Bench runs are named as in the test plan
      - The output keeps eight block decisions in the order they are read,
        instead of one for each of two line lanes and each block parity.
      - cases ``double_cut`` and ``block_cut``, bench run ``line_timing``
+   * - F2
+     - ``VOTE_MIN`` 0 on a flat block, whose histogram is empty. The peak
+       search returned lag 1, so a vector one off its neighbours was pulled
+       back to theirs and the block replaced.
+     - medium
+     - A peak needs a count of at least 1 as well as ``VOTE_MIN``.
+     - case ``vote_empty``, bench run ``saturate``
    * - F4
      - Row 4 comes 100 cycles late, row 5 cuts it after 33 pixels and row 6
        cuts row 5 after one. The pixel counter takes the strip slot of the

@@ -141,7 +141,8 @@ overlaps shared with the neighbouring stripes, count as measured.
 
 After the fourth line of a block row, each block's peak is the lag with the
 highest count, the smallest lag on a tie, provided that count is at least
-``VOTE_MIN``. Otherwise the peak is 0.
+``VOTE_MIN`` and at least 1. Otherwise the peak is 0. So a block without a
+vote has no peak, even with ``VOTE_MIN`` at 0, and its vector stands.
 
 The bins live in the vote memory, a 256x32 macro. Block column ``bx`` owns
 words ``8 * bx`` to ``8 * bx + 7``, read as one 256-bit record with word

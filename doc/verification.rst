@@ -198,6 +198,9 @@ vote_ties       saturate      blocks whose two strongest lags tie or differ by
 detect_edge     saturate      square waves whose contrast is exactly
                               ``CONTRAST_MIN``, and ``DEPTH`` 0, so that only a
                               sum of exactly 0 is deep
+vote_empty      saturate      ``VOTE_MIN`` 0, with flat blocks that cast no
+                              vote and carry vectors one or two off their
+                              neighbours, which must leave as they came
 tall_frame      frame_edge    a whole frame of 1032 lines at ``L`` 32 and
                               ``T`` 256, with replaced blocks in block rows 1,
                               2, 100, 256 and 257, a previous row a cycle early

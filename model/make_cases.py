@@ -523,6 +523,25 @@ def case_detect_edge(rng, lags):
     return config, frames, {}
 
 
+def case_vote_empty(rng, lags):
+    # VOTE_MIN 0 with flat blocks that cast no vote, whose vectors are one or two off their
+    # neighbours. A peak of 1 would pull them back to the neighbours' vector.
+    config = configuration(lags, 256, 320, 8, vote_min=0)
+    true_vector = (3, 0)
+    period = 12
+    regions = [(0, 96, "flat", 0), (96, 160, "texture", period), (160, 256, "flat", 0)]
+    frames = []
+    for phase in (16, 6):
+        plane = image(rng, 256, 8, [(0, regions)])
+        vectors = uniform_vectors(config, true_vector)
+        for block_row, marks in enumerate((((1, 1), (3, -2), (7, period), (13, 2)),
+                                           ((2, -1), (8, -period), (12, 1), (14, -2)))):
+            for block, step in marks:
+                vectors[block_row][block] = (true_vector[0] + step, 0)
+        frames.append(frame(plane, config, phase, true_vector, vectors))
+    return config, frames, {}
+
+
 def case_vote_ties(rng, lags):
     config = configuration(lags, 512, 576, 4 * len(TIE_TARGETS))
     true_vector = (2, 0)
@@ -632,6 +651,7 @@ CASES = {
     "boundary": case_boundary,
     "detect_edge": case_detect_edge,
     "vote_ties": case_vote_ties,
+    "vote_empty": case_vote_empty,
     "reference_gaps": case_reference_gaps,
     "tall_frame": case_tall_frame,
     "reset_a": lambda rng, lags: case_reset(rng, lags, 10, (2, 0), 16),

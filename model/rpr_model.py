@@ -218,7 +218,7 @@ def vote(row_periods, length, lags):
 def peak(block_bins, vote_min):
     counts = block_bins[1:]
     best = int(counts.max())
-    return int(counts.argmax()) + 1 if best >= vote_min else 0
+    return int(counts.argmax()) + 1 if best >= max(vote_min, 1) else 0
 
 
 # selection

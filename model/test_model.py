@@ -91,6 +91,18 @@ def test_bins_saturate_and_peak_takes_smallest_lag():
     assert model.peak(tied, 31) == 0
 
 
+def test_no_votes_no_peak_at_any_vote_min():
+    empty = np.zeros(41, dtype=np.int64)
+    for vote_min in (0, 1, 16, 63):
+        assert model.peak(empty, vote_min) == 0
+
+    single = empty.copy()
+    single[23] = 1
+    assert model.peak(single, 0) == 23
+    assert model.peak(single, 1) == 23
+    assert model.peak(single, 2) == 0
+
+
 # selection
 
 def test_incoming_vector_wins_a_tie():

@@ -340,7 +340,8 @@ module rpr_vote #(
       peak_valid <= search_last;
       if (search_last) begin
         peak_block <= merge_block;
-        peak_lag <= best[11:6] >= vote_min ? best[5:0] : 6'd0;
+        // an empty histogram has no peak, also at VOTE_MIN 0
+        peak_lag <= (best[11:6] >= vote_min && best[11:6] != 6'd0) ? best[5:0] : 6'd0;
         peak_tag <= merge_tag;
       end
     end

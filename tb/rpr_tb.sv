@@ -587,7 +587,7 @@ module rpr_tb;
         test_cases('{"reference", "reference_gaps"});
       end
       "saturate": begin
-        test_cases('{"saturate", "vote_ties", "detect_edge"});
+        test_cases('{"saturate", "vote_ties", "detect_edge", "vote_empty"});
       end
       "frame_edge": begin
         test_cases('{"frame_edge", "tall_frame"});
