@@ -52,6 +52,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include scripts/checks.mk
 -include scripts/misses.mk
+-include scripts/variant.mk
 
 .PHONY: all synth equivalence cases bench model-tests early ci signoff clean-synth
 all: synth
@@ -105,7 +106,7 @@ early: $(PLACED_DEF)
 CI_FLOW_CHECKS := equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; \
-	for step in bench model-tests placement $(CI_FLOW_CHECKS); do \
+	for step in bench model-tests variant-bench placement $(CI_FLOW_CHECKS); do \
 	    case $$step in \
 	        placement) goal="$(PLACED_DEF) $(PLACED_NETLIST)";; \
 	        equivalence) goal="equivalence EQ_NETLIST=$(PLACED_NETLIST)";; \
@@ -123,7 +124,7 @@ ci:
 
 # The whole sign-off, from the sources to the GDS
 # The project's own checks run beside it, and every one of them is reported before make fails
-OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses
+OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses variant-bench
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \

@@ -138,6 +138,14 @@ the test or run that covers it. Bench runs are named as in the test plan
      - medium
      - A peak needs a count of at least 1 as well as ``VOTE_MIN``.
      - case ``vote_empty``, bench run ``saturate``
+   * - F3
+     - ``L`` 48 at ``LAGS`` 32 makes ``F`` and ``G`` one column, 24. It took
+       both counts, 9 + 8, so block 1 collected 17 votes a line, more than its
+       16 columns. At ``VOTE_MIN`` 49 three textured lines gave a peak (51)
+       where 48 would give none.
+     - low (``LAGS`` 40 has no such ``L``)
+     - That column counts once for both sides, ``L - 32`` times.
+     - case ``boundary_48``, ``make variant-bench``
    * - F4
      - Row 4 comes 100 cycles late, row 5 cuts it after 33 pixels and row 6
        cuts row 5 after one. The pixel counter takes the strip slot of the

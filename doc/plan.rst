@@ -139,6 +139,12 @@ vote nothing and column ``F`` counts ``F - 15`` times, and columns ``G + 1`` to
 counted 8 times. Columns 0 to 15 and ``L - 16`` to ``L - 1``, the 16-column
 overlaps shared with the neighbouring stripes, count as measured.
 
+Where ``F`` and ``G`` are one column (``L = 16 + LAGS``), that column stands
+once for every column from 16 to ``L - 17`` and counts ``L - 32`` times. With
+``L`` a multiple of 16 this happens only at ``LAGS`` 32 and ``L`` 48, where
+column 24 counts 16 times. So every block collects at most 16 votes from each
+of its lines, whatever ``L`` and ``LAGS`` are.
+
 After the fourth line of a block row, each block's peak is the lag with the
 highest count, the smallest lag on a tie, provided that count is at least
 ``VOTE_MIN`` and at least 1. Otherwise the peak is 0. So a block without a

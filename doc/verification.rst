@@ -333,10 +333,28 @@ target                     what it checks                                 seen t
                            order, macro orientation, chains, layers       a pin moved, a link cut
 ``make skew``              clock skew and insertion delay at ss, tt and   (a report against the
                            ff, over registers and macro clock pins        300 ps target)
+``make variant-bench``     the bench with the block at ``LAGS`` 32, on    the vote unit before F3,
+                           the cases that ``LAGS`` 40 cannot reach        which counted column 24
+                                                                          17 times
 =========================  =============================================  ==========================
 
 Latency and its constancy across runs are sign-off goals on the bench's
 figures, so they need no script of their own.
+
+Cases at LAGS 32
+^^^^^^^^^^^^^^^^
+
+Where ``L = 16 + LAGS``, columns ``F`` and ``G`` of the vote are one column.
+With ``L`` a multiple of 16 that needs ``LAGS`` 32, and sign-off's bench holds
+the block at its default of 40, so the case ``boundary_48`` (``L`` 48) is
+generated at ``LAGS`` 32 whatever the others use. Its block row 0 has three
+textured lines, which give block 1 a count of 48, one below its ``VOTE_MIN``
+of 49, and block row 1 has four. ``make variant-bench`` copies the bench top
+to ``build/variant`` with the one ``rpr`` instance set to ``LAGS`` 32, builds
+it in Verilator like the known misses, and fails unless every listed case ends
+in ``BENCH PASS``. It runs in CI after the model's tests. Sign-off's coverage
+and mutant checks do not see this build, so the branch of the vote unit for
+``F = G`` counts as not covered there.
 
 Known misses
 ------------

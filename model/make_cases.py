@@ -505,6 +505,23 @@ def case_boundary(rng, lags):
     return config, [data], {}
 
 
+def case_boundary_48(rng):
+    # L = 16 + LAGS makes F and G one column, which with L a multiple of 16 needs LAGS 32, so this
+    # case keeps 32 whatever the others use. Block row 0 has three textured lines, which give
+    # block 1 a count of 48, one below VOTE_MIN. Block row 1 has four and saturates.
+    lags = 32
+    period = 10
+    config = configuration(lags, 48, 256, 8, vote_min=49)
+    true_vector = (2, 0)
+    plane = image(rng, 48, 8, [(0, [(0, 48, "texture", period)])])
+    vectors = uniform_vectors(config, true_vector)
+    vectors[0][1] = (true_vector[0] + period, 0)
+    vectors[1][1] = (true_vector[0] - period, 0)
+    data = frame(plane, config, 16, true_vector, vectors)
+    data["stripe"][2] = data["stripe"][2] & 0xFF00 | rng.integers(0, 256, size=48)
+    return config, [data], {}
+
+
 def case_detect_edge(rng, lags):
     # Square waves have a contrast of exactly 16 steps, which is CONTRAST_MIN here, and with
     # DEPTH 0 only a sum of exactly 0 is deep.
@@ -649,6 +666,7 @@ CASES = {
     "one_pixel_line": lambda rng, lags: case_double_cut(rng, lags, first=33, second=1),
     "frame_edge": case_frame_edge,
     "boundary": case_boundary,
+    "boundary_48": lambda rng, lags: case_boundary_48(rng),
     "detect_edge": case_detect_edge,
     "vote_ties": case_vote_ties,
     "vote_empty": case_vote_empty,

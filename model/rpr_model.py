@@ -193,14 +193,14 @@ def vote_weights(length, lags):
     first = 8 + lags // 2
     last = length - 8 - (lags + 1) // 2
     if first <= last:
-        for x in range(16, first + 1):
-            weights[x] = 0
-        for x in range(last, length - 16):
-            weights[x] = 0
-
-        # when first == last the column takes both counts
-        weights[first] += first - 15
-        weights[last] += length - 16 - last
+        for x in range(16, length - 16):
+            if x <= first or x >= last:
+                weights[x] = 0
+        if first == last:
+            weights[first] = length - 32
+        else:
+            weights[first] = first - 15
+            weights[last] = length - 16 - last
     return weights
 
 

@@ -79,6 +79,21 @@ def test_no_boundary_weights_when_first_lies_after_last():
     assert model.vote_weights(32, 32) == [1] * 32
 
 
+def test_one_full_column_counts_once_for_both_sides():
+    weights = model.vote_weights(48, 32)
+    assert weights[24] == 16
+    assert weights[16:24] == [0] * 8 and weights[25:32] == [0] * 7
+    assert weights[0:16] == [1] * 16 and weights[32:48] == [1] * 16
+
+
+def test_every_block_line_casts_16_votes():
+    for lags in range(28, 41):
+        for length in range(16, 513, 16):
+            weights = model.vote_weights(length, lags)
+            for block in range(length // 16):
+                assert sum(weights[16 * block:16 * block + 16]) == 16, (lags, length, block)
+
+
 def test_bins_saturate_and_peak_takes_smallest_lag():
     row_periods = [[20] * 16 + [0] * 496] * 4
     bins = model.vote(row_periods, 512, 32)

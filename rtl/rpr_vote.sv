@@ -35,8 +35,8 @@ module rpr_vote #(
   localparam logic [4:0] WEIGHT_FIRST = 5'(FULL_FIRST - 15);
   localparam logic [4:0] WEIGHT_LAST = 5'(FULL_LAST_OFFSET - 16);
   // Where F and G are one column (L = 16 + LAGS, so L = 48 at LAGS 32), that
-  // column takes both counts, 17 at LAGS 32.
-  localparam logic [4:0] WEIGHT_BOTH = 5'(FULL_FIRST - 15 + FULL_LAST_OFFSET - 16);
+  // column stands once for the columns on both sides, 16 at LAGS 32.
+  localparam logic [4:0] WEIGHT_BOTH = 5'(FULL_FIRST - 16 + FULL_LAST_OFFSET - 16);
   localparam logic [2:0] LAST_WORD = 3'(WORDS - 1);
 
   function automatic logic [5:0] add_saturated(input logic [5:0] stored, input logic [4:0] count);
