@@ -151,7 +151,7 @@ Runs
 ----
 
 Each run is one simulation with ``+test=NAME``. The first nine play the case
-of the same name after a clean power-up. Four of them then play further cases
+of the same name after a clean power-up. Five of them then play further cases
 (second table). Each further case is loaded, the registers are programmed and
 the block is enabled again, with no reset in between, so the outputs must stay
 at 0 from the end of one case to the first output of the next.
