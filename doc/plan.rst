@@ -141,8 +141,8 @@ overlaps shared with the neighbouring stripes, count as measured.
 
 Where ``F`` and ``G`` are one column (``L = 16 + LAGS``), that column stands
 once for every column from 16 to ``L - 17`` and counts ``L - 32`` times. With
-``L`` a multiple of 16 this happens only at ``LAGS`` 32 and ``L`` 48, where
-column 24 counts 16 times. So every block collects at most 16 votes from each
+``L`` a multiple of 16 and ``LAGS`` in the accepted 28 to 40, this happens
+only at ``LAGS`` 32 and ``L`` 48, where column 24 counts 16 times. So every block collects at most 16 votes from each
 of its lines, whatever ``L`` and ``LAGS`` are.
 
 After the fourth line of a block row, each block's peak is the lag with the
@@ -463,6 +463,6 @@ macros    ten, as placed         2,751,559
 ========  =====================  =========
 
 Standard-cell utilization on that outline is given in the README with the run
-that measured it. Faults of the function found after the freeze are fixed in
-this specification, the model and the RTL, and listed in the design review as
-its F rows.
+that measured it. Faults of the function found after the freeze are listed
+in the design review as its F rows, with their fixes in this specification,
+the model and the RTL, or the reason for none yet.
