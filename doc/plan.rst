@@ -139,9 +139,16 @@ vote nothing and column ``F`` counts ``F - 15`` times, and columns ``G + 1`` to
 counted 8 times. Columns 0 to 15 and ``L - 16`` to ``L - 1``, the 16-column
 overlaps shared with the neighbouring stripes, count as measured.
 
+Where ``F`` and ``G`` are one column (``L = 16 + LAGS``), that column stands
+once for every column from 16 to ``L - 17`` and counts ``L - 32`` times. With
+``L`` a multiple of 16 and ``LAGS`` in the accepted 28 to 40, this happens
+only at ``LAGS`` 32 and ``L`` 48, where column 24 counts 16 times. So every block collects at most 16 votes from each
+of its lines, whatever ``L`` and ``LAGS`` are.
+
 After the fourth line of a block row, each block's peak is the lag with the
 highest count, the smallest lag on a tie, provided that count is at least
-``VOTE_MIN``. Otherwise the peak is 0.
+``VOTE_MIN`` and at least 1. Otherwise the peak is 0. So a block without a
+vote has no peak, even with ``VOTE_MIN`` at 0, and its vector stands.
 
 The bins live in the vote memory, a 256x32 macro. Block column ``bx`` owns
 words ``8 * bx`` to ``8 * bx + 7``, read as one 256-bit record with word
@@ -508,5 +515,6 @@ macros    ten, as placed         2,751,559
 ========  =====================  =========
 
 Standard-cell utilization on that outline is given in the README with the run
-that measured it. The known miss of the double-cut line (see the test plan)
-is open against the frozen RTL.
+that measured it. Faults of the function found after the freeze are listed
+in the design review as its F rows, with their fixes in this specification,
+the model and the RTL, or the reason for none yet.

@@ -442,17 +442,15 @@ def case_line_timing(rng, lags):
     return config, frames, {"shifts": shifts, "lines": lines}
 
 
-def case_double_cut(rng, lags):
+def case_double_cut(rng, lags, first=40, second=6):
     config = configuration(lags, 256, 384, 12)
     frames = [mixed_frame(rng, config, 16, (4, 0), share=0.7), mixed_frame(rng, config, 16, (-5, 0), share=0.7)]
     period = config["line_period"]
     late = 100
-    first = 40
-    second = 6
 
-    # In the second frame row 4 comes late and row 5 cuts it after 40 pixels. Row 6 cuts row 5
-    # after 6. Row 7 keeps its place four line periods after row 3, because a fourth line that
-    # came earlier would rewrite the block table while block row 0 is still leaving.
+    # In the second frame row 4 comes late and row 5 cuts it after the first count of pixels. Row 6
+    # cuts row 5 after the second. Row 7 keeps its place four line periods after row 3, because a
+    # fourth line that came earlier would rewrite the block table while block row 0 is still leaving.
     shifts = {(1, 4): late, (1, 5): first - period, (1, 6): second - period,
               (1, 7): 2 * period - late - first - second}
     lines = {(1, 4): {"valid": first}, (1, 5): {"valid": second}}
@@ -507,6 +505,23 @@ def case_boundary(rng, lags):
     return config, [data], {}
 
 
+def case_boundary_48(rng):
+    # L = 16 + LAGS makes F and G one column, which with L a multiple of 16 needs LAGS 32, so this
+    # case keeps 32 whatever the others use. Block row 0 has three textured lines, which give
+    # block 1 a count of 48, one below VOTE_MIN. Block row 1 has four and saturates.
+    lags = 32
+    period = 10
+    config = configuration(lags, 48, 256, 8, vote_min=49)
+    true_vector = (2, 0)
+    plane = image(rng, 48, 8, [(0, [(0, 48, "texture", period)])])
+    vectors = uniform_vectors(config, true_vector)
+    vectors[0][1] = (true_vector[0] + period, 0)
+    vectors[1][1] = (true_vector[0] - period, 0)
+    data = frame(plane, config, 16, true_vector, vectors)
+    data["stripe"][2] = data["stripe"][2] & 0xFF00 | rng.integers(0, 256, size=48)
+    return config, [data], {}
+
+
 def case_detect_edge(rng, lags):
     # Square waves have a contrast of exactly 16 steps, which is CONTRAST_MIN here, and with
     # DEPTH 0 only a sum of exactly 0 is deep.
@@ -521,6 +536,25 @@ def case_detect_edge(rng, lags):
             for blocks, period in (((2, 3, 4, 5), periods[0]), ((10, 11, 12, 13), periods[1])):
                 for block, m in zip(blocks, (1, -1, 2, -2)):
                     vectors[block_row][block] = (true_vector[0] + m * period, 0)
+        frames.append(frame(plane, config, phase, true_vector, vectors))
+    return config, frames, {}
+
+
+def case_vote_empty(rng, lags):
+    # VOTE_MIN 0 with flat blocks that cast no vote, whose vectors are one or two off their
+    # neighbours. A peak of 1 would pull them back to the neighbours' vector.
+    config = configuration(lags, 256, 320, 8, vote_min=0)
+    true_vector = (3, 0)
+    period = 12
+    regions = [(0, 96, "flat", 0), (96, 160, "texture", period), (160, 256, "flat", 0)]
+    frames = []
+    for phase in (16, 6):
+        plane = image(rng, 256, 8, [(0, regions)])
+        vectors = uniform_vectors(config, true_vector)
+        for block_row, marks in enumerate((((1, 1), (3, -2), (7, period), (13, 2)),
+                                           ((2, -1), (8, -period), (12, 1), (14, -2)))):
+            for block, step in marks:
+                vectors[block_row][block] = (true_vector[0] + step, 0)
         frames.append(frame(plane, config, phase, true_vector, vectors))
     return config, frames, {}
 
@@ -628,10 +662,14 @@ CASES = {
     "saturate": case_saturate,
     "line_timing": case_line_timing,
     "double_cut": case_double_cut,
+    "block_cut": lambda rng, lags: case_double_cut(rng, lags, first=33, second=6),
+    "one_pixel_line": lambda rng, lags: case_double_cut(rng, lags, first=33, second=1),
     "frame_edge": case_frame_edge,
     "boundary": case_boundary,
+    "boundary_48": lambda rng, lags: case_boundary_48(rng),
     "detect_edge": case_detect_edge,
     "vote_ties": case_vote_ties,
+    "vote_empty": case_vote_empty,
     "reference_gaps": case_reference_gaps,
     "tall_frame": case_tall_frame,
     "reset_a": lambda rng, lags: case_reset(rng, lags, 10, (2, 0), 16),

@@ -193,14 +193,14 @@ def vote_weights(length, lags):
     first = 8 + lags // 2
     last = length - 8 - (lags + 1) // 2
     if first <= last:
-        for x in range(16, first + 1):
-            weights[x] = 0
-        for x in range(last, length - 16):
-            weights[x] = 0
-
-        # when first == last the column takes both counts
-        weights[first] += first - 15
-        weights[last] += length - 16 - last
+        for x in range(16, length - 16):
+            if x <= first or x >= last:
+                weights[x] = 0
+        if first == last:
+            weights[first] = length - 32
+        else:
+            weights[first] = first - 15
+            weights[last] = length - 16 - last
     return weights
 
 
@@ -218,7 +218,7 @@ def vote(row_periods, length, lags):
 def peak(block_bins, vote_min):
     counts = block_bins[1:]
     best = int(counts.max())
-    return int(counts.argmax()) + 1 if best >= vote_min else 0
+    return int(counts.argmax()) + 1 if best >= max(vote_min, 1) else 0
 
 
 # selection
