@@ -50,6 +50,7 @@ SIGNOFF_CONFIG := signoff/rpr.toml
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/misses.mk
 
