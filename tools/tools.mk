@@ -19,3 +19,5 @@ SIM_CELL_MODELS = -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify $(CELL_DIR)/verilog/p
 # Equivalence: reference, job and run
 EQUIVALENCE := eqcheck
 EQUIVALENCE_COMMAND := bash tools/eqcheck.sh
+# A macro defined for a run, such as USE_POWER_PINS for cell models with supply pins
+SIM_DEFINE = -D$(1)
