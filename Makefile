@@ -53,6 +53,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/misses.mk
+-include scripts/readback.mk
 
 .PHONY: all synth equivalence cases bench model-tests early ci signoff clean-synth
 all: synth
