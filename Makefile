@@ -50,9 +50,11 @@ SIGNOFF_CONFIG := signoff/rpr.toml
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/misses.mk
 -include scripts/variant.mk
+-include scripts/readback.mk
 
 .PHONY: all synth equivalence cases bench model-tests early ci signoff clean-synth
 all: synth
