@@ -41,10 +41,10 @@ SDC_FILES := constraints/rpr.sdc constraints/rpr_ports.sdc $(SDC_FUNC) $(SDC_SHI
 # Results handed between the stages
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rpr.v
-PLACED_NETLIST ?= build/layout/rpr_gpl.v
-PLACED_DEF ?= build/layout/rpr_gpl.def
-FINAL_DEF ?= build/layout/rpr_final.def
-FINAL_GDS ?= build/layout/rpr_final.gds
+PLACED_NETLIST ?= $(LAYOUT)/rpr_gpl.v
+PLACED_DEF ?= $(LAYOUT)/rpr_gpl.def
+FINAL_DEF ?= $(LAYOUT)/rpr_final.def
+FINAL_GDS ?= $(LAYOUT)/rpr_final.gds
 EQUIV_DIR := build/equivalence
 SIGNOFF_CONFIG := signoff/rpr.toml
 
