@@ -255,9 +255,10 @@ namespace eval route {
     variable least_setup -0.25
     variable least_hold -0.02
     # Global route reads the gcells that macro edges and met4 straps cut as nearly full. On the
-    # 44% outline it left 301 edges over by one to five tracks at the mouths of the column gaps,
-    # and the detailed router closed them with no violation, so a few hundred such edges may go on.
-    variable most_overflow 400
+    # 44% outline it left 301 edges (r08) and then 1,405 (r09) over by one to five tracks at the
+    # channel and gap mouths, and each time the detailed router closed them in under a minute with
+    # no violation. Past this many, the detailed route is not started.
+    variable most_overflow 2000
 }
 
 # ECO on the routed database: the spread of clock leaves at ss that it leaves alone, and its
