@@ -154,3 +154,84 @@ the test or run that covers it. Bench runs are named as in the test plan
      - low
      - None yet. Found while testing F1, after the three fixes were planned.
      - case ``one_pixel_line``, listed as a known miss (``make known-misses``)
+
+The floorplan at the 44% outline changed the architecture, so its section of
+the plan was reviewed once more by a review that saw only the requirements
+and that section, before the base's first full run on it. Its findings, in
+the G rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The final RTL drop's cells do not fit the regions the section gives
+       them: the west zone can take about 770 of 2,700 cells under its
+       density cap, and the rest would raise the output region's density by
+       19 to 57 points.
+     - high
+     - Open. The soft revision recomputes its regions for its own netlist
+       inside the same outline, and the drop came out at 4,100 cells, most
+       of them in the correlation array.
+     - the soft revision's layout run
+   * - G2
+     - Regions start at 50% and placement adds 21%, so the west zone would
+       reach 60%, over its 58% cap.
+     - medium
+     - The 21% is the whole design's; the west zone measured 55.6% at
+       placement, and the check holds it to 58%.
+     - floorplan check in CI
+   * - G3
+     - The vote macro's west face carries 9 write-port pins against the core
+       edge with only the 10 um margin.
+     - medium
+     - None: the macro stands 22 um above the south edge, and the routes of
+       r05 and r09 reached those pins with no violation.
+     - detailed route and DRC of r09
+   * - G4
+     - The section left 50 um of width and 8 um of height unaccounted for, and
+       the next strip's write stream had no named path past the vote macro.
+     - medium
+     - The channel table now lists the gap west of column 0 and the room
+       beside the vote macro, and every width adds up.
+     - ``doc/plan.rst``, Floorplan
+   * - G5
+     - The next strip's read samples (3 x 24 bits) and the vectors need a
+       vertical path to the output assembly, and the 6 um east zone has 19
+       tracks.
+     - medium
+     - They cross through the gap between columns 1 and 2; global route's
+       vertical overflow there is small and the detailed route is clean.
+     - global and detailed route of r09
+   * - G6
+     - The section gave no power grid.
+     - medium
+     - None needed: the grid has its own section of the plan; static drop is
+       measured by sign-off.
+     - sign-off's ir check
+   * - G7
+     - Read-address pins of each macro lie on three faces, and the re-gather
+       control has no region.
+     - low
+     - None: the addresses are registered beside the channels by placement;
+       slack at the slow corner decides.
+     - sign-off's slack check
+   * - G8
+     - ``clk`` enters at the middle of the south edge, 1.9 to 2.7 mm from the
+       west zone, which adds insertion delay and OCV.
+     - low
+     - Open: the designed trunk from the pin is not built; insertion delay is
+       reported by the skew report.
+     - ``make skew``
+   * - G9
+     - Utilization read 44%, 38% or 84% depending on the measure, and the
+       aspect 1.84 against about 2:1.
+     - low
+     - The section names the measure (cells and taps over the rows) and the
+       check's band; the aspect is 1.86 and the check allows 1.8 to 2.2.
+     - floorplan check in CI

@@ -85,114 +85,110 @@ reason = "no register of the map has these bits, and writes ignore them"
 # engines continue the straps (written by flow/final.tcl into build/layout/rpr_power_sources.toml)
 [power]
 sources.VPWR = [
-    ["met5", 5.000, 1438.880],
-    ["met5", 2884.720, 1438.880],
     ["met5", 5.000, 1384.480],
-    ["met5", 2884.720, 1384.480],
+    ["met5", 2660.700, 1384.480],
     ["met5", 5.000, 1330.080],
-    ["met5", 2884.720, 1330.080],
+    ["met5", 2660.700, 1330.080],
     ["met5", 5.000, 1275.680],
-    ["met5", 2884.720, 1275.680],
+    ["met5", 2660.700, 1275.680],
     ["met5", 5.000, 1221.280],
-    ["met5", 2884.720, 1221.280],
+    ["met5", 2660.700, 1221.280],
     ["met5", 5.000, 1166.880],
-    ["met5", 2884.720, 1166.880],
+    ["met5", 2660.700, 1166.880],
     ["met5", 5.000, 1112.480],
-    ["met5", 2884.720, 1112.480],
+    ["met5", 2660.700, 1112.480],
     ["met5", 5.000, 1058.080],
-    ["met5", 2884.720, 1058.080],
+    ["met5", 2660.700, 1058.080],
     ["met5", 5.000, 1003.680],
-    ["met5", 2884.720, 1003.680],
+    ["met5", 2660.700, 1003.680],
     ["met5", 5.000, 949.280],
-    ["met5", 2884.720, 949.280],
+    ["met5", 2660.700, 949.280],
     ["met5", 5.000, 894.880],
-    ["met5", 2884.720, 894.880],
+    ["met5", 2660.700, 894.880],
     ["met5", 5.000, 840.480],
-    ["met5", 2884.720, 840.480],
+    ["met5", 2660.700, 840.480],
     ["met5", 5.000, 786.080],
-    ["met5", 2884.720, 786.080],
+    ["met5", 2660.700, 786.080],
     ["met5", 5.000, 731.680],
-    ["met5", 2884.720, 731.680],
+    ["met5", 2660.700, 731.680],
     ["met5", 5.000, 677.280],
-    ["met5", 2884.720, 677.280],
+    ["met5", 2660.700, 677.280],
     ["met5", 5.000, 622.880],
-    ["met5", 2884.720, 622.880],
+    ["met5", 2660.700, 622.880],
     ["met5", 5.000, 568.480],
-    ["met5", 2884.720, 568.480],
+    ["met5", 2660.700, 568.480],
     ["met5", 5.000, 514.080],
-    ["met5", 2884.720, 514.080],
+    ["met5", 2660.700, 514.080],
     ["met5", 5.000, 459.680],
-    ["met5", 2884.720, 459.680],
+    ["met5", 2660.700, 459.680],
     ["met5", 5.000, 405.280],
-    ["met5", 2884.720, 405.280],
+    ["met5", 2660.700, 405.280],
     ["met5", 5.000, 350.880],
-    ["met5", 2884.720, 350.880],
+    ["met5", 2660.700, 350.880],
     ["met5", 5.000, 296.480],
-    ["met5", 2884.720, 296.480],
+    ["met5", 2660.700, 296.480],
     ["met5", 5.000, 242.080],
-    ["met5", 2884.720, 242.080],
+    ["met5", 2660.700, 242.080],
     ["met5", 5.000, 187.680],
-    ["met5", 2884.720, 187.680],
+    ["met5", 2660.700, 187.680],
     ["met5", 5.000, 133.280],
-    ["met5", 2884.720, 133.280],
+    ["met5", 2660.700, 133.280],
     ["met5", 5.000, 78.880],
-    ["met5", 2884.720, 78.880],
+    ["met5", 2660.700, 78.880],
     ["met5", 5.000, 24.480],
-    ["met5", 2884.720, 24.480],
+    ["met5", 2660.700, 24.480],
 ]
 sources.VGND = [
-    ["met5", 5.000, 1466.080],
-    ["met5", 2884.720, 1466.080],
     ["met5", 5.000, 1411.680],
-    ["met5", 2884.720, 1411.680],
+    ["met5", 2660.700, 1411.680],
     ["met5", 5.000, 1357.280],
-    ["met5", 2884.720, 1357.280],
+    ["met5", 2660.700, 1357.280],
     ["met5", 5.000, 1302.880],
-    ["met5", 2884.720, 1302.880],
+    ["met5", 2660.700, 1302.880],
     ["met5", 5.000, 1248.480],
-    ["met5", 2884.720, 1248.480],
+    ["met5", 2660.700, 1248.480],
     ["met5", 5.000, 1194.080],
-    ["met5", 2884.720, 1194.080],
+    ["met5", 2660.700, 1194.080],
     ["met5", 5.000, 1139.680],
-    ["met5", 2884.720, 1139.680],
+    ["met5", 2660.700, 1139.680],
     ["met5", 5.000, 1085.280],
-    ["met5", 2884.720, 1085.280],
+    ["met5", 2660.700, 1085.280],
     ["met5", 5.000, 1030.880],
-    ["met5", 2884.720, 1030.880],
+    ["met5", 2660.700, 1030.880],
     ["met5", 5.000, 976.480],
-    ["met5", 2884.720, 976.480],
+    ["met5", 2660.700, 976.480],
     ["met5", 5.000, 922.080],
-    ["met5", 2884.720, 922.080],
+    ["met5", 2660.700, 922.080],
     ["met5", 5.000, 867.680],
-    ["met5", 2884.720, 867.680],
+    ["met5", 2660.700, 867.680],
     ["met5", 5.000, 813.280],
-    ["met5", 2884.720, 813.280],
+    ["met5", 2660.700, 813.280],
     ["met5", 5.000, 758.880],
-    ["met5", 2884.720, 758.880],
+    ["met5", 2660.700, 758.880],
     ["met5", 5.000, 704.480],
-    ["met5", 2884.720, 704.480],
+    ["met5", 2660.700, 704.480],
     ["met5", 5.000, 650.080],
-    ["met5", 2884.720, 650.080],
+    ["met5", 2660.700, 650.080],
     ["met5", 5.000, 595.680],
-    ["met5", 2884.720, 595.680],
+    ["met5", 2660.700, 595.680],
     ["met5", 5.000, 541.280],
-    ["met5", 2884.720, 541.280],
+    ["met5", 2660.700, 541.280],
     ["met5", 5.000, 486.880],
-    ["met5", 2884.720, 486.880],
+    ["met5", 2660.700, 486.880],
     ["met5", 5.000, 432.480],
-    ["met5", 2884.720, 432.480],
+    ["met5", 2660.700, 432.480],
     ["met5", 5.000, 378.080],
-    ["met5", 2884.720, 378.080],
+    ["met5", 2660.700, 378.080],
     ["met5", 5.000, 323.680],
-    ["met5", 2884.720, 323.680],
+    ["met5", 2660.700, 323.680],
     ["met5", 5.000, 269.280],
-    ["met5", 2884.720, 269.280],
+    ["met5", 2660.700, 269.280],
     ["met5", 5.000, 214.880],
-    ["met5", 2884.720, 214.880],
+    ["met5", 2660.700, 214.880],
     ["met5", 5.000, 160.480],
-    ["met5", 2884.720, 160.480],
+    ["met5", 2660.700, 160.480],
     ["met5", 5.000, 106.080],
-    ["met5", 2884.720, 106.080],
+    ["met5", 2660.700, 106.080],
     ["met5", 5.000, 51.680],
-    ["met5", 2884.720, 51.680],
+    ["met5", 2660.700, 51.680],
 ]
