@@ -17,10 +17,15 @@ $(READBACK_TOP): $(HANDOFF)/rpr.lef $(HANDOFF_LIBS) scripts/readback_top.py
 	$(PYTHON) scripts/readback_top.py --lef $(HANDOFF)/rpr.lef \
 	    --liberty $(HANDOFF)/rpr_func_$(firstword $(HANDOFF_CORNERS)).lib $(HANDOFF_LIBS) --out $@
 
-.PHONY: handoff-readback readback-abstract readback-top readback-netlist readback-pg-netlist
+.PHONY: handoff-readback readback-abstract readback-gds readback-top readback-netlist readback-pg-netlist
 readback-abstract: $(HANDOFF)/rpr.lef
 	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/rpr.lef --def $(LAYOUT)/$(HANDOFF_STAGE).def \
 	    --pins $(FLOW)/pins.order --feed $(READBACK_FEED)
+
+# The GDS: the block's outline, and each pin of the LEF labelled and drawn
+readback-gds: $(HANDOFF)/rpr.gds $(HANDOFF)/rpr.lef scripts/check_gds.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(HANDOFF)/rpr.gds \
+	    -rd lef=$(HANDOFF)/rpr.lef -rd block=$(TOP)
 
 # The block as a macro in the top, placed, given a tree, routed and timed through each model
 readback-top: $(READBACK_TOP) $(HANDOFF_LIBS) scripts/readback_top.tcl scripts/readback_top.sdc
@@ -57,7 +62,7 @@ readback-pg-netlist: $(HANDOFF)/rpr_pg.v scripts/readback_pg_tb.sv
 	    $(HANDOFF)/rpr_pg.v $(READBACK_BENCH_FILES) scripts/readback_pg_tb.sv +test=registers +period_ns=$(READBACK_PERIOD_NS)
 
 # All of it, each part reported before make fails
-READBACK_PARTS := readback-abstract readback-top readback-netlist readback-pg-netlist
+READBACK_PARTS := readback-abstract readback-gds readback-top readback-netlist readback-pg-netlist
 handoff-readback: $(HANDOFF)/manifest.txt
 	@passed=0; failed=0; \
 	for part in $(READBACK_PARTS); do \
