@@ -17,7 +17,7 @@ $(READBACK_TOP): $(HANDOFF)/rpr.lef $(HANDOFF_LIBS) scripts/readback_top.py
 	$(PYTHON) scripts/readback_top.py --lef $(HANDOFF)/rpr.lef \
 	    --liberty $(HANDOFF)/rpr_func_$(firstword $(HANDOFF_CORNERS)).lib $(HANDOFF_LIBS) --out $@
 
-.PHONY: handoff-readback readback-abstract readback-gds readback-top readback-netlist readback-pg-netlist
+.PHONY: handoff-readback readback-abstract readback-gds readback-liberty readback-top readback-netlist readback-pg-netlist
 readback-abstract: $(HANDOFF)/rpr.lef
 	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/rpr.lef --def $(LAYOUT)/$(HANDOFF_STAGE).def \
 	    --pins $(FLOW)/pins.order --feed $(READBACK_FEED)
@@ -26,6 +26,21 @@ readback-abstract: $(HANDOFF)/rpr.lef
 readback-gds: $(HANDOFF)/rpr.gds $(HANDOFF)/rpr.lef scripts/check_gds.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(HANDOFF)/rpr.gds \
 	    -rd lef=$(HANDOFF)/rpr.lef -rd block=$(TOP)
+
+# Each model read alone by the open timer and by Yosys
+STA ?= sta
+YOSYS ?= yosys
+readback-liberty: $(HANDOFF_LIBS) scripts/readback_liberty.tcl
+	@mkdir -p $(READBACK_DIR)
+	@status=0; \
+	for lib in $(HANDOFF_LIBS); do \
+	    log=$(READBACK_DIR)/liberty_$$(basename $$lib .lib).log; \
+	    READBACK_LIB=$$lib READBACK_BLOCK=$(TOP) $(STA) -no_splash -exit scripts/readback_liberty.tcl > $$log 2>&1; \
+	    grep -q "^LIBERTY PASS" $$log && echo "timer reads $$lib" || { tail -5 $$log; status=1; }; \
+	    $(YOSYS) -q -p "read_liberty -lib $$lib" >> $$log 2>&1 && echo "Yosys reads $$lib" || \
+	        { echo "Yosys failed on $$lib, see $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # The block as a macro in the top, placed, given a tree, routed and timed through each model
 readback-top: $(READBACK_TOP) $(HANDOFF_LIBS) scripts/readback_top.tcl scripts/readback_top.sdc
@@ -62,7 +77,7 @@ readback-pg-netlist: $(HANDOFF)/rpr_pg.v scripts/readback_pg_tb.sv
 	    $(HANDOFF)/rpr_pg.v $(READBACK_BENCH_FILES) scripts/readback_pg_tb.sv +test=registers +period_ns=$(READBACK_PERIOD_NS)
 
 # All of it, each part reported before make fails
-READBACK_PARTS := readback-abstract readback-gds readback-top readback-netlist readback-pg-netlist
+READBACK_PARTS := readback-abstract readback-gds readback-liberty readback-top readback-netlist readback-pg-netlist
 handoff-readback: $(HANDOFF)/manifest.txt
 	@passed=0; failed=0; \
 	for part in $(READBACK_PARTS); do \
