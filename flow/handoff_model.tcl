@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 
-# One corner in the session: with several loaded, every model took the slow corner's
+# One corner in the session, since with several loaded the model takes the slow corner's
 # clock-to-output. The SRAMs have a typical view only.
 read_liberty [string map [list CORNER $corner] $::env(CELL_LIB_PATTERN)]
 foreach lib $::env(MACRO_LIBS) {

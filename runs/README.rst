@@ -15,6 +15,7 @@ r03  2382d50 (draft)  GDS, LAGS 32, sign-off probe  +0.526     0    +0.072  0   
 r04  2382d50          whole sign-off, LAGS 40       +0.670     0    +0.106  0         5        0.433 mm2      antenna, npc.2, hold buffer
 r05  9819631          whole sign-off, LAGS 40       +0.493     0    +0.023  0         0        0.441 mm2      SIGNOFF PASS
 r06  cfb00b0          make signoff, clean checkout  +0.493     0    +0.023  0         0        0.441 mm2      SIGNOFF PASS, own checks pass
+r07  d3f3d80          hand-off views, read back     +0.493     0    +0.023  --        not run  --             sign-off slack only, base views
 ===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.

@@ -1,0 +1,154 @@
+RPR integration notes
+=====================
+
+RPR is handed to chip integration as one hard block, ``rpr``, which the
+stripe engine places as a macro. Its ports, registers and timing are given in
+the interface page and the specification. This page lists the views of the
+block that we hand over for each revision, and what we read back from them
+before handing them over.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of one revision from its routed database in
+about 30 s. The base revision is read from ``build/layout`` and written to
+``build/handoff/base``. Another revision names its own folders, as in
+``make handoff LAYOUT=build/layout-soft HANDOFF=build/handoff/soft``. The views
+are built, never committed, and ``manifest.txt`` records the commit, the
+database and the checksum and size of every file.
+
+============================  =========================================================
+file                          contents
+============================  =========================================================
+``rpr.gds``                   the flow's final GDS, pins on the pin and drawing datatypes
+``rpr.lef``                   abstract: outline, pins, supply pins, obstructions
+``rpr.v``                     netlist without supplies, taps, end caps and fill
+``rpr_pg.v``                  netlist of every cell with ``VPWR`` and ``VGND``
+``rpr_MODE_CORNER.lib``       timing model of mode ``func`` or ``shift`` at one corner
+``rpr_CORNER.spef``           parasitics of one corner
+``sdc/``                      the constraints of both modes, as signed off
+``pins.order``                the pin order, by edge and group
+============================  =========================================================
+
+The corners are the standard cells' ``ss_100C_1v60``, ``tt_025C_1v80`` and
+``ff_n40C_1v95``. Their parasitics are extracted with the PDK's maximum,
+nominal and minimum rules, as the flow's own extraction does.
+
+Abstract
+^^^^^^^^
+
+Every layer that the block uses, met1 to met5, is blocked over the whole
+outline of 2,889.72 x 1,498.72 um, so the top routes nothing across the
+block. Signal pins sit on the edges that the pin order gives them: met3 on
+the west and east edges, met2 on the north and south edges. The supply pins
+are the 10 um ends of the met5 straps at the west and east edges, 54 for
+``VPWR`` and 54 for ``VGND``. The block is fed only there, and sign-off's IR
+drop of the block assumes exactly these feed points, so the top's met5
+straps must continue the block's. They are 3.2 um wide, with ``VPWR``
+centred 24.48 um above the bottom edge and ``VGND`` 51.68 um above it, each
+net every 54.4 um.
+
+Timing models
+^^^^^^^^^^^^^
+
+Each model is one cell, ``rpr``, written from the routed design with its
+extracted parasitics, in a session that has only that corner loaded,
+because with several corners loaded the timer is known to write the slow
+corner's clock-to-output into every model, which hides hold misses at the top. The constraints are the mode's own
+without ``set_driving_cell``, which the model would otherwise count into
+every input arc. A model holds the setup and hold of each input against its
+clock, the clock-to-output of each output as a table over the load, the
+block's own clock insertion delay as clock tree path arcs, and the minimum
+period of the paths inside the block (11.785 ns for ``clk`` at ss, with the
+block's 0.36 ns of uncertainty).
+
+When the top times with ideal clocks, the timer takes the block's insertion
+delay off its clock pin, so the block's registers sit on the ideal edge
+together with the top's. Once the top has its tree, the clock reaches the
+block's pin, the model adds the insertion delay, and the top's tree must be
+built to it. The mean insertion delay of the block's registers, from run r07,
+is:
+
+=========  =======  =======  =======
+clock      ss       tt       ff
+=========  =======  =======  =======
+clk        4.591    2.512    1.664
+reg_clk    0.867    0.491    0.333
+=========  =======  =======  =======
+
+Note these points when using the models:
+
+* The SRAMs have a typical view only. At ss and ff the models rest on the
+  constraints' scaling of that view by the standard cells' own ratio, so
+  their figures that involve the SRAMs are estimates.
+* A model already carries the block's 5% derates. A top that derates the
+  ``rpr`` cell again counts them twice on its delay arcs, about 0.3 ns of
+  the 6.5 ns clock-to-output at ss.
+* Both resets get a setup arc against their own clock, taken from the
+  block's bound of one period. Their assertion is asynchronous all the same.
+* ``scan_en``, ``test_mode`` and the eight unused bits of ``reg_wdata`` have
+  no arc, since each mode holds the test pins constant and no register reads
+  those bits.
+* The timer leaves out exceptions given with ``-through`` or ``-to`` when it
+  writes a model, such as the one-period bound on ``scan_out``, so those
+  arcs can be tighter than the block's own constraints.
+* The models have no power or leakage.
+
+``rpr_ports.sdc`` counts the port budgets from the mean clock arrival through
+the sign-off command's helper (``/opt/signoff/sdc.tcl``), which a top that
+reads the block's constraints also needs.
+
+What was read back
+------------------
+
+``make handoff-readback`` reads each view as an integrator would. It runs
+outside CI and takes about 80 s. On the base revision (run r07) every part
+passed:
+
+==========================  ===================================================  ======
+part                        what is read                                         result
+==========================  ===================================================  ======
+``readback-abstract``       LEF against the die, the pin order and the feed      pass
+                            points of sign-off, every metal blocked
+``readback-gds``            GDS outline, each LEF pin labelled and drawn         pass
+``readback-liberty``        each model alone in the open timer and in Yosys      pass
+``readback-top``            LEF and models in a small top, placed, clocked,      pass
+                            routed and timed, both modes at three corners
+``readback-netlist``        the bench's twelve runs on ``rpr.v``                 pass
+``readback-pg-netlist``     the register run on ``rpr_pg.v`` with supplies       pass
+==========================  ===================================================  ======
+
+The read-back top has a flop at each data pin of the block, on the clock that
+the model relates the pin to, and the place-and-route tool places the block
+as a macro with the flops around it. It then builds the top's tree to the
+block's insertion delay and routes every net to the block's pins on met1 to
+met4, which left no violation and no open net in any of the six runs. The
+worst slack at the block's pins with the tree built, in mode ``func``:
+
+=======================  ===============  ===============  ===============
+pins                     ss setup / hold  tt setup / hold  ff setup / hold
+=======================  ===============  ===============  ===============
+west stream inputs       6.578 / 1.579    9.068 / 0.829    10.116 / 0.471
+register port inputs     34.661 / 1.315   35.708 / 0.573   36.101 / 0.323
+``scan_in``              8.372 / 1.815    9.887 / 0.904    10.635 / 0.530
+east stream outputs      8.747 / 1.382    10.237 / 0.638   10.749 / 0.449
+register port outputs    35.073 / 0.919   35.878 / 0.474   36.162 / 0.287
+``scan_out``             8.496 / 1.935    10.054 / 0.893   10.602 / 0.645
+=======================  ===============  ===============  ===============
+
+These slacks belong to the read-back top, whose flops sit next to the block's
+pins. They show that the arcs are there and consistent, not the budgets that
+a real top has, which the specification gives.
+
+Not read back
+^^^^^^^^^^^^^
+
+* The models were not compared with flat timing of a top, since there is no
+  top yet. Their minimum period for ``clk`` at ss (11.785 ns) follows the
+  flow's own timing, which reads 0.157 ns worse than sign-off's (r07).
+* The top was not given a power grid, so the supply pins were checked only as
+  shapes, against the feed points.
+* ``rpr_pg.v`` ran one bench run and was not compared with the GDS by LVS.
+* The SPEF files were read only by the sessions that wrote the models.
+* The ``shift`` models were timed in the top at 40 ns, but no scan shift ran
+  through the read-back top.
