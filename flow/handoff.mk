@@ -61,8 +61,8 @@ $(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
 	sed '/^set_driving_cell /d' $< > $@
 	@! grep -n set_driving_cell $@ || { echo "$@ still sets a driving cell"; rm -f $@; exit 1; }
 
-# Timing model of each mode at each corner, one corner a session. The session reads the mode's
-# constraints through SDC_FLOW, which follows the layout's own settings and so wins over them.
+# Timing model of each mode at each corner, one corner a session. The mode's constraints come in
+# through SDC_FLOW, set after the layout's own settings so that it replaces the flow's file.
 define handoff_model_rule
 $$(HANDOFF)/rpr_$(1)_%.lib: $$(HANDOFF)/rpr_%.spef $$(HANDOFF_MODEL_SDC) $$(HANDOFF_DB) $$(FLOW)/handoff_model.tcl $$(HANDOFF_SCRIPTS)
 	$$(call handoff_session,handoff_model,model_$(1)_$$*,HANDOFF_CORNER=$$* HANDOFF_MODE=$(1) \
