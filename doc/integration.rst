@@ -95,7 +95,7 @@ Note these points when using the models:
 * The models have no power or leakage.
 
 ``rpr_ports.sdc`` counts the port budgets from the mean clock arrival through
-the sign-off command's helper (``/opt/signoff/sdc.tcl``), which a top that
+the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a top that
 reads the block's constraints also needs.
 
 What was read back
