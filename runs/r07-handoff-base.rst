@@ -52,5 +52,9 @@ of its 2 million lines (coupling values of some nets), though both use the
 same rules on the same database. Sign-off extracts its own, so this does not
 touch its figures, but which of the two is nearer is not known.
 
+The guard on the models' constraints, which fails the build where a
+``set_driving_cell`` survives the filter, was seen to fail on a test file
+with the command indented.
+
 Not run: the whole sign-off on this build, LVS of the netlist with supplies,
 and any view of the ``soft`` revision.
