@@ -140,5 +140,5 @@ foreach clock [lmap c [all_clocks] {get_name $c}] {
 }
 close $report
 if {$failed} {
-    puts "$failed clock and corner pairs over the target or without a tree"
+    fail "$failed clock and corner pairs over the target or without a tree"
 }
