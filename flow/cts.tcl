@@ -48,7 +48,7 @@ foreach macro [$block getInsts] {
 legalize
 
 set options [list -root_buf $cts::root_buffer -buf_list $cts::buffers -max_skew $cts::max_skew -apply_ndr $cts::ndr \
-    -max_sink_slew $cts::max_sink_slew]
+    -max_sink_slew $cts::max_sink_slew -distance_between_buffers $cts::buffer_distance]
 clock_tree_synthesis {*}$options
 
 # The builder legalizes its buffers before they join a region, so the legalizer pushes a buffer

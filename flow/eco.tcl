@@ -102,7 +102,7 @@ set target $latest
 for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
     set before [cell_states]
     global_route -start_incremental
-    set balance_caution [expr {$round == 1 ? $eco::first_caution : 1.0}]
+    set balance_caution $eco::caution
     lassign [balance_pass $leaves $target $cts::balance_tolerance $delay] inserted resized
     route_changes $before
     set delay [measured_delays $inserted $delay]

@@ -201,6 +201,9 @@ namespace eval cts {
     # Sign-off allows 150 ps at register clock pins at tt. The builder's own aim of 163 ps at ss
     # came out at 230 ps at tt once routed in the dense west zone, and this one at 206 ps.
     variable max_sink_slew 0.16
+    # Longest way between two cells of the tree: on the 44% outline the builder left a clkbuf_8
+    # driving a level-3 buffer 1.3 mm away, 0.90 ns of slew at ss against sign-off's 0.5 ns (r09)
+    variable buffer_distance 500
     variable macro_clock_pins {clk*}
 
     # Leaf balancing: delay cells with a first guess of their delay at ss in ns, the spread
@@ -265,10 +268,13 @@ namespace eval route {
 # rounds of balancing
 namespace eval eco {
     variable leaf_spread 0.20
-    # one round left the sinks 313 ps apart at ss; the second, on measured delays, brings them under 300
-    variable balance_rounds 2
-    # the first round's delays are those guessed for placement; routed cells came out slower
-    variable first_caution 1.3
+    # On the 44% outline two rounds left the sinks 303 ps apart at ss (r10); a third, on measured
+    # delays, takes the last of it
+    variable balance_rounds 3
+    # Routed delay cells come out slower than the guess, and on the 44% outline also slower than
+    # their measured twins, so every round inserts against the delay scaled by this much. Round 2
+    # at 1.0 took the leaves from 5.573-5.883 to 5.706-6.196 ns (r09).
+    variable caution 1.3
 }
 
 # Final
