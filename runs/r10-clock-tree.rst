@@ -1,0 +1,55 @@
+r10: the clock tree on the 44% outline
+======================================
+
+r09 failed sign-off's clock slew at two of the tree builder's buffers, and its
+skew report read 494 ps at ss against the plan's 300. This record follows
+the plan's trunk and arms, which was tried and not taken, and the changes to
+the builder's tree that closed the slew and most of the skew. Figures are
+the flow's own at ss, from the clock-tree stage (leaves as placed) and from
+the ECO stage (leaves as routed and extracted), and the skew report's over
+all sinks.
+
+Trunk and arms
+--------------
+
+``runs/r10-trunk.tcl`` gathered the sinks of ``clk`` into arms (three bands
+of the west zone, each channel in two halves, the clock gates of each unit,
+and each of the three largest gates alone, upsized to ``sdlclkp_4``), put a
+tap at the centre of each arm's sinks, and ran a chain of ``clkbuf_16``
+repeaters every 600 um from a root at the ``clk`` pin, north through the gap
+between columns 0 and 1 and along the channels. The builder then worked below
+the taps only (``-clk_nets``).
+
+Placed, it looked good: the raw leaves spread from 2.09 to 5.01 ns, against
+3.75 to 4.54 for the builder's tree, and leaf balancing took them to 4.82 to
+5.07 ns. Routed, the leaves spread from 5.02 to 6.08 ns, and the ECO's
+balancing made it 5.73 to 6.83 ns with setup at -0.68 ns. Extraction showed
+why: the root drove the first repeaters of 18 chains scattered up to 600 um
+from the pin (1.0 ns to reach them), and the 18 chains all ran through the
+same column gap and the read channel, where the router detoured them (0.7 ns
+for the last 600 um of the read channel's east arm). A shared trunk with hubs
+at the channel crossings would answer both, but it was not built in this
+session.
+
+The builder's tree
+------------------
+
+Two changes to the builder's tree closed the clock slew:
+
+* ``-distance_between_buffers 500``, so that no buffer of the tree drives a
+  wire longer than 500 um (the level-3 net of r09 ran 1.3 mm).
+* The ECO's leaf balancing inserts against each delay cell's delay scaled by
+  1.3 in every round, not only the first, because routed delay cells on this
+  outline came out slower than their measured twins, and three rounds run
+  in place of two.
+
+====================================  ==============  ==============  ==============
+figure at ss                          r09             trunk (tried)   r10
+====================================  ==============  ==============  ==============
+leaves as placed, after balancing     5.15 - 5.39     4.82 - 5.07     --
+leaves as routed, after the ECO       5.71 - 6.20     5.73 - 6.83     4.99 - 5.29
+sink skew, ss / tt / ff, ps           494 / 331 /     --              see below
+                                      231
+mean insertion delay, ss, ns          5.82            --              see below
+setup / hold after the ECO, ns        +0.87 / +0.10   -0.68 / -0.16   +0.61 / +0.10
+====================================  ==============  ==============  ==============
