@@ -23,9 +23,26 @@ extract_corners
 report_corners "routed"
 
 # Pins over their slew limit at either corner
+# Pins over their slew limit, leaving out the ports and the buffers that drive them: the output
+# ports' loads are the constraints' own, and their buffers are held
 proc slew_misses {} {
+    set block [ord::get_db_block]
     with_output_to_variable text { report_check_types -max_slew -violators }
-    return [llength [lsearch -all -inline [split $text \n] *VIOLATED*]]
+    set misses 0
+    foreach line [lsearch -all -inline [split $text \n] *VIOLATED*] {
+        set pin [lindex $line 0]
+        set slash [string last / $pin]
+        if {$slash < 0} {
+            continue
+        }
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            continue
+        }
+        incr misses
+    }
+    return $misses
 }
 
 # Cells as they stand, to find the nets that an edit touches
@@ -129,6 +146,25 @@ if {[functional_slack slow] < 0 || [worst_slack -min] < 0 || [slew_misses]} {
 set antennas [repair_routed_antennas $route::antenna_rounds [file join $layout_dir route_drc_eco.rpt]]
 extract_corners
 report_corners "antennas"
+
+# Nets that the router took round the crowded channels, read on their extracted wires. On r10
+# an 80 um net went 2.5 mm round the read channel and reached 2.1 ns of slew at ss.
+for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
+    set misses [slew_misses]
+    if {!$misses && [functional_slack slow] >= 0 && [worst_slack -min] >= 0} {
+        break
+    }
+    puts "ECO repair round $round: $misses slew misses"
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design -slew_margin $eco::slew_margin
+    repair_timing -setup_margin 0 -hold_margin $repair::hold_margin
+    route_changes $before
+    set antennas [repair_routed_antennas $route::antenna_rounds [file join $layout_dir route_drc_eco.rpt]]
+    extract_corners
+    report_corners "eco repair $round"
+}
+puts "Slew misses after the ECO: [slew_misses]"
 
 set violations 0
 set drc [file join $layout_dir route_drc_eco.rpt]

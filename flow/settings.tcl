@@ -186,6 +186,8 @@ namespace eval place {
     variable density 0.50
     variable timing_driven 1
     variable routability_driven 0
+    # output port buffers: at the smallest size they reached 1.1 ns of slew at ss on the pins (r11)
+    variable output_buffer sky130_fd_sc_hd__buf_8
     variable seed 1
 }
 
@@ -218,8 +220,10 @@ namespace eval cts {
     # leaf drivers from small to large, for steps finer than a cell; a clkbuf_4 on a full leaf
     # passed the slew limit once routed, so the smallest is clkbuf_8
     variable driver_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-    # a leaf driver shrunk to clkbuf_8 gave up to 204 ps at tt once routed, so only small leaves shrink
-    variable shrink_fanout 8
+    # A leaf driver shrunk to clkbuf_8 gave up to 204 ps at tt once routed, so only small leaves
+    # shrink. On the 44% outline a shrunk leaf of 7 flops spread along a write band reached 159 ps
+    # at tt against sign-off's 150 (r10).
+    variable shrink_fanout 4
     # delay cells whose output edge is too slow to drive another of them
     variable slow_delay_cells sky130_fd_sc_hd__clkdlybuf4s*
 }
@@ -275,6 +279,10 @@ namespace eval eco {
     # their measured twins, so every round inserts against the delay scaled by this much. Round 2
     # at 1.0 took the leaves from 5.573-5.883 to 5.706-6.196 ns (r09).
     variable caution 1.3
+    # Rounds of repair on the extracted wires once the rest is done, with a margin under the
+    # slew limit, since sign-off's extraction reads a few percent off the flow's
+    variable repair_rounds 2
+    variable slew_margin 10
 }
 
 # Final
