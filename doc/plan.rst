@@ -463,14 +463,26 @@ then rises by a few percent, and the outline stays as it is.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge, in the column gap nearest the
-centre, and runs north to the centre of the macro block before it splits east
-and west along the inner channels. Port registers sit on leaves of equal
-depth, and each macro's clock pins are balanced with its capture flops. The
-target is 300 ps of skew across all registers and macro clock pins at ss, so
-that the port registers stay inside sign-off's window around the mean
-arrival, and the project's skew report measures it at every corner.
+``clk`` enters at the middle of the south edge, in the gap between columns 0
+and 1. Each macro's clock pins share a leaf buffer with the capture flops of
+its wrapper, placed among those flops, so that the half-period read and the
+capture see the same clock. The tree builder then builds the tree from the
+pin, with no wire of the tree longer than 500 um, and the flow balances its
+leaves with delay cells twice: on the placement's estimates after the tree,
+and on the extracted wires in the ECO stage. The target is 300 ps of skew
+across all registers and macro clock pins at every corner, so that the port
+registers stay inside sign-off's window around the mean arrival, and the
+project's skew report measures it (``make skew``). On the base revision it
+reads 298, 241 and 157 ps at ss, tt and ff, with the port registers within
+132 ps of the mean, and a mean insertion delay of 5.12 ns at ss (run r10).
 ``reg_clk`` has its own small tree from the north edge.
+
+The plan's own trunk, from the pin north to the channel crossings with arms
+along the channels, was built by script and tried (run r10). Placed, it
+halved the raw spread of the leaves, but routed it spread them over 1.1 ns,
+because every arm had its own chain from the pin and all of them ran through
+the same gap and read channel. A trunk with shared hubs at the channel
+crossings is the way to lower the insertion delay, and it is not built.
 
 Power grid
 ----------
@@ -502,19 +514,26 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit e32ab70, after the first whole sign-off runs
-called for no RTL change. From here on an RTL change needs a reason from a
-report, a review or a failing test. The frozen outline, which the
-specification's limits can now take in, is:
+called for no RTL change. From then on an RTL change needed a reason from a
+report, a review or a failing test. Four changes have followed, each with
+its test:
+
+* the read samples chosen beside each macro (commit a3a515c), because the
+  read channel's global route overflowed on whole read words (run r08);
+* the three faults of the function F1 to F3 of the design review.
+
+The specification's limits took in the first outline at the freeze, and
+then the 44% outline of the Floorplan section, which replaced it:
 
 ========  =====================  =========
 outline   width x height, um     area, um2
 ========  =====================  =========
-die       2,889.72 x 1,498.72    4,330,881
-core      2,869.48 x 1,476.96    4,238,107
+die       2,665.70 x 1,438.88    3,835,622
+core      2,645.46 x 1,417.12    3,748,934
 macros    ten, as placed         2,751,559
 ========  =====================  =========
 
-Standard-cell utilization on that outline is given in the README with the run
-that measured it. Faults of the function found after the freeze are listed
-in the design review as its F rows, with their fixes in this specification,
-the model and the RTL, or the reason for none yet.
+The first outline was 2,889.72 x 1,498.72 um (4,330,881 um2). Faults of the
+function found after the freeze are listed in the design review as its F
+rows, with their fixes in this specification, the model and the RTL, or the
+reason for none yet.

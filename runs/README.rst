@@ -17,6 +17,11 @@ r05  9819631          whole sign-off, LAGS 40       +0.493     0    +0.023  0   
 r06  cfb00b0          make signoff, clean checkout  +0.493     0    +0.023  0         0        0.441 mm2      SIGNOFF PASS, own checks pass
 r07  ed8fc0e          synthesis, bench checks       --         --   --      --        --       0.277 mm2 (1)  function fixes F1 to F3
 h1   d3f3d80          hand-off views, read back     +0.493     0    +0.023  --        not run  --             sign-off slack only, r05's layout
+r08  91624e2          global route, ten floorplans  --         --   --      301 (2)   --       --             the 44% outline, fp-a to fp-j
+r09  5879a25          whole sign-off, 44% outline   +0.937     0    +0.089  1,405 (2) 0        0.471 mm2      clock slew at two tree buffers
+r10  60ef475          whole sign-off, 44% outline   +0.674     0    +0.086  --        0        0.452 mm2      signal slew after the ECO, clock leaf
 ===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
+(2) gcell edges over capacity at the detailed route's layer adjustments; the detailed
+router closed them with no violation.

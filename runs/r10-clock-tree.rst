@@ -53,3 +53,25 @@ sink skew, ss / tt / ff, ps           494 / 331 /     --              see below
 mean insertion delay, ss, ns          5.82            --              see below
 setup / hold after the ECO, ns        +0.87 / +0.10   -0.68 / -0.16   +0.61 / +0.10
 ====================================  ==============  ==============  ==============
+
+Sign-off of r10
+---------------
+
+The whole sign-off of r10 (commit 60ef475, ``build/signoff-r10``) passed 27
+checks and failed three: record (the recorded figures were r05's),
+electrical and clocks. Setup slack was +0.674 ns at ss, hold +0.086 ns at
+ff, sign-off's clock skew 325 ps with a mean latency of 5.25 ns at ss, IR
+drop 0.52% and DRC, LVS and antennas clean. Electrical found 152 pins over
+the 0.5 ns slew limit at ss, the worst 2.07 ns, on nets that the ECO's last
+routing took round the crowded read channel (an 80 um net ran 2.5 mm from
+(1,871, 971) um west to column 0, up to the north edge and back). Clocks
+found 7 register clock pins at up to 159 ps at tt against 150, on one leaf of
+7 flops spread along the next strip's write band, which the leaf balancing
+had shrunk to a ``clkbuf_8``.
+
+Two changes followed. The ECO ends with up to two rounds of repair on the
+extracted wires (``repair_design`` with a 10% slew margin, then hold and
+setup, each routed and extracted again), which took the flow's count of
+internal slew misses from 121 to 3. The ports and their held output buffers
+are left out of that count, since the constraints' own port loads are not
+sign-off's. Only leaves of at most 4 flops may be shrunk.
