@@ -88,7 +88,7 @@ namespace eval floorplan {
     variable read_channel 64.0
     variable write_channel 52.0
     # column gaps west of column 0, between columns 0 and 1, and between 1 and 2
-    variable column_gaps {25.0 40.0 20.0}
+    variable column_gaps {25.0 40.0 29.0}
     variable east_zone 6.0
     # the west zone reaches this far past the vote macro, whose unit sits in a region above it
     variable vote_room 25.0
