@@ -237,6 +237,169 @@ early it rewrites block table entries that the row above still reads, and
 more than ``P`` cycles late it closes a reference window after a line that
 needed that row has left. The outputs of those lines are then unspecified.
 
+Edge-softened replacement (``soft``)
+------------------------------------
+
+The final RTL drop is delivered as a second revision, ``soft``, beside the
+base. Everything above holds for it, with three changes. The correlation's
+peak search also keeps a runner-up lag and measures by how much the period
+beats it. Each block sums those margins over its four lines in the vote
+memory. A replaced block then no longer overwrites its pixels outright:
+every luma and chroma sample is blended with the original by a 4-bit weight
+made from the block's summed margin and the pixel's distance to the block
+edge. Ports and ``D`` are the same in both revisions.
+
+Runner-up and margin
+^^^^^^^^^^^^^^^^^^^^
+
+We call a candidate (see Correlation) that is valid at ``x`` but not deep a
+shallow candidate. It is a local minimum that lost only because it lies
+above ``H(x)``. At every pixel with a period ``p`` other than 0, the
+runner-up is the shallow candidate with the least sum, and the smallest lag
+among equal sums. Multiples of the period are usually deep themselves, so
+on a clean texture they agree with ``p`` and do not count against it. The runner-up sum is::
+
+    R(x) = S(r, x)    for the runner-up r
+    R(x) = C(x)       where there is no shallow candidate
+
+Since ``C(x)`` is the largest sum of the valid lags, ``R(x)`` is also the
+least of ``C(x)`` and every shallow sum. The pixel's margin, in units of 16,
+is::
+
+    m(x) = (R(x) - S(p, x)) >> 4
+
+Every shallow sum lies above ``H(x)`` and ``S(p, x)`` at or below it, so a
+tie between the runner-up and the period cannot occur and ``m(x)`` is 0 only
+when the two sums differ by less than 16. The margin is 0 to 255. It is 0
+wherever the period is 0, including pixels whose contrast is below
+``CONTRAST_MIN``.
+
+Summed margin
+^^^^^^^^^^^^^
+
+The vote adds each pixel's margin to its block with the pixel's column
+weight, the same weight that its period gets in the bins (0 in the gap
+columns, ``F - 15`` at column ``F``, ``L - 16 - G`` at column ``G``, 1
+elsewhere). A pixel whose period is 0 adds nothing. The block's summed margin
+``M`` is kept in bits 255:240 of the block column's vote record, an unsigned
+number that is written, read back and added to like the bins: the first line
+of a block row writes its own sum, the next two add theirs, and the fourth
+line's sum is added when the peak is searched. The column weights of one
+block add up to at most 17 on a line, so ``M`` is at most 4 x 17 x 255 =
+17,340 and needs no saturation. In the ``soft`` revision the record always
+has eight words, whatever ``LAGS`` is, so that bits 255:240 exist.
+
+The margin weight of the block is::
+
+    Wm = min(15, M >> MARGIN_SHIFT)
+
+with ``MARGIN_SHIFT`` from the ``SOFT`` register (reset value 7, so that an
+average margin of 30 or more over the 64 pixels gives full weight).
+
+Blend weight
+^^^^^^^^^^^^
+
+Inside a 16x4 block a pixel sits at column ``cx = x mod 16`` and row
+``cy = y mod 4``. Its distance to the nearest side edge is
+``h = min(cx, 15 - cx)`` for luma. Chroma blends Cb and Cr of one 4:2:2 pair
+alike, so it takes the distance of the pair, ``hc = 2 * min(j, 7 - j)`` with
+``j = cx >> 1``. The distance to the top or bottom edge is
+``v = min(cy, 3 - cy)``, which is 0 on the block's first and last lines and 1
+on the two inner ones. With ``t = h + 2v`` (or ``hc + 2v`` for chroma) the
+edge weight is:
+
+=========  ===========
+``t``      edge weight
+=========  ===========
+0          4
+1          8
+2          12
+3 or more  15
+=========  ===========
+
+The weight of a sample is ``w = min(Wm, edge weight)``, 0 to 15. It acts as
+``f = w`` sixteenths, except that ``w = 15`` acts as ``f = 16``, so the
+middle of a confident block is replaced in full.
+
+Blend
+^^^^^
+
+With ``O`` the original sample (the stripe pixel's luma or chroma) and
+``Rp`` the replaced one (the rounded average of the references, as in
+Replacement), each component leaves as::
+
+    out = O + ((f * (Rp - O) + 8) >>> 4)
+
+where ``Rp - O`` is a signed 9-bit difference and ``>>>`` shifts right
+arithmetically, so halves round towards plus infinity. The result always
+lies between ``O`` and ``Rp`` and needs no clipping. ``f = 0`` gives ``O``
+and ``f = 16`` gives ``Rp``. Chroma is read for the replaced sample from the
+column of the same parity as before, and blended with the original chroma of
+the same column, so Cb is only ever blended with Cb and Cr with Cr.
+
+A replaced block keeps its corrected vector on ``out_vector`` and
+``out_replaced`` high on every pixel, whatever the weights, also where
+``Wm`` is 0 and every sample leaves as the original. A block that is not
+replaced, and every line that passes unchanged (see Replacement and Broken
+lines), leaves exactly as in the base revision.
+
+Example
+^^^^^^^
+
+Take ``DEPTH`` 4, and a pixel with contrast 900, so ``H`` is 225. Its
+candidates are lag 7 (sum 410), lag 12 (150), lag 19 (300) and lag 24 (60).
+Lags 12 and 24 are deep, so the period is 12. Lags 7 and 19 are shallow, and
+the runner-up is 19 with the lesser sum. The margin is
+``(300 - 150) >> 4 = 9``.
+
+Say the block's 64 pixels sum to ``M = 1,190``. With ``MARGIN_SHIFT`` 7 that
+gives ``1190 >> 7 = 9``, so ``Wm = 9``. On the block's first line
+(``cy = 0``) at ``cx = 1``, luma has ``t = 1`` and edge weight 8, so
+``w = 8``. The pixel's chroma (Cr, in the pair ``j = 0``) has ``t = 0`` and
+weight 4. With original luma 200, replaced luma 120, original Cr 128 and
+replaced Cr 135:
+
+* luma: ``200 + ((8 * -80 + 8) >>> 4) = 200 - 40 = 160``,
+* chroma: ``128 + ((4 * 7 + 8) >>> 4) = 128 + 2 = 130``.
+
+At ``cx = 6`` on the block's second line both have ``t = 8``, so ``w = 9``,
+and the same samples give luma ``200 - 45 = 155`` and chroma
+``128 + 4 = 132``.
+
+Pipeline and latency
+^^^^^^^^^^^^^^^^^^^^
+
+The drop adds logic in two paths that are already full at 12.12 ns, so it
+gets stages of its own. A full adder or a 4-input multiplexer takes about
+1.2 ns at ss in sky130hd, so each stage below holds about three 12-bit
+comparisons in series, or one short multiplication.
+
+=================  ===========================================================  ======
+unit               stages                                                       cycles
+=================  ===========================================================  ======
+correlation        shallow flags beside the deep test, then the least shallow    +3
+                   sum over eight lags and ``S(p)``, then over the five groups,
+                   then ``m(x)``
+vote               weighted margin in the column stage, ``M`` in the merge,       0
+                   ``Wm`` in the cycle of the peak search
+selection          ``Wm`` rides along the five stages into the block table        0
+output             weight and difference ``Rp - O``, then the product, then the   +2
+                   sum in the output register
+=================  ===========================================================  ======
+
+The three correlation stages move every decision three cycles later, and the
+two output stages start the output path two cycles earlier. Both come out of
+the 47 spare cycles of the latency budget, which leaves 42. ``P`` stays 112,
+and the decision deadline of ``16 * bx + 90`` cycles holds as in the base.
+
+Register
+^^^^^^^^
+
+The ``soft`` revision adds the ``SOFT`` register at address ``0x07``
+(``MARGIN_SHIFT`` in bits 3:0, reset 7, copied at each stripe ``sof``) and
+reads revision ``0x02`` in ``ID``. In the base revision address ``0x07``
+reads 0 and ignores writes.
+
 Register port
 -------------
 
