@@ -89,6 +89,7 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # Test inputs written by the reference model
 cases:
 	$(PYTHON) model/make_cases.py --lags $(LAGS) --out tests/cases
+	$(PYTHON) model/make_cases.py --soft --out tests/cases
 
 # Sign-off's checks of the design description and the testbench
 bench:

@@ -681,11 +681,43 @@ def build(name, lags, seed, out):
     return config, stats
 
 
+# soft revision
+# A soft case keeps the streams of the base case of the same name and holds only its own settings
+# and outputs. The shifts spread the blocks' margin weights over their whole range.
+SOFT_PREFIX = "soft_"
+SOFT_SHIFTS = {"workload": 7, "edges": 5, "phase": 9, "saturate": 3, "boundary": 8, "vote_ties": 11,
+               "detect_edge": 6, "tall_frame": 10}
+
+
+def build_soft(name, out):
+    streams = out / name
+    if not (streams / "config.txt").exists():
+        raise FileNotFoundError(f"{streams}: write the base case first")
+    config = model.read_config(streams)
+    base = {key: config[key] for key in ("lags", "line_length", "line_period", "frame_lines",
+                                         "contrast_min", "depth", "vote_min")}
+    base["margin_shift"] = SOFT_SHIFTS.get(name, model.MARGIN_SHIFT_RESET)
+    expect, stats = model.run(base, model.read_stripe(streams), model.read_reference(streams, "prev"),
+                              model.read_reference(streams, "next"), soft=True)
+    settings = dict(base, p=config["p"], d=config["d"], cycles=config["cycles"])
+    if expect and expect[-1][0] > settings["cycles"]:
+        raise ValueError(f"{name}: soft outputs after the last cycle")
+    folder = out / (SOFT_PREFIX + name)
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "config.txt", "key value", [f"{key} {value}" for key, value in settings.items()])
+    write_lines(folder / "expect.txt", "out_cycle in_cycle sof sol pixel vector replaced mask",
+                [model.expect_line(entry) for entry in expect])
+    stats.update(cycles=settings["cycles"], lines=0, outputs=len(expect))
+    return base, stats
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the RPR test cases and their expected outputs.")
     parser.add_argument("--lags", type=int, default=32)
     parser.add_argument("--out", type=Path, default=Path("tests/cases"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--soft", action="store_true",
+                        help="write the soft revision's outputs for cases whose streams are already written")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
 
@@ -693,7 +725,10 @@ def main():
                "held_rows", "held_lines", "open_blocks")
     print(" ".join(f"{column:>13}" for column in columns))
     for name in args.cases:
-        config, stats = build(name, args.lags, args.seed, args.out)
+        if args.soft:
+            config, stats = build_soft(name, args.out)
+        else:
+            config, stats = build(name, args.lags, args.seed, args.out)
         values = (name, config["line_length"], config["line_period"], stats["lines"], stats["cycles"],
                   stats["outputs"], stats["periods"], stats["peaks"], stats["replaced"],
                   stats["held_rows"], stats["held_lines"], stats["open_blocks"])

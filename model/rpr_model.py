@@ -356,7 +356,7 @@ def row_pixels(reference_frame, frame_lines, length):
     return rows
 
 
-def run(config, stripe, previous, next_):
+def run(config, stripe, previous, next_, soft=False):
     length = config["line_length"]
     frame_lines = config["frame_lines"]
     frames = split_stripe(stripe, config)
@@ -377,8 +377,17 @@ def run(config, stripe, previous, next_):
         upper_table = None
         for block_row in range(len(lines) // 4):
             row_lines = lines[4 * block_row:4 * block_row + 4]
-            row_periods = [periods(line, config) for line in row_lines]
+            if soft:
+                row_results = [soft_periods(line, config) for line in row_lines]
+                row_periods = [[period for period, _, _ in results] for results in row_results]
+                row_margins = [[margin for _, _, margin in results] for results in row_results]
+            else:
+                row_periods = [periods(line, config) for line in row_lines]
             table, _ = decide_block_row(row_lines, row_periods, block_row, phase, upper_table, config)
+            if soft:
+                totals = summed_margins(row_margins, length, config["lags"])
+                for entry, total in zip(table, totals):
+                    entry.update(margin=total, weight=margin_weight(total, config["margin_shift"]))
 
             stats["periods"] += sum(1 for line_periods in row_periods for lag in line_periods if lag)
             stats["peaks"] += sum(1 for entry in table if entry["peak"])
@@ -392,7 +401,8 @@ def run(config, stripe, previous, next_):
                 lines_ok = all(side[r] if r < len(side) else False for side in good for r in needed)
                 if not lines_ok and any(entry["replaced"] for entry in table):
                     stats["held_lines"] += 1
-                expect += line_output(lines[y], y, table, lines_ok, phase, previous_rows, next_rows, config)
+                entries = line_output(lines[y], y, table, lines_ok, phase, previous_rows, next_rows, config)
+                expect += soften(entries, lines[y], y, table) if soft else entries
             upper_table = table
 
     expect.sort()
@@ -400,6 +410,91 @@ def run(config, stripe, previous, next_):
         if later[0] <= earlier[0]:
             raise ValueError(f"two outputs in cycle {later[0]}")
     return expect, stats
+
+
+# soft revision: runner-up, summed margin and blend
+
+SOFT_RECORD_WORDS = 8
+MARGIN_SHIFT_RESET = 7
+EDGE_WEIGHTS = (4, 8, 12)
+
+
+def soft_period_at(column_sums, valid, contrast_min, depth):
+    """Period, runner-up lag (0 for none) and margin of one pixel."""
+    period = period_at(column_sums, valid, contrast_min, depth)
+    if period == 0:
+        return 0, 0, 0
+    contrast = int(max(column_sums[1:valid + 1]))
+    threshold = contrast * depth >> 4
+    runner = 0
+    for k in range(2, valid):
+        here = column_sums[k]
+        if here < column_sums[k - 1] and here <= column_sums[k + 1] and here > threshold:
+            if runner == 0 or here < column_sums[runner]:
+                runner = k
+    runner_sum = int(column_sums[runner]) if runner else contrast
+    return period, runner, (runner_sum - int(column_sums[period])) >> 4
+
+
+def soft_periods(line, config):
+    length = config["line_length"]
+    lags = config["lags"]
+    table = sums(line_luma(line, length), lags)
+    return [
+        soft_period_at(table[:, x], valid_lags(x, length, lags), config["contrast_min"], config["depth"])
+        for x in range(length)
+    ]
+
+
+def summed_margins(row_margins, length, lags):
+    weights = vote_weights(length, lags)
+    totals = [0] * (length // 16)
+    for line_margins in row_margins:
+        for x, margin in enumerate(line_margins):
+            totals[x // 16] += weights[x] * margin
+    return totals
+
+
+def margin_weight(total, shift):
+    return min(15, total >> shift)
+
+
+def edge_weight(distance):
+    return EDGE_WEIGHTS[distance] if distance < len(EDGE_WEIGHTS) else 15
+
+
+def sample_weights(x, y, block_weight):
+    cx = x % 16
+    cy = y % 4
+    vertical = min(cy, 3 - cy)
+    pair = cx >> 1
+    luma_distance = min(cx, 15 - cx) + 2 * vertical
+    chroma_distance = 2 * min(pair, 7 - pair) + 2 * vertical
+    return min(block_weight, edge_weight(luma_distance)), min(block_weight, edge_weight(chroma_distance))
+
+
+def blend(original, replaced, weight):
+    factor = 16 if weight == 15 else weight
+    return original + ((factor * (replaced - original) + 8) >> 4)
+
+
+def soft_pixel(original, replaced, x, y, block_weight):
+    luma_weight, chroma_weight = sample_weights(x, y, block_weight)
+    return (blend(chroma(original), chroma(replaced), chroma_weight) << 8
+            | blend(luma(original), luma(replaced), luma_weight))
+
+
+def soften(entries, line, y, table):
+    # replaced pixels of a line, blended with the stripe pixels they stand for
+    softened = []
+    for x, entry in enumerate(entries):
+        if entry[6]:
+            out_cycle, in_cycle, sof, sol, pixel, vector, replaced, mask = entry
+            original = line["columns"][x][1]
+            entry = (out_cycle, in_cycle, sof, sol, soft_pixel(original, pixel, x, y, table[x // 16]["weight"]),
+                     vector, replaced, mask)
+        softened.append(entry)
+    return softened
 
 
 # case files
@@ -437,10 +532,13 @@ def expect_line(entry):
 def main():
     parser = argparse.ArgumentParser(description="Run the RPR model on a case folder and compare with its expect.txt.")
     parser.add_argument("case", type=Path)
+    parser.add_argument("--streams", type=Path, help="folder of the input streams, if not the case's own")
     args = parser.parse_args()
 
     config = read_config(args.case)
-    expect, _ = run(config, read_stripe(args.case), read_reference(args.case, "prev"), read_reference(args.case, "next"))
+    streams = args.streams or args.case
+    expect, _ = run(config, read_stripe(streams), read_reference(streams, "prev"), read_reference(streams, "next"),
+                    soft="margin_shift" in config)
     computed = [expect_line(entry) for entry in expect]
     stored = [" ".join(fields) for fields in read_rows(args.case / "expect.txt")]
     if computed == stored:

@@ -151,3 +151,99 @@ def test_pass_through_latency():
     for entry, source in zip(expect, stripe):
         assert entry[0] - entry[1] == 3 * 256 + 112
         assert entry[4] == source[3] and entry[5] == 0x00005 and entry[6] == 0 and entry[7] == 7
+
+
+# soft revision
+
+def example_sums():
+    # the specification's example: contrast 900, candidates 7, 12, 19 and 24
+    column = np.full(33, 900, dtype=np.int64)
+    for lag, value in ((7, 410), (12, 150), (19, 300), (24, 60)):
+        column[lag] = value
+    return column
+
+
+def test_runner_up_is_the_least_shallow_candidate():
+    assert model.soft_period_at(example_sums(), 32, 128, 4) == (12, 19, 9)
+
+
+def test_runner_up_tie_takes_the_smaller_lag():
+    column = example_sums()
+    column[7] = 300
+    assert model.soft_period_at(column, 32, 128, 4) == (12, 7, 9)
+
+
+def test_missing_runner_up_measures_against_the_contrast():
+    column = example_sums()
+    column[7] = column[19] = 900
+    assert model.soft_period_at(column, 32, 128, 4) == (12, 0, (900 - 150) >> 4)
+
+
+def test_no_margin_without_a_period():
+    column = example_sums()
+    assert model.soft_period_at(column, 32, 901, 4) == (0, 0, 0)
+    assert model.soft_period_at(column, 2, 128, 4) == (0, 0, 0)
+
+
+def test_periods_are_those_of_the_base():
+    rng = np.random.default_rng(9)
+    config = configuration(line_length=128)
+    line = {"columns": [(x, int(v), (0, 0)) for x, v in enumerate(rng.integers(0, 256, size=128))]}
+    texture = {"columns": [(x, int(v), (0, 0)) for x, v in enumerate(triangle(128, 14))]}
+    for sample in (line, texture):
+        assert [p for p, _, _ in model.soft_periods(sample, config)] == model.periods(sample, config)
+
+
+def test_summed_margin_takes_the_column_weights():
+    margins = [[1] * 512] * 4
+    totals = model.summed_margins(margins, 512, 32)
+    assert totals == [64] * 32
+    margins = [[0] * 24 + [255] + [0] * 487] * 4
+    assert model.summed_margins(margins, 512, 32)[1] == 4 * 9 * 255
+
+
+def test_margin_weight_saturates():
+    assert model.margin_weight(1190, 7) == 9
+    assert model.margin_weight(1920, 7) == 15
+    assert model.margin_weight(17340, 0) == 15
+    assert model.margin_weight(17340, 15) == 0
+
+
+def test_edge_weights_of_the_example():
+    assert model.sample_weights(16 * 3 + 1, 8, 9) == (8, 4)
+    assert model.sample_weights(16 * 3 + 6, 9, 9) == (9, 9)
+    assert model.sample_weights(0, 0, 15) == (4, 4)
+    assert model.sample_weights(15, 3, 15) == (4, 4)
+    assert model.sample_weights(14, 0, 15) == (8, 4)
+    assert model.sample_weights(7, 1, 15) == (15, 15)
+
+
+def test_blend_of_the_example():
+    assert model.blend(200, 120, 8) == 160
+    assert model.blend(128, 135, 4) == 130
+    assert model.blend(200, 120, 9) == 155
+    assert model.blend(128, 135, 9) == 132
+
+
+def test_blend_ends_and_range():
+    for original in (0, 1, 127, 254, 255):
+        for replaced in (0, 3, 128, 255):
+            assert model.blend(original, replaced, 0) == original
+            assert model.blend(original, replaced, 15) == replaced
+            for weight in range(16):
+                value = model.blend(original, replaced, weight)
+                assert min(original, replaced) <= value <= max(original, replaced)
+
+
+def test_soft_pass_through_is_the_base():
+    config = configuration(line_length=16, line_period=256, frame_lines=4)
+    stripe = []
+    reference = []
+    for row in range(4):
+        for x in range(16):
+            cycle = 20 + 256 * row + x
+            stripe.append((cycle, int(row == 0 and x == 0), int(x == 0), 0x8000 + x, 0x00005, 16))
+            reference.append((cycle, int(row == 0 and x == 0), int(x == 0), 0x8000))
+    base, _ = model.run(config, stripe, reference, reference)
+    soft, _ = model.run(dict(config, margin_shift=7), stripe, reference, reference, soft=True)
+    assert soft == base
