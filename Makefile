@@ -91,6 +91,37 @@ cases:
 	$(PYTHON) model/make_cases.py --lags $(LAGS) --out tests/cases
 	$(PYTHON) model/make_cases.py --soft --out tests/cases
 
+# Soft revision: the final RTL drop, as a patch to copies of rtl/ and tb/
+SOFT_DIR := build/soft
+SOFT_PATCH := eco/soft.patch
+SOFT_RTL_FILES := $(addprefix $(SOFT_DIR)/,$(RTL_FILES))
+SOFT_SIGNOFF_CONFIG := signoff/rpr_soft.toml
+
+.PHONY: soft-rtl soft-edit soft-patch soft-synth soft-bench
+soft-rtl: $(SOFT_DIR)/applied
+$(SOFT_DIR)/applied: $(SOFT_PATCH) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(SOFT_DIR)/rtl $(SOFT_DIR)/tb
+	@mkdir -p $(SOFT_DIR)
+	cp -r rtl tb $(SOFT_DIR)/
+	patch -p1 -s --no-backup-if-mismatch -d $(SOFT_DIR) < $(SOFT_PATCH)
+	@touch $@
+
+# A copy to edit, and the patch written back from it
+soft-edit: soft-rtl
+	rm -rf $(SOFT_DIR)/edit
+	@mkdir -p $(SOFT_DIR)/edit
+	cp -r $(SOFT_DIR)/rtl $(SOFT_DIR)/tb $(SOFT_DIR)/edit/
+soft-patch:
+	@test -d $(SOFT_DIR)/edit/rtl || { echo "no $(SOFT_DIR)/edit: make soft-edit first"; exit 1; }
+	$(PYTHON) scripts/write_patch.py $(SOFT_DIR)/edit rtl tb > $(SOFT_PATCH).new
+	mv $(SOFT_PATCH).new $(SOFT_PATCH)
+
+soft-synth: soft-rtl
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SOFT_DIR)/synth RTL_FILES="$(SOFT_RTL_FILES)"
+
+soft-bench: soft-rtl
+	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-soft-bench
+
 # Sign-off's checks of the design description and the testbench
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-bench

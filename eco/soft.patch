@@ -1,0 +1,1071 @@
+--- a/rtl/rpr.sv
++++ b/rtl/rpr.sv
+@@ -73,6 +73,7 @@
+   logic [11:0] cfg_contrast_min;
+   logic [3:0]  cfg_depth;
+   logic [5:0]  cfg_vote_min;
++  logic [3:0]  cfg_margin_shift;
+   logic [3:0]  status_set;
+ 
+   rpr_regs #(
+@@ -96,6 +97,7 @@
+     .cfg_contrast_min(cfg_contrast_min),
+     .cfg_depth       (cfg_depth),
+     .cfg_vote_min    (cfg_vote_min),
++    .cfg_margin_shift(cfg_margin_shift),
+     .status_set      (status_set)
+   );
+ 
+@@ -105,6 +107,7 @@
+   logic [11:0] contrast_min;
+   logic [3:0]  depth;
+   logic [5:0]  vote_min;
++  logic [3:0]  margin_shift;
+   logic [4:0]  phase;
+   logic [14:0] line_delay;
+   logic        corr_valid;
+@@ -146,6 +149,7 @@
+     .cfg_contrast_min(cfg_contrast_min),
+     .cfg_depth       (cfg_depth),
+     .cfg_vote_min    (cfg_vote_min),
++    .cfg_margin_shift(cfg_margin_shift),
+     .status_set      (status_set),
+     .stripe_valid    (stripe_valid),
+     .stripe_sof      (stripe_sof),
+@@ -166,6 +170,7 @@
+     .contrast_min    (contrast_min),
+     .depth           (depth),
+     .vote_min        (vote_min),
++    .margin_shift    (margin_shift),
+     .phase           (phase),
+     .line_delay      (line_delay),
+     .corr_valid      (corr_valid),
+@@ -202,6 +207,7 @@
+   logic        period_valid;
+   logic [8:0]  period_column;
+   logic [5:0]  period;
++  logic [7:0]  period_margin;
+   logic        period_last;
+   logic [10:0] period_tag;
+ 
+@@ -222,6 +228,7 @@
+     .out_valid   (period_valid),
+     .out_column  (period_column),
+     .out_period  (period),
++    .out_margin  (period_margin),
+     .out_last    (period_last),
+     .out_tag     (period_tag)
+   );
+@@ -230,6 +237,7 @@
+   logic        peak_valid;
+   logic [4:0]  peak_block;
+   logic [5:0]  peak_lag;
++  logic [3:0]  peak_weight;
+   logic [10:0] peak_tag;
+ 
+   rpr_vote #(
+@@ -242,13 +250,16 @@
+     .in_valid   (period_valid),
+     .in_column  (period_column),
+     .in_period  (period),
++    .in_margin  (period_margin),
+     .in_last    (period_last),
+     .in_tag     (period_tag),
+     .line_length(line_length),
+     .vote_min   (vote_min),
++    .margin_shift(margin_shift),
+     .peak_valid (peak_valid),
+     .peak_block (peak_block),
+     .peak_lag   (peak_lag),
++    .peak_weight(peak_weight),
+     .peak_tag   (peak_tag)
+   );
+ 
+@@ -257,6 +268,7 @@
+   logic [19:0] table_incoming;
+   logic [19:0] table_corrected;
+   logic        table_replaced;
++  logic [3:0]  table_weight;
+ 
+   rpr_select u_select (
+     .clk            (clk),
+@@ -265,6 +277,7 @@
+     .peak_valid     (peak_valid),
+     .peak_block     (peak_block),
+     .peak_lag       (peak_lag),
++    .peak_weight    (peak_weight),
+     .peak_row       (peak_tag),
+     .vec_valid      (vec_valid),
+     .vec_block      (vec_block),
+@@ -276,7 +289,8 @@
+     .table_block    (table_block),
+     .table_incoming (table_incoming),
+     .table_corrected(table_corrected),
+-    .table_replaced (table_replaced)
++    .table_replaced (table_replaced),
++    .table_weight   (table_weight)
+   );
+ 
+   // re-gather and output
+@@ -311,6 +325,7 @@
+     .table_incoming  (table_incoming),
+     .table_corrected (table_corrected),
+     .table_replaced  (table_replaced),
++    .table_weight    (table_weight),
+     .out_valid       (out_valid),
+     .out_sof         (out_sof),
+     .out_sol         (out_sol),
+--- a/rtl/rpr_corr.sv
++++ b/rtl/rpr_corr.sv
+@@ -2,9 +2,10 @@
+ // LAGS over a 16-pixel window, each lag's sample pair centred on the window, fed from one luma shift
+ // register that is cleared at every line start so that columns outside the line count as luma 0.
+ // The peak search then takes the contrast maximum over the lags whose window lies inside the line, its
+-// threshold (C * DEPTH) >> 4 and the smallest deep local minimum, gated by CONTRAST_MIN.
+-// The period of column x leaves CORR_LATENCY = 13 + ceil(LAGS / 2) cycles after the cycle that brought
+-// its luma (33 at LAGS 40).
++// threshold (C * DEPTH) >> 4 and the smallest deep local minimum, gated by CONTRAST_MIN. Three more
++// stages find the runner-up, the least sum of the shallow minima, and the margin by which the period
++// beats it. The period and margin of column x leave CORR_LATENCY = 16 + ceil(LAGS / 2) cycles after
++// the cycle that brought its luma (36 at LAGS 40).
+ module rpr_corr #(
+   parameter int LAGS = 32,
+   parameter int TAG_WIDTH = 11
+@@ -22,6 +23,7 @@
+   output logic                 out_valid,
+   output logic [8:0]           out_column,
+   output logic [5:0]           out_period,
++  output logic [7:0]           out_margin,
+   output logic                 out_last,
+   output logic [TAG_WIDTH-1:0] out_tag
+ );
+@@ -29,7 +31,7 @@
+   localparam int HALF = (LAGS + 1) / 2;
+   localparam int LEAD = 7 + HALF;
+   localparam int TAPS = LAGS + 17;
+-  localparam int CORR_LATENCY = LEAD + 6;
++  localparam int CORR_LATENCY = LEAD + 9;
+   localparam int FIRST_OUT_STEP = CORR_LATENCY - 1;
+   localparam int OCTETS = (LAGS + 7) / 8;
+ 
+@@ -239,10 +241,11 @@
+     valid_lags_second <= valid_lags_first;
+   end
+ 
+-  // deep candidates
++  // deep and shallow candidates
+   // The search runs over all lags and the winner is checked against the valid range afterwards. A
+   // candidate below the limit depends on valid lags alone, so this picks the same lag.
+   logic        falling [2:LAGS];
++  logic        shallow [1:LAGS];
+   logic [5:0]  first_deep;
+   logic        found;
+   logic [5:0]  period;
+@@ -257,10 +260,94 @@
+         first_deep = 6'(k);
+       end
+     end
++    for (int k = 1; k <= LAGS; k++) begin
++      shallow[k] = 1'b0;
++    end
++    for (int k = 2; k < LAGS; k++) begin
++      shallow[k] = falling[k] && !falling[k+1] && sums_second[k] > threshold && valid_lags_second > 6'(k);
++    end
+   end
+ 
+   assign found = first_deep != 6'd0 && first_deep < valid_lags_second;
+   assign period = (found && contrast >= contrast_min) ? first_deep : 6'd0;
++
++  logic [5:0]  period_third;
++  logic [11:0] contrast_third;
++  logic        shallow_third [1:LAGS];
++  logic [11:0] sums_third [1:LAGS];
++
++  always_ff @(posedge array_clk) begin
++    period_third <= period;
++    contrast_third <= contrast;
++    for (int k = 1; k <= LAGS; k++) begin
++      shallow_third[k] <= shallow[k];
++      sums_third[k] <= sums_second[k];
++    end
++  end
++
++  // runner-up within each octet, and the period's own sum
++  // A lag that is no shallow candidate enters as 4095, above any sum (at most 4,080).
++  logic [11:0] shallow_work [LAGS];
++  logic [11:0] period_sum;
++  logic [11:0] octet_low [OCTETS];
++  logic [5:0]  period_fourth;
++  logic [11:0] contrast_fourth;
++  logic [11:0] period_sum_fourth;
++
++  always_comb begin
++    for (int i = 0; i < LAGS; i++) begin
++      shallow_work[i] = shallow_third[i+1] ? sums_third[i+1] : 12'hfff;
++    end
++    for (int span = 1; span < 8; span = span * 2) begin
++      for (int i = 0; i + span < LAGS; i = i + 2 * span) begin
++        if (shallow_work[i+span] < shallow_work[i]) begin
++          shallow_work[i] = shallow_work[i+span];
++        end
++      end
++    end
++    period_sum = 12'd0;
++    for (int k = 1; k <= LAGS; k++) begin
++      if (period_third == 6'(k)) begin
++        period_sum = sums_third[k];
++      end
++    end
++  end
++
++  always_ff @(posedge array_clk) begin
++    for (int j = 0; j < OCTETS; j++) begin
++      octet_low[j] <= shallow_work[8*j];
++    end
++    period_fourth <= period_third;
++    contrast_fourth <= contrast_third;
++    period_sum_fourth <= period_sum;
++  end
++
++  // Runner-up sum. With no shallow candidate the contrast stands in, and since every sum is at
++  // most the contrast it can seed the search.
++  logic [11:0] runner_work;
++  logic [5:0]  period_fifth;
++  logic [11:0] period_sum_fifth;
++  logic [11:0] runner_sum;
++  logic [11:0] margin_difference;
++  logic [7:0]  margin;
++
++  always_comb begin
++    runner_work = contrast_fourth;
++    for (int j = 0; j < OCTETS; j++) begin
++      if (octet_low[j] < runner_work) begin
++        runner_work = octet_low[j];
++      end
++    end
++  end
++
++  always_ff @(posedge array_clk) begin
++    period_fifth <= period_fourth;
++    period_sum_fifth <= period_sum_fourth;
++    runner_sum <= runner_work;
++  end
++
++  assign margin_difference = runner_sum - period_sum_fifth;
++  assign margin = period_fifth != 6'd0 ? margin_difference[11:4] : 8'd0;
+ 
+   // output
+   // A restart drops the old line's outputs from the new line's first cycle on, since the configuration
+@@ -274,12 +361,14 @@
+       out_valid <= 1'b0;
+       out_column <= '0;
+       out_period <= '0;
++      out_margin <= '0;
+       out_last <= 1'b0;
+       out_tag <= '0;
+     end else begin
+       out_valid <= emit;
+       out_column <= emit ? 9'(step - 10'(FIRST_OUT_STEP)) : 9'd0;
+-      out_period <= emit ? period : 6'd0;
++      out_period <= emit ? period_fifth : 6'd0;
++      out_margin <= emit ? margin : 8'd0;
+       out_last <= emit && step == last_step;
+       out_tag <= emit ? line_tag : '0;
+     end
+--- a/rtl/rpr_line_timing.sv
++++ b/rtl/rpr_line_timing.sv
+@@ -16,6 +16,7 @@
+   input  logic [11:0] cfg_contrast_min,
+   input  logic [3:0]  cfg_depth,
+   input  logic [5:0]  cfg_vote_min,
++  input  logic [3:0]  cfg_margin_shift,
+   output logic [3:0]  status_set,
+ 
+   // west streams
+@@ -40,6 +41,7 @@
+   output logic [11:0] contrast_min,
+   output logic [3:0]  depth,
+   output logic [5:0]  vote_min,
++  output logic [3:0]  margin_shift,
+   output logic [4:0]  phase,
+   output logic [14:0] line_delay,
+ 
+@@ -142,6 +144,7 @@
+       contrast_min <= '0;
+       depth <= '0;
+       vote_min <= '0;
++      margin_shift <= '0;
+       phase <= '0;
+       line_delay <= '0;
+     end else if (port_frame_start) begin
+@@ -152,6 +155,7 @@
+       contrast_min <= cfg_contrast_min;
+       depth <= cfg_depth;
+       vote_min <= cfg_vote_min;
++      margin_shift <= cfg_margin_shift;
+       phase <= stripe_phase;
+       line_delay <= {cfg_line_period, 1'b0} + {2'b00, cfg_line_period} + LATENCY_EXCESS;
+     end
+--- a/rtl/rpr_regather.sv
++++ b/rtl/rpr_regather.sv
+@@ -3,7 +3,9 @@
+ // the stripe delay when that time comes, so every pixel leaves exactly D cycles after it came in.
+ // Ahead of each block the output path reads the block table, turns the chosen vector and the phase
+ // into column and row offsets for both strips, and replaces the block's pixels by the rounded mean
+-// of the two references where the block and the line's reference rows allow it.
++// of the two references where the block and the line's reference rows allow it. Two last stages
++// blend each replaced sample with the original by a weight from the block's margin and the pixel's
++// distance to the block edge.
+ module rpr_regather (
+   input  logic        clk,
+   input  logic        rst_n,
+@@ -43,6 +45,7 @@
+   input  logic [19:0] table_incoming,
+   input  logic [19:0] table_corrected,
+   input  logic        table_replaced,
++  input  logic [3:0]  table_weight,
+ 
+   // east stream
+   output logic        out_valid,
+@@ -53,9 +56,9 @@
+   output logic        out_replaced
+ );
+ 
+-  // A line is launched 13 cycles before its first pixel leaves. Its entry is pushed 3 cycles
+-  // after its sol, so the launch is due D - 16 cycles after the push.
+-  localparam logic [14:0] LAUNCH_AHEAD = 15'd16;
++  // A line is launched 15 cycles before its first pixel leaves. Its entry is pushed 3 cycles
++  // after its sol, so the launch is due D - 18 cycles after the push.
++  localparam logic [14:0] LAUNCH_AHEAD = 15'd18;
+   localparam int QUEUE_DEPTH = 8;
+ 
+   function automatic logic [2:0] slot_step(input logic [2:0] slot, input logic [2:0] offset);
+@@ -119,6 +122,7 @@
+   logic        entry_sof [QUEUE_DEPTH];
+   logic [3:0]  entry_need [QUEUE_DEPTH];
+   logic        entry_first [QUEUE_DEPTH];
++  logic        entry_inner [QUEUE_DEPTH];
+   logic [2:0]  head;
+   logic [2:0]  tail;
+   logic [3:0]  count;
+@@ -183,6 +187,7 @@
+       entry_sof[tail] <= arrival_sof;
+       entry_need[tail] <= need;
+       entry_first[tail] <= arrival_row[1:0] == 2'd0;
++      entry_inner[tail] <= arrival_row[1] ^ arrival_row[0];
+     end
+   end
+ 
+@@ -196,6 +201,7 @@
+   logic [2:0] line_slot;
+   logic       line_sof;
+   logic       line_ok;
++  logic       line_inner;
+   logic [4:0] launch_delay;
+ 
+   assign both_good = {2'b00, prev_good & next_good};
+@@ -210,6 +216,7 @@
+       line_slot <= '0;
+       line_sof <= 1'b0;
+       line_ok <= 1'b0;
++      line_inner <= 1'b0;
+       launch_delay <= '0;
+     end else begin
+       if (launch) begin
+@@ -217,6 +224,7 @@
+         line_slot <= entry_slot[head];
+         line_sof <= entry_sof[head];
+         line_ok <= (&rows_ok) & ~(entry_first[head] & row_held);
++        line_inner <= entry_inner[head];
+       end
+       launch_delay <= {launch_delay[3:0], launch};
+     end
+@@ -262,14 +270,14 @@
+   // never overwrites a vector that the last one still has in flight.
+   logic        block_replaced;
+   logic [19:0] block_vector;
+-  logic [20:0] vector_store [4];
++  logic [24:0] vector_store [4];
+ 
+   assign block_replaced = table_replaced & front_ok;
+   assign block_vector = block_replaced ? table_corrected : table_incoming;
+ 
+   always_ff @(posedge clk) begin
+     if (read_done) begin
+-      vector_store[{front_lane, read_block[0]}] <= {block_replaced, block_vector};
++      vector_store[{front_lane, read_block[0]}] <= {table_weight, block_replaced, block_vector};
+     end
+   end
+ 
+@@ -391,6 +399,7 @@
+   logic [2:0] pixel_slot;
+   logic       pixel_sof;
+   logic       pixel_lane;
++  logic       pixel_inner;
+   logic       block_start;
+ 
+   assign block_start = pixel_active & (pixel_column[3:0] == 4'd0);
+@@ -402,6 +411,7 @@
+       pixel_slot <= '0;
+       pixel_sof <= 1'b0;
+       pixel_lane <= 1'b0;
++      pixel_inner <= 1'b0;
+     end else begin
+       if (launch_delay[4]) begin
+         pixel_active <= 1'b1;
+@@ -409,6 +419,7 @@
+         pixel_slot <= line_slot;
+         pixel_sof <= line_sof;
+         pixel_lane <= line_lane;
++        pixel_inner <= line_inner;
+       end else if (pixel_active) begin
+         pixel_active <= pixel_column != last_column;
+         pixel_column <= pixel_column + 9'd1;
+@@ -424,6 +435,7 @@
+   logic [2:0] address_slot;
+   logic       address_sof;
+   logic       address_lane;
++  logic       address_inner;
+   logic       address_replaced;
+   logic [2:0] address_slot_prev;
+   logic [2:0] address_slot_next;
+@@ -449,6 +461,7 @@
+     address_slot <= pixel_slot;
+     address_sof <= pixel_sof;
+     address_lane <= pixel_lane;
++    address_inner <= pixel_inner;
+     if (block_start) begin
+       address_slot_prev <= slot_step(pixel_slot, row_offset_prev);
+       address_slot_next <= slot_step(pixel_slot, row_offset_next);
+@@ -500,6 +513,8 @@
+   logic [STAGES-1:0] stage_sof;
+   logic [STAGES-1:0] stage_lane;
+   logic [STAGES-1:0] stage_parity;
++  logic [STAGES-1:0] stage_inner;
++  logic [3:0]        stage_block_column [STAGES];
+   logic [STAGES-1:0] stage_half;
+   logic [STAGES-1:0] stage_odd_column_prev;
+   logic [STAGES-1:0] stage_odd_offset_prev;
+@@ -522,6 +537,11 @@
+     stage_sof <= {stage_sof[STAGES-2:0], address_sof & (address_column == 9'd0)};
+     stage_lane <= {stage_lane[STAGES-2:0], address_lane};
+     stage_parity <= {stage_parity[STAGES-2:0], address_column[4]};
++    stage_inner <= {stage_inner[STAGES-2:0], address_inner};
++    stage_block_column[0] <= address_column[3:0];
++    for (int s = 1; s < STAGES; s++) begin
++      stage_block_column[s] <= stage_block_column[s-1];
++    end
+     stage_half <= {stage_half[STAGES-2:0], address_column[0]};
+     stage_odd_column_prev <= {stage_odd_column_prev[STAGES-2:0], address_column_prev[0]};
+     stage_odd_offset_prev <= {stage_odd_offset_prev[STAGES-2:0], address_odd_prev};
+@@ -747,11 +767,13 @@
+   assign luma_mean = 8'(({1'b0, prev_luma} + {1'b0, next_luma} + 9'd1) >> 1);
+   assign chroma_mean = 8'(({1'b0, prev_chroma} + {1'b0, next_chroma} + 9'd1) >> 1);
+ 
+-  logic output_valid;
+-  logic output_sol;
+-  logic output_sof;
+-  logic output_lane;
+-  logic output_parity;
++  logic       output_valid;
++  logic       output_sol;
++  logic       output_sof;
++  logic       output_lane;
++  logic       output_parity;
++  logic       output_inner;
++  logic [3:0] output_block_column;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -766,15 +788,102 @@
+     output_sof <= stage_sof[STAGES-1];
+     output_lane <= stage_lane[STAGES-1];
+     output_parity <= stage_parity[STAGES-1];
++    output_inner <= stage_inner[STAGES-1];
++    output_block_column <= stage_block_column[STAGES-1];
+     held_sample <= stripe_sample;
+     mean_sample <= {chroma_mean, luma_mean};
+   end
+ 
++  // blend weights
++  // Luma takes the pixel's own distance to the side edges, chroma that of its Cb/Cr pair, and both
++  // add twice the distance to the top or bottom edge. A weight of 15 blends in sixteen sixteenths.
++  function automatic logic [4:0] blend_factor(input logic [2:0] side, input logic inner,
++                                             input logic [3:0] block_weight);
++    logic [3:0] distance;
++    logic [3:0] edge_weight;
++    logic [3:0] weight;
++    distance = {1'b0, side} + {2'b00, inner, 1'b0};
++    case (distance)
++      4'd0: edge_weight = 4'd4;
++      4'd1: edge_weight = 4'd8;
++      4'd2: edge_weight = 4'd12;
++      default: edge_weight = 4'd15;
++    endcase
++    weight = block_weight < edge_weight ? block_weight : edge_weight;
++    return weight == 4'd15 ? 5'd16 : {1'b0, weight};
++  endfunction
++
++  logic [24:0] output_block;
++  logic [2:0]  luma_side;
++  logic [2:0]  chroma_side;
++
++  assign output_block = vector_store[{output_lane, output_parity}];
++  assign luma_side = output_block_column[3] ? ~output_block_column[2:0] : output_block_column[2:0];
++  assign chroma_side = {output_block_column[3] ? ~output_block_column[2:1] : output_block_column[2:1], 1'b0};
++
++  logic              blend_valid;
++  logic              blend_sol;
++  logic              blend_sof;
++  logic [20:0]       blend_block;
++  logic [15:0]       blend_original;
++  logic [4:0]        blend_factor_luma;
++  logic [4:0]        blend_factor_chroma;
++  logic signed [8:0] blend_difference_luma;
++  logic signed [8:0] blend_difference_chroma;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      blend_valid <= 1'b0;
++    end else begin
++      blend_valid <= output_valid;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    blend_sol <= output_sol;
++    blend_sof <= output_sof;
++    blend_block <= output_block[20:0];
++    blend_original <= held_sample;
++    blend_factor_luma <= blend_factor(luma_side, output_inner, output_block[24:21]);
++    blend_factor_chroma <= blend_factor(chroma_side, output_inner, output_block[24:21]);
++    blend_difference_luma <= $signed({1'b0, mean_sample[7:0]}) - $signed({1'b0, held_sample[7:0]});
++    blend_difference_chroma <= $signed({1'b0, mean_sample[15:8]}) - $signed({1'b0, held_sample[15:8]});
++  end
++
++  // products, f * (Rp - O) + 8
++  logic               product_valid;
++  logic               product_sol;
++  logic               product_sof;
++  logic [20:0]        product_block;
++  logic [15:0]        product_original;
++  logic signed [13:0] product_luma;
++  logic signed [13:0] product_chroma;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      product_valid <= 1'b0;
++    end else begin
++      product_valid <= blend_valid;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    product_sol <= blend_sol;
++    product_sof <= blend_sof;
++    product_block <= blend_block;
++    product_original <= blend_original;
++    product_luma <= $signed({1'b0, blend_factor_luma}) * blend_difference_luma + 14'sd8;
++    product_chroma <= $signed({1'b0, blend_factor_chroma}) * blend_difference_chroma + 14'sd8;
++  end
++
++  // Only the low 8 bits of the sum count: the blend always lies between the two samples.
++  logic [7:0] soft_luma;
++  logic [7:0] soft_chroma;
++
++  assign soft_luma = product_original[7:0] + 8'(product_luma >>> 4);
++  assign soft_chroma = product_original[15:8] + 8'(product_chroma >>> 4);
++
+   // east stream, zero between pixels
+-  logic [20:0] output_block;
+-
+-  assign output_block = vector_store[{output_lane, output_parity}];
+-
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       out_valid <= 1'b0;
+@@ -784,16 +893,16 @@
+       out_vector <= '0;
+       out_replaced <= 1'b0;
+     end else begin
+-      out_valid <= output_valid;
+-      out_sof <= output_valid & output_sof;
+-      out_sol <= output_valid & output_sol;
++      out_valid <= product_valid;
++      out_sof <= product_valid & product_sof;
++      out_sol <= product_valid & product_sol;
+       out_pixel <= '0;
+       out_vector <= '0;
+       out_replaced <= 1'b0;
+-      if (output_valid) begin
+-        out_pixel <= output_block[20] ? mean_sample : held_sample;
+-        out_vector <= output_block[19:0];
+-        out_replaced <= output_block[20];
++      if (product_valid) begin
++        out_pixel <= product_block[20] ? {soft_chroma, soft_luma} : product_original;
++        out_vector <= product_block[19:0];
++        out_replaced <= product_block[20];
+       end
+     end
+   end
+--- a/rtl/rpr_regs.sv
++++ b/rtl/rpr_regs.sv
+@@ -25,6 +25,7 @@
+   output logic [11:0] cfg_contrast_min,
+   output logic [3:0]  cfg_depth,
+   output logic [5:0]  cfg_vote_min,
++  output logic [3:0]  cfg_margin_shift,
+   input  logic [3:0]  status_set
+ );
+ 
+@@ -36,8 +37,9 @@
+   localparam logic [7:0] ADDR_FRAME_LINES = 8'h04;
+   localparam logic [7:0] ADDR_DETECT = 8'h05;
+   localparam logic [7:0] ADDR_STATUS = 8'h06;
+-
+-  localparam logic [31:0] ID_VALUE = {16'h5250, 8'(LAGS), 8'h01};
++  localparam logic [7:0] ADDR_SOFT = 8'h07;
++
++  localparam logic [31:0] ID_VALUE = {16'h5250, 8'(LAGS), 8'h02};
+ 
+   // Core-ready is held low for at least this many clk cycles after a core
+   // reset (about 2.6 reg_clk periods), so that the reg_clk side sees even
+@@ -85,6 +87,7 @@
+   logic [11:0] contrast_min;
+   logic [3:0]  depth;
+   logic [5:0]  vote_min;
++  logic [3:0]  margin_shift;
+ 
+   // host request capture
+   always_ff @(posedge reg_clk or negedge port_rst_n) begin
+@@ -233,6 +236,7 @@
+       ADDR_FRAME_LINES: read_value = {20'b0, frame_lines};
+       ADDR_DETECT: read_value = {2'b0, vote_min, 4'b0, depth, 4'b0, contrast_min};
+       ADDR_STATUS: read_value = {28'b0, status};
++      ADDR_SOFT: read_value = {28'b0, margin_shift};
+       default: read_value = '0;
+     endcase
+   end
+@@ -266,6 +270,7 @@
+       contrast_min <= 12'd128;
+       depth <= 4'd4;
+       vote_min <= 6'd16;
++      margin_shift <= 4'd7;
+     end else begin
+       if (held_addr == ADDR_CTRL) begin
+         ctrl_enable <= held_data[0];
+@@ -283,6 +288,9 @@
+         contrast_min <= held_data[11:0];
+         depth <= held_depth;
+         vote_min <= held_vote_min;
++      end
++      if (held_addr == ADDR_SOFT) begin
++        margin_shift <= held_data[3:0];
+       end
+     end
+   end
+@@ -306,5 +314,6 @@
+   assign cfg_contrast_min = contrast_min;
+   assign cfg_depth = depth;
+   assign cfg_vote_min = vote_min;
++  assign cfg_margin_shift = margin_shift;
+ 
+ endmodule
+--- a/rtl/rpr_select.sv
++++ b/rtl/rpr_select.sv
+@@ -5,7 +5,8 @@
+ // products, choice among the candidates 0, +1, -1, +2, -2 periods (the first
+ // least cost wins), the chosen vector's rounded offset, and the reach check with
+ // the table write. The table keeps one entry per block column and serves as the
+-// upper neighbour of the next block row.
++// upper neighbour of the next block row. The block's margin weight rides along
++// into the table for the output path.
+ module rpr_select (
+   input  logic        clk,
+   input  logic        rst_n,
+@@ -13,6 +14,7 @@
+   input  logic        peak_valid,
+   input  logic [4:0]  peak_block,
+   input  logic [5:0]  peak_lag,
++  input  logic [3:0]  peak_weight,
+   input  logic [10:0] peak_row,
+   input  logic        vec_valid,
+   input  logic [4:0]  vec_block,
+@@ -24,7 +26,8 @@
+   input  logic [4:0]  table_block,
+   output logic [19:0] table_incoming,
+   output logic [19:0] table_corrected,
+-  output logic        table_replaced
++  output logic        table_replaced,
++  output logic [3:0]  table_weight
+ );
+ 
+   // candidate m = 0, +1, -1, +2, -2 in trial order
+@@ -56,6 +59,7 @@
+   logic [19:0] entry_incoming [32];
+   logic [11:0] entry_corrected_x [32];
+   logic        entry_replaced [32];
++  logic [3:0]  entry_weight [32];
+   logic [11:0] left_x;
+ 
+   // Waiting vectors, one slot per block modulo 4. A row's first vector clears
+@@ -105,6 +109,7 @@
+   logic [19:0] pair_vector;
+   logic        pair_ok;
+   logic [5:0]  pair_lag;
++  logic [3:0]  pair_weight;
+   logic [11:0] pair_up_x;
+   logic [11:0] pair_left_x;
+   logic        pair_has_up;
+@@ -125,6 +130,7 @@
+       pair_vector <= waiting_vector[slot];
+       pair_ok <= waiting_ok[slot];
+       pair_lag <= peak_lag;
++      pair_weight <= peak_weight;
+       pair_up_x <= entry_corrected_x[peak_block];
+       pair_left_x <= left_x;
+       pair_has_up <= peak_row[10:2] != 9'd0;
+@@ -155,6 +161,7 @@
+   logic [19:0]        sum_vector;
+   logic               sum_ok;
+   logic [5:0]         sum_lag;
++  logic [3:0]         sum_weight;
+   logic               sum_has_neighbour;
+   logic               sum_has_up;
+   logic [8:0]         sum_block_row;
+@@ -178,6 +185,7 @@
+       sum_vector <= pair_vector;
+       sum_ok <= pair_ok;
+       sum_lag <= pair_lag;
++      sum_weight <= pair_weight;
+       sum_has_neighbour <= pair_has_left || pair_has_up;
+       sum_has_up <= pair_has_up;
+       sum_block_row <= pair_block_row;
+@@ -246,6 +254,7 @@
+   logic [19:0]        choice_vector;
+   logic               choice_ok;
+   logic [5:0]         choice_lag;
++  logic [3:0]         choice_weight;
+   logic               choice_alias;
+   logic               choice_negative;
+   logic               choice_double;
+@@ -267,6 +276,7 @@
+       choice_vector <= sum_vector;
+       choice_ok <= sum_ok;
+       choice_lag <= sum_lag;
++      choice_weight <= sum_weight;
+       choice_alias <= !wins[0];
+       choice_negative <= wins[2] || wins[4];
+       choice_double <= wins[3] || wins[4];
+@@ -303,6 +313,7 @@
+   logic               reach_valid;
+   logic [4:0]         reach_block;
+   logic [19:0]        reach_vector;
++  logic [3:0]         reach_weight;
+   logic               reach_wanted;
+   logic signed [12:0] reach_x;
+   logic signed [12:0] reach_round;
+@@ -319,6 +330,7 @@
+     if (choice_valid) begin
+       reach_block <= choice_block;
+       reach_vector <= choice_vector;
++      reach_weight <= choice_weight;
+       reach_wanted <= choice_ok && choice_alias && choice_rows_fit;
+       reach_x <= $signed({choice_vector[11], choice_vector[11:0]}) + step_x;
+       reach_round <= phase_chosen[17:5];
+@@ -354,6 +366,7 @@
+     logic [19:0] incoming;
+     logic [11:0] stored_x;
+     logic        replaced;
++    logic [3:0]  weight;
+ 
+     rpr_clock_gate u_entry_gate (
+       .clk    (clk),
+@@ -367,16 +380,19 @@
+         incoming <= 20'd0;
+         stored_x <= 12'd0;
+         replaced <= 1'b0;
++        weight <= 4'd0;
+       end else begin
+         incoming <= reach_vector;
+         stored_x <= corrected_x;
+         replaced <= replace;
++        weight <= reach_weight;
+       end
+     end
+ 
+     assign entry_incoming[i] = incoming;
+     assign entry_corrected_x[i] = stored_x;
+     assign entry_replaced[i] = replaced;
++    assign entry_weight[i] = weight;
+   end
+ 
+   // table read port
+@@ -385,10 +401,12 @@
+       table_incoming <= 20'd0;
+       table_corrected <= 20'd0;
+       table_replaced <= 1'b0;
++      table_weight <= 4'd0;
+     end else begin
+       table_incoming <= entry_incoming[table_block];
+       table_corrected <= {entry_incoming[table_block][19:12], entry_corrected_x[table_block]};
+       table_replaced <= entry_replaced[table_block];
++      table_weight <= entry_weight[table_block];
+     end
+   end
+ 
+--- a/rtl/rpr_vote.sv
++++ b/rtl/rpr_vote.sv
+@@ -6,7 +6,9 @@
+ // that was read from the vote memory during the block. The sum is written back
+ // on lines 0 to 2, and on line 3 it is searched for the peak instead. The
+ // record register shifts one word a cycle, so one block's write and the next
+-// block's read share it without a multiplexer.
++// block's read share it without a multiplexer. Each line also sums its pixels'
++// margins with the same column weights into bits 255:240 of the record, and
++// the block's total becomes its 4-bit margin weight in the peak search.
+ module rpr_vote #(
+   parameter int LAGS = 32,
+   parameter int TAG_WIDTH = 11
+@@ -17,17 +19,21 @@
+   input  logic                 in_valid,
+   input  logic [8:0]           in_column,
+   input  logic [5:0]           in_period,
++  input  logic [7:0]           in_margin,
+   input  logic                 in_last,
+   input  logic [TAG_WIDTH-1:0] in_tag,
+   input  logic [9:0]           line_length,
+   input  logic [5:0]           vote_min,
++  input  logic [3:0]           margin_shift,
+   output logic                 peak_valid,
+   output logic [4:0]           peak_block,
+   output logic [5:0]           peak_lag,
++  output logic [3:0]           peak_weight,
+   output logic [TAG_WIDTH-1:0] peak_tag
+ );
+ 
+-  localparam int WORDS = (6 * LAGS + 31) / 32;
++  // The record always has eight words, so that the margin has bits 255:240 at any LAGS.
++  localparam int WORDS = 8;
+   localparam int RECORD_BITS = 32 * WORDS;
+   localparam int GROUPS = (LAGS + 7) / 8;
+   localparam int FULL_FIRST = 8 + LAGS / 2;
+@@ -99,6 +105,7 @@
+   logic                 column_last;
+   logic [4:0]           column_block;
+   logic [5:0]           column_period;
++  logic [7:0]           column_margin;
+   logic [4:0]           column_weight;
+   logic [TAG_WIDTH-1:0] column_tag;
+ 
+@@ -116,6 +123,7 @@
+       column_last <= in_column[3:0] == 4'd15;
+       column_block <= in_column[8:4];
+       column_period <= in_period;
++      column_margin <= in_margin;
+       column_weight <= weight;
+       column_tag <= in_tag;
+     end
+@@ -143,6 +151,16 @@
+     end
+ 
+     assign count[k] = bin_count;
++  end
++
++  // line margin
++  // One block's weights add up to at most 17 on a line, so 17 x 255 fits in 13 bits.
++  logic [12:0] line_margin;
++
++  always_ff @(posedge clk) begin
++    if (column_valid) begin
++      line_margin <= (column_first ? 13'd0 : line_margin) + 13'(column_weight * column_margin);
++    end
+   end
+ 
+   // block end
+@@ -243,6 +261,7 @@
+     for (int k = 0; k < LAGS; k++) begin
+       merged[6*k +: 6] = add_saturated(merge_line == 2'd0 ? 6'd0 : record[6*k +: 6], count[k]);
+     end
++    merged[255:240] = (merge_line == 2'd0 ? 16'd0 : record[255:240]) + {3'd0, line_margin};
+   end
+ 
+   rpr_clock_gate u_record_gate (
+@@ -289,11 +308,20 @@
+     assign group_best[g] = higher_count(quad[0], quad[1]);
+   end
+ 
++  // margin weight, min(15, M >> MARGIN_SHIFT)
++  logic [15:0] margin_scaled;
++  logic [3:0]  margin_weight;
++  logic [3:0]  margin_weight_q;
++
++  assign margin_scaled = record[255:240] >> margin_shift;
++  assign margin_weight = margin_scaled[15:4] != 12'd0 ? 4'd15 : margin_scaled[3:0];
++
+   always_ff @(posedge clk) begin
+     if (search) begin
+       for (int g = 0; g < GROUPS; g++) begin
+         group_best_q[g] <= group_best[g];
+       end
++      margin_weight_q <= margin_weight;
+     end
+   end
+ 
+@@ -335,12 +363,14 @@
+       peak_valid <= 1'b0;
+       peak_block <= 5'd0;
+       peak_lag <= 6'd0;
++      peak_weight <= 4'd0;
+       peak_tag <= '0;
+     end else begin
+       peak_valid <= search_last;
+       if (search_last) begin
+         peak_block <= merge_block;
+         peak_lag <= best[11:6] >= vote_min ? best[5:0] : 6'd0;
++        peak_weight <= margin_weight_q;
+         peak_tag <= merge_tag;
+       end
+     end
+--- a/tb/rpr_tb.sv
++++ b/tb/rpr_tb.sv
+@@ -242,6 +242,8 @@
+     u_host.write_reg(ADDR_LINE_PERIOD, u_stream.cfg_line_period);
+     u_host.write_reg(ADDR_FRAME_LINES, u_stream.cfg_frame_lines);
+     u_host.write_reg(ADDR_DETECT, detect_value(u_stream.cfg_contrast_min, u_stream.cfg_depth, u_stream.cfg_vote_min));
++    u_host.write_reg(ADDR_SOFT, u_stream.cfg_margin_shift);
++    u_host.check_reg(ADDR_SOFT, u_stream.cfg_margin_shift & MASK_SOFT, ALL_BITS, "SOFT");
+     u_host.check_reg(ADDR_LINE_LENGTH, u_stream.cfg_line_length & MASK_LINE_LENGTH, ALL_BITS, "LINE_LENGTH");
+     u_host.check_reg(ADDR_LINE_PERIOD, u_stream.cfg_line_period & MASK_LINE_PERIOD, ALL_BITS, "LINE_PERIOD");
+     u_host.check_reg(ADDR_FRAME_LINES, u_stream.cfg_frame_lines & MASK_FRAME_LINES, ALL_BITS, "FRAME_LINES");
+@@ -263,6 +265,7 @@
+     u_host.check_reg(ADDR_LINE_PERIOD, RESET_LINE_PERIOD, ALL_BITS, {what, ": LINE_PERIOD"});
+     u_host.check_reg(ADDR_FRAME_LINES, RESET_FRAME_LINES, ALL_BITS, {what, ": FRAME_LINES"});
+     u_host.check_reg(ADDR_DETECT, RESET_DETECT, ALL_BITS, {what, ": DETECT"});
++    u_host.check_reg(ADDR_SOFT, RESET_SOFT, ALL_BITS, {what, ": SOFT"});
+   endtask
+ 
+   task automatic check_core_reset_flag(string what);
+@@ -492,6 +495,7 @@
+     check_pattern(ADDR_LINE_PERIOD, MASK_LINE_PERIOD, "LINE_PERIOD");
+     check_pattern(ADDR_FRAME_LINES, MASK_FRAME_LINES, "FRAME_LINES");
+     check_pattern(ADDR_DETECT, MASK_DETECT, "DETECT");
++    check_pattern(ADDR_SOFT, MASK_SOFT, "SOFT");
+ 
+     // read-only bits
+     u_host.write_reg(ADDR_ID, ALL_BITS);
+@@ -512,7 +516,7 @@
+     u_host.check_reg(ADDR_LINE_LENGTH, 32'd16, ALL_BITS, "LINE_LENGTH 31");
+ 
+     // reserved addresses read 0 and change nothing
+-    reserved = '{8'h07, 8'h08, 8'h0f, 8'h10, 8'h20, 8'h40, 8'h80, 8'h81,
++    reserved = '{8'h87, 8'h08, 8'h0f, 8'h10, 8'h20, 8'h40, 8'h80, 8'h81,
+                  8'h82, 8'h83, 8'h84, 8'h85, 8'h86, 8'hc1, 8'hfe, 8'hff};
+     detect = detect_value(300, 9, 33);
+     u_host.write_reg(ADDR_CTRL, 32'h0);
+@@ -520,6 +524,7 @@
+     u_host.write_reg(ADDR_LINE_PERIOD, 32'd1234);
+     u_host.write_reg(ADDR_FRAME_LINES, 32'd2044);
+     u_host.write_reg(ADDR_DETECT, detect);
++    u_host.write_reg(ADDR_SOFT, 32'd11);
+     foreach (reserved[i]) begin
+       u_host.write_reg(reserved[i], ALL_BITS);
+       u_host.check_reg(reserved[i], 32'h0, ALL_BITS, $sformatf("reserved address %h", reserved[i]));
+@@ -530,6 +535,7 @@
+     u_host.check_reg(ADDR_LINE_PERIOD, 32'd1234, ALL_BITS, "LINE_PERIOD after reserved writes");
+     u_host.check_reg(ADDR_FRAME_LINES, 32'd2044, ALL_BITS, "FRAME_LINES after reserved writes");
+     u_host.check_reg(ADDR_DETECT, detect, ALL_BITS, "DETECT after reserved writes");
++    u_host.check_reg(ADDR_SOFT, 32'd11, ALL_BITS, "SOFT after reserved writes");
+     u_host.check_reg(ADDR_STATUS, 32'h0, ALL_BITS, "STATUS after reserved writes");
+ 
+     // the core's STATUS bits, set by a frame that breaks its rules
+--- a/tb/rpr_tb_pkg.sv
++++ b/tb/rpr_tb_pkg.sv
+@@ -11,6 +11,12 @@
+   localparam logic [7:0] ADDR_FRAME_LINES = 8'h04;
+   localparam logic [7:0] ADDR_DETECT = 8'h05;
+   localparam logic [7:0] ADDR_STATUS = 8'h06;
++  localparam logic [7:0] ADDR_SOFT = 8'h07;
++
++  // The soft revision reads its settings and outputs from soft_<case>, and the streams from the
++  // base case.
++  localparam string SETTINGS_PREFIX = "soft_";
++  localparam logic [7:0] REVISION = 8'h02;
+ 
+   // bits that read back
+   localparam logic [31:0] MASK_CTRL = 32'h0000_0001;
+@@ -19,6 +25,7 @@
+   localparam logic [31:0] MASK_FRAME_LINES = 32'h0000_0fff;
+   localparam logic [31:0] MASK_DETECT = 32'h3f0f_0fff;
+   localparam logic [31:0] MASK_STATUS = 32'h8000_000f;
++  localparam logic [31:0] MASK_SOFT = 32'h0000_000f;
+   localparam logic [31:0] ALL_BITS = 32'hffff_ffff;
+ 
+   // reset values
+@@ -27,6 +34,7 @@
+   localparam logic [31:0] RESET_LINE_PERIOD = 32'd611;
+   localparam logic [31:0] RESET_FRAME_LINES = 32'd1080;
+   localparam logic [31:0] RESET_DETECT = 32'h1004_0080;
++  localparam logic [31:0] RESET_SOFT = 32'd7;
+ 
+   // STATUS bits
+   localparam logic [31:0] STATUS_STRIPE_TIMING = 32'h0000_0001;
+@@ -66,7 +74,7 @@
+   } expect_beat_t;
+ 
+   function automatic logic [31:0] id_value(int lags);
+-    return {16'h5250, lags[7:0], 8'h01};
++    return {16'h5250, lags[7:0], REVISION};
+   endfunction
+ 
+   function automatic logic [31:0] detect_value(int contrast_min, int depth, int vote_min);
+--- a/tb/rpr_tb_stream.sv
++++ b/tb/rpr_tb_stream.sv
+@@ -36,6 +36,7 @@
+   int cfg_contrast_min = 0;
+   int cfg_depth = 0;
+   int cfg_vote_min = 0;
++  int cfg_margin_shift = 0;
+   int cfg_p = 0;
+   int cfg_d = 0;
+   int cfg_cycles = 0;
+@@ -84,7 +85,11 @@
+   function automatic int open_file(string file);
+     string path;
+     int fd;
+-    path = $sformatf("tests/cases/%s/%s", case_name, file);
++    if (file == "config.txt" || file == "expect.txt") begin
++      path = $sformatf("tests/cases/%s%s/%s", SETTINGS_PREFIX, case_name, file);
++    end else begin
++      path = $sformatf("tests/cases/%s/%s", case_name, file);
++    end
+     fd = $fopen(path, "r");
+     if (fd == 0) begin
+       log_error($sformatf("cannot open %s", path));
+@@ -120,6 +125,7 @@
+         "contrast_min": cfg_contrast_min = value;
+         "depth": cfg_depth = value;
+         "vote_min": cfg_vote_min = value;
++        "margin_shift": cfg_margin_shift = value;
+         "p": cfg_p = value;
+         "d": cfg_d = value;
+         "cycles": cfg_cycles = value;
+@@ -130,8 +136,8 @@
+       endcase
+     end
+     $fclose(fd);
+-    if (seen < 10) begin
+-      log_error($sformatf("%s/config.txt: %0d of the 10 keys found", case_name, seen));
++    if (seen < 11) begin
++      log_error($sformatf("%s/config.txt: %0d of the 11 keys found", case_name, seen));
+       return 0;
+     end
+     return 1;
+@@ -324,6 +330,7 @@
+     cfg_contrast_min = 128;
+     cfg_depth = 4;
+     cfg_vote_min = 16;
++    cfg_margin_shift = 7;
+     cfg_p = P_CYCLES;
+     cfg_d = 3 * cfg_line_period + cfg_p;
+     for (int block = 0; block < 4; block++) begin
