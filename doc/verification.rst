@@ -363,6 +363,32 @@ Once the RTL is fixed, the line reads
 ``FIXED double_cut: passes now, move it into the bench``, and the case can
 then be played by the ``line_timing`` run as a further case.
 
+Soft revision
+-------------
+
+The ``soft`` revision is checked by the same bench, changed by
+``eco/soft.patch`` like the RTL, so ``make soft-rtl`` writes both under
+``build/soft``. Its changes are few:
+
+* Each run reads ``config.txt`` and ``expect.txt`` from
+  ``tests/cases/soft_<case>/`` and the three streams from
+  ``tests/cases/<case>/``, so both revisions see the same inputs.
+  ``make_cases.py --soft`` writes these folders from the base cases with the
+  soft model, and ``make cases`` writes both.
+* A soft ``config.txt`` has an eleventh key, ``margin_shift``, which the
+  bench writes to ``SOFT`` and reads back before the case is played. The
+  shifts differ between cases (3 to 11) so that the blocks' margin weights
+  cover their range. In ``workload`` at shift 7, for example, replaced blocks
+  take weights from 0 to 15.
+* The ``registers`` run expects revision 2 in ``ID``, checks the reset value
+  of ``SOFT`` (7) and its read-back through the mask ``0x0000000f``, and
+  writes address ``0x87`` among the unlisted ones in place of ``0x07``.
+
+Sign-off runs it through ``signoff/rpr_soft.toml``, on the same limits, with
+``make soft-bench`` (``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants``). The layout parts of that configuration, and its ``[frozen]``
+table, are not written yet.
+
 How the bench reads the specification
 -------------------------------------
 
