@@ -374,18 +374,18 @@ gets stages of its own. A full adder or a 4-input multiplexer takes about
 1.2 ns at ss in sky130hd, so each stage below holds about three 12-bit
 comparisons in series, or one short multiplication.
 
-=================  ===========================================================  ======
-unit               stages                                                       cycles
-=================  ===========================================================  ======
+=================  ============================================================  ======
+unit               stages                                                        cycles
+=================  ============================================================  ======
 correlation        shallow flags beside the deep test, then the least shallow    +3
                    sum over eight lags and ``S(p)``, then over the five groups,
                    then ``m(x)``
-vote               weighted margin in the column stage, ``M`` in the merge,       0
+vote               weighted margin in the column stage, ``M`` in the merge,      0
                    ``Wm`` in the cycle of the peak search
-selection          ``Wm`` rides along the five stages into the block table        0
-output             weight and difference ``Rp - O``, then the product, then the   +2
-                   sum in the output register
-=================  ===========================================================  ======
+selection          ``Wm`` rides along the five stages into the block table       0
+output             weight and difference ``Rp - O``, then the product, then      +2
+                   the sum in the output register
+=================  ============================================================  ======
 
 The three correlation stages move every decision three cycles later, and the
 two output stages start the output path two cycles earlier. Both come out of
