@@ -979,6 +979,19 @@
      u_host.check_reg(ADDR_STATUS, 32'h0, ALL_BITS, "STATUS after reserved writes");
  
      // the core's STATUS bits, set by a frame that breaks its rules
+@@ -574,8 +580,11 @@
+     end
+     $display("test %s, clk period %0.3f ns, reg_clk period %0.3f ns", test, period_ns, REG_PERIOD_NS);
+     case (test)
+-      "workload", "edges", "phase", "line_timing", "boundary", "double_cut": begin
++      "workload", "edges", "line_timing", "boundary", "double_cut": begin
+         test_cases('{test});
++      end
++      "phase": begin
++        test_cases('{"phase", "noisy_margin"});
+       end
+       "short_line": begin
+         test_cases('{"short_line", "short_line_32"});
 --- a/tb/rpr_tb_pkg.sv
 +++ b/tb/rpr_tb_pkg.sv
 @@ -11,6 +11,12 @@

@@ -401,6 +401,21 @@ def case_phase(rng, lags):
     return config, frames, {"junk_phase": True}
 
 
+def case_noisy_margin(rng, lags):
+    # Noise on the texture leaves the period's own sum above 0, so that every bit of it reaches the
+    # margins of replaced blocks. The soft revision plays it; the base only keeps its streams.
+    config = configuration(lags, 256, 320, 8, depth=7)
+    frames = []
+    for phase, tvx, period in ((16, 4, 16), (8, -6, 26)):
+        plane = image(rng, 256, 8, [(0, [(0, 256, "noisy", period)])])
+        vectors = uniform_vectors(config, (tvx, 0))
+        for block_row in range(2):
+            for block in range(1, 15):
+                vectors[block_row][block] = (tvx + int(rng.choice([1, -1])) * period, 0)
+        frames.append(frame(plane, config, phase, (tvx, 0), vectors))
+    return config, frames, {}
+
+
 def case_saturate(rng, lags):
     config = configuration(lags, 128, 256, 8, vote_min=63)
     period = 20
@@ -634,6 +649,7 @@ CASES = {
     "vote_ties": case_vote_ties,
     "reference_gaps": case_reference_gaps,
     "tall_frame": case_tall_frame,
+    "noisy_margin": case_noisy_margin,
     "reset_a": lambda rng, lags: case_reset(rng, lags, 10, (2, 0), 16),
     "reset_b": lambda rng, lags: case_reset(rng, lags, 14, (-2, 0), 10, contrast_min=1400, depth=6, vote_min=20),
 }
@@ -686,7 +702,7 @@ def build(name, lags, seed, out):
 # and outputs. The shifts spread the blocks' margin weights over their whole range.
 SOFT_PREFIX = "soft_"
 SOFT_SHIFTS = {"workload": 7, "edges": 5, "phase": 9, "saturate": 3, "boundary": 8, "vote_ties": 11,
-               "detect_edge": 6, "tall_frame": 10}
+               "detect_edge": 6, "tall_frame": 10, "noisy_margin": 9}
 
 
 def build_soft(name, out):
