@@ -383,6 +383,29 @@ The ``soft`` revision is checked by the same bench, changed by
 * The ``registers`` run expects revision 2 in ``ID``, checks the reset value
   of ``SOFT`` (7) and its read-back through the mask ``0x0000000f``, and
   writes address ``0x87`` among the unlisted ones in place of ``0x07``.
+* The ``phase`` run also plays ``noisy_margin``, two frames of a noisy
+  texture of period 30 with wrong vectors in most blocks. On clean textures
+  the period's own sum is 0, so a fault in it never reaches a margin. Here it
+  is not, and at ``MARGIN_SHIFT`` 9 a stuck bit 1 of that sum at period 30
+  changes 55 outputs in the model. The base bench does not play this case.
+
+The soft bench was seen to fail when built with the base RTL: ``workload``
+gave 1,403 output mismatches and the ``ID`` and ``SOFT`` errors, and
+``registers`` gave 11 errors.
+
+On the soft RTL all twelve runs pass, with 112 cycles of latency excess and
+1.0 pixels a cycle in ``workload``. Coverage reached 99.8% of lines (1,083 of
+1,085) and 99.2% of branches (390 of 393) in ``build/signoff-soft-bench``,
+and the mutants in ``build/signoff-soft-mutants`` were caught 29 of 30 and
+19 of 20 in control logic. Both survivors stay open:
+
+* ``product_valid`` without its reset. The reset synchronizer holds the core
+  in reset for at least two ``clk`` edges, and the flop loads the cleared
+  ``blend_valid`` on the first, so no run we know of can see it.
+* ``read_done`` inverted in the output path, in the base's own logic.
+
+Before ``noisy_margin`` joined the ``phase`` run, bit 1 of the period's sum
+at period 30 stuck at 0 also survived.
 
 Sign-off runs it through ``signoff/rpr_soft.toml``, on the same limits, with
 ``make soft-bench`` (``lock``, ``design``, ``bench``, ``coverage`` and

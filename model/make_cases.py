@@ -403,14 +403,15 @@ def case_phase(rng, lags):
 
 def case_noisy_margin(rng, lags):
     # Noise on the texture leaves the period's own sum above 0, so that every bit of it reaches the
-    # margins of replaced blocks. The soft revision plays it; the base only keeps its streams.
-    config = configuration(lags, 256, 320, 8, depth=7)
+    # margins of replaced blocks, here at a long period. The soft revision plays it; the base only
+    # keeps its streams.
+    config = configuration(lags, 512, 576, 8, depth=6)
     frames = []
-    for phase, tvx, period in ((16, 4, 16), (8, -6, 26)):
-        plane = image(rng, 256, 8, [(0, [(0, 256, "noisy", period)])])
+    for phase, tvx, period in ((16, 4, 30), (8, -6, 30)):
+        plane = image(rng, 512, 8, [(0, [(0, 512, "noisy", period)])])
         vectors = uniform_vectors(config, (tvx, 0))
         for block_row in range(2):
-            for block in range(1, 15):
+            for block in range(1, 31):
                 vectors[block_row][block] = (tvx + int(rng.choice([1, -1])) * period, 0)
         frames.append(frame(plane, config, phase, (tvx, 0), vectors))
     return config, frames, {}
