@@ -396,7 +396,8 @@ gave 1,403 output mismatches and the ``ID`` and ``SOFT`` errors, and
 On the soft RTL all twelve runs pass, with 112 cycles of latency excess and
 1.0 pixels a cycle in ``workload``. Coverage reached 99.8% of lines (1,083 of
 1,085) and 99.2% of branches (390 of 393) in ``build/signoff-soft-bench``,
-and the mutants in ``build/signoff-soft-mutants`` were caught 29 of 30 and
+a run made while ``noisy_margin`` still used periods 16 and 26, and the
+mutants in ``build/signoff-soft-mutants`` were caught 29 of 30 and
 19 of 20 in control logic. Both survivors stay open:
 
 * ``product_valid`` without its reset. The reset synchronizer holds the core
