@@ -41,17 +41,20 @@ SDC_FILES := constraints/rpr.sdc constraints/rpr_ports.sdc $(SDC_FUNC) $(SDC_SHI
 # Results handed between the stages
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rpr.v
-PLACED_NETLIST ?= build/layout/rpr_gpl.v
-PLACED_DEF ?= build/layout/rpr_gpl.def
-FINAL_DEF ?= build/layout/rpr_final.def
-FINAL_GDS ?= build/layout/rpr_final.gds
+PLACED_NETLIST ?= $(LAYOUT)/rpr_gpl.v
+PLACED_DEF ?= $(LAYOUT)/rpr_gpl.def
+FINAL_DEF ?= $(LAYOUT)/rpr_final.def
+FINAL_GDS ?= $(LAYOUT)/rpr_final.gds
 EQUIV_DIR := build/equivalence
 SIGNOFF_CONFIG := signoff/rpr.toml
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/misses.mk
+-include scripts/variant.mk
+-include scripts/readback.mk
 
 .PHONY: all synth equivalence cases bench model-tests early ci signoff clean-synth
 all: synth
@@ -137,7 +140,7 @@ early: $(PLACED_DEF)
 CI_FLOW_CHECKS := equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; \
-	for step in bench model-tests placement $(CI_FLOW_CHECKS); do \
+	for step in bench model-tests variant-bench placement $(CI_FLOW_CHECKS); do \
 	    case $$step in \
 	        placement) goal="$(PLACED_DEF) $(PLACED_NETLIST)";; \
 	        equivalence) goal="equivalence EQ_NETLIST=$(PLACED_NETLIST)";; \
@@ -155,7 +158,7 @@ ci:
 
 # The whole sign-off, from the sources to the GDS
 # The project's own checks run beside it, and every one of them is reported before make fails
-OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses
+OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses variant-bench
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \

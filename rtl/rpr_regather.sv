@@ -189,10 +189,8 @@ module rpr_regather (
   // line launch
   // A line is replaced only where rows y-1 to y+2 of both references that lie inside the frame
   // arrived whole, and a block row's first line also not while the line timing holds the row.
-  // Lines alternate between two halves of the vector store.
   logic [7:0] both_good;
   logic [3:0] rows_ok;
-  logic       line_lane;
   logic [2:0] line_slot;
   logic       line_sof;
   logic       line_ok;
@@ -206,14 +204,12 @@ module rpr_regather (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_lane <= 1'b0;
       line_slot <= '0;
       line_sof <= 1'b0;
       line_ok <= 1'b0;
       launch_delay <= '0;
     end else begin
       if (launch) begin
-        line_lane <= ~line_lane;
         line_slot <= entry_slot[head];
         line_sof <= entry_sof[head];
         line_ok <= (&rows_ok) & ~(entry_first[head] & row_held);
@@ -225,7 +221,6 @@ module rpr_regather (
   // block table reads, 12 cycles ahead of each block's first pixel
   logic       front_active;
   logic [8:0] front_column;
-  logic       front_lane;
   logic       front_ok;
   logic       read_done;
   logic [4:0] read_block;
@@ -236,7 +231,6 @@ module rpr_regather (
     if (!rst_n) begin
       front_active <= 1'b0;
       front_column <= '0;
-      front_lane <= 1'b0;
       front_ok <= 1'b0;
       read_done <= 1'b0;
       read_block <= '0;
@@ -249,7 +243,6 @@ module rpr_regather (
         front_column <= front_column + 9'd1;
       end
       if (launch_delay[0]) begin
-        front_lane <= line_lane;
         front_ok <= line_ok;
       end
       read_done <= front_active & (front_column[3:0] == 4'd0);
@@ -257,19 +250,30 @@ module rpr_regather (
     end
   end
 
-  // block decision, kept for the output stage
-  // Entries are indexed by line lane and block parity, so a line that cuts the last one short
-  // never overwrites a vector that the last one still has in flight.
+  // block decisions, kept for the output stage
+  // The output takes the decisions in the order they were read, one at each block start, ten
+  // cycles after the read. Lines cut short can put several block starts into those cycles, so
+  // the store holds eight decisions in that order rather than one per line and block parity. It
+  // overflows only when seven lines start within nine cycles.
   logic        block_replaced;
   logic [19:0] block_vector;
-  logic [20:0] vector_store [4];
+  logic [20:0] vector_store [8];
+  logic [2:0]  store_write;
 
   assign block_replaced = table_replaced & front_ok;
   assign block_vector = block_replaced ? table_corrected : table_incoming;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write <= '0;
+    end else if (read_done) begin
+      store_write <= store_write + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_done) begin
-      vector_store[{front_lane, read_block[0]}] <= {block_replaced, block_vector};
+      vector_store[store_write] <= {block_replaced, block_vector};
     end
   end
 
@@ -390,7 +394,6 @@ module rpr_regather (
   logic [8:0] pixel_column;
   logic [2:0] pixel_slot;
   logic       pixel_sof;
-  logic       pixel_lane;
   logic       block_start;
 
   assign block_start = pixel_active & (pixel_column[3:0] == 4'd0);
@@ -401,14 +404,12 @@ module rpr_regather (
       pixel_column <= '0;
       pixel_slot <= '0;
       pixel_sof <= 1'b0;
-      pixel_lane <= 1'b0;
     end else begin
       if (launch_delay[4]) begin
         pixel_active <= 1'b1;
         pixel_column <= '0;
         pixel_slot <= line_slot;
         pixel_sof <= line_sof;
-        pixel_lane <= line_lane;
       end else if (pixel_active) begin
         pixel_active <= pixel_column != last_column;
         pixel_column <= pixel_column + 9'd1;
@@ -423,7 +424,6 @@ module rpr_regather (
   logic [8:0] address_column;
   logic [2:0] address_slot;
   logic       address_sof;
-  logic       address_lane;
   logic       address_replaced;
   logic [2:0] address_slot_prev;
   logic [2:0] address_slot_next;
@@ -448,7 +448,6 @@ module rpr_regather (
     address_column <= pixel_column;
     address_slot <= pixel_slot;
     address_sof <= pixel_sof;
-    address_lane <= pixel_lane;
     if (block_start) begin
       address_slot_prev <= slot_step(pixel_slot, row_offset_prev);
       address_slot_next <= slot_step(pixel_slot, row_offset_next);
@@ -498,8 +497,7 @@ module rpr_regather (
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0] stage_sol;
   logic [STAGES-1:0] stage_sof;
-  logic [STAGES-1:0] stage_lane;
-  logic [STAGES-1:0] stage_parity;
+  logic [STAGES-1:0] stage_start;
   logic [STAGES-1:0] stage_half;
   logic [STAGES-1:0] stage_odd_column_prev;
   logic [STAGES-1:0] stage_odd_offset_prev;
@@ -520,8 +518,7 @@ module rpr_regather (
   always_ff @(posedge clk) begin
     stage_sol <= {stage_sol[STAGES-2:0], address_column == 9'd0};
     stage_sof <= {stage_sof[STAGES-2:0], address_sof & (address_column == 9'd0)};
-    stage_lane <= {stage_lane[STAGES-2:0], address_lane};
-    stage_parity <= {stage_parity[STAGES-2:0], address_column[4]};
+    stage_start <= {stage_start[STAGES-2:0], address_column[3:0] == 4'd0};
     stage_half <= {stage_half[STAGES-2:0], address_column[0]};
     stage_odd_column_prev <= {stage_odd_column_prev[STAGES-2:0], address_column_prev[0]};
     stage_odd_offset_prev <= {stage_odd_offset_prev[STAGES-2:0], address_odd_prev};
@@ -689,34 +686,61 @@ module rpr_regather (
     .rd_data(next_rd_data[2])
   );
 
-  // bank select beside the macros, one word a strip goes on
-  logic [31:0] stripe_word;
-  logic [31:0] prev_word;
-  logic [31:0] next_word;
+  // sample select beside each macro, then the bank select
+  // Only the chosen samples travel on along the read channels: the stripe's half word, and of a
+  // reference word its luma, its chroma and the high chroma byte that an odd offset takes one
+  // column later. Selecting after the bank multiplexer sent whole words from all three columns.
+  logic [15:0] stripe_part;
+  logic [23:0] prev_part;
+  logic [23:0] next_part;
   logic [7:0]  prev_chroma_last;
   logic [7:0]  next_chroma_last;
 
-  function automatic logic [31:0] bank_word(input logic [1:0] bank, input logic [31:0] word0,
-                                            input logic [31:0] word1, input logic [31:0] word2);
+  function automatic logic [15:0] half_word(input logic high, input logic [31:0] word);
+    return high ? word[31:16] : word[15:0];
+  endfunction
+
+  function automatic logic [23:0] reference_part(input logic odd_column, input logic odd_offset,
+                                                 input logic [31:0] word);
+    logic [7:0] luma;
+    logic [7:0] chroma;
+    luma = odd_column ? word[23:16] : word[7:0];
+    chroma = odd_column ? word[31:24] : word[15:8];
+    if (odd_offset) begin
+      chroma = word[15:8];
+    end
+    return {word[31:24], chroma, luma};
+  endfunction
+
+  function automatic logic [23:0] bank_part(input logic [1:0] bank, input logic [23:0] part0,
+                                            input logic [23:0] part1, input logic [23:0] part2);
     if (bank == 2'd2) begin
-      return word2;
+      return part2;
     end
     if (bank == 2'd1) begin
-      return word1;
+      return part1;
     end
-    return word0;
+    return part0;
   endfunction
 
   always_ff @(posedge clk) begin
-    stripe_word <= bank_word(stage_bank_stripe[2], stripe_rd_data[0], stripe_rd_data[1],
-                             stripe_rd_data[2]);
-    prev_word <= bank_word(stage_bank_prev[2], prev_rd_data[0], prev_rd_data[1], prev_rd_data[2]);
-    next_word <= bank_word(stage_bank_next[2], next_rd_data[0], next_rd_data[1], next_rd_data[2]);
-    prev_chroma_last <= prev_word[31:24];
-    next_chroma_last <= next_word[31:24];
+    stripe_part <= 16'(bank_part(stage_bank_stripe[2],
+                                 24'(half_word(stage_half[2], stripe_rd_data[0])),
+                                 24'(half_word(stage_half[2], stripe_rd_data[1])),
+                                 24'(half_word(stage_half[2], stripe_rd_data[2]))));
+    prev_part <= bank_part(stage_bank_prev[2],
+                           reference_part(stage_odd_column_prev[2], stage_odd_offset_prev[2], prev_rd_data[0]),
+                           reference_part(stage_odd_column_prev[2], stage_odd_offset_prev[2], prev_rd_data[1]),
+                           reference_part(stage_odd_column_prev[2], stage_odd_offset_prev[2], prev_rd_data[2]));
+    next_part <= bank_part(stage_bank_next[2],
+                           reference_part(stage_odd_column_next[2], stage_odd_offset_next[2], next_rd_data[0]),
+                           reference_part(stage_odd_column_next[2], stage_odd_offset_next[2], next_rd_data[1]),
+                           reference_part(stage_odd_column_next[2], stage_odd_offset_next[2], next_rd_data[2]));
+    prev_chroma_last <= prev_part[23:16];
+    next_chroma_last <= next_part[23:16];
   end
 
-  // sample select and average
+  // sample average
   // Chroma comes from column x + (dx & ~1). With an odd offset that is the column left of the
   // luma one, which for an even luma column is the high half of the word read one cycle earlier.
   logic [15:0] stripe_sample;
@@ -729,18 +753,18 @@ module rpr_regather (
   logic [15:0] held_sample;
   logic [15:0] mean_sample;
 
-  assign stripe_sample = stage_half[STAGES-1] ? stripe_word[31:16] : stripe_word[15:0];
+  assign stripe_sample = stripe_part;
 
   always_comb begin
-    prev_luma = stage_odd_column_prev[STAGES-1] ? prev_word[23:16] : prev_word[7:0];
-    prev_chroma = stage_odd_column_prev[STAGES-1] ? prev_word[31:24] : prev_word[15:8];
-    if (stage_odd_offset_prev[STAGES-1]) begin
-      prev_chroma = stage_odd_column_prev[STAGES-1] ? prev_word[15:8] : prev_chroma_last;
+    prev_luma = prev_part[7:0];
+    prev_chroma = prev_part[15:8];
+    if (stage_odd_offset_prev[STAGES-1] && !stage_odd_column_prev[STAGES-1]) begin
+      prev_chroma = prev_chroma_last;
     end
-    next_luma = stage_odd_column_next[STAGES-1] ? next_word[23:16] : next_word[7:0];
-    next_chroma = stage_odd_column_next[STAGES-1] ? next_word[31:24] : next_word[15:8];
-    if (stage_odd_offset_next[STAGES-1]) begin
-      next_chroma = stage_odd_column_next[STAGES-1] ? next_word[15:8] : next_chroma_last;
+    next_luma = next_part[7:0];
+    next_chroma = next_part[15:8];
+    if (stage_odd_offset_next[STAGES-1] && !stage_odd_column_next[STAGES-1]) begin
+      next_chroma = next_chroma_last;
     end
   end
 
@@ -750,8 +774,7 @@ module rpr_regather (
   logic output_valid;
   logic output_sol;
   logic output_sof;
-  logic output_lane;
-  logic output_parity;
+  logic output_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -764,16 +787,26 @@ module rpr_regather (
   always_ff @(posedge clk) begin
     output_sol <= stage_sol[STAGES-1];
     output_sof <= stage_sof[STAGES-1];
-    output_lane <= stage_lane[STAGES-1];
-    output_parity <= stage_parity[STAGES-1];
+    output_start <= stage_start[STAGES-1];
     held_sample <= stripe_sample;
     mean_sample <= {chroma_mean, luma_mean};
   end
 
   // east stream, zero between pixels
+  // Each block start takes the next decision from the store, and the block's other pixels keep
+  // the one on the outputs, since a line leaves without gaps.
   logic [20:0] output_block;
+  logic [2:0]  store_read;
 
-  assign output_block = vector_store[{output_lane, output_parity}];
+  assign output_block = output_start ? vector_store[store_read] : {out_replaced, out_vector};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_read <= '0;
+    end else if (output_valid && output_start) begin
+      store_read <= store_read + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
