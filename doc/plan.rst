@@ -285,15 +285,13 @@ Summed margin
 ^^^^^^^^^^^^^
 
 The vote adds each pixel's margin to its block with the pixel's column
-weight, the same weight that its period gets in the bins (0 in the gap
-columns, ``F - 15`` at column ``F``, ``L - 16 - G`` at column ``G``, 1
-elsewhere). A pixel whose period is 0 adds nothing. The block's summed margin
-``M`` is kept in bits 255:240 of the block column's vote record, an unsigned
+weight, the same weight that its period gets in the bins (see Vote). A pixel
+whose period is 0 adds nothing. The block's summed margin ``M`` is kept in bits 255:240 of the block column's vote record, an unsigned
 number that is written, read back and added to like the bins: the first line
 of a block row writes its own sum, the next two add theirs, and the fourth
 line's sum is added when the peak is searched. The column weights of one
-block add up to at most 17 on a line, so ``M`` is at most 4 x 17 x 255 =
-17,340 and needs no saturation. In the ``soft`` revision the record always
+block add up to exactly 16 on a line, so ``M`` is at most 4 x 16 x 255 =
+16,320 and needs no saturation. In the ``soft`` revision the record always
 has eight words, whatever ``LAGS`` is, so that bits 255:240 exist.
 
 The margin weight of the block is::

@@ -356,7 +356,7 @@
      end
    end
  
-@@ -196,6 +201,7 @@
+@@ -194,6 +199,7 @@
    logic [2:0] line_slot;
    logic       line_sof;
    logic       line_ok;
@@ -364,7 +364,7 @@
    logic [4:0] launch_delay;
  
    assign both_good = {2'b00, prev_good & next_good};
-@@ -210,6 +216,7 @@
+@@ -207,12 +213,14 @@
        line_slot <= '0;
        line_sof <= 1'b0;
        line_ok <= 1'b0;
@@ -372,7 +372,6 @@
        launch_delay <= '0;
      end else begin
        if (launch) begin
-@@ -217,6 +224,7 @@
          line_slot <= entry_slot[head];
          line_sof <= entry_sof[head];
          line_ok <= (&rows_ok) & ~(entry_first[head] & row_held);
@@ -380,76 +379,76 @@
        end
        launch_delay <= {launch_delay[3:0], launch};
      end
-@@ -262,14 +270,14 @@
-   // never overwrites a vector that the last one still has in flight.
+@@ -257,7 +265,7 @@
+   // overflows only when seven lines start within nine cycles.
    logic        block_replaced;
    logic [19:0] block_vector;
--  logic [20:0] vector_store [4];
-+  logic [24:0] vector_store [4];
+-  logic [20:0] vector_store [8];
++  logic [24:0] vector_store [8];
+   logic [2:0]  store_write;
  
    assign block_replaced = table_replaced & front_ok;
-   assign block_vector = block_replaced ? table_corrected : table_incoming;
+@@ -273,7 +281,7 @@
  
    always_ff @(posedge clk) begin
      if (read_done) begin
--      vector_store[{front_lane, read_block[0]}] <= {block_replaced, block_vector};
-+      vector_store[{front_lane, read_block[0]}] <= {table_weight, block_replaced, block_vector};
+-      vector_store[store_write] <= {block_replaced, block_vector};
++      vector_store[store_write] <= {table_weight, block_replaced, block_vector};
      end
    end
  
-@@ -391,6 +399,7 @@
+@@ -394,6 +402,7 @@
+   logic [8:0] pixel_column;
    logic [2:0] pixel_slot;
    logic       pixel_sof;
-   logic       pixel_lane;
 +  logic       pixel_inner;
    logic       block_start;
  
    assign block_start = pixel_active & (pixel_column[3:0] == 4'd0);
-@@ -402,6 +411,7 @@
+@@ -404,12 +413,14 @@
+       pixel_column <= '0;
        pixel_slot <= '0;
        pixel_sof <= 1'b0;
-       pixel_lane <= 1'b0;
 +      pixel_inner <= 1'b0;
      end else begin
        if (launch_delay[4]) begin
          pixel_active <= 1'b1;
-@@ -409,6 +419,7 @@
+         pixel_column <= '0;
          pixel_slot <= line_slot;
          pixel_sof <= line_sof;
-         pixel_lane <= line_lane;
 +        pixel_inner <= line_inner;
        end else if (pixel_active) begin
          pixel_active <= pixel_column != last_column;
          pixel_column <= pixel_column + 9'd1;
 @@ -424,6 +435,7 @@
+   logic [8:0] address_column;
    logic [2:0] address_slot;
    logic       address_sof;
-   logic       address_lane;
 +  logic       address_inner;
    logic       address_replaced;
    logic [2:0] address_slot_prev;
    logic [2:0] address_slot_next;
-@@ -449,6 +461,7 @@
+@@ -448,6 +460,7 @@
+     address_column <= pixel_column;
      address_slot <= pixel_slot;
      address_sof <= pixel_sof;
-     address_lane <= pixel_lane;
 +    address_inner <= pixel_inner;
      if (block_start) begin
        address_slot_prev <= slot_step(pixel_slot, row_offset_prev);
        address_slot_next <= slot_step(pixel_slot, row_offset_next);
-@@ -500,6 +513,8 @@
+@@ -498,6 +511,8 @@
+   logic [STAGES-1:0] stage_sol;
    logic [STAGES-1:0] stage_sof;
-   logic [STAGES-1:0] stage_lane;
-   logic [STAGES-1:0] stage_parity;
+   logic [STAGES-1:0] stage_start;
 +  logic [STAGES-1:0] stage_inner;
 +  logic [3:0]        stage_block_column [STAGES];
    logic [STAGES-1:0] stage_half;
    logic [STAGES-1:0] stage_odd_column_prev;
    logic [STAGES-1:0] stage_odd_offset_prev;
-@@ -522,6 +537,11 @@
+@@ -519,6 +534,11 @@
+     stage_sol <= {stage_sol[STAGES-2:0], address_column == 9'd0};
      stage_sof <= {stage_sof[STAGES-2:0], address_sof & (address_column == 9'd0)};
-     stage_lane <= {stage_lane[STAGES-2:0], address_lane};
-     stage_parity <= {stage_parity[STAGES-2:0], address_column[4]};
+     stage_start <= {stage_start[STAGES-2:0], address_column[3:0] == 4'd0};
 +    stage_inner <= {stage_inner[STAGES-2:0], address_inner};
 +    stage_block_column[0] <= address_column[3:0];
 +    for (int s = 1; s < STAGES; s++) begin
@@ -458,35 +457,34 @@
      stage_half <= {stage_half[STAGES-2:0], address_column[0]};
      stage_odd_column_prev <= {stage_odd_column_prev[STAGES-2:0], address_column_prev[0]};
      stage_odd_offset_prev <= {stage_odd_offset_prev[STAGES-2:0], address_odd_prev};
-@@ -747,11 +767,13 @@
+@@ -771,10 +791,12 @@
    assign luma_mean = 8'(({1'b0, prev_luma} + {1'b0, next_luma} + 9'd1) >> 1);
    assign chroma_mean = 8'(({1'b0, prev_chroma} + {1'b0, next_chroma} + 9'd1) >> 1);
  
 -  logic output_valid;
 -  logic output_sol;
 -  logic output_sof;
--  logic output_lane;
--  logic output_parity;
+-  logic output_start;
 +  logic       output_valid;
 +  logic       output_sol;
 +  logic       output_sof;
-+  logic       output_lane;
-+  logic       output_parity;
++  logic       output_start;
 +  logic       output_inner;
 +  logic [3:0] output_block_column;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -766,15 +788,102 @@
+@@ -788,17 +810,40 @@
+     output_sol <= stage_sol[STAGES-1];
      output_sof <= stage_sof[STAGES-1];
-     output_lane <= stage_lane[STAGES-1];
-     output_parity <= stage_parity[STAGES-1];
+     output_start <= stage_start[STAGES-1];
 +    output_inner <= stage_inner[STAGES-1];
 +    output_block_column <= stage_block_column[STAGES-1];
      held_sample <= stripe_sample;
      mean_sample <= {chroma_mean, luma_mean};
    end
  
+-  // east stream, zero between pixels
 +  // blend weights
 +  // Luma takes the pixel's own distance to the side edges, chroma that of its Cb/Cr pair, and both
 +  // add twice the distance to the top or bottom edge. A weight of 15 blends in sixteen sixteenths.
@@ -506,18 +504,32 @@
 +    return weight == 4'd15 ? 5'd16 : {1'b0, weight};
 +  endfunction
 +
+   // Each block start takes the next decision from the store, and the block's other pixels keep
+-  // the one on the outputs, since a line leaves without gaps.
+-  logic [20:0] output_block;
++  // the one in the blend stage, since a line leaves without gaps.
 +  logic [24:0] output_block;
+   logic [2:0]  store_read;
+-
+-  assign output_block = output_start ? vector_store[store_read] : {out_replaced, out_vector};
 +  logic [2:0]  luma_side;
 +  logic [2:0]  chroma_side;
++  logic [24:0] blend_block;
 +
-+  assign output_block = vector_store[{output_lane, output_parity}];
++  assign output_block = output_start ? vector_store[store_read] : blend_block;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -808,6 +853,71 @@
+     end
+   end
+ 
 +  assign luma_side = output_block_column[3] ? ~output_block_column[2:0] : output_block_column[2:0];
 +  assign chroma_side = {output_block_column[3] ? ~output_block_column[2:1] : output_block_column[2:1], 1'b0};
 +
 +  logic              blend_valid;
 +  logic              blend_sol;
 +  logic              blend_sof;
-+  logic [20:0]       blend_block;
 +  logic [15:0]       blend_original;
 +  logic [4:0]        blend_factor_luma;
 +  logic [4:0]        blend_factor_chroma;
@@ -535,7 +547,7 @@
 +  always_ff @(posedge clk) begin
 +    blend_sol <= output_sol;
 +    blend_sof <= output_sof;
-+    blend_block <= output_block[20:0];
++    blend_block <= output_block;
 +    blend_original <= held_sample;
 +    blend_factor_luma <= blend_factor(luma_side, output_inner, output_block[24:21]);
 +    blend_factor_chroma <= blend_factor(chroma_side, output_inner, output_block[24:21]);
@@ -563,7 +575,7 @@
 +  always_ff @(posedge clk) begin
 +    product_sol <= blend_sol;
 +    product_sof <= blend_sof;
-+    product_block <= blend_block;
++    product_block <= blend_block[20:0];
 +    product_original <= blend_original;
 +    product_luma <= $signed({1'b0, blend_factor_luma}) * blend_difference_luma + 14'sd8;
 +    product_chroma <= $signed({1'b0, blend_factor_chroma}) * blend_difference_chroma + 14'sd8;
@@ -576,15 +588,11 @@
 +  assign soft_luma = product_original[7:0] + 8'(product_luma >>> 4);
 +  assign soft_chroma = product_original[15:8] + 8'(product_chroma >>> 4);
 +
-   // east stream, zero between pixels
--  logic [20:0] output_block;
--
--  assign output_block = vector_store[{output_lane, output_parity}];
--
++  // east stream, zero between pixels
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        out_valid <= 1'b0;
-@@ -784,16 +893,16 @@
+@@ -817,16 +927,16 @@
        out_vector <= '0;
        out_replaced <= 1'b0;
      end else begin
@@ -873,7 +881,7 @@
 +  end
 +
 +  // line margin
-+  // One block's weights add up to at most 17 on a line, so 17 x 255 fits in 13 bits.
++  // One block's weights add up to 16 on a line, so 16 x 255 fits in 13 bits.
 +  logic [12:0] line_margin;
 +
 +  always_ff @(posedge clk) begin
@@ -912,7 +920,7 @@
      end
    end
  
-@@ -335,12 +363,14 @@
+@@ -335,6 +363,7 @@
        peak_valid <= 1'b0;
        peak_block <= 5'd0;
        peak_lag <= 6'd0;
@@ -920,9 +928,10 @@
        peak_tag <= '0;
      end else begin
        peak_valid <= search_last;
-       if (search_last) begin
+@@ -342,6 +371,7 @@
          peak_block <= merge_block;
-         peak_lag <= best[11:6] >= vote_min ? best[5:0] : 6'd0;
+         // an empty histogram has no peak, also at VOTE_MIN 0
+         peak_lag <= (best[11:6] >= vote_min && best[11:6] != 6'd0) ? best[5:0] : 6'd0;
 +        peak_weight <= margin_weight_q;
          peak_tag <= merge_tag;
        end
@@ -983,15 +992,15 @@
      end
      $display("test %s, clk period %0.3f ns, reg_clk period %0.3f ns", test, period_ns, REG_PERIOD_NS);
      case (test)
--      "workload", "edges", "phase", "line_timing", "boundary", "double_cut": begin
-+      "workload", "edges", "line_timing", "boundary", "double_cut": begin
+-      "workload", "edges", "phase", "boundary", "one_pixel_line", "boundary_48": begin
++      "workload", "edges", "boundary", "one_pixel_line", "boundary_48": begin
          test_cases('{test});
 +      end
 +      "phase": begin
 +        test_cases('{"phase", "noisy_margin"});
        end
-       "short_line": begin
-         test_cases('{"short_line", "short_line_32"});
+       "line_timing": begin
+         test_cases('{"line_timing", "double_cut", "block_cut"});
 --- a/tb/rpr_tb_pkg.sv
 +++ b/tb/rpr_tb_pkg.sv
 @@ -11,6 +11,12 @@
