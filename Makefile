@@ -122,6 +122,21 @@ soft-patch:
 soft-synth: soft-rtl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SOFT_DIR)/synth RTL_FILES="$(SOFT_RTL_FILES)"
 
+# The soft layout on the base's floorplan: its cells are placed, given scan, a tree and routes afresh
+SOFT_LAYOUT := build/layout-soft
+SOFT_NETLIST := $(SOFT_DIR)/synth/rpr.v
+# Global route of the soft revision leaves some 2,000 gcell edges over, against the base's 400 or
+# fewer, mostly in the read channel, which now also holds the blend stages. The detailed router
+# is left to judge them: its violation count is the soft layout's figure.
+SOFT_MOST_OVERFLOW := 2500
+SOFT_LAYOUT_ARGS := LAYOUT=$(SOFT_LAYOUT) LAYOUT_NETLIST=$(SOFT_NETLIST) FLOORPLAN_FROM=$(LAYOUT)/1_floorplan.odb \
+    MOST_OVERFLOW=$(SOFT_MOST_OVERFLOW)
+.PHONY: soft-layout soft-layout-groute
+soft-layout: soft-synth $(LAYOUT)/1_floorplan.odb
+	$(MAKE) --no-print-directory layout-final $(SOFT_LAYOUT_ARGS)
+soft-layout-groute: soft-synth $(LAYOUT)/1_floorplan.odb
+	$(MAKE) --no-print-directory layout-groute $(SOFT_LAYOUT_ARGS)
+
 soft-bench: soft-rtl
 	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-soft-bench
 

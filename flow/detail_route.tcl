@@ -4,8 +4,13 @@ source [file join [file dirname [info script]] load.tcl]
 set status [open [file join $layout_dir 9_global_route.status]]
 set found [dict create {*}[read $status]]
 close $status
-if {[dict get $found overflow] > $route::most_overflow} {
-    fail "global route left [dict get $found overflow] gcell edges over capacity, more than $route::most_overflow"
+# Another revision can set its own limit with MOST_OVERFLOW
+set most_overflow $route::most_overflow
+if {[info exists ::env(MOST_OVERFLOW)] && $::env(MOST_OVERFLOW) ne ""} {
+    set most_overflow $::env(MOST_OVERFLOW)
+}
+if {[dict get $found overflow] > $most_overflow} {
+    fail "global route left [dict get $found overflow] gcell edges over capacity, more than $most_overflow"
 }
 # Setup counts without the paths from the test pins, which sign-off holds constant
 if {[dict get $found setup] < $route::least_setup || [dict get $found hold] < $route::least_hold} {

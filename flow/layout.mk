@@ -43,10 +43,14 @@ CELL_LIB_PATTERN ?= $(dir $(SLOW_LIB))sky130_fd_sc_hd__CORNER.lib
 FAST_LIB ?= $(subst CORNER,ff_n40C_1v95,$(CELL_LIB_PATTERN))
 RC_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.KIND.calibre
 
+# A limit of the global route's overflow for detailed routing other than the settings' own
+MOST_OVERFLOW ?=
+
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
     PLACED_NETLIST=$(PLACED_NETLIST) SDC_FLOW=$(SDC_FLOW) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
     MACRO_LIBS="$(MACRO_LIBS)" CELL_LIB_PATTERN=$(CELL_LIB_PATTERN) RC_RULES=$(RC_RULES) \
-    TECH_LEF=$(TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) LAYOUT_MACRO_LEFS="$(LAYOUT_MACRO_LEFS)"
+    TECH_LEF=$(TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) LAYOUT_MACRO_LEFS="$(LAYOUT_MACRO_LEFS)" \
+    MOST_OVERFLOW=$(MOST_OVERFLOW)
 
 # Each stage depends on its own sections of the settings, which change only when their text does
 $(LAYOUT)/settings/%.tcl: $(FLOW)/settings.tcl
@@ -66,9 +70,27 @@ define run_stage
 	@grep -E "^Stage " $(LAYOUT)/$(2).log | tail -1
 endef
 
+REGION_SCRIPTS := $(FLOW)/regions.tcl $(FLOW)/region_boxes.tcl
+
+# FLOORPLAN_FROM names another layout's stage 1 database. Its outline, rows, tracks, macros, pins and
+# keep-outs are then taken as they are, and only the regions are made for this netlist's cells.
+FLOORPLAN_FROM ?=
+ifeq ($(FLOORPLAN_FROM),)
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(FLOW)/floorplan.tcl $(FLOW)/macros.tcl \
-    $(FLOW)/pins.tcl $(FLOW)/pins.order $(call settings_of,floorplan taps scan)
+    $(REGION_SCRIPTS) $(FLOW)/pins.tcl $(FLOW)/pins.order $(call settings_of,floorplan taps scan)
 	$(call run_stage,floorplan,1_floorplan)
+else
+$(LAYOUT)/base_floorplan.tcl: $(FLOORPLAN_FROM) $(FLOW)/load.tcl $(FLOW)/floorplan_export.tcl $(call settings_of,layout)
+	@mkdir -p $(@D)
+	@echo "layout: floorplan of $(FLOORPLAN_FROM)"
+	@$(LAYOUT_ENV) FLOORPLAN_FROM=$(FLOORPLAN_FROM) $(PLACE_ROUTE_RUN) $(FLOW)/floorplan_export.tcl \
+	    > $(LAYOUT)/base_floorplan.log 2>&1 || { tail -40 $(LAYOUT)/base_floorplan.log; exit 1; }
+	@grep -E "^Base floorplan" $(LAYOUT)/base_floorplan.log
+
+$(LAYOUT)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(LAYOUT)/base_floorplan.tcl $(FLOW)/floorplan_from.tcl \
+    $(REGION_SCRIPTS) $(call settings_of,floorplan taps scan soft)
+	$(call run_stage,floorplan_from,1_floorplan)
+endif
 
 $(LAYOUT)/2_taps.odb: $(LAYOUT)/1_floorplan.odb $(LAYOUT_COMMON) $(FLOW)/taps.tcl $(call settings_of,taps floorplan)
 	$(call run_stage,taps,2_taps)

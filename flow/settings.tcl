@@ -146,6 +146,32 @@ namespace eval floorplan {
     variable pin_group_gap 20.0
 }
 
+# Soft revision: its floorplan is the base's (FLOORPLAN_FROM), with regions made for its own cells
+namespace eval soft {
+    # West-zone regions. The drop adds some 33,000 um2 to the correlation array, and the west zone of
+    # the base's outline holds the three units only at 58% or more, so each region is filled to 59%
+    # rather than the base's 50%.
+    variable regions {
+        vote {u_vote.*} 0.59
+        corr {u_corr.*} 0.59
+        select {u_select.*} 0.59
+    }
+    # The base's output assembly, the two blend stages between it and the out_* registers, and the
+    # decision store that the blend stage reads. Left free, the store sat in the write channel and its
+    # 200 outputs crossed the stripe row to the blend stage.
+    variable output_cells {
+        u_regather.stripe_part* u_regather.prev_part* u_regather.next_part* u_regather.*_chroma_last*
+        u_regather.held_sample* u_regather.mean_sample* u_regather.output_* u_regather.out_*
+        u_regather.blend_* u_regather.product_* u_regather.vector_store* u_regather.store_read*
+    }
+    # The blend's logic has no names to match, and left free it sat in the write channel, across the
+    # stripe macros from its registers, so the logic ahead of these registers joins the region too
+    variable output_cones {u_regather.blend_* u_regather.product_* u_regather.out_pixel*}
+    # Spread along the whole read channel east of column 0. At 0.40 and 0.60 it stayed east of
+    # column 1 and global route left 4,900 and 6,600 gcell edges over, at 0.25 some 2,000.
+    variable output_density 0.25
+}
+
 # Taps
 namespace eval taps {
     variable tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -249,7 +275,8 @@ namespace eval route {
     # Detailed route: layers, threads, and what global route must reach first
     variable bottom_layer met1
     variable top_layer met4
-    variable detail_threads 8
+    # A shared machine can pin fewer with DETAIL_THREADS; results then differ from the 8-thread runs
+    variable detail_threads [expr {[info exists ::env(DETAIL_THREADS)] ? $::env(DETAIL_THREADS) : 8}]
     variable end_iteration 64
     # nearly met: 2% of the clk period, which the repair on extracted wires after routing takes up
     variable least_setup -0.25
