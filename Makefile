@@ -174,11 +174,21 @@ ci:
 # The whole sign-off, from the sources to the GDS
 # The project's own checks run beside it, and every one of them is reported before make fails
 OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses variant-bench
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# The soft revision follows with its own configuration, and the same checks on its RTL, bench and
+# layout, each in folders of its own
+SOFT_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/soft.json"))["bench"]["files"]))')
+SOFT_CHECK_ARGS = $(SOFT_LAYOUT_ARGS) RTL_FILES="$(SOFT_RTL_FILES)" MISS_BENCH_FILES="$(SOFT_BENCH_FILES)" \
+    X_FAULT_FILE=$(SOFT_DIR)/rtl/rpr_regather.sv CHECKS=build/checks-soft MISSES_DIR=build/misses-soft \
+    VARIANT_DIR=build/variant-soft
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) soft-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-soft || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(SOFT_CHECK_ARGS) || { echo "own check $$check of soft FAILED"; status=1; }; \
 	done; \
 	exit $$status
 

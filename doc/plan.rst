@@ -528,27 +528,26 @@ three valid lags, which holds only for ``9 <= x <= L - 10``, so ``L`` must be
 at least 19. At 32 the longest period found is 15.
 
 The ``soft`` revision was synthesized in the same way (``make soft-synth``,
-commit 2688f2a, into ``build/soft/synth``), beside the base of the same
+commit ea81e17, into ``build/soft/synth``), beside the base of the same
 commit (``make synth``, ``build/synth``), both at ``LAGS`` 40:
 
 ============  ======  ======  =====
 unit          base    soft    added
 ============  ======  ======  =====
-rpr_corr      12,483  15,491  3,008
-rpr_vote      3,705   4,026   321
-rpr_select    4,884   5,044   160
-rpr_regather  3,619   4,205   586
-rest          1,699   1,726   27
-total         26,390  30,482  4,092
-registers     6,178   7,205   1,027
+rpr_corr      12,160  15,499  3,339
+rpr_vote      3,730   4,026   296
+rpr_select    4,827   5,094   267
+rpr_regather  3,867   4,473   606
+rest          1,719   1,712   -7
+total         26,303  30,804  4,501
+registers     6,226   7,273   1,047
 ============  ======  ======  =====
 
-The drop comes out about 1,400 cells above the 2,700 that were planned for
+The drop comes out about 1,800 cells above the 2,700 that were planned for
 it. Most of the difference is the runner-up search, which keeps a third copy
 of the 40 sums (480 registers) and compares them in a tree of 39 12-bit
-minimum nodes. Synthesis estimates that the clock is met with 0.006 ns to
-spare (0.18 ns in the base), on a path of the running sums that the drop
-does not touch.
+minimum nodes. Synthesis estimates that the clock is met with 0.06 ns to
+spare in both revisions.
 
 Floorplan
 ---------

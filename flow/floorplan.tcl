@@ -135,6 +135,7 @@ set x_vote $margin_x
 source [file join $flow_dir macros.tcl]
 
 set west_regions $floorplan::regions
+set capture_density $floorplan::capture_density
 set output_patterns $floorplan::output_cells
 set output_density $floorplan::output_density
 set output_cones {}

@@ -111,6 +111,7 @@ set x_col0 [tcl::mathfunc::min {*}[lmap inst [concat $prev $stripe $next] {to_um
 set west_x1 [expr {$x_col0 - $gap_west}]
 
 set west_regions $soft::regions
+set capture_density $soft::capture_density
 set output_patterns $soft::output_cells
 set output_density $soft::output_density
 set output_cones $soft::output_cones

@@ -1,6 +1,6 @@
 # Placement regions of the floorplan for the netlist's own cells: the west zone's units, read
 # capture beside each macro, the write paths and the output assembly. The caller has placed the
-# macros and sets west_regions, output_patterns, output_cones and output_density.
+# macros and sets west_regions, capture_density, output_patterns, output_cones and output_density.
 
 # West-zone regions, each the zone's full width, stacked north from the vote macro in data-flow
 # order: the correlation array, then the selector, whose block table the output path reads
@@ -61,7 +61,7 @@ foreach macro [concat $prev $stripe $next $vote] {
     set x0 [tcl::mathfunc::min {*}[lmap box $pins {to_um [$box xMin]}]]
     set x1 [tcl::mathfunc::max {*}[lmap box $pins {to_um [$box xMax]}]]
     set pin_y [to_um [[lindex $pins 0] yMin]]
-    set depth [expr {ceil([placed_area $members] / $floorplan::capture_density / ($x1 - $x0) / $row) * $row}]
+    set depth [expr {ceil([placed_area $members] / $capture_density / ($x1 - $x0) / $row) * $row}]
     set box [$macro getBBox]
     if {abs($pin_y - [to_um [$box yMax]]) < abs($pin_y - [to_um [$box yMin]])} {
         set y0 [expr {$margin_y + ceil(([to_um [$box yMax]] + $floorplan::halo - $margin_y) / $row) * $row}]

@@ -156,6 +156,9 @@ namespace eval soft {
         corr {u_corr.*} 0.59
         select {u_select.*} 0.59
     }
+    # Read capture strips. The ECO's balancing puts clkbuf_16 delay cells beside the macro clock
+    # leaves, and in the base's strips at 50% two of them found no room in the soft layout.
+    variable capture_density 0.35
     # The base's output assembly, the two blend stages between it and the out_* registers, and the
     # decision store that the blend stage reads. Left free, the store sat in the write channel and its
     # 200 outputs crossed the stripe row to the blend stage.
