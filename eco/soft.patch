@@ -161,7 +161,7 @@
    logic [5:0]  first_deep;
    logic        found;
    logic [5:0]  period;
-@@ -257,10 +260,94 @@
+@@ -257,10 +260,100 @@
          first_deep = 6'(k);
        end
      end
@@ -228,8 +228,9 @@
 +  end
 +
 +  // Runner-up sum. With no shallow candidate the contrast stands in, and since every sum is at
-+  // most the contrast it can seed the search.
-+  logic [11:0] runner_work;
++  // most the contrast it joins the octets' minima. They are taken in a tree, three comparisons
++  // deep: in a chain of six the path missed the clock by 1.7 ns once routed.
++  logic [11:0] runner_work [OCTETS+1];
 +  logic [5:0]  period_fifth;
 +  logic [11:0] period_sum_fifth;
 +  logic [11:0] runner_sum;
@@ -237,10 +238,15 @@
 +  logic [7:0]  margin;
 +
 +  always_comb begin
-+    runner_work = contrast_fourth;
++    runner_work[0] = contrast_fourth;
 +    for (int j = 0; j < OCTETS; j++) begin
-+      if (octet_low[j] < runner_work) begin
-+        runner_work = octet_low[j];
++      runner_work[j+1] = octet_low[j];
++    end
++    for (int span = 1; span < OCTETS + 1; span = span * 2) begin
++      for (int i = 0; i + span < OCTETS + 1; i = i + 2 * span) begin
++        if (runner_work[i+span] < runner_work[i]) begin
++          runner_work[i] = runner_work[i+span];
++        end
 +      end
 +    end
 +  end
@@ -248,7 +254,7 @@
 +  always_ff @(posedge array_clk) begin
 +    period_fifth <= period_fourth;
 +    period_sum_fifth <= period_sum_fourth;
-+    runner_sum <= runner_work;
++    runner_sum <= runner_work[0];
 +  end
 +
 +  assign margin_difference = runner_sum - period_sum_fifth;
@@ -256,7 +262,7 @@
  
    // output
    // A restart drops the old line's outputs from the new line's first cycle on, since the configuration
-@@ -274,12 +361,14 @@
+@@ -274,12 +367,14 @@
        out_valid <= 1'b0;
        out_column <= '0;
        out_period <= '0;
