@@ -183,6 +183,12 @@ foreach region [$block getRegions] {
 }
 set output_x1 [expr {$core_x1 - $floorplan::east_zone}]
 set output_x0 [expr {$output_x1 - ceil([placed_area $members] / $output_density / ($output_y1 - $output_y0))}]
+# The read channel starts at column 0, and a longer region would reach into the west zone's
+if {$output_x0 < $x_col0} {
+    set output_x0 $x_col0
+    puts [format "output assembly stops at column 0, %.0f%% full" \
+        [expr {100 * [placed_area $members] / ($output_x1 - $output_x0) / ($output_y1 - $output_y0)}]]
+}
 puts [format "output assembly %.0f x %.0f um at %.2f %.2f for %d cells" [expr {$output_x1 - $output_x0}] \
     [expr {$output_y1 - $output_y0}] $output_x0 $output_y0 [llength $members]]
 set region [odb::dbRegion_create $block output_region]

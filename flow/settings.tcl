@@ -171,7 +171,8 @@ namespace eval soft {
     # stripe macros from its registers, so the logic ahead of these registers joins the region too
     variable output_cones {u_regather.blend_* u_regather.product_* u_regather.out_pixel*}
     # Spread along the whole read channel east of column 0. At 0.40 and 0.60 it stayed east of
-    # column 1 and global route left 4,900 and 6,600 gcell edges over, at 0.25 some 2,000.
+    # column 1 and global route left 4,900 and 6,600 gcell edges over, at 0.25 some 2,000. The
+    # region stops at column 0, where it comes out some 29% full.
     variable output_density 0.25
 }
 
