@@ -405,6 +405,41 @@ The ``soft`` revision adds the ``SOFT`` register at address ``0x07``
 reads revision ``0x02`` in ``ID``. In the base revision address ``0x07``
 reads 0 and ignores writes.
 
+Layout
+^^^^^^
+
+The ``soft`` revision goes into the same slot of the stripe engine as the
+base, so its outline, rows, tracks, macro places, pins and channel keep-outs
+are the base's. ``make soft-layout`` reads them from the base's floorplan
+database (``FLOORPLAN_FROM``) and builds the same floorplan around the soft
+netlist. Taps and the supply grid come from the same scripts on the same
+floorplan and are identical to the base's. Only the placement regions are
+made again for the soft netlist's cells, and then every stage from taps to
+the ECO runs as in the base.
+
+The drop adds about 44,000 um2 of logic, two thirds of it in the
+correlation array. With the scan swap and the 21% that placement adds, the
+three west-zone units need 58% of the zone's 504 x 940 um, so the soft
+regions are filled to 59% where the base's are at 50%. The blend stages sit
+in the output assembly with the decision store that they read, and with the
+logic ahead of the blend and ``out_pixel`` registers, found by tracing their
+inputs back to the next register. That region runs the whole read channel
+from column 0 to the east zone, about 29% full. The read capture
+strips are filled to 35% in place of 50%, which leaves room for the clock
+delay cells that the ECO adds beside the macro clock pins.
+
+=================================  ==========  ==========
+figure (run r11)                   base        soft
+=================================  ==========  ==========
+placed utilization of the rows     46.8%       53.7%
+same, of the core less the macros  40.7%       46.7%
+west zone, placed                  55.8%       65.6%
+global route, gcell edges over     1,405       2,350
+=================================  ==========  ==========
+
+The soft placement is above the floorplan check's 47% of the rows and 58% of
+the west zone. The outline is frozen, so these stand as the drop's cost.
+
 Register port
 -------------
 
@@ -528,26 +563,28 @@ three valid lags, which holds only for ``9 <= x <= L - 10``, so ``L`` must be
 at least 19. At 32 the longest period found is 15.
 
 The ``soft`` revision was synthesized in the same way (``make soft-synth``,
-commit ea81e17, into ``build/soft/synth``), beside the base of the same
+commit 8861788, into ``build/soft/synth``), beside the base of the same
 commit (``make synth``, ``build/synth``), both at ``LAGS`` 40:
 
 ============  ======  ======  =====
 unit          base    soft    added
 ============  ======  ======  =====
-rpr_corr      12,160  15,499  3,339
-rpr_vote      3,730   4,026   296
-rpr_select    4,827   5,094   267
-rpr_regather  3,867   4,473   606
-rest          1,719   1,712   -7
-total         26,303  30,804  4,501
+rpr_corr      12,160  15,437  3,277
+rpr_vote      3,730   4,001   271
+rpr_select    4,827   5,048   221
+rpr_regather  3,867   4,498   631
+rest          1,719   1,703   -16
+total         26,303  30,687  4,384
 registers     6,226   7,273   1,047
 ============  ======  ======  =====
 
-The drop comes out about 1,800 cells above the 2,700 that were planned for
+The drop comes out about 1,700 cells above the 2,700 that were planned for
 it. Most of the difference is the runner-up search, which keeps a third copy
 of the 40 sums (480 registers) and compares them in a tree of 39 12-bit
 minimum nodes. Synthesis estimates that the clock is met with 0.06 ns to
-spare in both revisions.
+spare in the base and 0.05 ns in the soft revision. The unchanged units differ
+by a few dozen cells between the two runs, as synthesis trades spare time for
+area.
 
 Floorplan
 ---------

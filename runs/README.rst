@@ -16,6 +16,7 @@ r04  2382d50          whole sign-off, LAGS 40       +0.670     0    +0.106  0   
 r05  9819631          whole sign-off, LAGS 40       +0.493     0    +0.023  0         0        0.441 mm2      SIGNOFF PASS
 r06  cfb00b0          make signoff, clean checkout  +0.493     0    +0.023  0         0        0.441 mm2      SIGNOFF PASS, own checks pass
 r07  ed8fc0e          synthesis, bench checks       --         --   --      --        --       0.277 mm2 (1)  function fixes F1 to F3
+r11  5b1b6ef          soft GDS, sign-off in part    +0.654     0    +0.086  1770      not run  0.506 mm2      soft revision, electrical fails
 ===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
