@@ -43,14 +43,10 @@ CELL_LIB_PATTERN ?= $(dir $(SLOW_LIB))sky130_fd_sc_hd__CORNER.lib
 FAST_LIB ?= $(subst CORNER,ff_n40C_1v95,$(CELL_LIB_PATTERN))
 RC_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.KIND.calibre
 
-# A limit of the global route's overflow for detailed routing other than the settings' own
-MOST_OVERFLOW ?=
-
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
     PLACED_NETLIST=$(PLACED_NETLIST) SDC_FLOW=$(SDC_FLOW) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
     MACRO_LIBS="$(MACRO_LIBS)" CELL_LIB_PATTERN=$(CELL_LIB_PATTERN) RC_RULES=$(RC_RULES) \
-    TECH_LEF=$(TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) LAYOUT_MACRO_LEFS="$(LAYOUT_MACRO_LEFS)" \
-    MOST_OVERFLOW=$(MOST_OVERFLOW)
+    TECH_LEF=$(TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) LAYOUT_MACRO_LEFS="$(LAYOUT_MACRO_LEFS)"
 
 # Each stage depends on its own sections of the settings, which change only when their text does
 $(LAYOUT)/settings/%.tcl: $(FLOW)/settings.tcl

@@ -216,6 +216,8 @@ namespace eval place {
     variable density 0.50
     variable timing_driven 1
     variable routability_driven 0
+    # output port buffers: at the smallest size they reached 1.1 ns of slew at ss on the pins (r11)
+    variable output_buffer sky130_fd_sc_hd__buf_8
     variable seed 1
 }
 
@@ -231,6 +233,9 @@ namespace eval cts {
     # Sign-off allows 150 ps at register clock pins at tt. The builder's own aim of 163 ps at ss
     # came out at 230 ps at tt once routed in the dense west zone, and this one at 206 ps.
     variable max_sink_slew 0.16
+    # Longest way between two cells of the tree: on the 44% outline the builder left a clkbuf_8
+    # driving a level-3 buffer 1.3 mm away, 0.90 ns of slew at ss against sign-off's 0.5 ns (r09)
+    variable buffer_distance 500
     variable macro_clock_pins {clk*}
 
     # Leaf balancing: delay cells with a first guess of their delay at ss in ns, the spread
@@ -245,8 +250,10 @@ namespace eval cts {
     # leaf drivers from small to large, for steps finer than a cell; a clkbuf_4 on a full leaf
     # passed the slew limit once routed, so the smallest is clkbuf_8
     variable driver_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-    # a leaf driver shrunk to clkbuf_8 gave up to 204 ps at tt once routed, so only small leaves shrink
-    variable shrink_fanout 8
+    # A leaf driver shrunk to clkbuf_8 gave up to 204 ps at tt once routed, so only small leaves
+    # shrink. On the 44% outline a shrunk leaf of 7 flops spread along a write band reached 159 ps
+    # at tt against sign-off's 150 (r10).
+    variable shrink_fanout 4
     # delay cells whose output edge is too slow to drive another of them
     variable slow_delay_cells sky130_fd_sc_hd__clkdlybuf4s*
 }
@@ -286,19 +293,27 @@ namespace eval route {
     variable least_setup -0.25
     variable least_hold -0.02
     # Global route reads the gcells that macro edges and met4 straps cut as nearly full. On the
-    # 44% outline it left 301 edges over by one to five tracks at the mouths of the column gaps,
-    # and the detailed router closed them with no violation, so a few hundred such edges may go on.
-    variable most_overflow 400
+    # 44% outline it left 301 edges (r08) and then 1,405 (r09) over by one to five tracks at the
+    # channel and gap mouths, and each time the detailed router closed them in under a minute with
+    # no violation. Past this many, the detailed route is not started.
+    variable most_overflow 2000
 }
 
 # ECO on the routed database: the spread of clock leaves at ss that it leaves alone, and its
 # rounds of balancing
 namespace eval eco {
     variable leaf_spread 0.20
-    # one round left the sinks 313 ps apart at ss; the second, on measured delays, brings them under 300
-    variable balance_rounds 2
-    # the first round's delays are those guessed for placement; routed cells came out slower
-    variable first_caution 1.3
+    # On the 44% outline two rounds left the sinks 303 ps apart at ss (r10); a third, on measured
+    # delays, takes the last of it
+    variable balance_rounds 3
+    # Routed delay cells come out slower than the guess, and on the 44% outline also slower than
+    # their measured twins, so every round inserts against the delay scaled by this much. Round 2
+    # at 1.0 took the leaves from 5.573-5.883 to 5.706-6.196 ns (r09).
+    variable caution 1.3
+    # Rounds of repair on the extracted wires once the rest is done, with a margin under the
+    # slew limit, since sign-off's extraction reads a few percent off the flow's
+    variable repair_rounds 2
+    variable slew_margin 10
 }
 
 # Final
