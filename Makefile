@@ -92,6 +92,48 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # Test inputs written by the reference model
 cases:
 	$(PYTHON) model/make_cases.py --lags $(LAGS) --out tests/cases
+	$(PYTHON) model/make_cases.py --soft --out tests/cases
+
+# Soft revision: the final RTL drop, as a patch to copies of rtl/ and tb/
+SOFT_DIR := build/soft
+SOFT_PATCH := eco/soft.patch
+SOFT_RTL_FILES := $(addprefix $(SOFT_DIR)/,$(RTL_FILES))
+SOFT_SIGNOFF_CONFIG := signoff/rpr_soft.toml
+
+.PHONY: soft-rtl soft-edit soft-patch soft-synth soft-bench
+soft-rtl: $(SOFT_DIR)/applied
+$(SOFT_DIR)/applied: $(SOFT_PATCH) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(SOFT_DIR)/rtl $(SOFT_DIR)/tb
+	@mkdir -p $(SOFT_DIR)
+	cp -r rtl tb $(SOFT_DIR)/
+	patch -p1 -s --no-backup-if-mismatch -d $(SOFT_DIR) < $(SOFT_PATCH)
+	@touch $@
+
+# A copy to edit, and the patch written back from it
+soft-edit: soft-rtl
+	rm -rf $(SOFT_DIR)/edit
+	@mkdir -p $(SOFT_DIR)/edit
+	cp -r $(SOFT_DIR)/rtl $(SOFT_DIR)/tb $(SOFT_DIR)/edit/
+soft-patch:
+	@test -d $(SOFT_DIR)/edit/rtl || { echo "no $(SOFT_DIR)/edit: make soft-edit first"; exit 1; }
+	$(PYTHON) scripts/write_patch.py $(SOFT_DIR)/edit rtl tb > $(SOFT_PATCH).new
+	mv $(SOFT_PATCH).new $(SOFT_PATCH)
+
+soft-synth: soft-rtl
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(SOFT_DIR)/synth RTL_FILES="$(SOFT_RTL_FILES)"
+
+# The soft layout on the base's floorplan: its cells are placed, given scan, a tree and routes afresh
+SOFT_LAYOUT := build/layout-soft
+SOFT_NETLIST := $(SOFT_DIR)/synth/rpr.v
+SOFT_LAYOUT_ARGS := LAYOUT=$(SOFT_LAYOUT) LAYOUT_NETLIST=$(SOFT_NETLIST) FLOORPLAN_FROM=$(LAYOUT)/1_floorplan.odb
+.PHONY: soft-layout soft-layout-groute
+soft-layout: soft-synth $(LAYOUT)/1_floorplan.odb
+	$(MAKE) --no-print-directory layout-final $(SOFT_LAYOUT_ARGS)
+soft-layout-groute: soft-synth $(LAYOUT)/1_floorplan.odb
+	$(MAKE) --no-print-directory layout-groute $(SOFT_LAYOUT_ARGS)
+
+soft-bench: soft-rtl
+	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-soft-bench
 
 # Sign-off's checks of the design description and the testbench
 bench:
@@ -127,11 +169,21 @@ ci:
 # The whole sign-off, from the sources to the GDS
 # The project's own checks run beside it, and every one of them is reported before make fails
 OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses variant-bench
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# The soft revision follows with its own configuration, and the same checks on its RTL, bench and
+# layout, each in folders of its own
+SOFT_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/soft.json"))["bench"]["files"]))')
+SOFT_CHECK_ARGS = $(SOFT_LAYOUT_ARGS) RTL_FILES="$(SOFT_RTL_FILES)" MISS_BENCH_FILES="$(SOFT_BENCH_FILES)" \
+    X_FAULT_FILE=$(SOFT_DIR)/rtl/rpr_regather.sv CHECKS=build/checks-soft MISSES_DIR=build/misses-soft \
+    VARIANT_DIR=build/variant-soft
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) soft-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-soft || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(SOFT_CHECK_ARGS) || { echo "own check $$check of soft FAILED"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -407,6 +407,62 @@ was still using (design review, F1). After the fix the target printed
 ``FIXED double_cut: passes now, move it into the bench``, and the case is now
 played by the ``line_timing`` run.
 
+Soft revision
+-------------
+
+The ``soft`` revision is checked by the same bench, changed by
+``eco/soft.patch`` like the RTL, so ``make soft-rtl`` writes both under
+``build/soft``. Its changes are few:
+
+* Each run reads ``config.txt`` and ``expect.txt`` from
+  ``tests/cases/soft_<case>/`` and the three streams from
+  ``tests/cases/<case>/``, so both revisions see the same inputs.
+  ``make_cases.py --soft`` writes these folders from the base cases with the
+  soft model, and ``make cases`` writes both.
+* A soft ``config.txt`` has an eleventh key, ``margin_shift``, which the
+  bench writes to ``SOFT`` and reads back before the case is played. The
+  shifts differ between cases (3 to 11) so that the blocks' margin weights
+  cover their range. In ``workload`` at shift 7, for example, replaced blocks
+  take weights from 0 to 15.
+* The ``registers`` run expects revision 2 in ``ID``, checks the reset value
+  of ``SOFT`` (7) and its read-back through the mask ``0x0000000f``, and
+  writes address ``0x87`` among the unlisted ones in place of ``0x07``.
+* The ``phase`` run also plays ``noisy_margin``, two frames of a noisy
+  texture of period 30 with wrong vectors in most blocks. On clean textures
+  the period's own sum is 0, so a fault in it never reaches a margin. Here it
+  is not, and at ``MARGIN_SHIFT`` 9 a stuck bit 1 of that sum at period 30
+  changes 55 outputs in the model. The base bench does not play this case.
+
+The soft bench was seen to fail when built with the base RTL: ``workload``
+gave 1,403 output mismatches and the ``ID`` and ``SOFT`` errors, and
+``registers`` gave 11 errors.
+
+On the soft RTL all twelve runs pass, with 112 cycles of latency excess and
+1.0 pixels a cycle in ``workload``. Coverage reached 99.8% of lines (1,083 of
+1,085) and 99.2% of branches (390 of 393) in ``build/signoff-soft-bench``,
+a run made while ``noisy_margin`` still used periods 16 and 26, and the
+mutants in ``build/signoff-soft-mutants`` were caught 29 of 30 and
+19 of 20 in control logic. Both survivors stay open:
+
+* ``product_valid`` without its reset. The reset synchronizer holds the core
+  in reset for at least two ``clk`` edges, and the flop loads the cleared
+  ``blend_valid`` on the first, so no run we know of can see it.
+* ``read_done`` inverted in the output path, in the base's own logic.
+
+Before ``noisy_margin`` joined the ``phase`` run, bit 1 of the period's sum
+at period 30 stuck at 0 also survived.
+
+Sign-off runs it through ``signoff/rpr_soft.toml``, on the same limits, with
+``make soft-bench`` (``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants``). The same configuration also covers the soft layout
+(``build/layout-soft``), with a ``[frozen]`` table that holds its ports, pins,
+pin order and outline to the base's final DEF, and the soft revision's own
+goals: a latency excess of exactly 112 cycles, and at most 29,013
+synthesized cells. ``make signoff`` runs it after the base, and then the
+project's own checks (scan shift, unknown after reset, floorplan, skew,
+known misses and the bench at ``LAGS`` 32) on the soft netlist, RTL and
+layout.
+
 How the bench reads the specification
 -------------------------------------
 

@@ -66,9 +66,27 @@ define run_stage
 	@grep -E "^Stage " $(LAYOUT)/$(2).log | tail -1
 endef
 
+REGION_SCRIPTS := $(FLOW)/regions.tcl $(FLOW)/region_boxes.tcl
+
+# FLOORPLAN_FROM names another layout's stage 1 database. Its outline, rows, tracks, macros, pins and
+# keep-outs are then taken as they are, and only the regions are made for this netlist's cells.
+FLOORPLAN_FROM ?=
+ifeq ($(FLOORPLAN_FROM),)
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(FLOW)/floorplan.tcl $(FLOW)/macros.tcl \
-    $(FLOW)/pins.tcl $(FLOW)/pins.order $(call settings_of,floorplan taps scan)
+    $(REGION_SCRIPTS) $(FLOW)/pins.tcl $(FLOW)/pins.order $(call settings_of,floorplan taps scan)
 	$(call run_stage,floorplan,1_floorplan)
+else
+$(LAYOUT)/base_floorplan.tcl: $(FLOORPLAN_FROM) $(FLOW)/load.tcl $(FLOW)/floorplan_export.tcl $(call settings_of,layout)
+	@mkdir -p $(@D)
+	@echo "layout: floorplan of $(FLOORPLAN_FROM)"
+	@$(LAYOUT_ENV) FLOORPLAN_FROM=$(FLOORPLAN_FROM) $(PLACE_ROUTE_RUN) $(FLOW)/floorplan_export.tcl \
+	    > $(LAYOUT)/base_floorplan.log 2>&1 || { tail -40 $(LAYOUT)/base_floorplan.log; exit 1; }
+	@grep -E "^Base floorplan" $(LAYOUT)/base_floorplan.log
+
+$(LAYOUT)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(LAYOUT)/base_floorplan.tcl $(FLOW)/floorplan_from.tcl \
+    $(REGION_SCRIPTS) $(call settings_of,floorplan taps scan soft)
+	$(call run_stage,floorplan_from,1_floorplan)
+endif
 
 $(LAYOUT)/2_taps.odb: $(LAYOUT)/1_floorplan.odb $(LAYOUT_COMMON) $(FLOW)/taps.tcl $(call settings_of,taps floorplan)
 	$(call run_stage,taps,2_taps)

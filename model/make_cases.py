@@ -401,6 +401,22 @@ def case_phase(rng, lags):
     return config, frames, {"junk_phase": True}
 
 
+def case_noisy_margin(rng, lags):
+    # Noise on the texture leaves the period's own sum above 0, so that every bit of it reaches the
+    # margins of replaced blocks, here at a long period. The soft revision plays it; the base only
+    # keeps its streams.
+    config = configuration(lags, 512, 576, 8, depth=6)
+    frames = []
+    for phase, tvx, period in ((16, 4, 30), (8, -6, 30)):
+        plane = image(rng, 512, 8, [(0, [(0, 512, "noisy", period)])])
+        vectors = uniform_vectors(config, (tvx, 0))
+        for block_row in range(2):
+            for block in range(1, 31):
+                vectors[block_row][block] = (tvx + int(rng.choice([1, -1])) * period, 0)
+        frames.append(frame(plane, config, phase, (tvx, 0), vectors))
+    return config, frames, {}
+
+
 def case_saturate(rng, lags):
     config = configuration(lags, 128, 256, 8, vote_min=63)
     period = 20
@@ -672,6 +688,7 @@ CASES = {
     "vote_empty": case_vote_empty,
     "reference_gaps": case_reference_gaps,
     "tall_frame": case_tall_frame,
+    "noisy_margin": case_noisy_margin,
     "reset_a": lambda rng, lags: case_reset(rng, lags, 10, (2, 0), 16),
     "reset_b": lambda rng, lags: case_reset(rng, lags, 14, (-2, 0), 10, contrast_min=1400, depth=6, vote_min=20),
 }
@@ -719,11 +736,43 @@ def build(name, lags, seed, out):
     return config, stats
 
 
+# soft revision
+# A soft case keeps the streams of the base case of the same name and holds only its own settings
+# and outputs. The shifts spread the blocks' margin weights over their whole range.
+SOFT_PREFIX = "soft_"
+SOFT_SHIFTS = {"workload": 7, "edges": 5, "phase": 9, "saturate": 3, "boundary": 8, "vote_ties": 11,
+               "detect_edge": 6, "tall_frame": 10, "noisy_margin": 9}
+
+
+def build_soft(name, out):
+    streams = out / name
+    if not (streams / "config.txt").exists():
+        raise FileNotFoundError(f"{streams}: write the base case first")
+    config = model.read_config(streams)
+    base = {key: config[key] for key in ("lags", "line_length", "line_period", "frame_lines",
+                                         "contrast_min", "depth", "vote_min")}
+    base["margin_shift"] = SOFT_SHIFTS.get(name, model.MARGIN_SHIFT_RESET)
+    expect, stats = model.run(base, model.read_stripe(streams), model.read_reference(streams, "prev"),
+                              model.read_reference(streams, "next"), soft=True)
+    settings = dict(base, p=config["p"], d=config["d"], cycles=config["cycles"])
+    if expect and expect[-1][0] > settings["cycles"]:
+        raise ValueError(f"{name}: soft outputs after the last cycle")
+    folder = out / (SOFT_PREFIX + name)
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "config.txt", "key value", [f"{key} {value}" for key, value in settings.items()])
+    write_lines(folder / "expect.txt", "out_cycle in_cycle sof sol pixel vector replaced mask",
+                [model.expect_line(entry) for entry in expect])
+    stats.update(cycles=settings["cycles"], lines=0, outputs=len(expect))
+    return base, stats
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the RPR test cases and their expected outputs.")
     parser.add_argument("--lags", type=int, default=32)
     parser.add_argument("--out", type=Path, default=Path("tests/cases"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--soft", action="store_true",
+                        help="write the soft revision's outputs for cases whose streams are already written")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
 
@@ -731,7 +780,10 @@ def main():
                "held_rows", "held_lines", "open_blocks")
     print(" ".join(f"{column:>13}" for column in columns))
     for name in args.cases:
-        config, stats = build(name, args.lags, args.seed, args.out)
+        if args.soft:
+            config, stats = build_soft(name, args.out)
+        else:
+            config, stats = build(name, args.lags, args.seed, args.out)
         values = (name, config["line_length"], config["line_period"], stats["lines"], stats["cycles"],
                   stats["outputs"], stats["periods"], stats["peaks"], stats["replaced"],
                   stats["held_rows"], stats["held_lines"], stats["open_blocks"])

@@ -20,6 +20,7 @@ h1   d3f3d80          hand-off views, read back     +0.493     0    +0.023  --  
 r08  91624e2          global route, ten floorplans  --         --   --      301 (2)   --       --             the 44% outline, fp-a to fp-j
 r09  5879a25          whole sign-off, 44% outline   +0.937     0    +0.089  1,405 (2) 0        0.471 mm2      clock slew at two tree buffers
 r10  60ef475          whole sign-off, 44% outline   +0.674     0    +0.086  --        0        0.452 mm2      signal slew after the ECO, clock leaf
+r11  5b1b6ef          soft GDS, sign-off in part    +0.654     0    +0.086  1770      not run  0.506 mm2      soft revision, electrical fails
 ===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
