@@ -150,7 +150,7 @@ early: $(PLACED_DEF)
 CI_FLOW_CHECKS := equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; \
-	for step in bench model-tests variant-bench placement $(CI_FLOW_CHECKS); do \
+	for step in bench soft-bench model-tests variant-bench placement $(CI_FLOW_CHECKS); do \
 	    case $$step in \
 	        placement) goal="$(PLACED_DEF) $(PLACED_NETLIST)";; \
 	        equivalence) goal="equivalence EQ_NETLIST=$(PLACED_NETLIST)";; \
@@ -168,6 +168,9 @@ ci:
 
 # The whole sign-off, from the sources to the GDS
 # The project's own checks run beside it, and every one of them is reported before make fails
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed after a change that
+# moves the figures
+SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses variant-bench
 # The soft revision follows with its own configuration, and the same checks on its RTL, bench and
 # layout, each in folders of its own
@@ -177,11 +180,11 @@ SOFT_CHECK_ARGS = $(SOFT_LAYOUT_ARGS) RTL_FILES="$(SOFT_RTL_FILES)" MISS_BENCH_F
     VARIANT_DIR=build/variant-soft
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) soft-layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-soft || status=1; \
+	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-soft $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(SOFT_CHECK_ARGS) || { echo "own check $$check of soft FAILED"; status=1; }; \
 	done; \

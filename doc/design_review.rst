@@ -235,3 +235,85 @@ the G rows:
      - The section names the measure (cells and taps over the rows) and the
        check's band; the aspect is 1.86 and the check allows 1.8 to 2.2.
      - floorplan check in CI
+
+The final RTL drop's section of the specification changed the architecture,
+so it was reviewed once by a review that saw only the requirements and the
+specification, before its layout. Its findings, in the H rows, are open
+unless the row says otherwise: the soft revision was laid out and signed off
+on the section as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - Two side-by-side blocks replaced with the same vector, ``Wm`` 15,
+       original 200 and replacement 120. Across their shared edge lines 0
+       and 3 give 140 160 180 | 180 160 140 and the edge columns 140, while
+       the inside is 120: a grid of partly original pixels at the block pitch
+       inside a uniformly corrected area.
+     - high
+     - Open. The fix is to soften a side only where the neighbour across it
+       is not replaced with the same vector; the left, upper and right
+       decisions exist in time.
+     - none yet
+   * - H2
+     - The summed margin counts every pixel with a period, not only those that
+       voted for the peak: a block split half and half between periods 12
+       and 19, margin 40 each, gets ``Wm`` 15 and is replaced in full.
+     - medium
+     - Open. Limit the weight by the peak's own count.
+     - none yet
+   * - H3
+     - The runner-up ignores every deep candidate, not only the multiples of
+       the period, so a deep lag 17 that beats the period by 180 leaves the
+       margin at 40.
+     - medium
+     - Open. Take the runner-up over all candidates but the period and its
+       multiples.
+     - none yet
+   * - H4
+     - ``VOTE_MIN`` 0 on a flat block gives peak lag 1 and a replaced block
+       with original pixels.
+     - medium
+     - Fixed in the base by F2, which the soft revision inherits.
+     - case ``vote_empty``
+   * - H5
+     - A replaced block with ``Wm`` 0 leaves the original pixels while
+       ``out_replaced`` is 1; ``MARGIN_SHIFT`` 14 or 15 gives ``Wm`` 0
+       everywhere and 11 or more never reaches full weight.
+     - low
+     - Open. State the useful range 0 to 10, or treat ``Wm`` 0 as not
+       replaced.
+     - none yet
+   * - H6
+     - The correlation's runner-up stages hold three compare-and-select
+       levels each, about 14 ns by the plan's own 1.2 ns a full adder for a
+       ripple compare.
+     - medium
+     - None needed so far: synthesis maps the compares for speed, and the
+       soft layout's slack at ss decides.
+     - sign-off's slack check of the soft revision
+   * - H7
+     - The running-sum path lost its slack in synthesis (0.18 to 0.006 ns)
+       although the section says the drop does not touch it.
+     - medium
+     - As H6: the soft layout's slack decides; the section's wording is open.
+     - sign-off's slack check of the soft revision
+   * - H8
+     - The soft size table's rows add up to 30,492 cells, not 30,482.
+     - low
+     - Open.
+     - none yet
+   * - H9
+     - Small inconsistencies: five stages against the table's four, the per
+       line bound (16, not 17), the chroma name in the example, and a
+       runner-up lag index that nothing uses.
+     - low
+     - Open.
+     - none yet
