@@ -3,9 +3,62 @@ RPR integration notes
 
 RPR is handed to chip integration as one hard block, ``rpr``, which the
 stripe engine places as a macro. Its ports, registers and timing are given in
-the interface page and the specification. This page lists the views of the
-block that we hand over for each revision, and what we read back from them
-before handing them over.
+the interface page and the specification. This page says how the block is
+dropped into the stripe engine, lists the views of the block that we hand
+over for each revision, and what we read back from them before handing them
+over.
+
+Revisions
+---------
+
+Two revisions share one slot: the same outline of 2,674.44 x 1,438.88 um,
+the same pins in the same order, the same macro placement and grid, and the
+same latency. ``base`` replaces a corrected block outright. ``soft`` adds the
+final RTL drop, which blends each replaced sample with the original by a
+weight from the block's margin and the distance to the block edge
+(specification, Edge-softened replacement). ``soft`` reads revision ``0x02``
+in ``ID`` and has the ``SOFT`` register at ``0x07``; ``base`` reads ``0x01``.
+Take ``base`` unless the picture-quality approval asks for the softened
+edges. The design review lists the drop's open findings (H rows), among
+them a seam at the edge between two blocks replaced with the same vector.
+
+Integration in brief
+--------------------
+
+Pins
+    Streams in on the west edge (``prev_*`` north, ``stripe_*`` in the
+    middle, ``next_*`` south), ``out_*`` on the east edge facing the read
+    channel, the register port on the north edge over the west zone, and
+    ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the eight scan pairs
+    on the south edge. Side pins are on met3, end pins on met2, in the order
+    of ``pins.order``.
+
+Clocks
+    ``clk`` (82.5 MHz) enters at the middle of the south edge, and
+    ``reg_clk`` (27 MHz, asynchronous to it) on the north edge. The mean
+    insertion delay of each clock is in the timing models and in the table
+    under Timing models. The top's tree must be built to it, and the port
+    budgets of the interface page count from the mean arrival.
+
+Power
+    ``VPWR`` and ``VGND`` are fed only at the met5 strap ends on the west and
+    east edges, where the neighbouring stripe engines continue the straps.
+    The block's own static drop, with every SRAM taken as 10 mW, is given in
+    the README's table with its run. It is this level's share of the 3% a
+    rail, and the drop of the grid above adds to it.
+
+Latency
+    Every pixel leaves ``3 * LINE_PERIOD + 112`` cycles after it came in, in
+    both revisions, so the chip's delay of sync and on-screen display is the
+    same for both.
+
+Resets, scan and registers
+    ``rst_n`` resets the core and ``reg_rst_n`` the register port, each
+    through its own synchronizer, and each alone leaves the other domain
+    running (specification, Resets). ``test_mode`` bypasses both
+    synchronizers. Scan has 8 chains, 7 on ``clk`` and 1 on ``reg_clk``,
+    shifted at 25 MHz with ``scan_en`` and ``test_mode`` high. The register
+    port is a request/acknowledge handshake on ``reg_clk``.
 
 Hand-off views
 --------------
@@ -38,7 +91,7 @@ Abstract
 ^^^^^^^^
 
 Every layer that the block uses, met1 to met5, is blocked over the whole
-outline of 2,889.72 x 1,498.72 um, so the top routes nothing across the
+outline of 2,674.44 x 1,438.88 um, so the top routes nothing across the
 block. Signal pins sit on the edges that the pin order gives them: met3 on
 the west and east edges, met2 on the north and south edges. The supply pins
 are the 10 um ends of the met5 straps at the west and east edges, 54 for

@@ -608,15 +608,17 @@ outline                   width x height, um    area, mm2
 ========================  ====================  ==========
 die                       2,665.70 x 1,438.88   3.836
 core                      2,645.46 x 1,417.12   3.749
-rows after the macros     --                    0.867
+core less the macros      --                    0.997
 ========================  ====================  ==========
 
-Utilization is the placed cells and taps over the rows that remain once the
-macros and their 5 um halos have cut them. The floorplan sizes the core for
-44% at placement from the synthesized cells, the scan swap and the 21% that
-timing-driven placement adds (measured on the first full pass). Because the
-columns set the width, placement reaches 46%, and the floorplan check allows
-43% to 47%. Over the core less the macros the same cells fill 40%.
+Utilization is the standard cells and taps over the core less the macros, of
+the final layout, as the specification's limit on the die was derived. The
+floorplan sizes the core from the synthesized cells, the scan swap and the
+21% that timing-driven placement adds (measured on the first full pass).
+Placed cells are 89% of the final ones, since the clock tree, repair and the
+ECO add the rest (run r10), so the floorplan check expects 39.2% at placement
+and allows 38.2% to 42.2%. Because the macro columns set the width, the base
+places at 40.5% and ends at about 45%.
 
 Channels are sized from the traffic that must run along them, counted by
 ``runs/channel_demand.py`` from a placement (nets whose pins lie in or beside
@@ -638,7 +640,10 @@ east zone                       6         ``out_*`` pin access
 
 The gap between columns 0 and 1 is the widest, because the output path's
 control sits at the west end of the channels and reaches the write channel
-and the south edge through it. The gap between columns 1 and 2 carries little.
+and the south edge through it. The gap between columns 1 and 2 carries
+little, and keeps no rows: rows end 10 um east and west of a macro, so that
+repair cannot put buffers there whose nets the router then takes round the
+gap (run r10).
 Global route still counts a few hundred gcell edges over by one to five tracks
 at the gap mouths, where macro edges and met4 straps cut the gcells, and the
 detailed router closes them (see the run records).

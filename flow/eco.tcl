@@ -166,6 +166,29 @@ for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
 }
 puts "Slew misses after the ECO: [slew_misses]"
 
+# Output buffers, held since placement, made strong enough for their wire to the pin
+set before [cell_states]
+global_route -start_incremental
+set resized 0
+set strong [[ord::get_db] findMaster $eco::output_buffer]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match *__buf_* [[$inst getMaster] getName]] && [$inst getMaster] ne $strong} {
+            $inst swapMaster $strong
+            incr resized
+        }
+    }
+}
+route_changes $before
+set antennas [repair_routed_antennas $route::antenna_rounds [file join $layout_dir route_drc_eco.rpt]]
+extract_corners
+report_corners "output buffers"
+puts "Output buffers made stronger: $resized"
+
 set violations 0
 set drc [file join $layout_dir route_drc_eco.rpt]
 if {[file exists $drc]} {

@@ -18,10 +18,8 @@ global_placement {*}$options
 source [file join $flow_dir scan_stitch.tcl]
 
 # A buffer at every switching port, which sign-off asks for; the scan enable and other wide nets
-# get their buffer trees here. The east zone keeps no rows beside the out_* pins, so each output
-# buffer drives up to 260 um of wire to its pin and is made strong enough for that.
-buffer_ports -inputs
-buffer_ports -outputs -buffer_cell $place::output_buffer
+# get their buffer trees here
+buffer_ports
 
 # Later timing repair swapped some port buffers for inverter pairs, which leaves logic at the
 # port, so each buffered port's own net is held from here on

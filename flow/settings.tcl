@@ -88,7 +88,7 @@ namespace eval floorplan {
     variable read_channel 64.0
     variable write_channel 52.0
     # column gaps west of column 0, between columns 0 and 1, and between 1 and 2
-    variable column_gaps {25.0 40.0 29.0}
+    variable column_gaps {25.0 40.0 20.0}
     variable east_zone 6.0
     # the west zone reaches this far past the vote macro, whose unit sits in a region above it
     variable vote_room 25.0
@@ -216,8 +216,6 @@ namespace eval place {
     variable density 0.50
     variable timing_driven 1
     variable routability_driven 0
-    # output port buffers: at the smallest size they reached 1.1 ns of slew at ss on the pins (r11)
-    variable output_buffer sky130_fd_sc_hd__buf_8
     variable seed 1
 }
 
@@ -314,6 +312,11 @@ namespace eval eco {
     # slew limit, since sign-off's extraction reads a few percent off the flow's
     variable repair_rounds 2
     variable slew_margin 10
+    # The east zone keeps no rows beside the out_* pins, so each output buffer drives up to 260 um
+    # of wire to its pin: at the smallest size the ports reached 1.1 ns at ss (r10). The ECO makes
+    # each output buffer this strong in place. Placed that strong from the start, the placement
+    # moved and repair buffers in the column gaps went round them (r10).
+    variable output_buffer sky130_fd_sc_hd__buf_8
 }
 
 # Final

@@ -75,3 +75,14 @@ setup, each routed and extracted again), which took the flow's count of
 internal slew misses from 121 to 3. The ports and their held output buffers
 are left out of that count, since the constraints' own port loads are not
 sign-off's. Only leaves of at most 4 flops may be shrunk.
+
+The next layout with those changes passed sign-off's clocks and slack
+(``--only electrical,clocks,slack``), and electrical found the ``out_*``
+ports at up to 1.12 ns at ss: the smallest buffer drove up to 260 um to pins
+that stand beside a macro, where the 6 um east zone has no rows. Moving the
+pins to face the read channel (two tracks apart) left setup at -1.1 ns at
+global route, so the pins stayed and the output buffers became ``buf_8``.
+That layout then showed 21 internal pins over the limit (up to 3.8 ns), all
+on buffers that placement and repair had put inside the 20 um gap between
+columns 1 and 2, whose nets the router took round the gap. Four rounds of
+repair left 15 as two had, so the gap was widened to 29 um (run r12).

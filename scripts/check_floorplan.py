@@ -10,6 +10,9 @@ import sys
 
 # Targets of the plan; the settings may be stricter, never looser
 UTILIZATION = 0.44
+# The target is of the final layout. The placed cells are this share of the final ones, which
+# the clock tree, repair and the ECO add to (r10: 404,000 of 452,000 um2).
+PLACED_SHARE = 0.89
 UTILIZATION_BELOW = 0.01
 UTILIZATION_ABOVE = 0.03
 ASPECT = (1.8, 2.2)
@@ -330,17 +333,17 @@ def main():
         cell_area += area
         placed.append((name, box, area, cell["class"]))
     report.check(unplaced == 0, "cells placed", f"{len(placed)} placed, {unplaced} not")
-    # Utilization: placed cells and taps over the rows, which the macros and their halos cut
-    row_area = sum((r[2] - r[0]) * row_height for r in rows)
-    utilization = cell_area / row_area
+    # Utilization: placed cells and taps over the core less the macros, against the target's share
+    # at placement
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in (box_of(n) for n in macros))
     free_area = core_w * core_h - macro_area
+    utilization = cell_area / free_area
+    expected = UTILIZATION * PLACED_SHARE
     west_x1 = (min(b[0] for b in ram_rows["stripe"]) if ram_rows["stripe"] else core[2]) - float(setting("floorplan::column_gaps").split()[0])
-    report.check(UTILIZATION - UTILIZATION_BELOW <= utilization <= UTILIZATION + UTILIZATION_ABOVE, "utilization",
-                 f"{100 * utilization:.1f}% of {row_area / 1e6:.3f} mm2 of rows "
-                 f"(target {100 * UTILIZATION:.0f}%, {100 * (UTILIZATION - UTILIZATION_BELOW):.0f}% to "
-                 f"{100 * (UTILIZATION + UTILIZATION_ABOVE):.0f}% at placement); "
-                 f"{100 * cell_area / free_area:.1f}% of the core less the macros")
+    report.check(expected - UTILIZATION_BELOW <= utilization <= expected + UTILIZATION_ABOVE, "utilization",
+                 f"{100 * utilization:.1f}% of the core less the macros ({free_area / 1e6:.3f} mm2); the target's "
+                 f"{100 * UTILIZATION:.0f}% of the final layout is {100 * expected:.1f}% at placement, "
+                 f"{100 * (expected - UTILIZATION_BELOW):.1f}% to {100 * (expected + UTILIZATION_ABOVE):.1f}% allowed")
 
     # West zone density
     west = [core[0], core[1], west_x1, core[3]]
