@@ -429,7 +429,7 @@ strips are filled to 35% in place of 50%, which leaves room for the clock
 delay cells that the ECO adds beside the macro clock pins.
 
 =================================  ==========  ==========
-figure (run r11)                   base        soft
+figure (run s1)                   base        soft
 =================================  ==========  ==========
 placed utilization of the rows     46.8%       53.7%
 same, of the core less the macros  40.7%       46.7%

@@ -6,22 +6,23 @@ through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
 figures that sign-off recorded in r05.
 
-===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
-run  commit           stage reached                 setup WNS  TNS  hold    overflow  DRC      cell area      note
-===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
-r01  before 219c741   global route, LAGS 32         +0.382     0    +0.268  1 edge    --       0.261 mm2 (1)  channel widths, selector region
-r02  e32ab70          synthesis, LAGS 28 to 40      --         --   --      --        --       0.276 mm2 (1)  LAGS set to 40
-r03  2382d50 (draft)  GDS, LAGS 32, sign-off probe  +0.526     0    +0.072  0         not run  --             clock RC, slew, GDS macros
-r04  2382d50          whole sign-off, LAGS 40       +0.670     0    +0.106  0         5        0.433 mm2      antenna, npc.2, hold buffer
-r05  9819631          whole sign-off, LAGS 40       +0.493     0    +0.023  0         0        0.441 mm2      SIGNOFF PASS
-r06  cfb00b0          make signoff, clean checkout  +0.493     0    +0.023  0         0        0.441 mm2      SIGNOFF PASS, own checks pass
-r07  ed8fc0e          synthesis, bench checks       --         --   --      --        --       0.277 mm2 (1)  function fixes F1 to F3
-h1   d3f3d80          hand-off views, read back     +0.493     0    +0.023  --        not run  --             sign-off slack only, r05's layout
-r08  91624e2          global route, ten floorplans  --         --   --      301 (2)   --       --             the 44% outline, fp-a to fp-j
-r09  5879a25          whole sign-off, 44% outline   +0.937     0    +0.089  1,405 (2) 0        0.471 mm2      clock slew at two tree buffers
-r10  60ef475          whole sign-off, 44% outline   +0.674     0    +0.086  --        0        0.452 mm2      signal slew after the ECO, clock leaf
-r11  5b1b6ef          soft GDS, sign-off in part    +0.654     0    +0.086  1770      not run  0.506 mm2      soft revision, electrical fails
-===  ===============  ============================  =========  ===  ======  ========  =======  =============  ===============================
+===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
+run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
+===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
+r01  before 219c741   global route, LAGS 32         +0.382     0       +0.268  1 edge     --       0.261 mm2 (1)  channel widths, selector region
+r02  e32ab70          synthesis, LAGS 28 to 40      --         --      --      --         --       0.276 mm2 (1)  LAGS set to 40
+r03  2382d50 (draft)  GDS, LAGS 32, sign-off probe  +0.526     0       +0.072  0          not run  --             clock RC, slew, GDS macros
+r04  2382d50          whole sign-off, LAGS 40       +0.670     0       +0.106  0          5        0.433 mm2      antenna, npc.2, hold buffer
+r05  9819631          whole sign-off, LAGS 40       +0.493     0       +0.023  0          0        0.441 mm2      SIGNOFF PASS
+r06  cfb00b0          make signoff, clean checkout  +0.493     0       +0.023  0          0        0.441 mm2      SIGNOFF PASS, own checks pass
+r07  ed8fc0e          synthesis, bench checks       --         --      --      --         --       0.277 mm2 (1)  function fixes F1 to F3
+h1   d3f3d80          hand-off views, read back     +0.493     0       +0.023  --         not run  --             sign-off slack only, r05's layout
+r08  91624e2          global route, ten floorplans  --         --      --      301 (2)    --       --             the 44% outline, fp-a to fp-j
+r09  5879a25          whole sign-off, 44% outline   +0.937     0       +0.089  1,405 (2)  0        0.471 mm2      clock slew at two tree buffers
+r10  60ef475          whole sign-off, 44% outline   +0.674     0       +0.086  --         0        0.452 mm2      signal slew after the ECO, clock leaf
+s1   5b1b6ef          soft GDS, sign-off in part    +0.654     0       +0.086  1,770 (2)  not run  0.506 mm2      soft revision, electrical fails
+s2   b1697e1          soft GDS, sign-off in part    -1.686     -10.69  +0.095  1,808 (2)  not run  0.512 mm2      merged ECO: SRAM read nets, slew
+===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
 (2) gcell edges over capacity at the detailed route's layer adjustments; the detailed

@@ -1,4 +1,4 @@
-r11: first layout of the soft revision
+s1: first layout of the soft revision
 ======================================
 
 Stage reached: GDS, by ``make soft-layout THREADS=4 LAYOUT_THREADS=4
@@ -86,9 +86,10 @@ sign-off holds constant (with them the soft layout has +0.132 ns). The base
 column comes from ``make layout-final MOST_OVERFLOW=1500`` in
 ``build/layout`` with the flow of commit 5ff466f, whose base stages are those
 of 5b1b6ef, run to give the soft sign-off configuration its ``[frozen]``
-start. The base's detailed route refuses more than 400 edges by its own
-settings, and this machine's run left 1,405, against the 301 that the
-floorplan redraw reported. We have not found why the two differ.
+start. At that commit the base's detailed route still refused more than 400
+edges. The base's 1,405 equal those of r09, whose scratch route led the base
+to allow 2,000, and the soft detailed route of this run took its own limit
+of 2,500 (``MOST_OVERFLOW``), since dropped.
 
 The soft layout's overflow by zone at stage 9::
 
@@ -99,8 +100,7 @@ The soft layout's overflow by zone at stage 9::
     over macros                    169 edges     220 tracks over
     west zone                      158 edges     371 tracks over
 
-The soft detailed route takes ``MOST_OVERFLOW`` 2500 in place of the base's
-400 and closed with 0 violations. Both ECOs overshoot in their second
+The soft detailed route closed with 0 violations. Both ECOs overshoot in their second
 balancing round: the soft one took the slow-corner leaves from 4.358 to
 4.934 ns to 4.566 to 5.042 ns and then to 4.727 to 5.183 ns, and the base's
 went from 5.573 to 5.883 ns to 5.706 to 6.196 ns.
