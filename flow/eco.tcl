@@ -148,7 +148,10 @@ extract_corners
 report_corners "antennas"
 
 # Nets that the router took round the crowded channels, read on their extracted wires. On r10
-# an 80 um net went 2.5 mm round the read channel and reached 2.1 ns of slew at ss.
+# an 80 um net went 2.5 mm round the read channel and reached 2.1 ns of slew at ss. The limit is
+# held below the constraints' own here, since sign-off's extraction read 0.54 ns where the flow
+# read under 0.5 (r12).
+set_max_transition $eco::max_slew [current_design]
 for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
     set misses [slew_misses]
     if {!$misses && [functional_slack slow] >= 0 && [worst_slack -min] >= 0} {
@@ -157,7 +160,7 @@ for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
     puts "ECO repair round $round: $misses slew misses"
     set before [cell_states]
     global_route -start_incremental
-    repair_design -slew_margin $eco::slew_margin
+    repair_design
     repair_timing -setup_margin 0 -hold_margin $repair::hold_margin
     route_changes $before
     set antennas [repair_routed_antennas $route::antenna_rounds [file join $layout_dir route_drc_eco.rpt]]

@@ -308,10 +308,10 @@ namespace eval eco {
     # their measured twins, so every round inserts against the delay scaled by this much. Round 2
     # at 1.0 took the leaves from 5.573-5.883 to 5.706-6.196 ns (r09).
     variable caution 1.3
-    # Rounds of repair on the extracted wires once the rest is done, with a margin under the
-    # slew limit, since sign-off's extraction reads a few percent off the flow's
+    # Rounds of repair on the extracted wires once the rest is done, and the slew they hold to,
+    # under the constraints' 0.5 ns, since sign-off's extraction reads a few percent off the flow's
     variable repair_rounds 2
-    variable slew_margin 10
+    variable max_slew 0.45
     # The east zone keeps no rows beside the out_* pins, so each output buffer drives up to 260 um
     # of wire to its pin: at the smallest size the ports reached 1.1 ns at ss (r10). The ECO makes
     # each output buffer this strong in place. Placed that strong from the start, the placement
