@@ -182,6 +182,12 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) soft-layout
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-soft || status=1; \
+	$(MAKE) --no-print-directory soft-checks || status=1; \
+	exit $$status
+
+.PHONY: soft-checks
+soft-checks:
+	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(SOFT_CHECK_ARGS) || { echo "own check $$check of soft FAILED"; status=1; }; \
 	done; \

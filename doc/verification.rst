@@ -438,19 +438,20 @@ gave 1,403 output mismatches and the ``ID`` and ``SOFT`` errors, and
 ``registers`` gave 11 errors.
 
 On the soft RTL all twelve runs pass, with 112 cycles of latency excess and
-1.0 pixels a cycle in ``workload``. Coverage reached 99.8% of lines (1,083 of
-1,085) and 99.2% of branches (390 of 393) in ``build/signoff-soft-bench``,
-a run made while ``noisy_margin`` still used periods 16 and 26, and the
-mutants in ``build/signoff-soft-mutants`` were caught 29 of 30 and
-19 of 20 in control logic. Both survivors stay open:
+1.0 pixels a cycle in ``workload``. On the soft RTL of commit 8861788, after
+the base's function fixes, coverage reached 99.8% of lines (1,105 of 1,107)
+and 99.2% of branches (392 of 395), and the mutants were caught 29 of 30 and
+20 of 20 in control logic (``make soft-bench``, ``build/signoff-soft-bench``).
+The lines not reached are the vote unit's branch for ``F = G``, as in the
+base. One survivor stays open:
 
 * ``product_valid`` without its reset. The reset synchronizer holds the core
   in reset for at least two ``clk`` edges, and the flop loads the cleared
   ``blend_valid`` on the first, so no run we know of can see it.
-* ``read_done`` inverted in the output path, in the base's own logic.
 
-Before ``noisy_margin`` joined the ``phase`` run, bit 1 of the period's sum
-at period 30 stuck at 0 also survived.
+Before the fixes, ``read_done`` inverted in the output path also survived,
+and before ``noisy_margin`` joined the ``phase`` run, bit 1 of the period's
+sum at period 30 stuck at 0 did too.
 
 Sign-off runs it through ``signoff/rpr_soft.toml``, on the same limits, with
 ``make soft-bench`` (``lock``, ``design``, ``bench``, ``coverage`` and

@@ -53,6 +53,25 @@ clock leaves, slow, final       0.46 ns     1.06 ns
 Checks that passed in both: ``lock``, ``design``, ``bench``, ``frozen``,
 ``placement``, ``macros``, ``grid``, ``routing`` and ``clocks``.
 
+The project's own checks ran on this layout and the soft RTL with ``make
+soft-checks THREADS=4``, each in folders of its own (``build/checks-soft``,
+``build/misses-soft``, ``build/variant-soft``):
+
+==============================  ==================================================
+check                           result
+==============================  ==================================================
+scan-shift, scan-shift-fault    pass: 8 chains, 7,273 flops; the cut and the swap
+                                are caught
+reset-x, reset-x-fault          pass on the RTL and the placed netlist; the
+                                dropped reset of ``out_valid`` is caught
+floorplan-check                 fails: 53.1% of the rows, west zone 65.1%
+skew                            fails: 954 ps at ss, 608 ps at tt, 413 ps at ff
+                                against 300 ps; port registers within 198 ps
+known-misses                    ``one_pixel_line`` misses as in the base, with
+                                the same first mismatch
+variant-bench                   ``boundary_48`` passes at ``LAGS`` 32
+==============================  ==================================================
+
 Open
 ----
 
