@@ -458,7 +458,7 @@ Sign-off runs it through ``signoff/rpr_soft.toml``, on the same limits, with
 ``mutants``). The same configuration also covers the soft layout
 (``build/layout-soft``), with a ``[frozen]`` table that holds its ports, pins,
 pin order and outline to the base's final DEF, and the soft revision's own
-goals: a latency excess of exactly 112 cycles, and at most 29,013
+goals: a latency excess of exactly 112 cycles, and at most 29,003
 synthesized cells. ``make signoff`` runs it after the base, and then the
 project's own checks (scan shift, unknown after reset, floorplan, skew,
 known misses and the bench at ``LAGS`` 32) on the soft netlist, RTL and

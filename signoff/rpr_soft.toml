@@ -203,7 +203,7 @@ sources.VGND = [
 ]
 
 # The soft revision's own targets: the base's latency excess, and the drop's planned 2,700 cells
-# over the base's 26,313 (synthesis of commit ea81e17)
+# over the base's 26,303 (synthesis of commit ea81e17, counted without the macros as synth_cells is)
 [[goal]]
 figure = "bench_max_latency_excess_cycles"
 min = 112
@@ -211,4 +211,4 @@ max = 112
 
 [[goal]]
 figure = "synth_cells"
-max = 29013
+max = 29003
