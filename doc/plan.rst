@@ -424,17 +424,17 @@ regions are filled to 59% where the base's are at 50%. The blend stages sit
 in the output assembly with the decision store that they read, and with the
 logic ahead of the blend and ``out_pixel`` registers, found by tracing their
 inputs back to the next register. That region runs the whole read channel
-from column 0 to the east zone, about 29% full. The read capture
-strips are filled to 35% in place of 50%, which leaves room for the clock
-delay cells that the ECO adds beside the macro clock pins.
+from column 0 to the east zone, about 29% full. The read capture strips are
+filled to 35% in place of 50%, which leaves room for the clock delay cells
+that the ECO adds beside the macro clock pins.
 
 =================================  ==========  ==========
-figure (run s1)                   base        soft
+figure (run s1)                    base        soft
 =================================  ==========  ==========
-placed utilization of the rows     46.8%       53.7%
-same, of the core less the macros  40.7%       46.7%
-west zone, placed                  55.8%       65.6%
-global route, gcell edges over     1,405       2,350
+placed utilization of the rows     46.8%       53.0%
+same, of the core less the macros  40.7%       46.1%
+west zone, placed                  55.8%       65.0%
+global route, gcell edges over     1,405       1,770
 =================================  ==========  ==========
 
 The soft placement is above the floorplan check's 47% of the rows and 58% of
