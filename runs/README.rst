@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
-figures that sign-off recorded in r05.
+figures that sign-off recorded in r13.
 
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
@@ -22,8 +22,11 @@ r09  5879a25          whole sign-off, 44% outline   +0.937     0       +0.089  1
 r10  60ef475          whole sign-off, 44% outline   +0.674     0       +0.086  --         0        0.452 mm2      signal slew after the ECO, clock leaf
 s1   5b1b6ef          soft GDS, sign-off in part    +0.654     0       +0.086  1,770 (2)  not run  0.506 mm2      soft revision, electrical fails
 s2   b1697e1          soft GDS, sign-off in part    -1.686     -10.69  +0.095  1,808 (2)  not run  0.512 mm2      merged ECO: SRAM read nets, slew
+r12  f5ddd2c          --only electrical, layouts    +0.570     0       +0.091  --         --       --             ECO repair rounds, output buffers
+r13  5b6a656 (v1.0)   make signoff, both revisions  +0.570     0       +0.091  --         0        0.451 mm2      base: electrical 4 pins, skew at ss
+r13  5b6a656 (v1.0)   the same, soft                -1.508     -6.877  +0.083  --         0        0.511 mm2      soft: slack, electrical, size, floorplan
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
-(2) gcell edges over capacity at the detailed route's layer adjustments; the detailed
-router closed them with no violation.
+(2) gcell edges over capacity at the detailed route's layer adjustments, which the
+    detailed router closed with no violation.
