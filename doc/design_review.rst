@@ -239,7 +239,7 @@ the G rows:
 The final RTL drop's section of the specification changed the architecture,
 so it was reviewed once by a review that saw only the requirements and the
 specification, before its layout. Its findings, in the H rows, are open
-unless the row says otherwise: the soft revision was laid out and signed off
+unless the row says otherwise: the soft revision was laid out and run through sign-off
 on the section as written.
 
 .. list-table::

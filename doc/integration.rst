@@ -112,21 +112,21 @@ without ``set_driving_cell``, which the model would otherwise count into
 every input arc. A model holds the setup and hold of each input against its
 clock, the clock-to-output of each output as a table over the load, the
 block's own clock insertion delay as clock tree path arcs, and the minimum
-period of the paths inside the block (11.785 ns for ``clk`` at ss, with the
+period of the paths inside the block (11.642 ns for ``clk`` at ss, with the
 block's 0.36 ns of uncertainty).
 
 When the top times with ideal clocks, the timer takes the block's insertion
 delay off its clock pin, so the block's registers sit on the ideal edge
 together with the top's. Once the top has its tree, the clock reaches the
 block's pin, the model adds the insertion delay, and the top's tree must be
-built to it. The mean insertion delay of the block's registers, from run h1,
-is:
+built to it. The mean clock arrival at the base's registers, by sign-off in
+run r13, is (ns):
 
 =========  =======  =======  =======
 clock      ss       tt       ff
 =========  =======  =======  =======
-clk        4.591    2.512    1.664
-reg_clk    0.867    0.491    0.333
+clk        5.214    2.889    1.898
+reg_clk    1.461    0.829    0.557
 =========  =======  =======  =======
 
 Note these points when using the models:
@@ -155,7 +155,7 @@ What was read back
 ------------------
 
 ``make handoff-readback`` reads each view as an integrator would. It runs
-outside CI and takes about 80 s. On the base revision (run h1) every part
+outside CI and takes about 100 s. On the base revision of run r13 every part
 passed:
 
 ==========================  ===================================================  ======
@@ -181,12 +181,12 @@ worst slack at the block's pins with the tree built, in mode ``func``:
 =======================  ===============  ===============  ===============
 pins                     ss setup / hold  tt setup / hold  ff setup / hold
 =======================  ===============  ===============  ===============
-west stream inputs       6.578 / 1.579    9.068 / 0.829    10.116 / 0.471
-register port inputs     34.661 / 1.315   35.708 / 0.573   36.101 / 0.323
-``scan_in``              8.372 / 1.815    9.887 / 0.904    10.635 / 0.530
-east stream outputs      8.747 / 1.382    10.237 / 0.638   10.749 / 0.449
-register port outputs    35.073 / 0.919   35.878 / 0.474   36.162 / 0.287
-``scan_out``             8.496 / 1.935    10.054 / 0.893   10.602 / 0.645
+west stream inputs       5.519 / 1.899    8.512 / 0.991    9.742 / 0.623
+register port inputs     34.522 / 1.444   35.621 / 0.649   36.053 / 0.359
+``scan_in``              7.863 / 2.258    9.767 / 1.143    10.532 / 0.730
+east stream outputs      9.182 / 0.931    10.441 / 0.457   10.922 / 0.267
+register port outputs    34.987 / 0.844   35.830 / 0.407   36.129 / 0.252
+``scan_out``             9.004 / 1.558    10.327 / 0.768   10.865 / 0.489
 =======================  ===============  ===============  ===============
 
 These slacks belong to the read-back top, whose flops sit next to the block's
@@ -197,8 +197,10 @@ Not read back
 ^^^^^^^^^^^^^
 
 * The models were not compared with flat timing of a top, since there is no
-  top yet. Their minimum period for ``clk`` at ss (11.785 ns) follows the
-  flow's own timing, which reads 0.157 ns worse than sign-off's (h1).
+  top yet. Their minimum period for ``clk`` at ss (11.642 ns) follows the
+  flow's own timing, which reads 0.09 ns worse than sign-off's slack (r13).
+* The soft revision's views are built by the same targets (run r13) but were
+  not read back.
 * The top was not given a power grid, so the supply pins were checked only as
   shapes, against the feed points.
 * ``rpr_pg.v`` ran one bench run and was not compared with the GDS by LVS.

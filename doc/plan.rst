@@ -554,9 +554,11 @@ LAGS   cells   registers   rpr_corr   rpr_select   rpr_vote  logic area
 
 Each lag costs about 390 cells (310 in the array and 70 in the vote), against
 the planned 450, and the rest of the design also came out smaller than
-planned. So ``LAGS`` is 40, the end of
-the accepted range, and the design is still about 20% below the planned
-33,000 cells. No logic is added to make up the difference.
+planned. So ``LAGS`` is 40, the end of the accepted range. The planned
+33,000 cells are replaced by the measured size: 26,303 cells from synthesis
+of the released RTL, and about 44,600 placed cells once the scan swap, taps,
+the clock tree and repair are in (0.451 mm2, run r13). No logic is added to
+make up the difference.
 
 The smallest ``LINE_LENGTH`` that yields any period is 32. A period needs
 three valid lags, which holds only for ``9 <= x <= L - 10``, so ``L`` must be
