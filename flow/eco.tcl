@@ -22,7 +22,6 @@ read_constraints
 extract_corners
 report_corners "routed"
 
-# Pins over their slew limit at either corner
 # Pins over their slew limit, leaving out the ports and the buffers that drive them: the output
 # ports' loads are the constraints' own, and their buffers are held
 proc slew_misses {} {

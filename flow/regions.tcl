@@ -36,6 +36,34 @@ foreach {name pattern density} $west_regions {
         $group addInst $inst
     }
 }
+
+# A region in a band of whole rows along the given pins, on the side of the macro that the pins
+# face, deep enough for the members at the density, and at least min_rows deep
+proc pin_band {label region_name members pins macro density {min_rows 1}} {
+    set row $::row
+    set margin_y $::margin_y
+    set x0 [tcl::mathfunc::min {*}[lmap box $pins {to_um [$box xMin]}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $pins {to_um [$box xMax]}]]
+    set pin_y [to_um [[lindex $pins 0] yMin]]
+    set depth [expr {max($min_rows, ceil([placed_area $members] / $density / ($x1 - $x0) / $row)) * $row}]
+    set box [$macro getBBox]
+    if {abs($pin_y - [to_um [$box yMax]]) < abs($pin_y - [to_um [$box yMin]])} {
+        set y0 [expr {$margin_y + ceil(([to_um [$box yMax]] + $floorplan::halo - $margin_y) / $row) * $row}]
+        set y1 [expr {$y0 + $depth}]
+    } else {
+        set y1 [expr {$margin_y + floor(([to_um [$box yMin]] - $floorplan::halo - $margin_y) / $row) * $row}]
+        set y0 [expr {$y1 - $depth}]
+    }
+    puts [format "%s %.0f x %.0f um at %.2f %.2f for %d cells" $label \
+        [expr {$x1 - $x0}] $depth $x0 $y0 [llength $members]]
+    set region [odb::dbRegion_create [ord::get_db_block] $region_name]
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    set group [odb::dbGroup_create $region ${region_name}_group]
+    foreach inst $members {
+        $group addInst $inst
+    }
+}
+
 # Read capture: each macro wrapper's cells (the read-data flops) in a strip along the macro's read
 # pins, so that the half-period read reaches them and they share a clock leaf with the macro.
 # Left free, the capture flops of the outer columns drifted to the bank multiplexer over the
@@ -58,26 +86,7 @@ foreach macro [concat $prev $stripe $next $vote] {
     if {![llength $members] || ![llength $pins]} {
         fail "$name has no wrapper cells or no pins $floorplan::read_pins"
     }
-    set x0 [tcl::mathfunc::min {*}[lmap box $pins {to_um [$box xMin]}]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $pins {to_um [$box xMax]}]]
-    set pin_y [to_um [[lindex $pins 0] yMin]]
-    set depth [expr {ceil([placed_area $members] / $capture_density / ($x1 - $x0) / $row) * $row}]
-    set box [$macro getBBox]
-    if {abs($pin_y - [to_um [$box yMax]]) < abs($pin_y - [to_um [$box yMin]])} {
-        set y0 [expr {$margin_y + ceil(([to_um [$box yMax]] + $floorplan::halo - $margin_y) / $row) * $row}]
-        set y1 [expr {$y0 + $depth}]
-    } else {
-        set y1 [expr {$margin_y + floor(([to_um [$box yMin]] - $floorplan::halo - $margin_y) / $row) * $row}]
-        set y0 [expr {$y1 - $depth}]
-    }
-    puts [format "%s capture region %.0f x %.0f um at %.2f %.2f for %d cells" $wrapper \
-        [expr {$x1 - $x0}] $depth $x0 $y0 [llength $members]]
-    set region [odb::dbRegion_create $block ${wrapper}_capture]
-    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
-    set group [odb::dbGroup_create $region ${wrapper}_capture_group]
-    foreach inst $members {
-        $group addInst $inst
-    }
+    pin_band "$wrapper capture region" ${wrapper}_capture $members $pins $macro $capture_density
 }
 
 # Write paths: one band a strip, along the write pins of its three macros
@@ -97,26 +106,7 @@ foreach {strip patterns} $floorplan::write_paths {
     if {![llength $members] || ![llength $pins]} {
         fail "the $strip write path has no cells or no pins $floorplan::write_pins"
     }
-    set x0 [tcl::mathfunc::min {*}[lmap box $pins {to_um [$box xMin]}]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $pins {to_um [$box xMax]}]]
-    set pin_y [to_um [[lindex $pins 0] yMin]]
-    set depth [expr {max(2, ceil([placed_area $members] / $floorplan::write_density / ($x1 - $x0) / $row)) * $row}]
-    set box [[lindex [set $strip] 0] getBBox]
-    if {abs($pin_y - [to_um [$box yMax]]) < abs($pin_y - [to_um [$box yMin]])} {
-        set y0 [expr {$margin_y + ceil(([to_um [$box yMax]] + $floorplan::halo - $margin_y) / $row) * $row}]
-        set y1 [expr {$y0 + $depth}]
-    } else {
-        set y1 [expr {$margin_y + floor(([to_um [$box yMin]] - $floorplan::halo - $margin_y) / $row) * $row}]
-        set y0 [expr {$y1 - $depth}]
-    }
-    puts [format "%s write path %.0f x %.0f um at %.2f %.2f for %d cells" $strip \
-        [expr {$x1 - $x0}] $depth $x0 $y0 [llength $members]]
-    set region [odb::dbRegion_create $block ${strip}_write]
-    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
-    set group [odb::dbGroup_create $region ${strip}_write_group]
-    foreach inst $members {
-        $group addInst $inst
-    }
+    pin_band "$strip write path" ${strip}_write $members $pins [lindex [set $strip] 0] $floorplan::write_density 2
 }
 
 # Combinational cells that feed the given registers, back to the next register, macro or group
