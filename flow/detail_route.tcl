@@ -1,5 +1,6 @@
 # Detailed route on met1 to met4, once global route has next to no overflow and timing nearly met
 source [file join [file dirname [info script]] load.tcl]
+source [file join $flow_dir detours.tcl]
 
 set status [open [file join $layout_dir 9_global_route.status]]
 set found [dict create {*}[read $status]]
@@ -24,7 +25,7 @@ detailed_route -bottom_routing_layer $route::bottom_layer -top_routing_layer $ro
     -output_drc $drc -droute_end_iter $route::end_iteration -verbose 1
 
 set_thread_count $::env(LAYOUT_THREADS)
-set antennas [repair_routed_antennas $route::antenna_rounds $drc]
+set antennas [finish_routes $drc]
 
 set violations 0
 if {[file exists $drc]} {

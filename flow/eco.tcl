@@ -2,6 +2,7 @@
 # over the skew target, or setup or hold
 source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_dir balance.tcl]
+source [file join $flow_dir detours.tcl]
 open_stage_corners 10_detail_route
 set_wire_values
 set block [ord::get_db_block]
@@ -94,6 +95,7 @@ proc route_changes {before} {
     detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
         -output_drc [file join $::layout_dir route_drc_eco.rpt] -droute_end_iter $::route::end_iteration -verbose 0
     set_thread_count $::env(LAYOUT_THREADS)
+    reroute_detours [file join $::layout_dir route_drc_eco.rpt]
     extract_corners
     puts "ECO: [dict size $touched] nets routed again"
 }
@@ -142,7 +144,7 @@ if {[functional_slack slow] < 0 || [worst_slack -min] < 0 || [slew_misses]} {
 }
 
 # Rerouted long nets can break the antenna rule again, and each repair routes a few more nets
-set antennas [repair_routed_antennas $route::antenna_rounds [file join $layout_dir route_drc_eco.rpt]]
+set antennas [finish_routes [file join $layout_dir route_drc_eco.rpt]]
 extract_corners
 report_corners "antennas"
 
@@ -162,7 +164,7 @@ for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
     repair_design
     repair_timing -setup_margin 0 -hold_margin $repair::hold_margin
     route_changes $before
-    set antennas [repair_routed_antennas $route::antenna_rounds [file join $layout_dir route_drc_eco.rpt]]
+    set antennas [finish_routes [file join $layout_dir route_drc_eco.rpt]]
     extract_corners
     report_corners "eco repair $round"
 }
@@ -186,7 +188,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 route_changes $before
-set antennas [repair_routed_antennas $route::antenna_rounds [file join $layout_dir route_drc_eco.rpt]]
+set antennas [finish_routes [file join $layout_dir route_drc_eco.rpt]]
 extract_corners
 report_corners "output buffers"
 puts "Output buffers made stronger: $resized"

@@ -116,11 +116,11 @@ $(LAYOUT)/9_global_route.odb: $(LAYOUT)/8_repair.odb $(LAYOUT_COMMON) $(SDC_FLOW
 	$(call run_stage,global_route,9_global_route)
 
 $(LAYOUT)/10_detail_route.odb: $(LAYOUT)/9_global_route.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/detail_route.tcl \
-    $(call settings_of,route)
+    $(FLOW)/detours.tcl $(call settings_of,route detour)
 	$(call run_stage,detail_route,10_detail_route)
 
 $(LAYOUT)/11_eco.odb: $(LAYOUT)/10_detail_route.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/eco.tcl $(FLOW)/balance.tcl \
-    $(call settings_of,eco cts route repair)
+    $(FLOW)/detours.tcl $(call settings_of,eco cts route repair detour)
 	$(call run_stage,eco,11_eco)
 
 $(LAYOUT)/12_final.odb: $(LAYOUT)/11_eco.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/final.tcl $(call settings_of,final)
