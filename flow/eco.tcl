@@ -100,6 +100,45 @@ proc route_changes {before} {
     puts "ECO: [dict size $touched] nets routed again"
 }
 
+# Drivers of the SRAMs' inputs. The SRAMs' views hold their pins to 0.04 ns, which no cell of
+# the kit reaches, and the constraints hold them to 0.5 ns by a listed exception. Buffers and
+# inverters that drive them are made at least eco::macro_input_drive strong where the pin's hold
+# slack allows it, so that hold buffers keep their size. The weakest read a fifth more slew at
+# sign-off than in the flow (r13: an inv_1 into prev_ram1 din0[4], 0.432 ns here, 0.538 there).
+proc strengthen_macro_inputs {} {
+    set block [ord::get_db_block]
+    set done {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slack_min] < $::eco::macro_input_hold} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set cell [$driver getInst]
+                if {![$driver isOutputSignal] || [dict exists $done [$cell getName]] ||
+                    ![regexp {^(.*__(?:buf|inv|clkbuf|clkinv))_([0-9]+)$} [[$cell getMaster] getName] -> family size] ||
+                    $size >= $::eco::macro_input_drive} {
+                    continue
+                }
+                set strong [[ord::get_db] findMaster ${family}_$::eco::macro_input_drive]
+                if {$strong ne "NULL"} {
+                    $cell swapMaster $strong
+                    dict set done [$cell getName] 1
+                }
+            }
+        }
+    }
+    return [dict size $done]
+}
+
 # Clock leaves against the target at the slow corner
 set balance_scene slow
 set leaves [clock_leaves clk]
@@ -132,6 +171,13 @@ for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
         break
     }
 }
+
+set before [cell_states]
+global_route -start_incremental
+set strengthened [strengthen_macro_inputs]
+route_changes $before
+report_corners "sram inputs"
+puts "SRAM input drivers made stronger: $strengthened"
 
 # Timing and slew on what is left
 if {[functional_slack slow] < 0 || [worst_slack -min] < 0 || [slew_misses]} {

@@ -327,6 +327,10 @@ namespace eval eco {
     # each output buffer this strong in place. Placed that strong from the start, the placement
     # moved and repair buffers in the column gaps went round them (r10).
     variable output_buffer sky130_fd_sc_hd__buf_8
+    # Buffers and inverters into the SRAMs' inputs are made at least this strong where the pin has
+    # this much hold slack (ns) to give; hold buffers sit near the repair's 0.10 ns margin
+    variable macro_input_drive 8
+    variable macro_input_hold 0.20
 }
 
 # Final
