@@ -178,15 +178,27 @@ SOFT_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 SOFT_CHECK_ARGS = $(SOFT_LAYOUT_ARGS) RTL_FILES="$(SOFT_RTL_FILES)" MISS_BENCH_FILES="$(SOFT_BENCH_FILES)" \
     X_FAULT_FILE=$(SOFT_DIR)/rtl/rpr_regather.sv CHECKS=build/checks-soft MISSES_DIR=build/misses-soft \
     VARIANT_DIR=build/variant-soft
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) soft-layout
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) soft-layout-attempt
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-soft $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory soft-checks || status=1; \
+	if [ "$$(cat build/soft-layout.status)" = 0 ]; then \
+	    signoff run $(SOFT_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-soft $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory soft-checks || status=1; \
+	else \
+	    echo "soft revision NOT signed off: its layout stopped (build/soft-layout.log)"; status=1; \
+	fi; \
 	exit $$status
+
+# The soft revision's layout is built beside the base's. Where it stops, its sign-off is not run
+# and the run fails, but the base's sign-off and checks still run.
+.PHONY: soft-layout-attempt
+soft-layout-attempt:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory soft-layout > build/soft-layout.log 2>&1; echo $$? > build/soft-layout.status
+	@tail -3 build/soft-layout.log
 
 .PHONY: soft-checks
 soft-checks:
