@@ -193,9 +193,11 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) soft-layout-attempt
 	exit $$status
 
 # The soft revision's layout is built beside the base's. Where it stops, its sign-off is not run
-# and the run fails, but the base's sign-off and checks still run.
+# and the run fails, but the base's sign-off and checks still run. The base's floorplan is built
+# first, by this make: the soft layout's own make would otherwise build it a second time beside the
+# base's stages, and make them all stale.
 .PHONY: soft-layout-attempt
-soft-layout-attempt:
+soft-layout-attempt: $(LAYOUT)/1_floorplan.odb
 	@mkdir -p build
 	@$(MAKE) --no-print-directory soft-layout > build/soft-layout.log 2>&1; echo $$? > build/soft-layout.status
 	@tail -3 build/soft-layout.log
