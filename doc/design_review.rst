@@ -308,8 +308,9 @@ on the section as written.
    * - H8
      - The soft size table's rows add up to 30,492 cells, not 30,482.
      - low
-     - Open.
-     - none yet
+     - Fixed: the table was made again from the synthesis of commit 8861788,
+       and its rows add up to its total, 30,687 (read again at commit 3aec5fc).
+     - the table in Size and LAGS
    * - H9
      - Small inconsistencies: five stages against the table's four, the per
        line bound (16, not 17), the chroma name in the example, and a
