@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
-figures that sign-off recorded in r13.
+figures that sign-off recorded in r13 and r15.
 
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
@@ -25,8 +25,14 @@ s2   b1697e1          soft GDS, sign-off in part    -1.686     -10.69  +0.095  1
 r12  f5ddd2c          --only electrical, layouts    +0.570     0       +0.091  --         --       --             ECO repair rounds, output buffers
 r13  5b6a656 (v1.0)   make signoff, both revisions  +0.570     0       +0.091  --         0        0.451 mm2      base: electrical 4 pins, skew at ss
 r13  5b6a656 (v1.0)   the same, soft                -1.508     -6.877  +0.083  --         0        0.511 mm2      soft: slack, electrical, size, floorplan
+r14  2520513          make signoff, base            +0.599     0       +0.091  1,354 (2)  0        0.453 mm2      SIGNOFF PASS; detours, SRAM drivers
+r14  2520513          the same, soft                -0.553     -8.184  +0.106  2,293      --       --             soft stopped at global route (3)
+r15  0e0c51c (v1.1)   make signoff, base            +0.599     0       +0.091  1,354 (2)  0        0.453 mm2      SIGNOFF PASS, release 1.1; skew at ss
+h2   5b6a656 (v1.0)   soft views read back          -1.732(4)  --      +0.089  --         not run  --             r13's soft views, 6 of 6 parts pass
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
 (2) gcell edges over capacity at the detailed route's layer adjustments, which the
     detailed router closed with no violation.
+(3) the flow's own timing at global route, at ss; hold at ff.
+(4) the timing models' sessions, flow's own extraction, at ss; hold at ff.

@@ -1,20 +1,20 @@
 name,figure,value
 rpr,bench_latency_excess_cycles,112
 rpr,bench_pixels_per_cycle,1
-rpr,cell_area_um2,451434
+rpr,cell_area_um2,453267
 rpr,core_area_um2,3.74893e+06
 rpr,die_area_um2,3.83562e+06
 rpr,excepted_endpoints,4321
 rpr,exceptions,14
-rpr,hold_slack_ns,0.090898
+rpr,hold_slack_ns,0.090804
 rpr,latency_spread_cycles,0
 rpr,max_delays_ns,89.158
 rpr,period_ns,12.121
-rpr,power_mw,191.455
-rpr,setup_slack_ns,0.569678
+rpr,power_mw,191.533
+rpr,setup_slack_ns,0.599158
 rpr,synth_cells,26303
 rpr,timed_endpoints,29745
-rpr,wire_length_um,2.26112e+06
+rpr,wire_length_um,2.26454e+06
 rpr_soft,bench_latency_excess_cycles,112
 rpr_soft,bench_pixels_per_cycle,1
 rpr_soft,cell_area_um2,510671
