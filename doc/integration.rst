@@ -11,7 +11,7 @@ over.
 Revisions
 ---------
 
-Two revisions share one slot: the same outline of 2,674.44 x 1,438.88 um,
+Two revisions share one slot: the same outline of 2,665.70 x 1,438.88 um,
 the same pins in the same order, the same macro placement and grid, and the
 same latency. ``base`` replaces a corrected block outright. ``soft`` adds the
 final RTL drop, which blends each replaced sample with the original by a
@@ -21,6 +21,12 @@ in ``ID`` and has the ``SOFT`` register at ``0x07``; ``base`` reads ``0x01``.
 Take ``base`` unless the picture-quality approval asks for the softened
 edges. The design review lists the drop's open findings (H rows), among
 them a seam at the edge between two blocks replaced with the same vector.
+
+Only ``base`` is signed off (release 1.1, run r15, ``SIGNOFF PASS``). The
+``soft`` revision is not: its last complete layout, in release 1.0 (run r13),
+missed setup by 1.508 ns at ss, and on the current flow its layout stops
+before detailed routing. Its views of release 1.0 exist and were read back,
+but a top that takes them gets a block that fails at 82.5 MHz.
 
 Integration in brief
 --------------------
@@ -91,7 +97,7 @@ Abstract
 ^^^^^^^^
 
 Every layer that the block uses, met1 to met5, is blocked over the whole
-outline of 2,674.44 x 1,438.88 um, so the top routes nothing across the
+outline of 2,665.70 x 1,438.88 um, so the top routes nothing across the
 block. Signal pins sit on the edges that the pin order gives them: met3 on
 the west and east edges, met2 on the north and south edges. The supply pins
 are the 10 um ends of the met5 straps at the west and east edges, 54 for
@@ -112,7 +118,7 @@ without ``set_driving_cell``, which the model would otherwise count into
 every input arc. A model holds the setup and hold of each input against its
 clock, the clock-to-output of each output as a table over the load, the
 block's own clock insertion delay as clock tree path arcs, and the minimum
-period of the paths inside the block (11.642 ns for ``clk`` at ss, with the
+period of the paths inside the block (11.598 ns for ``clk`` at ss, with the
 block's 0.36 ns of uncertainty).
 
 When the top times with ideal clocks, the timer takes the block's insertion
@@ -120,13 +126,13 @@ delay off its clock pin, so the block's registers sit on the ideal edge
 together with the top's. Once the top has its tree, the clock reaches the
 block's pin, the model adds the insertion delay, and the top's tree must be
 built to it. The mean clock arrival at the base's registers, by sign-off in
-run r13, is (ns):
+run r15, is (ns):
 
 =========  =======  =======  =======
 clock      ss       tt       ff
 =========  =======  =======  =======
-clk        5.214    2.889    1.898
-reg_clk    1.461    0.829    0.557
+clk        5.216    2.891    1.899
+reg_clk    1.462    0.829    0.557
 =========  =======  =======  =======
 
 Note these points when using the models:
@@ -155,8 +161,8 @@ What was read back
 ------------------
 
 ``make handoff-readback`` reads each view as an integrator would. It runs
-outside CI and takes about 100 s. On the base revision of run r13 every part
-passed:
+outside CI and takes about 100 s. On the base revision of run r15 (release
+1.1) every part passed:
 
 ==========================  ===================================================  ======
 part                        what is read                                         result
@@ -181,12 +187,12 @@ worst slack at the block's pins with the tree built, in mode ``func``:
 =======================  ===============  ===============  ===============
 pins                     ss setup / hold  tt setup / hold  ff setup / hold
 =======================  ===============  ===============  ===============
-west stream inputs       5.519 / 1.899    8.512 / 0.991    9.742 / 0.623
-register port inputs     34.522 / 1.444   35.621 / 0.649   36.053 / 0.359
-``scan_in``              7.863 / 2.258    9.767 / 1.143    10.532 / 0.730
-east stream outputs      9.182 / 0.931    10.441 / 0.457   10.922 / 0.267
-register port outputs    34.987 / 0.844   35.830 / 0.407   36.129 / 0.252
-``scan_out``             9.004 / 1.558    10.327 / 0.768   10.865 / 0.489
+west stream inputs       5.608 / 1.807    8.519 / 0.981    9.741 / 0.622
+register port inputs     34.519 / 1.446   35.606 / 0.663   36.053 / 0.359
+``scan_in``              7.940 / 2.153    9.772 / 1.130    10.530 / 0.729
+east stream outputs      9.122 / 1.007    10.462 / 0.448   10.932 / 0.262
+register port outputs    35.000 / 0.843   35.848 / 0.393   36.132 / 0.251
+``scan_out``             8.942 / 1.648    10.336 / 0.781   10.872 / 0.489
 =======================  ===============  ===============  ===============
 
 These slacks belong to the read-back top, whose flops sit next to the block's
@@ -197,10 +203,18 @@ Not read back
 ^^^^^^^^^^^^^
 
 * The models were not compared with flat timing of a top, since there is no
-  top yet. Their minimum period for ``clk`` at ss (11.642 ns) follows the
-  flow's own timing, which reads 0.09 ns worse than sign-off's slack (r13).
-* The soft revision's views are built by the same targets (run r13) but were
-  not read back.
+  top yet. Their minimum period for ``clk`` at ss (11.598 ns) follows the
+  flow's own timing, which reads 0.08 ns worse than sign-off's slack (r15:
+  +0.523 against +0.599 ns). The models' sessions also put the mean ``clk``
+  arrival at ss at 4.876 ns, against sign-off's 5.216 ns in the table
+  above. Their constraints have no ``set_driving_cell``, so the clock pin
+  sees an ideal edge there, which is the likely cause; no session with the
+  driving cell was run to show it.
+* The soft revision's views of release 1.0 (run r13) were read back with the
+  same targets, the soft bench on its netlist: every part passed (run h2).
+  Its model's minimum period for ``clk`` at ss is 15.635 ns, since that
+  layout misses setup. The current flow builds no soft views, since the soft
+  layout stops before detailed routing (r14, r15).
 * The top was not given a power grid, so the supply pins were checked only as
   shapes, against the feed points.
 * ``rpr_pg.v`` ran one bench run and was not compared with the GDS by LVS.

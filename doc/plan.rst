@@ -556,8 +556,8 @@ Each lag costs about 390 cells (310 in the array and 70 in the vote), against
 the planned 450, and the rest of the design also came out smaller than
 planned. So ``LAGS`` is 40, the end of the accepted range. The planned
 33,000 cells are replaced by the measured size: 26,303 cells from synthesis
-of the released RTL, and about 44,600 placed cells once the scan swap, taps,
-the clock tree and repair are in (0.451 mm2, run r13). No logic is added to
+of the released RTL, and about 44,700 placed cells once the scan swap, taps,
+the clock tree and repair are in (0.453 mm2, run r15). No logic is added to
 make up the difference.
 
 The smallest ``LINE_LENGTH`` that yields any period is 32. A period needs
@@ -694,15 +694,23 @@ Clock tree
 and 1. Each macro's clock pins share a leaf buffer with the capture flops of
 its wrapper, placed among those flops, so that the half-period read and the
 capture see the same clock. The tree builder then builds the tree from the
-pin, with no wire of the tree longer than 500 um, and the flow balances its
-leaves with delay cells twice: on the placement's estimates after the tree,
-and on the extracted wires in the ECO stage. The target is 300 ps of skew
-across all registers and macro clock pins at every corner, so that the port
-registers stay inside sign-off's window around the mean arrival, and the
-project's skew report measures it (``make skew``). On the base revision it
-reads 298, 241 and 157 ps at ss, tt and ff, with the port registers within
-132 ps of the mean, and a mean insertion delay of 5.12 ns at ss (run r10).
-``reg_clk`` has its own small tree from the north edge.
+pin with a buffer every 500 um on the root's wire. It keeps no such distance
+between its own levels, so the flow puts a buffer halfway on any net of the
+tree whose pins span more than 1,000 um (the base has none; the soft
+revision had one of 1.33 mm). The flow then balances the leaves with delay
+cells twice: on the placement's estimates after the tree, and on the
+extracted wires in the ECO stage. The target is 300 ps of skew across all
+registers and macro clock pins at every corner, so that the port registers
+stay inside sign-off's window around the mean arrival, and the project's
+skew report measures it (``make skew``). On the base revision of run r15 it
+reads 329, 257 and 172 ps at ss, tt and ff, over the target at ss, with the
+port registers within 158 ps of the mean, and a mean insertion delay of
+5.22 ns at ss. The ECO's last balancing round leaves the earliest leaves
+some 0.30 ns before the latest, less than the smallest delay cell it inserts
+with its margin for the routed delay, and it makes only drivers of four sinks
+or fewer smaller, since a larger leaf behind a smaller driver broke the sink
+slew limit at tt once routed. ``reg_clk`` has its own
+small tree from the north edge.
 
 The plan's own trunk, from the pin north to the channel crossings with arms
 along the channels, was built by script and tried (run r10). Placed, it
