@@ -103,7 +103,7 @@ proc route_changes {before} {
 # Drivers of the SRAMs' inputs. The SRAMs' views hold their pins to 0.04 ns, which no cell of
 # the kit reaches, and the constraints hold them to 0.5 ns by a listed exception. Buffers and
 # inverters that drive them are made at least eco::macro_input_drive strong where the pin's hold
-# slack allows it, so that hold buffers keep their size. The weakest read a fifth more slew at
+# slack allows it, so that hold buffers keep their size. The weakest read a quarter more slew at
 # sign-off than in the flow (r13: an inv_1 into prev_ram1 din0[4], 0.432 ns here, 0.538 there).
 proc strengthen_macro_inputs {} {
     set block [ord::get_db_block]
