@@ -100,8 +100,8 @@ Every layer that the block uses, met1 to met5, is blocked over the whole
 outline of 2,665.70 x 1,438.88 um, so the top routes nothing across the
 block. Signal pins sit on the edges that the pin order gives them: met3 on
 the west and east edges, met2 on the north and south edges. The supply pins
-are the 10 um ends of the met5 straps at the west and east edges, 54 for
-``VPWR`` and 54 for ``VGND``. The block is fed only there, and sign-off's IR
+are the 10 um ends of the met5 straps at the west and east edges, 52 for
+``VPWR`` and 52 for ``VGND``. The block is fed only there, and sign-off's IR
 drop of the block assumes exactly these feed points, so the top's met5
 straps must continue the block's. They are 3.2 um wide, with ``VPWR``
 centred 24.48 um above the bottom edge and ``VGND`` 51.68 um above it, each
@@ -161,7 +161,7 @@ What was read back
 ------------------
 
 ``make handoff-readback`` reads each view as an integrator would. It runs
-outside CI and takes about 100 s. On the base revision of run r15 (release
+outside CI and takes about 80 to 120 s. On the base revision of run r15 (release
 1.1) every part passed:
 
 ==========================  ===================================================  ======
@@ -208,8 +208,11 @@ Not read back
   +0.523 against +0.599 ns). The models' sessions also put the mean ``clk``
   arrival at ss at 4.876 ns, against sign-off's 5.216 ns in the table
   above. Their constraints have no ``set_driving_cell``, so the clock pin
-  sees an ideal edge there, which is the likely cause; no session with the
-  driving cell was run to show it.
+  sees an ideal edge there, which is the likely cause of part of it; no
+  session with the driving cell was run to show it. The model's own clock
+  tree path arcs span only about 0.2 ns over their slew range (4.759 to
+  4.975 ns rising, early), so the driving cell may not explain all of the
+  0.34 ns.
 * The soft revision's views of release 1.0 (run r13) were read back with the
   same targets, the soft bench on its netlist: every part passed (run h2).
   Its model's minimum period for ``clk`` at ss is 15.635 ns, since that

@@ -704,12 +704,15 @@ registers and macro clock pins at every corner, so that the port registers
 stay inside sign-off's window around the mean arrival, and the project's
 skew report measures it (``make skew``). On the base revision of run r15 it
 reads 329, 257 and 172 ps at ss, tt and ff, over the target at ss, with the
-port registers within 158 ps of the mean, and a mean insertion delay of
-5.22 ns at ss. The ECO's last balancing round leaves the earliest leaves
-some 0.30 ns before the latest, less than the smallest delay cell it inserts
-with its margin for the routed delay, and it makes only drivers of four sinks
-or fewer smaller, since a larger leaf behind a smaller driver broke the sink
-slew limit at tt once routed. ``reg_clk`` has its own
+port registers within 158 ps of the mean. Sign-off puts the mean insertion
+delay at 5.22 ns at ss. After the ECO's last balancing round the leaves
+still spread from 4.964 to 5.262 ns at ss in the flow. The ECO inserts a
+delay cell only where its delay, times a margin of 1.3 for the routed wire,
+fits the deficit, and makes only drivers of four sinks or fewer smaller,
+after a larger leaf behind a smaller driver reached 204 ps of sink slew at
+tt (sign-off allows 150). Making larger leaves' drivers smaller was tried
+after r15 and made other leaves earlier, since the smaller driver loads its
+parent less. ``reg_clk`` has its own
 small tree from the north edge.
 
 The plan's own trunk, from the pin north to the channel crossings with arms

@@ -8,7 +8,8 @@ of commit 5b6a656 (tag ``v1.0``); their ``manifest.txt`` names that commit
 "with uncommitted changes", which are the ``runs/signoff.csv`` that r13's
 ``--record`` wrote. Before the read-back, ``make -q`` on the manifest and on
 the LEF, netlists and GDS, with the soft layout's variables, answered that
-all of them were up to date, so nothing was rebuilt.
+all of them were up to date (run by hand, not logged), and the read-back's
+log starts with its first part, with no stage rebuilt.
 
 The read-back ran in the same checkout, at 4 threads, in 116 s::
 
@@ -47,8 +48,8 @@ reg_clk arrival  0.884 ns       0.500 ns       0.338 ns
 
 The negative setup at ss is the soft layout's own miss inside the block
 (r13's sign-off read -1.508 ns on the SRAM read captures). The model carries
-it as a minimum period of 15.635 ns for ``clk`` at ss (the base's model:
-11.642 ns). That is about twice the half period of the failing SRAM read
+it as a minimum period of 15.635 ns for ``clk`` at ss (the base's model of
+r13: 11.642 ns; of r15: 11.598 ns). That is about twice the half period of the failing SRAM read
 paths and their miss together (2 x (6.061 + 1.732) = 15.59 ns), so a top that
 reads this model sees the block fail at 82.5 MHz.
 

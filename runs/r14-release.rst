@@ -13,8 +13,9 @@ What changed since r13
 
 Three changes to the flow, each from a cause read in r13's layouts:
 
-* Detours (commit babd606). r13's four slew misses sat on two nets that the
-  detailed router had left in long meanders: a 69 um net in the read channel
+* Detours (commit babd606). Three of r13's four slew misses sat on two nets
+  that the detailed router had left in long meanders (the fourth was behind
+  an ``inv_1``, next item): a 69 um net in the read channel
   at column 2's gap came out 2,446 um long, mostly on met1 (0.91 ns at ss),
   and a 442 um net round the vote SRAM 1,424 um. Their global routes were
   direct (the guides of the first ran 97 um). Routed again on their own in a
@@ -26,7 +27,7 @@ Three changes to the flow, each from a cause read in r13's layouts:
   round that the global route itself takes round a macro, and tripled the
   ECO's time; judged against the guides, none of them counts.
 * SRAM input drivers (commit 82db13d). The weakest driver of an SRAM input
-  read a fifth more slew at sign-off than in the flow (r13: an ``inv_1`` into
+  read a quarter more slew at sign-off than in the flow (r13: an ``inv_1`` into
   ``u_prev_ram1`` ``din0[4]``, 0.432 ns in the flow, 0.538 ns at sign-off).
   The ECO now makes buffers and inverters that drive SRAM inputs at least
   size 8 where the pin has 0.20 ns of hold slack to give, so that hold
@@ -35,13 +36,15 @@ Three changes to the flow, each from a cause read in r13's layouts:
   distance on the root's wire but not between its own levels: r13's soft
   tree had a ``clkbuf_8`` driving a level-4 buffer 1.33 mm away (0.84 ns at
   ss). The tree stage now puts a buffer halfway on any net of the tree whose
-  pins span more than 1,000 um. The base has none (its longest spans 870 um),
-  so its tree is unchanged: ``Clock nets halved: 0``.
+  pins span more than 1,000 um. The base has none (its longest in r13's tree
+  spans 870 um, by a query of that database), so its tree is unchanged:
+  ``Clock nets halved: 0``.
 
 And one to ``make signoff`` (commit 3aec5fc): a stop in the soft layout no
 longer stops the base's sign-off.
 
-A fourth change was tried on the layout of 3aec5fc and not taken: a
+A fourth change was tried on the layout of 3aec5fc, built by hand before this
+run, and not taken: a
 ``buf_8`` beside every SRAM input routed over 200 um whose pin had 1 ns of
 setup slack to give (273 buffers). Sign-off's electrical check then failed on
 3 other pins at ss (worst ``load_slew33162/A``, 0.644 ns), and the skew
@@ -86,13 +89,14 @@ global route overflow                  1,354 gcell edges, closed by the router
 =====================================  ==============================
 
 The worst slew at the SRAMs' address pins is 0.422 ns at ss, 0.264 ns at tt
-and 0.181 ns at ff (``u_prev_ram0`` ``addr0[5]``, behind an ``inv_8`` 565 um
-away).
+and 0.181 ns at ff (``u_prev_ram0`` ``addr0[5]``, at the end of 565 um of
+wire from an ``inv_8``).
 
 The project's own checks ran after sign-off. In this run the soft layout's
 own make had built the base's ``1_floorplan.odb`` a second time beside the
-base's stages, so the own checks rebuilt the base's layout from the taps on
-before they read it (fixed in commit f2cd39f). The rebuilt ``12_final.def``
+base's stages, so after scan shift and the reset checks had run on the
+signed-off layout, the floorplan check and the skew report rebuilt the
+base's layout from the taps on and read that (fixed in commit f2cd39f). The rebuilt ``12_final.def``
 came out byte-identical to the signed-off one (sha256 81162cd6...), as it
 also is to the layout of the same commits built by hand before the run. Scan
 shift through all 8 chains and its two planted faults, the unknown-after-reset
@@ -121,10 +125,24 @@ The soft layout stopped at the detailed route's gate:
 Its timing at global route also missed the gate's -0.25 ns: -0.553 ns at ss,
 from ``u_corr.octet_max[3][8]`` to ``u_corr.threshold[11]``, a path of the
 base's peak search (each octet's maximum times ``DEPTH``, then the maximum of
-the octets) that the drop does not change, with 0.85 ns of clock skew
-against it (the launch leaf behind a 0.456 ns delay cell of the tree stage's
-balancing, the capture leaf early; 0.39 ns of it comes back as common path). The same layout was carried on by hand past both
-gates, outside this run: the router closed the overflow with no violation,
-but the ECO's third balancing round spread the leaves from 5.556 to 6.368 ns,
-hold repair then cost 2.8 ns of setup, and the slew repair rounds ended at
--15 ns. The soft revision's last full sign-off is r13's.
+the octets) that the drop does not change. The clock is against it: by
+``report_checks -format full_clock_expanded`` on r15's soft database
+``9_global_route.odb`` (the same as r14's), the launch flop's clock arrives
+at 5.845 ns, behind a delay cell of the tree stage's balancing, and the
+capture flop's at 4.994 ns, of which 0.387 ns comes back as common path:
+
+::
+
+    0.456    5.582 ^ clock_delay_60817136/X (sky130_fd_sc_hd__clkbuf_16)
+    0.001    5.845 ^ u_corr.octet_max[3][8]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+    0.001   17.115 ^ u_corr.threshold[11]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+    0.387   17.142   clock reconvergence pessimism
+           -0.553   slack (VIOLATED)
+
+A soft layout from the working tree that became commits babd606 to
+4c0cb55, built by hand before this run with the same global-route figures to
+the last digit, was carried on past both gates: the router closed the
+overflow with no violation, but the ECO's third balancing round spread the
+leaves from 5.556 to 6.368 ns, its repair step that followed (641 hold
+buffers and 2,651 nets routed again, not timed apart) took setup at ss from
+-0.344 to -2.808 ns, and the slew repair rounds ended at -15 ns. The soft revision's last full sign-off is r13's.

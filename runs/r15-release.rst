@@ -3,7 +3,7 @@ r15: release 1.1
 
 ``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--record`` from a clean checkout of
 commit 0e0c51c, tagged ``v1.1``, into an empty ``build/``, with an empty
-``HOME``; 48 min 41 s. It is r14 again with the fix to ``make signoff`` that
+``HOME``; 48 min 40 s. It is r14 again with the fix to ``make signoff`` that
 builds the base's floorplan before the soft layout's own make starts
 (commit f2cd39f), and with pending rows and review text brought up to date.
 The layout stages ran once each, and the own checks read the layout that
@@ -26,7 +26,7 @@ Base
     PASS  antenna      1 of 1 items passed
     PASS  ir           2 of 2 items passed
     PASS  goals        4 of 4 items passed
-    figures: ... setup_slack_ns=0.599158 hold_slack_ns=0.090804
+    figures: ... setup_slack_ns=0.59916 ...
     SIGNOFF PASS rpr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 =====================================  ==============================
@@ -98,5 +98,15 @@ global route then passed the gate (+0.124 ns after repair), but its overflow
 rose to 2,438 edges, its routed leaves spread from 5.376 to 6.528 ns, and the
 ECO stopped in its second round with 3,904 um2 of delay cells that found no
 room in the rows (DPL-0036). In the base the skew report read 329 ps at ss
-again, with setup +0.654 ns in the flow against +0.523. Neither revision
-gained enough to take it, and the flow is as it was in r15.
+again; the flow's functional setup at ss after the final stage was +0.592 ns
+against r15's +0.523, and its setup with the test pins' paths -0.095 ns
+against +0.124. Neither revision gained enough to take it, and the flow is as
+it was in r15.
+
+A fine step at the end of the ECO's balancing, built on r15's layout: each
+early leaf's driver made one size smaller where the timer kept its sinks at
+or before the target, and put back where its sinks' slew at ss passed
+0.20 ns (375 made smaller, 15 put back). The earliest leaf moved from 4.964
+to 4.931 ns, not later: a smaller driver also loads its parent less, so its
+siblings come earlier. Fast-corner hold fell to +0.023 ns in the flow. The
+run was stopped after the ECO, and the step not taken.
