@@ -208,11 +208,12 @@ Not read back
   +0.523 against +0.599 ns). The models' sessions also put the mean ``clk``
   arrival at ss at 4.876 ns, against sign-off's 5.216 ns in the table
   above. Their constraints have no ``set_driving_cell``, so the clock pin
-  sees an ideal edge there, which is the likely cause of part of it; no
-  session with the driving cell was run to show it. The model's own clock
-  tree path arcs span only about 0.2 ns over their slew range (4.759 to
-  4.975 ns rising, early), so the driving cell may not explain all of the
-  0.34 ns.
+  sees an ideal edge there. The same session on r15's database with the
+  mode's constraints as signed off, driving cell included (run by hand,
+  outside ``make``), put it at 5.083 ns, as the project's skew report does,
+  so the driving cell accounts for 0.21 ns. The last 0.13 ns lies between
+  the flow's timer and extraction and sign-off's, and is not explained. A top
+  that builds its tree to the model's insertion delay should allow for it.
 * The soft revision's views of release 1.0 (run r13) were read back with the
   same targets, the soft bench on its netlist: every part passed (run h2).
   Its model's minimum period for ``clk`` at ss is 15.635 ns, since that
