@@ -236,6 +236,30 @@ the G rows:
        check's band; the aspect is 1.86 and the check allows 1.8 to 2.2.
      - floorplan check in CI
 
+One more floorplan weakness came out of the layouts themselves, after that
+review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - The vote SRAM sits flush on the core's west edge, and nine of its
+       port-0 pins (``csb0``, ``web0`` and ``addr0[7:1]``) are on that edge. Nets to them from the vote
+       logic north of the macro either run down the 10 um between the core
+       and the die edge or go round the macro: 1,424 um for a 442 um box in
+       r13, and 1,431 to 1,630 um, up to 0.644 ns of slew at ss, in the trial
+       with buffers beside the SRAM inputs (``runs/r14-release.rst``).
+     - low
+     - Open. Mirroring the macro to face its port-0 pins east would move
+       every placement; the base passes sign-off as it is (r15).
+     - sign-off's electrical check
+
 The final RTL drop's section of the specification changed the architecture,
 so it was reviewed once by a review that saw only the requirements and the
 specification, before its layout. Its findings, in the H rows, are open
