@@ -107,63 +107,6 @@ foreach pass {1 2} {
 puts "Clock buffers moved back among their sinks: $moved"
 legalize
 
-# Nets of the tree longer than the builder's buffer distance allows. It buffers the wire from the
-# root but not between its own levels: the soft revision of r13 kept a clkbuf_8 driving a level-4
-# buffer 1.33 mm away, 0.84 ns of slew at ss. A buffer goes halfway between such a net's driver
-# and the centre of its sinks, until no net of the tree spans more.
-proc long_clock_nets {} {
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getTermCount] < 2} {
-            continue
-        }
-        set box [$net getTermBBox]
-        if {[to_um [expr {[$box dx] + [$box dy]}]] > $cts::longest_net} {
-            lappend found $net
-        }
-    }
-    return $found
-}
-set spans 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set nets [long_clock_nets]
-    if {![llength $nets]} {
-        break
-    }
-    foreach net $nets {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set loads {}
-        set x 0.0
-        set y 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                set box [[$iterm getInst] getBBox]
-                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-            }
-        }
-        if {![llength $loads]} {
-            continue
-        }
-        set box [[$driver getInst] getBBox]
-        set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        set x [expr {($dx + $x / [llength $loads]) / 2.0}]
-        set y [expr {($dy + $y / [llength $loads]) / 2.0}]
-        set name "clock_span_$spans"
-        puts [format "%s halves %s at %.0f %.0f um" $name [$net getName] [to_um $x] [to_um $y]]
-        insert_buffer -buffer_cell $cts::span_buffer -load_pins $loads -location [list [to_um $x] [to_um $y]] \
-            -buffer_name $name -net_name $name
-        incr spans
-    }
-    legalize
-}
-puts "Clock nets halved: $spans; longer than $cts::longest_net um left: [llength [long_clock_nets]]"
-
 estimate_parasitics -placement
 source [file join $flow_dir balance.tcl]
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {

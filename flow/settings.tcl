@@ -234,11 +234,6 @@ namespace eval cts {
     # Longest way between two cells of the tree: on the 44% outline the builder left a clkbuf_8
     # driving a level-3 buffer 1.3 mm away, 0.90 ns of slew at ss against sign-off's 0.5 ns (r09)
     variable buffer_distance 500
-    # The builder buffers the root's wire by that distance, not the nets between its levels: a net
-    # of the tree whose pins span more than this (um of half perimeter) gets a buffer halfway. The
-    # base's longest in r13 spanned 870 um.
-    variable longest_net 1000
-    variable span_buffer sky130_fd_sc_hd__clkbuf_16
     variable macro_clock_pins {clk*}
 
     # Leaf balancing: delay cells with a first guess of their delay at ss in ns, the spread
