@@ -47,8 +47,8 @@ proc detoured_nets {} {
     return $found
 }
 
-# Rounds of routing the detoured nets again, each with all other wires in place. Returns the count
-# still detoured.
+# Rounds of routing the detoured nets again, together, with all other wires in place. Returns the
+# count still detoured.
 proc reroute_detours {drc} {
     for {set round 1} {$round <= $::detour::rounds} {incr round} {
         set found [detoured_nets]
@@ -78,11 +78,29 @@ proc reroute_detours {drc} {
     return $left
 }
 
+# Signal nets that join two or more pins and have no wire. A detoured net whose wire was taken
+# off and that the router then left unrouted would drop out of the count above.
+proc unrouted_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getTermCount] >= 2 &&
+            [$net getWire] eq "NULL"} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
 # Detours, then antennas, then the detours that the antenna rounds' routing made; returns the
 # count of nets that still break the antenna rule
 proc finish_routes {drc} {
     reroute_detours $drc
     repair_routed_antennas $::route::antenna_rounds $drc
     reroute_detours $drc
-    return [repair_routed_antennas $::route::antenna_rounds $drc]
+    set antennas [repair_routed_antennas $::route::antenna_rounds $drc]
+    set unrouted [unrouted_nets]
+    if {[llength $unrouted]} {
+        fail "[llength $unrouted] nets have no wire, such as [lrange $unrouted 0 4]"
+    }
+    return $antennas
 }

@@ -297,9 +297,10 @@ namespace eval route {
     variable most_overflow 2000
 }
 
-# Nets routed far round their pins' box, routed again after the detailed route and each ECO route:
-# a net is detoured when its routed length passes ratio times its box's half perimeter plus excess
-# microns, on nets of at most most_pins pins. r13's worst net was 35 times its box.
+# Nets routed far round their pins, routed again after the detailed route and each ECO route: a
+# net is detoured when its routed length passes ratio times the longer of its box's half perimeter
+# and its global route, plus excess microns, on nets of at most most_pins pins. r13's worst net
+# was 35 times its box.
 namespace eval detour {
     variable ratio 2.0
     variable excess 100
