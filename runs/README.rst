@@ -29,6 +29,8 @@ r14  2520513          make signoff, base            +0.599     0       +0.091  1
 r14  2520513          the same, soft                -0.553     -8.184  +0.106  2,293      --       --             soft stopped at global route (3)
 r15  0e0c51c (v1.1)   make signoff, base            +0.599     0       +0.091  1,354 (2)  0        0.453 mm2      SIGNOFF PASS, release 1.1; skew at ss
 r15  0e0c51c (v1.1)   the same, soft                -0.553     -8.184  +0.106  2,293      --       --             soft stopped at global route (3)
+r16  d500194 (v1.2)   make signoff, base            +0.599     0       +0.091  1,354 (2)  0        0.453 mm2      SIGNOFF PASS, the layout of r15
+r16  d500194 (v1.2)   the same, soft                -1.745     -7.459  +0.080  1,887 (2)  0        0.513 mm2      SIGNOFF OPEN: slack, electrical, size
 h2   5b6a656 (v1.0)   soft views read back          -1.732(4)  --      +0.089  --         not run  --             r13's soft views, 6 of 6 parts pass
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 

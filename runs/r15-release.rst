@@ -110,3 +110,15 @@ or before the target, and put back where its sinks' slew at ss passed
 to 4.931 ns, not later: a smaller driver also loads its parent less, so its
 siblings come earlier. Fast-corner hold fell to +0.023 ns in the flow. The
 run was stopped after the ECO, and the step not taken.
+
+After this run
+--------------
+
+A read of the soft revision's stages against r13's showed that its
+floorplan, placement and netlist are byte-identical in both, so the halving
+of long clock nets (commit 4c0cb55) was the one change ahead of its gate. Its
+one buffer made its branch later, the leaf balancing after it rose to a
+target 71 ps later and inserted 677 delay cells against 438, and global route
+then missed the gate (2,293 edges over and -0.553 ns, against r13's 1,887 and
++0.059 ns). The halving was taken out (commit a98cbd7), and the soft layout
+then passed the gate with r13's figures to the last digit; run r16 follows.
