@@ -22,11 +22,11 @@ Take ``base`` unless the picture-quality approval asks for the softened
 edges. The design review lists the drop's open findings (H rows), among
 them a seam at the edge between two blocks replaced with the same vector.
 
-Only ``base`` is signed off (release 1.1, run r15, ``SIGNOFF PASS``). The
-``soft`` revision is not: its last complete layout, in release 1.0 (run r13),
-missed setup by 1.508 ns at ss, and on the current flow its layout stops
-before detailed routing. Its views of release 1.0 exist and were read back,
-but a top that takes them gets a block that fails at 82.5 MHz.
+Only ``base`` is signed off (release 1.2, run r16, ``SIGNOFF PASS``). The
+``soft`` revision is not (``SIGNOFF OPEN``): its layout misses setup by
+1.745 ns at ss on the SRAM read captures, so a top that takes its views gets
+a block that fails at 82.5 MHz, and its model says so with a minimum period
+of 16.083 ns for ``clk`` at ss.
 
 Integration in brief
 --------------------
@@ -126,7 +126,7 @@ delay off its clock pin, so the block's registers sit on the ideal edge
 together with the top's. Once the top has its tree, the clock reaches the
 block's pin, the model adds the insertion delay, and the top's tree must be
 built to it. The mean clock arrival at the base's registers, by sign-off in
-run r15, is (ns):
+runs r15 and r16, is (ns):
 
 =========  =======  =======  =======
 clock      ss       tt       ff
@@ -161,8 +161,8 @@ What was read back
 ------------------
 
 ``make handoff-readback`` reads each view as an integrator would. It runs
-outside CI and takes about 80 to 120 s. On the base revision of run r15 (release
-1.1) every part passed:
+outside CI and takes about 80 to 120 s. On the base revision of runs r15 and
+r16 every part passed, with the same result lines in both:
 
 ==========================  ===================================================  ======
 part                        what is read                                         result
@@ -214,11 +214,11 @@ Not read back
   so the driving cell accounts for 0.21 ns. The last 0.13 ns lies between
   the flow's timer and extraction and sign-off's, and is not explained. A top
   that builds its tree to the model's insertion delay should allow for it.
-* The soft revision's views of release 1.0 (run r13) were read back with the
-  same targets, the soft bench on its netlist: every part passed (run h2).
-  Its model's minimum period for ``clk`` at ss is 15.635 ns, since that
-  layout misses setup. The current flow builds no soft views, since the soft
-  layout stops before detailed routing (r14, r15).
+* The soft revision's views of release 1.2 (run r16) were read back with the
+  same targets and the soft bench on its netlist: 5 parts passed, and the
+  read-back top failed at tt in both modes, where the top's own router found
+  no access point for one of the top's clock buffers (not investigated). Its
+  views of release 1.0 passed all six parts (run h2).
 * The top was not given a power grid, so the supply pins were checked only as
   shapes, against the feed points.
 * ``rpr_pg.v`` ran one bench run and was not compared with the GDS by LVS.

@@ -695,10 +695,12 @@ and 1. Each macro's clock pins share a leaf buffer with the capture flops of
 its wrapper, placed among those flops, so that the half-period read and the
 capture see the same clock. The tree builder then builds the tree from the
 pin with a buffer every 500 um on the root's wire. It keeps no such distance
-between its own levels, so the flow puts a buffer halfway on any net of the
-tree whose pins span more than 1,000 um (the base has none; the soft
-revision had one of 1.33 mm). The flow then balances the leaves with delay
-cells twice: on the placement's estimates after the tree, and on the
+between its own levels: the base's longest net of the tree spans 870 um, and
+the soft revision's 1.33 mm, a clkbuf_8 whose load sees 0.84 ns of slew at
+ss (r13). Halving such nets was tried and taken out again, since in the soft
+revision the halved branch raised the balancing target and its global route
+then missed the detailed route's gate (runs r14 to r16). The flow then
+balances the leaves with delay cells twice: on the placement's estimates after the tree, and on the
 extracted wires in the ECO stage. The target is 300 ps of skew across all
 registers and macro clock pins at every corner, so that the port registers
 stay inside sign-off's window around the mean arrival, and the project's
