@@ -699,7 +699,7 @@ between its own levels: the base's longest net of the tree spans 870 um, and
 the soft revision's 1.33 mm, a clkbuf_8 whose load sees 0.84 ns of slew at
 ss (r13). Halving such nets was tried and taken out again, since in the soft
 revision the halved branch raised the balancing target and its global route
-then missed the detailed route's gate (runs r14 to r16). The flow then
+then missed the detailed route's gate (runs r14 and r15). The flow then
 balances the leaves with delay cells twice: on the placement's estimates after the tree, and on the
 extracted wires in the ECO stage. The target is 300 ps of skew across all
 registers and macro clock pins at every corner, so that the port registers
