@@ -184,3 +184,106 @@ proc balance_clock {clock cells tolerance rounds refresh} {
     lassign [leaf_span $leaves] earliest latest
     puts [format "Balance %s: leaves from %.3f to %.3f ns" $clock $earliest $latest]
 }
+
+# Taps of the trunk (flow/trunk.tcl) by name, as {net input}: the builder's roots below them, the
+# taps left standing, the macro leaves, and the small clock gates that hang from the trunk
+proc trunk_taps {} {
+    set taps [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clkbuf_0_clk_tap_* $name] || [string match clk_tap_* $name] ||
+            [string match $::cts::leaf_pattern $name]} {
+            dict set taps [[[$inst findITerm X] getNet] getName] $name/A
+            continue
+        }
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set large 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[string match clk_gate_* [[$iterm getInst] getName]]} {
+                set large 1
+            }
+        }
+        if {!$large} {
+            dict set taps [[$output getNet] getName] $name/CLK
+        }
+    }
+    return $taps
+}
+
+# Taps as leaves for the balancing: {net {input, mean latency of the sinks below}}
+proc tap_leaves {clock} {
+    set block [ord::get_db_block]
+    set inputs [trunk_taps]
+    set tap_of [dict create]
+    dict for {net input} $inputs {
+        dict set tap_of [lindex [split $input /] 0] $net
+    }
+    set below [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[string match *clkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm [get_name [$pin port]]]
+        while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set driver ""
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            if {[dict exists $tap_of [$driver getName]]} {
+                dict lappend below [dict get $tap_of [$driver getName]] [get_full_name $pin]
+                break
+            }
+            set next "NULL"
+            foreach name {A CLK} {
+                if {[set found [$driver findITerm $name]] ne "NULL"} {
+                    set next $found
+                    break
+                }
+            }
+            set iterm $next
+        }
+    }
+    set leaves [dict create]
+    dict for {net pins} $below {
+        set values {}
+        foreach pin $pins {
+            set value [pin_latency $pin]
+            if {$value ne ""} {
+                lappend values $value
+            }
+        }
+        if {[llength $values]} {
+            dict set leaves $net [list [dict get $inputs $net] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
+    }
+    return $leaves
+}
+
+proc balance_taps {clock cells tolerance rounds refresh} {
+    set delay [dict create {*}$cells]
+    set leaves [tap_leaves $clock]
+    lassign [leaf_span $leaves] earliest target
+    for {set round 1} {$round <= $rounds} {incr round} {
+        lassign [leaf_span $leaves] earliest latest
+        puts [format "Taps of %s round %d: %d taps from %.3f to %.3f ns, target %.3f" $clock $round \
+            [dict size $leaves] $earliest $latest $target]
+        lassign [balance_pass $leaves $target $tolerance $delay] inserted resized
+        if {![llength $inserted]} {
+            break
+        }
+        uplevel #0 $refresh
+        set delay [measured_delays $inserted $delay]
+        set leaves [tap_leaves $clock]
+    }
+    lassign [leaf_span $leaves] earliest latest
+    puts [format "Taps of %s: from %.3f to %.3f ns" $clock $earliest $latest]
+}

@@ -39,7 +39,7 @@ foreach macro [$block getInsts] {
             lappend loads [get_pins "$name/[[$iterm getMTerm] getName]"]
         }
     }
-    set leaf "macro_leaf_$count"
+    set leaf [string map [list * $count] $cts::leaf_pattern]
     insert_buffer -buffer_cell $cts::macro_leaf_buffer -load_pins $loads \
         -location [list [to_um [expr {$x / $flops}]] [to_um [expr {$y / $flops}]]] -buffer_name $leaf -net_name $leaf
     puts "$leaf drives the clock pins of $name and $flops flops of $wrapper"
@@ -49,7 +49,15 @@ legalize
 
 set options [list -root_buf $cts::root_buffer -buf_list $cts::buffers -max_skew $cts::max_skew -apply_ndr $cts::ndr \
     -max_sink_slew $cts::max_sink_slew -distance_between_buffers $cts::buffer_distance]
+if {$cts::trunk} {
+    source [file join $flow_dir trunk.tcl]
+    lappend options -clk_nets $tree_nets
+    lset options [expr {[lsearch -exact $options -apply_ndr] + 1}] $cts::tap_ndr
+}
 clock_tree_synthesis {*}$options
+if {$cts::trunk} {
+    drop_single_taps
+}
 
 # The builder legalizes its buffers before they join a region, so the legalizer pushes a buffer
 # whose sinks lie inside one out to the region's edge, up to 280 um away in the correlation
@@ -109,6 +117,13 @@ legalize
 
 estimate_parasitics -placement
 source [file join $flow_dir balance.tcl]
+if {$cts::trunk} {
+    report_trunk_slews
+    balance_taps $cts::trunk_clock $cts::delay_cells $cts::tap_tolerance $cts::tap_rounds {
+        legalize
+        estimate_parasitics -placement
+    }
+}
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     balance_clock $clock $cts::delay_cells $cts::balance_tolerance $cts::balance_rounds {
         legalize

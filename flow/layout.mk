@@ -106,8 +106,8 @@ $(LAYOUT)/5_place.odb: $(LAYOUT)/4_scan.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)
 $(LAYOUT)/6_groute.odb: $(LAYOUT)/5_place.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/groute.tcl $(call settings_of,route)
 	$(call run_stage,groute,6_groute)
 
-$(LAYOUT)/7_cts.odb: $(LAYOUT)/5_place.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/cts.tcl $(FLOW)/balance.tcl \
-    $(call settings_of,cts)
+$(LAYOUT)/7_cts.odb: $(LAYOUT)/5_place.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/cts.tcl $(FLOW)/trunk.tcl \
+    $(FLOW)/balance.tcl $(call settings_of,cts floorplan)
 	$(call run_stage,cts,7_cts)
 
 $(LAYOUT)/8_repair.odb: $(LAYOUT)/7_cts.odb $(LAYOUT_COMMON) $(SDC_FLOW) $(FLOW)/repair.tcl $(call settings_of,repair)

@@ -239,6 +239,32 @@ namespace eval cts {
     # driving a level-3 buffer 1.3 mm away, 0.90 ns of slew at ss against sign-off's 0.5 ns (r09)
     variable buffer_distance 500
     variable macro_clock_pins {clk*}
+    variable leaf_pattern macro_leaf_*
+
+    # Trunk of clk by script (flow/trunk.tcl), 0 to leave the whole tree to the builder. Arm
+    # repeaters stand every arm_step um along each channel, a channel's tap gathers its sinks over
+    # tap_stretch um, and a west-zone tap or a large gate's tap at most tap_sinks registers. A
+    # clock gate of more than direct_gate_fanout registers gets taps of its own.
+    variable trunk 1
+    variable trunk_clock clk
+    variable trunk_buffer sky130_fd_sc_hd__clkbuf_16
+    variable tap_buffer sky130_fd_sc_hd__clkbuf_16
+    variable arm_step 800
+    variable tap_stretch 350
+    variable tap_sinks 128
+    variable leaf_flops 18
+    variable cluster_fanout 4
+    variable cluster_near_fanout 40
+    variable cluster_near_span 150
+    variable feed_step 1000
+    variable direct_gate_fanout 100
+    variable strong_gate sky130_fd_sc_hd__sdlclkp_4
+    variable tap_tolerance 0.05
+    # Below the taps every tree is small: the builder's rule for root nets would give one to
+    # each of them (419 nets in a trial, against 4 for the builder's own tree), and the channels
+    # could not take the wider wires
+    variable tap_ndr none
+    variable tap_rounds 8
 
     # Leaf balancing: delay cells with a first guess of their delay at ss in ns, the spread
     # left at the leaves, and the rounds of insertion
