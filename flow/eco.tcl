@@ -434,6 +434,32 @@ if {!$skew_miss && !$timing_miss} {
 # Leaf balancing on the extracted wires, each round routed and extracted again. The target
 # stays the latest leaf as routed.
 set delay [dict create {*}$cts::delay_cells]
+
+# With the trunk, whole taps come to the latest tap first, so that a few cells take out what
+# routing moved between them, and the leaves then start from there
+if {$cts::trunk && $skew_miss} {
+    set taps [tap_leaves clk]
+    set tap_target [lindex [leaf_span $taps] 1]
+    for {set round 1} {$round <= $eco::tap_rounds} {incr round} {
+        lassign [leaf_span $taps] earliest latest
+        puts [format "ECO taps round %d: %d taps from %.3f to %.3f ns, target %.3f" $round [dict size $taps] \
+            $earliest $latest $tap_target]
+        if {$latest - $earliest <= $eco::tap_spread} {
+            break
+        }
+        set before [cell_states]
+        open_incremental
+        set balance_caution $eco::caution
+        lassign [balance_pass $taps $tap_target $cts::tap_tolerance $delay] inserted resized
+        route_changes $before
+        set delay [measured_delays $inserted $delay]
+        set taps [tap_leaves clk]
+    }
+    set leaves [clock_leaves clk]
+    lassign [leaf_span $leaves] earliest latest
+    puts [format "ECO: clk leaves from %.3f to %.3f ns after the taps" $earliest $latest]
+    report_corners "eco taps"
+}
 set target $latest
 for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
     set before [cell_states]

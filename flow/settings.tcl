@@ -345,6 +345,10 @@ namespace eval eco {
     # On the 44% outline two rounds left the sinks 303 ps apart at ss (r10); a third, on measured
     # delays, takes the last of it
     variable balance_rounds 3
+    # Rounds that bring the trunk's taps together (mean latency of each tap's sinks), and the
+    # spread between taps at which they stop
+    variable tap_rounds 3
+    variable tap_spread 0.10
     # Routed delay cells come out slower than the guess, and on the 44% outline also slower than
     # their measured twins, so every round inserts against the delay scaled by this much. Round 2
     # at 1.0 took the leaves from 5.573-5.883 to 5.706-6.196 ns (r09).
