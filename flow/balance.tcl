@@ -131,7 +131,7 @@ proc balance_pass {leaves target tolerance delay} {
         set buffer [insert_buffer -buffer_cell $best -load_pins [get_pins $input] \
             -location [list [to_um [$box xMin]] [to_um [$box yMin]]] \
             -buffer_name clock_delay_$::balance_count -net_name clock_delay_$::balance_count]
-        lappend inserted [list [instance_name $buffer] $best]
+        lappend inserted [list [instance_name $buffer] $best $name $latency]
         incr ::balance_count
     }
     puts "Balance: [llength $inserted] delay cells, $resized drivers made smaller"
@@ -142,13 +142,20 @@ set balance_count 0
 # overshoots: a leaf made later than the target can only be mended by a larger driver
 set balance_caution 1.0
 
-# What each kind of inserted cell gave, into the table of delays
-proc measured_delays {inserted delay} {
+# What each kind of inserted cell gave, into the table of delays. With cts::measure_effect a
+# cell counts by how much later its leaf came, given as leaves after the refresh: in front of a
+# large buffer the cell also slows the cell that drives it, which its own delay leaves out (with
+# the trunk, a clkbuf_16 behind a tap's delay cell gave a clock gate's tap 0.48 ns for 0.26).
+proc measured_delays {inserted delay {leaves ""}} {
     set measured {}
-    foreach pair $inserted {
-        lassign $pair name cell
+    foreach entry $inserted {
+        lassign $entry name cell leaf before
         # a cell that the ECO took out again has no delay to give
         if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+            continue
+        }
+        if {$::cts::measure_effect && $leaves ne "" && [dict exists $leaves $leaf]} {
+            dict lappend measured $cell [expr {[lindex [dict get $leaves $leaf] 1] - $before}]
             continue
         }
         set input [pin_latency [get_pins $name/A]]
@@ -178,8 +185,8 @@ proc balance_clock {clock cells tolerance rounds refresh} {
             break
         }
         uplevel #0 $refresh
-        set delay [measured_delays $inserted $delay]
         set leaves [clock_leaves $clock]
+        set delay [measured_delays $inserted $delay $leaves]
     }
     lassign [leaf_span $leaves] earliest latest
     puts [format "Balance %s: leaves from %.3f to %.3f ns" $clock $earliest $latest]
@@ -281,9 +288,107 @@ proc balance_taps {clock cells tolerance rounds refresh} {
             break
         }
         uplevel #0 $refresh
-        set delay [measured_delays $inserted $delay]
         set leaves [tap_leaves $clock]
+        set delay [measured_delays $inserted $delay $leaves]
     }
     lassign [leaf_span $leaves] earliest latest
     puts [format "Taps of %s: from %.3f to %.3f ns" $clock $earliest $latest]
+}
+
+# Balancing cells in series in front of a leaf's input, nearest first, each as {instance delay}:
+# delay cells that drive nothing but the next cell of the chain
+proc removable_chain {input} {
+    set block [ord::get_db_block]
+    set chain {}
+    set iterm [[$block findInst [lindex [split $input /] 0]] findITerm [lindex [split $input /] 1]]
+    while {[set net [$iterm getNet]] ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clock_delay_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+            break
+        }
+        set in [pin_latency [get_pins [$driver getName]/A]]
+        set out [pin_latency [get_pins [$driver getName]/X]]
+        if {$in eq "" || $out eq ""} {
+            break
+        }
+        lappend chain [list $driver [expr {$out - $in}]]
+        set iterm [$driver findITerm A]
+    }
+    return $chain
+}
+
+# Late leaves against a target at the given quantile of all leaves: a leaf later than it by more
+# than the tolerance loses the cell of its chain, or has it swapped for a faster one of the table
+# of delays, whichever brings it nearest the target without leaving it more than the tolerance
+# early. A late leaf with no such change raises the target to itself. Returns the target, the
+# leaves changed and the input nets whose loads changed.
+proc trim_late {leaves quantile tolerance delay} {
+    set times [lsort -real [lmap {name leaf} $leaves {lindex $leaf 1}]]
+    set target [lindex $times [expr {min([llength $times] - 1, int(floor($quantile * [llength $times])))}]]
+    set trims {}
+    set high $target
+    dict for {name leaf} $leaves {
+        lassign $leaf input latency
+        set excess [expr {$latency - $target}]
+        if {$excess <= $tolerance} {
+            continue
+        }
+        set best ""
+        foreach link [removable_chain $input] {
+            lassign $link inst measured
+            set master [[$inst getMaster] getName]
+            set options [list [list "" $measured]]
+            if {[dict exists $delay $master]} {
+                dict for {cell time} $delay {
+                    set gain [expr {[dict get $delay $master] - $time}]
+                    if {$gain > 0} {
+                        lappend options [list $cell $gain]
+                    }
+                }
+            }
+            foreach option $options {
+                lassign $option cell gain
+                set left [expr {$excess - $gain}]
+                if {$left >= -$tolerance && ($best eq "" || abs($left) < abs([lindex $best 3]))} {
+                    set best [list $name $inst $cell $left]
+                }
+            }
+        }
+        if {$best eq ""} {
+            set high [expr {max($high, $latency)}]
+        } else {
+            lappend trims $best
+        }
+    }
+    set nets {}
+    set trimmed {}
+    set swapped 0
+    foreach trim $trims {
+        lassign $trim name inst cell left
+        lappend trimmed $name
+        if {$cell ne ""} {
+            replace_cell [$inst getName] $cell
+            incr swapped
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        lappend nets $input
+    }
+    puts [format "Trim: %d late leaves lose a delay cell, %d have one swapped; target %.3f ns (quantile %.3f ns)" \
+        [expr {[llength $trimmed] - $swapped}] $swapped $high $target]
+    list $high $trimmed $nets
 }

@@ -76,6 +76,9 @@ proc cell_states {} {
 
 # An incremental global route opens once ahead of the edits that route_changes then routes
 set incremental_open 0
+set round_undone 0
+# nets whose loads an edit changed without touching a cell on them, for route_changes
+set pending_nets {}
 proc open_incremental {} {
     if {!$::incremental_open} {
         global_route -start_incremental
@@ -101,11 +104,25 @@ proc route_changes {before} {
             lappend locked $inst
         }
     }
-    legalize
+    set touched {}
+    foreach net $::pending_nets {
+        dict set touched [$net getName] $net
+    }
+    set ::pending_nets {}
+    set ::round_undone 0
+    if {[catch {legalize} message]} {
+        # no room for some of the round's cells: the round's delay cells come out again, so that
+        # the layout stands as before it but for resized drivers, and the rounds stop there
+        puts "ECO: legalizing failed ($message); the round's delay cells come out again"
+        foreach net [recall_far_delay_cells $placed_at -1] {
+            dict set touched [$net getName] $net
+        }
+        set ::round_undone 1
+        legalize
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set touched {}
     foreach net [recall_far_delay_cells $placed_at] {
         dict set touched [$net getName] $net
     }
@@ -142,10 +159,13 @@ proc route_changes {before} {
 # from its leaf in the crowded bottom channel, and the cell put in front of it in the next round
 # drove that wire at 1.27 ns of slew at ss. Their leaves stay early. The nets whose loads
 # changed, for routing again.
-proc recall_far_delay_cells {placed_at} {
+proc recall_far_delay_cells {placed_at {reach ""}} {
     set nets {}
-    if {$::eco::delay_cell_reach <= 0} {
-        return $nets
+    if {$reach eq ""} {
+        set reach $::eco::delay_cell_reach
+        if {$reach <= 0} {
+            return $nets
+        }
     }
     set block [ord::get_db_block]
     dict for {name location} $placed_at {
@@ -156,7 +176,7 @@ proc recall_far_delay_cells {placed_at} {
         lassign $location x0 y0
         lassign [$inst getLocation] x1 y1
         set moved [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$moved <= [um $::eco::delay_cell_reach]} {
+        if {$moved <= [um $reach]} {
             continue
         }
         set input [[$inst findITerm A] getNet]
@@ -439,22 +459,27 @@ set delay [dict create {*}$cts::delay_cells]
 # routing moved between them, and the leaves then start from there
 if {$cts::trunk && $skew_miss} {
     set taps [tap_leaves clk]
-    set tap_target [lindex [leaf_span $taps] 1]
     for {set round 1} {$round <= $eco::tap_rounds} {incr round} {
         lassign [leaf_span $taps] earliest latest
-        puts [format "ECO taps round %d: %d taps from %.3f to %.3f ns, target %.3f" $round [dict size $taps] \
-            $earliest $latest $tap_target]
+        puts [format "ECO taps round %d: %d taps from %.3f to %.3f ns" $round [dict size $taps] $earliest $latest]
         if {$latest - $earliest <= $eco::tap_spread} {
             break
         }
         set before [cell_states]
         open_incremental
+        lassign [trim_late $taps $eco::target_quantile $cts::tap_tolerance $delay] tap_target trimmed nets
+        lappend ::pending_nets {*}$nets
         set balance_caution $eco::caution
-        lassign [balance_pass $taps $tap_target $cts::tap_tolerance $delay] inserted resized
+        lassign [balance_pass [dict remove $taps {*}$trimmed] $tap_target $cts::tap_tolerance $delay] inserted resized
         route_changes $before
-        set delay [measured_delays $inserted $delay]
         set taps [tap_leaves clk]
+        set delay [measured_delays $inserted $delay $taps]
+        if {$::round_undone} {
+            break
+        }
     }
+    # in front of a leaf's driver a cell gives other delays than in front of a tap
+    set delay [dict create {*}$cts::delay_cells]
     set leaves [clock_leaves clk]
     lassign [leaf_span $leaves] earliest latest
     puts [format "ECO: clk leaves from %.3f to %.3f ns after the taps" $earliest $latest]
@@ -464,15 +489,20 @@ set target $latest
 for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
     set before [cell_states]
     open_incremental
+    set trimmed {}
+    if {$cts::trunk} {
+        lassign [trim_late $leaves $eco::target_quantile $cts::balance_tolerance $delay] target trimmed nets
+        lappend ::pending_nets {*}$nets
+    }
     set balance_caution $eco::caution
-    lassign [balance_pass $leaves $target $cts::balance_tolerance $delay] inserted resized
+    lassign [balance_pass [dict remove $leaves {*}$trimmed] $target $cts::balance_tolerance $delay] inserted resized
     route_changes $before
-    set delay [measured_delays $inserted $delay]
     set leaves [clock_leaves clk]
+    set delay [measured_delays $inserted $delay $leaves]
     lassign [leaf_span $leaves] earliest latest
     puts [format "ECO round %d: clk leaves from %.3f to %.3f ns" $round $earliest $latest]
     report_corners "eco $round"
-    if {$latest - $earliest <= $eco::leaf_spread} {
+    if {$latest - $earliest <= $eco::leaf_spread || $::round_undone} {
         break
     }
 }

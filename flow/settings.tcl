@@ -265,6 +265,9 @@ namespace eval cts {
     # could not take the wider wires
     variable tap_ndr none
     variable tap_rounds 8
+    # Balancing counts a delay cell by how much later its leaf came, not by its own delay; on
+    # with the trunk (run s4), off for the builder's tree, whose layouts were closed without it
+    variable measure_effect 0
 
     # Leaf balancing: delay cells with a first guess of their delay at ss in ns, the spread
     # left at the leaves, and the rounds of insertion
@@ -343,12 +346,18 @@ namespace eval detour {
 namespace eval eco {
     variable leaf_spread 0.20
     # On the 44% outline two rounds left the sinks 303 ps apart at ss (r10); a third, on measured
-    # delays, takes the last of it
+    # delays, takes the last of it. With the trunk the rounds also swap or take out the cells of
+    # leaves that came out late.
     variable balance_rounds 3
     # Rounds that bring the trunk's taps together (mean latency of each tap's sinks), and the
     # spread between taps at which they stop
-    variable tap_rounds 3
+    variable tap_rounds 0
     variable tap_spread 0.10
+    # With the trunk, taps and leaves are balanced to the latency at this quantile of them; the
+    # later ones lose a delay cell of their chain where one fits. Routing left one tap of the
+    # south channel 0.65 ns after the rest in a trial, and the latest as target would have padded
+    # every other leaf to it.
+    variable target_quantile 0.97
     # Routed delay cells come out slower than the guess, and on the 44% outline also slower than
     # their measured twins, so every round inserts against the delay scaled by this much. Round 2
     # at 1.0 took the leaves from 5.573-5.883 to 5.706-6.196 ns (r09).
@@ -379,7 +388,8 @@ namespace eval eco {
     # cell that hold repair put there, gets a buffer of this cell between them; empty for none
     variable port_buffer ""
     # Balancing's delay cells that legalizing moves further than this, in um, come out again; 0
-    # keeps them (the soft revision sets a reach)
+    # keeps them (the soft revision sets a reach). With the trunk, one in front of a tap in the
+    # south channel went 152 um from it and made the tap 0.92 ns late (run s4).
     variable delay_cell_reach 0.0
 }
 

@@ -173,10 +173,13 @@ proc new_buffer {cell pins location name} {
     return [get_full_name $object]
 }
 
-# A buffer already on the clock net (a macro leaf) drives one buffer beside it for the macro's
-# clock pins and one for each group of at most leaf_flops of its registers. Given to the builder,
-# such a leaf got a tree that ran from the read channel round the macro to its write port, since
-# the column gap beside that pin has no rows for buffers.
+# A buffer already on the clock net (a macro leaf) drives one buffer at each of the macro's clock
+# pins and one for each group of at most leaf_flops of its registers. Given to the builder, such
+# a leaf got a tree that ran from the read channel round the macro to its write port, since the
+# column gap beside that pin has no rows for buffers. The two pins of an SRAM stand at opposite
+# corners (write port low on the west edge, read port at the east end of the north edge); one
+# buffer for both drove about 1 mm of wire and left the macro pins the latest sinks, 0.24 ns
+# after the mean of the registers at ss.
 proc split_leaf {inst name} {
     set pins {}
     set registers {}
@@ -185,15 +188,18 @@ proc split_leaf {inst name} {
             continue
         }
         set load [$iterm getInst]
-        set item [list [$load getName]/[[$iterm getMTerm] getName] {*}[centre $load]]
         if {[[$load getMaster] isBlock]} {
-            lappend pins $item
+            set box [$iterm getBBox]
+            lappend pins [list [$load getName]/[[$iterm getMTerm] getName] \
+                [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
         } else {
-            lappend registers $item
+            lappend registers [list [$load getName]/[[$iterm getMTerm] getName] {*}[centre $load]]
         }
     }
-    if {[llength $pins]} {
-        new_buffer $::cts::tap_buffer [lmap item $pins {lindex $item 0}] [centre $inst] clk_${name}_pins
+    set index 0
+    foreach item $pins {
+        new_buffer $::cts::tap_buffer [list [lindex $item 0]] [lrange $item 1 2] clk_${name}_pin_$index
+        incr index
     }
     set index 0
     foreach group [bisect $registers $::cts::leaf_flops] {
