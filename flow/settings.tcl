@@ -244,8 +244,11 @@ namespace eval cts {
     # Trunk of clk by script (flow/trunk.tcl), 0 to leave the whole tree to the builder. Arm
     # repeaters stand every arm_step um along each channel, a channel's tap gathers its sinks over
     # tap_stretch um, and a west-zone tap or a large gate's tap at most tap_sinks registers. A
-    # clock gate of more than direct_gate_fanout registers gets taps of its own.
-    variable trunk 1
+    # clock gate of more than direct_gate_fanout registers gets taps of its own. Off: in run s4
+    # the routed leaves stayed 0.37 ns apart at ss or more after the ECO, against 0.30 for the
+    # builder's tree, since the delay cells that pad the early taps came out up to 21% slower
+    # routed than placed.
+    variable trunk 0
     variable trunk_clock clk
     variable trunk_buffer sky130_fd_sc_hd__clkbuf_16
     variable tap_buffer sky130_fd_sc_hd__clkbuf_16
