@@ -119,7 +119,7 @@ estimate_parasitics -placement
 source [file join $flow_dir balance.tcl]
 if {$cts::trunk} {
     report_trunk_slews
-    balance_taps $cts::trunk_clock $cts::delay_cells $cts::tap_tolerance $cts::tap_rounds {
+    balance_taps $cts::trunk_clock $cts::tap_delay_cells $cts::tap_tolerance $cts::tap_rounds {
         legalize
         estimate_parasitics -placement
     }

@@ -267,7 +267,11 @@ namespace eval cts {
     # each of them (419 nets in a trial, against 4 for the builder's own tree), and the channels
     # could not take the wider wires
     variable tap_ndr none
-    variable tap_rounds 8
+    # Cells that pad the early taps, with a first guess of their delay at ss in ns. Chains of
+    # clkbuf_4 came out 2.3% slower routed per ns of padding, against 3.9% for the delay cells
+    # (one chain of four spread along the south channel, +21%), and need more rounds (run s4).
+    variable tap_delay_cells {sky130_fd_sc_hd__clkbuf_4 0.31}
+    variable tap_rounds 14
     # Balancing counts a delay cell by how much later its leaf came, not by its own delay; on
     # with the trunk (run s4), off for the builder's tree, whose layouts were closed without it
     variable measure_effect 0

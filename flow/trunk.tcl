@@ -196,9 +196,18 @@ proc split_leaf {inst name} {
             lappend registers [list [$load getName]/[[$iterm getMTerm] getName] {*}[centre $load]]
         }
     }
+    # in the channel nearest the pin, at its x: the column gaps beside the west-edge pins have no
+    # rows, and a buffer put at such a pin was legalized up to 375 um away
     set index 0
     foreach item $pins {
-        new_buffer $::cts::tap_buffer [list [lindex $item 0]] [lrange $item 1 2] clk_${name}_pin_$index
+        lassign $item pin x y
+        set nearest [lindex $::channel_y 0]
+        foreach channel $::channel_y {
+            if {abs($channel - $y) < abs($nearest - $y)} {
+                set nearest $channel
+            }
+        }
+        new_buffer $::cts::tap_buffer [list $pin] [list $x $nearest] clk_${name}_pin_$index
         incr index
     }
     set index 0
