@@ -245,9 +245,9 @@ namespace eval cts {
     # repeaters stand every arm_step um along each channel, a channel's tap gathers its sinks over
     # tap_stretch um, and a west-zone tap or a large gate's tap at most tap_sinks registers. A
     # clock gate of more than direct_gate_fanout registers gets taps of its own. Off: in run s4
-    # the routed leaves stayed 0.37 ns apart at ss or more after the ECO, against 0.30 for the
-    # builder's tree, since the delay cells that pad the early taps came out up to 21% slower
-    # routed than placed.
+    # only the first trial held 300 ps of skew at ss, and it failed sign-off's clock checks; the
+    # later ones read 363 to 923 ps where the skew report ran, against 329 ps for the builder's
+    # tree, since routing moved the taps 0.5 to 0.65 ns apart and the ECO could not mend it.
     variable trunk 0
     variable trunk_clock clk
     variable trunk_buffer sky130_fd_sc_hd__clkbuf_16
