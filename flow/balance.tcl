@@ -295,6 +295,21 @@ proc balance_taps {clock cells tolerance rounds refresh} {
     puts [format "Taps of %s: from %.3f to %.3f ns" $clock $earliest $latest]
 }
 
+# A buffer or delay cell taken out, its loads back on its input net, which is returned
+proc take_out_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return $input
+}
+
 # Balancing cells in series in front of a leaf's input, nearest first, each as {instance delay}:
 # delay cells that drive nothing but the next cell of the chain
 proc removable_chain {input} {
@@ -376,17 +391,7 @@ proc trim_late {leaves quantile tolerance delay} {
             incr swapped
             continue
         }
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] ne $inst} {
-                $iterm disconnect
-                $iterm connect $input
-            }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        lappend nets $input
+        lappend nets [take_out_cell $inst]
     }
     puts [format "Trim: %d late leaves lose a delay cell, %d have one swapped; target %.3f ns (quantile %.3f ns)" \
         [expr {[llength $trimmed] - $swapped}] $swapped $high $target]

@@ -179,17 +179,7 @@ proc recall_far_delay_cells {placed_at {reach ""}} {
         if {$moved <= [um $reach]} {
             continue
         }
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] ne $inst} {
-                $iterm disconnect
-                $iterm connect $input
-            }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        lappend nets $input
+        lappend nets [take_out_cell $inst]
         puts [format "Delay cell %s taken out: legalized %.0f um from its place" $name [to_um $moved]]
     }
     return $nets
