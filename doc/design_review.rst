@@ -225,9 +225,10 @@ the G rows:
      - ``clk`` enters at the middle of the south edge, 1.9 to 2.7 mm from the
        west zone, which adds insertion delay and OCV.
      - low
-     - Open: the designed trunk from the pin is not built; insertion delay is
-       reported by the skew report.
-     - ``make skew``
+     - Open: the trunk with hubs at the channel crossings was built and tried
+       (run s4); it lowered the mean insertion delay at ss from 5.08 to
+       4.43 ns but left the sinks over 300 ps apart after the ECO, and is off.
+     - ``make skew``, run s4
    * - G9
      - Utilization read 44%, 38% or 84% depending on the measure, and the
        aspect 1.84 against about 2:1.

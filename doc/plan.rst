@@ -754,8 +754,26 @@ The plan's own trunk, from the pin north to the channel crossings with arms
 along the channels, was built by script and tried (run r10). Placed, it
 halved the raw spread of the leaves, but routed it spread them over 1.1 ns,
 because every arm had its own chain from the pin and all of them ran through
-the same gap and read channel. A trunk with shared hubs at the channel
-crossings is the way to lower the insertion delay, and it is not built.
+the same gap and read channel.
+
+The trunk with shared hubs was then built (``flow/trunk.tcl``, run s4): a
+root at the pin, a hub at each channel crossing of the pin's column gap, arm
+repeaters every 800 um along each channel, a tap for each 350 um of channel,
+the west zone in taps of at most 128 registers under a small tree fed along
+the south channel, the two large clock gates moved to their registers with
+taps of their own, and a buffer at each SRAM clock pin. The tree builder
+works below the taps only. It lowers the mean insertion delay at ss from
+5.08 to 4.43 ns (``make skew``), but the raw trunk reaches its taps between
+1.5 and 3.4 ns, so the early taps are padded by up to 2.2 ns, and routing
+then moves the taps 0.5 to 0.65 ns apart: the west zone's feed and small
+tree came out about 0.12 ns earlier than placed, the read channel's taps
+0.12 ns later, and the padding chains up to 21% slower. Balancing on the
+routes (at global route, in the ECO's rounds, with routed offsets from an
+earlier run; trials t1 to t13) did not bring the sinks within 300 ps after
+the ECO, so ``cts::trunk`` is 0 and both revisions keep the builder's tree. The
+next attempt would balance the trunk by its construction: arms fed from a
+centre hub at equal depth, a flatter tree for the west zone and the
+correlation gate, and the ECO's repair kept off the clock after balancing.
 
 Power grid
 ----------
