@@ -765,9 +765,9 @@ taps of their own, and a buffer at each SRAM clock pin. The tree builder
 works below the taps only. It lowers the mean insertion delay at ss from
 5.08 to 4.43 ns (``make skew``), but the raw trunk reaches its taps between
 1.5 and 3.4 ns, so the early taps are padded by up to 2.2 ns, and routing
-then moves the taps 0.5 to 0.65 ns apart: the west zone's feed and small
-tree came out about 0.12 ns earlier than placed, the read channel's taps
-0.12 ns later, and the padding chains up to 21% slower. Balancing on the
+then moves the taps 0.5 to 0.65 ns apart: the west zone's taps came out
+about 0.12 ns earlier than placed, the read channel's 0.12 ns later, and the
+padding chains up to 21% slower. Balancing on the
 routes (at global route, in the ECO's rounds, with routed offsets from an
 earlier run; trials t1 to t13) did not bring the sinks within 300 ps after
 the ECO, so ``cts::trunk`` is 0 and both revisions keep the builder's tree. The

@@ -98,7 +98,7 @@ What was read
 In t1's base, the taps moved by routing against their placement estimates
 by region: the 112 taps of the west zone came out 0.122 ns earlier on the
 mean (standard deviation 0.055 ns), the 13 of the read channel 0.125 ns
-later, the others within 0.05 ns. In t3, t10 and t4, each tap's move was split
+later, the others within 0.05 ns. In t3 and t10, each tap's move was split
 into the part up to its chain of padding cells (the trunk), the chain, and
 the builder's tree below the tap:
 
@@ -116,23 +116,24 @@ t10, ``clkbuf_4``           0.079 ns,       0.018 ns,       0.050 ns,
 The chains pad the early taps by up to 2.2 ns, and grew by 3.9% of their
 padding routed with delay cells, 2.3% with ``clkbuf_4``. The worst chain
 (t3, four delay cells spread 35 to 101 um along the crowded south channel)
-grew 21%. The trunk's own nets to the read channel and the south channel
-came out within 0.025 ns; its spread comes from the west zone's feed and
-small tree. The raw trunk reached its taps between 1.5 and 3.4 ns: the path
+grew 21%. Along the two chains traced in t3, the root, hub, branch and first
+arm nets came out within 0.025 ns, and the read channel's last arm net
+(1.16 mm, six taps) 0.08 ns later; the west zone's taps, all behind its feed
+and small tree, came out earlier as a group. The raw trunk reached its taps between 1.5 and 3.4 ns: the path
 to the correlation gate's taps passes six buffers and the gate before the
 tap, each stage 0.3 to 0.6 ns at ss, so the channel taps need up to 2.2 ns
 of padding.
 
 From t1 on, the ECO's rounds could not take out the routed spread of 0.5 to
-0.65 ns.
-Each round routes the changed nets again, the incremental global route also
-moves nets round the congestion, and the detailed route's repair touches
-neighbouring clock nets, so that in every trial some leaves came out later
-than the target. After balancing, the ECO's own repair put buffers on a
-macro leaf's net (t10: 1.3 mm of wire from the leaf among its flops to the
-pin buffers), which made those sinks 0.4 ns late. Each per-tap routed
-offset from one run (t11) did not hold in the next, since the padding that
-it changed moved the routes.
+0.65 ns. Each round routes the changed nets again, and the incremental
+global route also reroutes nets round the congestion, as its log says; in
+t8 a round that routed 126 nets again made the latest leaf 0.16 ns later.
+Which clock nets moved in such a round was not traced. After balancing,
+the ECO's own repair put two buffers on a macro leaf's net in t10 (1.35 mm
+of wire from the leaf among its flops to the SRAM pin buffers, one of them
+legalized 375 um from its pin), which made that SRAM clock pin 0.89 ns
+later. The per-tap routed offsets of t4, counted in at placement in t11,
+did not hold: the routed taps spread 0.60 ns, against 0.56 ns in t4.
 
 Against the builder's tree
 --------------------------
@@ -151,8 +152,10 @@ setup at ss                            +0.599 ns, sign-off     +0.262 ns, the fl
 global route overflow                  1,354 edges             1,550 edges
 =====================================  ======================  ======================
 
-(1) the registers and SRAM clock pin behind a macro leaf whose net the ECO's
-    repair buffered after balancing.
+(1) the registers and SRAM clock pin of stripe SRAM 2's macro leaf, which
+    the ECO's balancing had left by 4.586 ns; what made them later after it
+    was not traced (in t10 the same happened at another macro leaf, whose
+    net the ECO's repair had buffered).
 
 The trunk lowers the mean insertion delay by about 0.65 ns at ss. Only t0
 held 300 ps of skew, and it failed sign-off's clock slew and electrical
