@@ -769,7 +769,7 @@ then moves the taps 0.5 to 0.65 ns apart: the west zone's taps came out
 about 0.12 ns earlier than placed, the read channel's 0.12 ns later, and the
 padding chains up to 21% slower. Balancing on the
 routes (at global route, in the ECO's rounds, with routed offsets from an
-earlier run; trials t1 to t13) did not bring the sinks within 300 ps after
+earlier run; trials t1 to t14) did not bring the sinks within 300 ps after
 the ECO, so ``cts::trunk`` is 0 and both revisions keep the builder's tree. The
 next attempt would balance the trunk by its construction: arms fed from a
 centre hub at equal depth, a flatter tree for the west zone and the

@@ -35,7 +35,7 @@ h2   5b6a656 (v1.0)   soft views read back          -1.732(4)  --      +0.089  -
 s3   29644c1-0f91eec  soft GDS, sign-off in part    +1.173     0       +0.087  813 (2)    0        0.480 mm2      soft trials t1 to t6: read pin buffers, ECO
 r17  62e1402 (v1.3)   make signoff, base            +0.599     0       +0.091  1,354 (2)  0        0.453 mm2      SIGNOFF PASS, the layout of r14 to r16
 r17  62e1402 (v1.3)   the same, soft                +1.173     0       +0.087  813 (2)    0        0.480 mm2      SIGNOFF PASS, the layout of s3 t6
-s4   f434ce5-c2d11f8  base GDS, clock trunk t0-t13  +0.262(5)  0       +0.101  1,550 (2)  not run  --             trunk by script: skew 299 to 923 ps, off
+s4   f434ce5-c2d11f8  base GDS, clock trunk t0-t14  +0.262(5)  0       +0.101  1,550 (2)  not run  --             trunk by script: skew 299 to 923 ps, off
 r18  5ffa4b2          make signoff, base            +0.599     0       +0.091  1,354 (2)  0        0.453 mm2      SIGNOFF PASS, r17's layout to the byte
 r18  5ffa4b2          the same, soft                +1.173     0       +0.087  813 (2)    0        0.480 mm2      SIGNOFF PASS, r17's layout to the byte
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================

@@ -44,8 +44,8 @@ the trunk trials used and that differ from the committed ones: ``cts::trunk``
 1, ``cts::measure_effect`` 1 (from t2), ``eco::delay_cell_reach`` 50 um (from
 t2) and ``eco::balance_rounds`` 5 (from t8). Up to t9 the taps were padded
 with the leaves' delay cells in 8 rounds, and up to t5 the ECO ran 3 tap
-rounds. The committed scripts are t12's; t13's change, t6's and t9's
-balancing at global route and t11's offsets were taken out again.
+rounds. The committed scripts are t12's; t13's and t14's changes, t6's and
+t9's balancing at global route and t11's offsets were taken out again.
 
 ===  =============================================  ===============  ===============  ==========================================
 #    change                                         leaves routed    after the ECO    outcome
@@ -85,6 +85,9 @@ t12  t10 with the SRAM pin buffers in the nearest   3.988 - 4.579    4.268 - 4.5
 t13  t12 with each SRAM pin buffer hung from its    4.210 - 4.760    4.414 - 4.778    the third leaf round found no room and was
      arm as a sink of its own                                                         taken back; ``make skew`` on the final
                                                                                       layout: 923 / 494 / 337 ps
+t14  t12 with the early taps padded first at the    4.052 - 4.575    4.355 - 4.859    round 2 reached 4.280 - 4.603, then the
+     highest trunk node above them (36 cells                                          rounds widened it again; ``make skew`` on
+     raised the earliest tap from 2.07 to 3.18 ns)                                    the final layout: 578 / 376 / 240 ps
 ===  =============================================  ===============  ===============  ==========================================
 
 The soft revision with the trunk (t4's code, a layout of its own from the
@@ -171,6 +174,7 @@ What would come next
   correlation gate's taps flatter, so that no tap needs more than a few
   tenths of a nanosecond.
 * Keep the ECO's repair off the clock nets after balancing, or balance once
-  more after it.
+  more after it, and take back a balancing round that widens the spread
+  (t14's second round was its best).
 * Give the macro leaves, whose nets reach both SRAM clock pins, their own
   taps on the arms.
