@@ -16,6 +16,21 @@ proc pin_latency {pin} {
     return ""
 }
 
+# Mean latency of the pins that the clock reaches, or "" where it reaches none
+proc mean_latency {pins} {
+    set values {}
+    foreach pin $pins {
+        set value [pin_latency $pin]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        return ""
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
 # Leaf nets of one clock: {net {driver input pin, mean sink latency}}
 proc clock_leaves {clock} {
     set block [ord::get_db_block]
@@ -50,15 +65,9 @@ proc clock_leaves {clock} {
         if {$input eq ""} {
             continue
         }
-        set values {}
-        foreach pin $pins {
-            set value [pin_latency $pin]
-            if {$value ne ""} {
-                lappend values $value
-            }
-        }
-        if {[llength $values]} {
-            dict set leaves $name [list $input [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        set latency [mean_latency $pins]
+        if {$latency ne ""} {
+            dict set leaves $name [list $input $latency]
         }
     }
     return $leaves
@@ -172,24 +181,25 @@ proc measured_delays {inserted delay {leaves ""}} {
 
 # Rounds of passes, each followed by the command that brings the wires up to date. The target
 # stays the latest leaf of the tree as it came: a leaf made later than that would move it for all.
-proc balance_clock {clock cells tolerance rounds refresh} {
+# The leaves are the clock's leaf nets, or with leaves_of tap_leaves the trunk's taps.
+proc balance_clock {clock cells tolerance rounds refresh {leaves_of clock_leaves}} {
     set delay [dict create {*}$cells]
-    set leaves [clock_leaves $clock]
+    set leaves [$leaves_of $clock]
     lassign [leaf_span $leaves] earliest target
     for {set round 1} {$round <= $rounds} {incr round} {
         lassign [leaf_span $leaves] earliest latest
-        puts [format "Balance %s round %d: %d leaves from %.3f to %.3f ns, target %.3f" $clock $round \
-            [dict size $leaves] $earliest $latest $target]
+        puts [format "Balance %s round %d: %d %s from %.3f to %.3f ns, target %.3f" $clock $round \
+            [dict size $leaves] $leaves_of $earliest $latest $target]
         lassign [balance_pass $leaves $target $tolerance $delay] inserted resized
         if {![llength $inserted] && !$resized} {
             break
         }
         uplevel #0 $refresh
-        set leaves [clock_leaves $clock]
+        set leaves [$leaves_of $clock]
         set delay [measured_delays $inserted $delay $leaves]
     }
     lassign [leaf_span $leaves] earliest latest
-    puts [format "Balance %s: leaves from %.3f to %.3f ns" $clock $earliest $latest]
+    puts [format "Balance %s: %s from %.3f to %.3f ns" $clock $leaves_of $earliest $latest]
 }
 
 # Taps of the trunk (flow/trunk.tcl) by name, as {net input}: the builder's roots below them, the
@@ -261,38 +271,12 @@ proc tap_leaves {clock} {
     }
     set leaves [dict create]
     dict for {net pins} $below {
-        set values {}
-        foreach pin $pins {
-            set value [pin_latency $pin]
-            if {$value ne ""} {
-                lappend values $value
-            }
-        }
-        if {[llength $values]} {
-            dict set leaves $net [list [dict get $inputs $net] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        set latency [mean_latency $pins]
+        if {$latency ne ""} {
+            dict set leaves $net [list [dict get $inputs $net] $latency]
         }
     }
     return $leaves
-}
-
-proc balance_taps {clock cells tolerance rounds refresh} {
-    set delay [dict create {*}$cells]
-    set leaves [tap_leaves $clock]
-    lassign [leaf_span $leaves] earliest target
-    for {set round 1} {$round <= $rounds} {incr round} {
-        lassign [leaf_span $leaves] earliest latest
-        puts [format "Taps of %s round %d: %d taps from %.3f to %.3f ns, target %.3f" $clock $round \
-            [dict size $leaves] $earliest $latest $target]
-        lassign [balance_pass $leaves $target $tolerance $delay] inserted resized
-        if {![llength $inserted]} {
-            break
-        }
-        uplevel #0 $refresh
-        set leaves [tap_leaves $clock]
-        set delay [measured_delays $inserted $delay $leaves]
-    }
-    lassign [leaf_span $leaves] earliest latest
-    puts [format "Taps of %s: from %.3f to %.3f ns" $clock $earliest $latest]
 }
 
 # A buffer or delay cell taken out, its loads back on its input net, which is returned

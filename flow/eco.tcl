@@ -442,39 +442,10 @@ if {!$skew_miss && !$timing_miss} {
 }
 
 # Leaf balancing on the extracted wires, each round routed and extracted again. The target
-# stays the latest leaf as routed.
+# stays the latest leaf as routed; with the trunk, each round first trims the leaves later than
+# a quantile of them and takes that or the latest leaf that it could not trim as its target.
 set delay [dict create {*}$cts::delay_cells]
 
-# With the trunk, whole taps come to the latest tap first, so that a few cells take out what
-# routing moved between them, and the leaves then start from there
-if {$cts::trunk && $skew_miss} {
-    set taps [tap_leaves clk]
-    for {set round 1} {$round <= $eco::tap_rounds} {incr round} {
-        lassign [leaf_span $taps] earliest latest
-        puts [format "ECO taps round %d: %d taps from %.3f to %.3f ns" $round [dict size $taps] $earliest $latest]
-        if {$latest - $earliest <= $eco::tap_spread} {
-            break
-        }
-        set before [cell_states]
-        open_incremental
-        lassign [trim_late $taps $eco::target_quantile $cts::tap_tolerance $delay] tap_target trimmed nets
-        lappend ::pending_nets {*}$nets
-        set balance_caution $eco::caution
-        lassign [balance_pass [dict remove $taps {*}$trimmed] $tap_target $cts::tap_tolerance $delay] inserted resized
-        route_changes $before
-        set taps [tap_leaves clk]
-        set delay [measured_delays $inserted $delay $taps]
-        if {$::round_undone} {
-            break
-        }
-    }
-    # in front of a leaf's driver a cell gives other delays than in front of a tap
-    set delay [dict create {*}$cts::delay_cells]
-    set leaves [clock_leaves clk]
-    lassign [leaf_span $leaves] earliest latest
-    puts [format "ECO: clk leaves from %.3f to %.3f ns after the taps" $earliest $latest]
-    report_corners "eco taps"
-}
 set target $latest
 for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
     set before [cell_states]

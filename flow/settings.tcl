@@ -356,11 +356,7 @@ namespace eval eco {
     # delays, takes the last of it. With the trunk the rounds also swap or take out the cells of
     # leaves that came out late.
     variable balance_rounds 3
-    # Rounds that bring the trunk's taps together (mean latency of each tap's sinks), and the
-    # spread between taps at which they stop
-    variable tap_rounds 0
-    variable tap_spread 0.10
-    # With the trunk, taps and leaves are balanced to the latency at this quantile of them; the
+    # With the trunk, the leaves are balanced to the latency at this quantile of them; the
     # later ones lose a delay cell of their chain where one fits. Routing left one tap of the
     # south channel 0.65 ns after the rest in a trial, and the latest as target would have padded
     # every other leaf to it.
