@@ -11,9 +11,10 @@ taken back instead of stopping the layout, which neither revision met.
 Both final DEFs are byte-identical to r17's (base sha256 81162cd6..., soft
 3a262932...), and so to r14's for the base and to s3 t6's for the soft
 revision. The later flow commits change only the trunk's path (c2d11f8),
-a comment (27c91c9) and how the ECO takes a delay cell out (1c43c67):
-``make -j2 layout-final soft-layout THREADS=4`` in the working checkout,
-after c2d11f8 and again after 1c43c67, gave the same two DEFs.
+a comment (27c91c9), how the ECO takes a delay cell out (1c43c67) and how
+the balancing loops are shared (28a091a): ``make -j2 layout-final
+soft-layout THREADS=4`` in the working checkout, after c2d11f8, after
+1c43c67 and after 28a091a, gave the same two DEFs each time.
 
 The checkout lay outside the workspace, where sign-off finds no locked
 limits, so its ``lock`` check did not apply to either revision (r17 passed

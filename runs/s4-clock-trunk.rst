@@ -22,7 +22,9 @@ buffer at each SRAM clock pin, balancing that measures each cell by its
 effect, trimming of late leaves, a failed legalizing round taken back) and
 c2d11f8 (pin buffers in the nearest channel, taps padded with ``clkbuf_4``).
 5ffa4b2 turns the trunk off, and run r18 signs off both revisions with the
-builder's tree, as r17 did.
+builder's tree, as r17 did. 28a091a takes the ECO's tap rounds out again,
+which t6 to t14 ran at 0, and merges the taps' balancing loop into the
+leaves'; t12's settings on it ran through the ECO in a trial folder.
 
 Trials
 ------
