@@ -181,7 +181,7 @@ proc measured_delays {inserted delay {leaves ""}} {
 
 # Rounds of passes, each followed by the command that brings the wires up to date. The target
 # stays the latest leaf of the tree as it came: a leaf made later than that would move it for all.
-# The leaves are the clock's leaf nets, or with leaves_of tap_leaves the trunk's taps.
+# The leaves are the clock's leaf nets (leaves_of, clock_leaves unless given).
 proc balance_clock {clock cells tolerance rounds refresh {leaves_of clock_leaves}} {
     set delay [dict create {*}$cells]
     set leaves [$leaves_of $clock]
@@ -200,83 +200,6 @@ proc balance_clock {clock cells tolerance rounds refresh {leaves_of clock_leaves
     }
     lassign [leaf_span $leaves] earliest latest
     puts [format "Balance %s: %s from %.3f to %.3f ns" $clock $leaves_of $earliest $latest]
-}
-
-# Taps of the trunk (flow/trunk.tcl) by name, as {net input}: the builder's roots below them, the
-# taps left standing, the macro leaves, and the small clock gates that hang from the trunk
-proc trunk_taps {} {
-    set taps [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[string match clkbuf_0_clk_tap_* $name] || [string match clk_tap_* $name] ||
-            [string match $::cts::leaf_pattern $name]} {
-            dict set taps [[[$inst findITerm X] getNet] getName] $name/A
-            continue
-        }
-        set output [$inst findITerm GCLK]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set large 0
-        foreach iterm [[$output getNet] getITerms] {
-            if {[string match clk_gate_* [[$iterm getInst] getName]]} {
-                set large 1
-            }
-        }
-        if {!$large} {
-            dict set taps [[$output getNet] getName] $name/CLK
-        }
-    }
-    return $taps
-}
-
-# Taps as leaves for the balancing: {net {input, mean latency of the sinks below}}
-proc tap_leaves {clock} {
-    set block [ord::get_db_block]
-    set inputs [trunk_taps]
-    set tap_of [dict create]
-    dict for {net input} $inputs {
-        dict set tap_of [lindex [split $input /] 0] $net
-    }
-    set below [dict create]
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        set inst [$block findInst [get_full_name [$pin instance]]]
-        if {[string match *clkp* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set iterm [$inst findITerm [get_name [$pin port]]]
-        while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            set driver ""
-            foreach candidate [[$iterm getNet] getITerms] {
-                if {[$candidate isOutputSignal]} {
-                    set driver [$candidate getInst]
-                }
-            }
-            if {$driver eq ""} {
-                break
-            }
-            if {[dict exists $tap_of [$driver getName]]} {
-                dict lappend below [dict get $tap_of [$driver getName]] [get_full_name $pin]
-                break
-            }
-            set next "NULL"
-            foreach name {A CLK} {
-                if {[set found [$driver findITerm $name]] ne "NULL"} {
-                    set next $found
-                    break
-                }
-            }
-            set iterm $next
-        }
-    }
-    set leaves [dict create]
-    dict for {net pins} $below {
-        set latency [mean_latency $pins]
-        if {$latency ne ""} {
-            dict set leaves $net [list [dict get $inputs $net] $latency]
-        }
-    }
-    return $leaves
 }
 
 # A buffer or delay cell taken out, its loads back on its input net, which is returned
@@ -380,4 +303,208 @@ proc trim_late {leaves quantile tolerance delay} {
     puts [format "Trim: %d late leaves lose a delay cell, %d have one swapped; target %.3f ns (quantile %.3f ns)" \
         [expr {[llength $trimmed] - $swapped}] $swapped $high $target]
     list $high $trimmed $nets
+}
+
+# Balancing of a clock's tree from its root down, for the trunk. Every buffer and clock gate on
+# the clock's nets is a node, and a node's latency is the latest mean sink latency of the leaf
+# nets below it. Going down from the root, each node gets, in front of its input, padding cells
+# for what its subtree lacks against the target once the padding above it is counted, so that a
+# whole subtree moves by one chain high in the tree and what is left passes down to its nodes.
+# Padding from the leaves up took the taps' 2.2 ns of spread in up to 440 cells (run s4), and
+# each cell that routing moved added its own error.
+
+# The tree of a clock as {nodes roots}: nodes maps each node's instance name to {input output
+# children sinks}, with the clock pins of registers and macros directly on its output net as
+# sinks, by the timer's names
+proc tree_nodes {clock} {
+    set block [ord::get_db_block]
+    set sink_pins [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[string match *clkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        # the database's name of the pin, to the timer's, which escapes the brackets
+        dict set sink_pins [$inst getName]/[get_name [$pin port]] [get_full_name $pin]
+    }
+    set nodes [dict create]
+    set roots {}
+    set queue [list [list [[$block findBTerm $clock] getNet] ""]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net parent
+        set children {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            set output "NULL"
+            foreach name {X GCLK} {
+                if {[set found [$inst findITerm $name]] ne "NULL" && [$found getNet] ne "NULL"} {
+                    set output $found
+                    break
+                }
+            }
+            if {$output ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                lappend children [$inst getName]
+                dict set nodes [$inst getName] [list $pin [[$output getNet] getName] {} {}]
+                lappend queue [list [$output getNet] [$inst getName]]
+            } elseif {[dict exists $sink_pins $pin]} {
+                lappend sinks [dict get $sink_pins $pin]
+            }
+        }
+        if {$parent eq ""} {
+            set roots $children
+        } else {
+            dict set nodes $parent [lreplace [dict get $nodes $parent] 2 3 $children $sinks]
+        }
+    }
+    list $nodes $roots
+}
+
+# Latest leaf latency below each node, as a dict, from the nodes' own sinks up
+proc node_latencies {nodes} {
+    set latency [dict create]
+    # the nodes stand in the dict from the root down, so backwards each comes after its children
+    foreach name [lreverse [dict keys $nodes]] {
+        lassign [dict get $nodes $name] input output children sinks
+        set values {}
+        if {[llength $sinks]} {
+            set mean [mean_latency $sinks]
+            if {$mean ne ""} {
+                lappend values $mean
+            }
+        }
+        foreach child $children {
+            if {[dict exists $latency $child]} {
+                lappend values [dict get $latency $child]
+            }
+        }
+        if {[llength $values]} {
+            dict set latency $name [tcl::mathfunc::max {*}$values]
+        }
+    }
+    return $latency
+}
+
+# One pass from the roots down against the target. Returns the padding cells made as
+# {name cell node}, the count of cells taken out of late nodes' chains, and the nets whose loads
+# changed.
+proc balance_tree_pass {nodes roots latency target tolerance delay} {
+    set block [ord::get_db_block]
+    set inserted {}
+    set trimmed 0
+    set nets {}
+    set least [tcl::mathfunc::min {*}[dict values $delay]]
+    set queue [lmap root $roots {list $root 0.0}]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item name above
+        if {![dict exists $latency $name]} {
+            continue
+        }
+        lassign [dict get $nodes $name] input output children sinks
+        set deficit [expr {$target - [dict get $latency $name] - $above}]
+        set planned 0.0
+        if {$deficit > $tolerance && $deficit >= $least * $::balance_caution} {
+            # a chain of the largest cells that fit, the last one nearest the node's input
+            set pin $input
+            set inst [$block findInst [lindex [split $input /] 0]]
+            set box [$inst getBBox]
+            set left $deficit
+            while {1} {
+                set best ""
+                dict for {cell time} $delay {
+                    set time [expr {$time * $::balance_caution}]
+                    if {$time <= $left && ($best eq "" || $time > [dict get $delay $best] * $::balance_caution)} {
+                        set best $cell
+                    }
+                }
+                if {$best eq "" || $left <= $tolerance} {
+                    break
+                }
+                set buffer [insert_buffer -buffer_cell $best -load_pins [get_pins $pin] \
+                    -location [list [to_um [$box xMin]] [to_um [$box yMin]]] \
+                    -buffer_name clock_delay_$::balance_count -net_name clock_delay_$::balance_count]
+                set buffer [instance_name $buffer]
+                incr ::balance_count
+                lappend inserted [list $buffer $best $name]
+                set pin $buffer/A
+                set planned [expr {$planned + [dict get $delay $best]}]
+                set left [expr {$left - [dict get $delay $best] * $::balance_caution}]
+            }
+        } elseif {$deficit < -$tolerance} {
+            # a node later than the target loses the padding cell in front of it that fits
+            foreach link [removable_chain $input] {
+                lassign $link inst measured
+                if {$measured <= -$deficit + $tolerance} {
+                    lappend nets [take_out_cell $inst]
+                    set planned [expr {-$measured}]
+                    incr trimmed
+                    break
+                }
+            }
+        }
+        foreach child $children {
+            lappend queue [list $child [expr {$above + $planned}]]
+        }
+    }
+    puts "Balance tree: [llength $inserted] padding cells, $trimmed taken out"
+    list $inserted $trimmed $nets
+}
+
+# Mean sink latency of each node that drives sinks itself
+proc tree_leaf_means {nodes} {
+    set values {}
+    dict for {name node} $nodes {
+        set sinks [lindex $node 3]
+        if {[llength $sinks] && [set mean [mean_latency $sinks]] ne ""} {
+            lappend values $mean
+        }
+    }
+    return $values
+}
+
+# Spread of the leaf means below the roots, as {earliest latest}
+proc tree_span {nodes} {
+    set values [tree_leaf_means $nodes]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# Leaf mean at a quantile of all leaves below the roots
+proc tree_quantile {nodes quantile} {
+    set values [lsort -real [tree_leaf_means $nodes]]
+    lindex $values [expr {min([llength $values] - 1, int(floor($quantile * [llength $values])))}]
+}
+
+# Latest leaf below the roots
+proc tree_target {roots latency} {
+    tcl::mathfunc::max {*}[lmap root $roots {expr {[dict exists $latency $root] ? [dict get $latency $root] : 0}}]
+}
+
+# Rounds of top-down passes, each followed by the refresh command; the target is the latest leaf
+# as the tree first came
+proc balance_tree {clock cells tolerance rounds refresh} {
+    set delay [dict create {*}$cells]
+    lassign [tree_nodes $clock] nodes roots
+    set latency [node_latencies $nodes]
+    set target [tree_target $roots $latency]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        lassign [tree_span $nodes] earliest latest
+        puts [format "Balance tree %s round %d: %d nodes, leaves from %.3f to %.3f ns, target %.3f" \
+            $clock $round [dict size $nodes] $earliest $latest $target]
+        lassign [balance_tree_pass $nodes $roots $latency $target $tolerance $delay] inserted trimmed nets
+        if {![llength $inserted] && !$trimmed} {
+            break
+        }
+        uplevel #0 $refresh
+        set delay [measured_delays $inserted $delay]
+        lassign [tree_nodes $clock] nodes roots
+        set latency [node_latencies $nodes]
+    }
+    lassign [tree_span $nodes] earliest latest
+    puts [format "Balance tree %s: leaves from %.3f to %.3f ns" $clock $earliest $latest]
 }

@@ -119,10 +119,10 @@ estimate_parasitics -placement
 source [file join $flow_dir balance.tcl]
 if {$cts::trunk} {
     report_trunk_slews
-    balance_clock $cts::trunk_clock $cts::tap_delay_cells $cts::tap_tolerance $cts::tap_rounds {
+    balance_tree $cts::trunk_clock $cts::tap_delay_cells $cts::tap_tolerance $cts::tap_rounds {
         legalize
         estimate_parasitics -placement
-    } tap_leaves
+    }
 }
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     balance_clock $clock $cts::delay_cells $cts::balance_tolerance $cts::balance_rounds {

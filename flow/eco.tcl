@@ -444,6 +444,60 @@ if {!$skew_miss && !$timing_miss} {
 # Leaf balancing on the extracted wires, each round routed and extracted again. The target
 # stays the latest leaf as routed; with the trunk, each round first trims the leaves later than
 # a quantile of them and takes that or the latest leaf that it could not trim as its target.
+# With the trunk, rounds from the root down come first: the routed tree moves by groups (in run
+# s4 the west zone's taps came out 0.15 ns earlier than placed, the macro leaves up to 0.2 ns
+# later), which a chain high in the tree mends with few cells and few nets routed again. A round
+# that widens the spread is taken back, and the rounds stop there.
+if {$cts::trunk && $skew_miss} {
+    set tree_delay [dict create {*}$cts::tap_delay_cells]
+    lassign [tree_nodes clk] nodes roots
+    set latency [node_latencies $nodes]
+    # a quantile, so that a few leaves that routing made late lose a padding cell instead of
+    # setting the target for all
+    set tree_goal [tree_quantile $nodes $eco::target_quantile]
+    puts [format "ECO tree target %.3f ns" $tree_goal]
+    for {set round 1} {$round <= $eco::tree_rounds} {incr round} {
+        lassign [tree_span $nodes] earliest latest
+        set spread [expr {$latest - $earliest}]
+        set before [cell_states]
+        open_incremental
+        set balance_caution $eco::caution
+        lassign [balance_tree_pass $nodes $roots $latency $tree_goal $cts::balance_tolerance $tree_delay] inserted trimmed nets
+        if {![llength $inserted] && !$trimmed} {
+            break
+        }
+        lappend ::pending_nets {*}$nets
+        route_changes $before
+        set tree_delay [measured_delays $inserted $tree_delay]
+        lassign [tree_nodes clk] nodes roots
+        set latency [node_latencies $nodes]
+        lassign [tree_span $nodes] earliest latest
+        puts [format "ECO tree round %d: leaves from %.3f to %.3f ns" $round $earliest $latest]
+        report_corners "eco tree $round"
+        if {$latest - $earliest > $spread + $cts::balance_tolerance && !$trimmed} {
+            set before [cell_states]
+            open_incremental
+            foreach entry $inserted {
+                set inst [$block findInst [lindex $entry 0]]
+                if {$inst ne "NULL"} {
+                    lappend ::pending_nets [take_out_cell $inst]
+                }
+            }
+            route_changes $before
+            lassign [tree_nodes clk] nodes roots
+            lassign [tree_span $nodes] earliest latest
+            puts [format "ECO tree round %d taken back: leaves from %.3f to %.3f ns" $round $earliest $latest]
+            break
+        }
+        if {$::round_undone} {
+            break
+        }
+    }
+    set leaves [clock_leaves clk]
+    lassign [leaf_span $leaves] earliest latest
+    set skew_miss [expr {$latest - $earliest > $eco::leaf_spread}]
+}
+
 set delay [dict create {*}$cts::delay_cells]
 
 set target $latest
@@ -469,6 +523,30 @@ for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
 }
 
 clock_slew_round "clock slews balanced"
+
+# With the trunk, the repairs below leave the clock's nets and cells as balanced: in run s4 the
+# repair put two buffers on a macro leaf's net after balancing, 0.4 ns on its sinks. The nets
+# that the tree builder did not make are not typed as clock nets, so the tree is walked.
+proc hold_clock_network {hold} {
+    set block [ord::get_db_block]
+    set nets 0
+    set cells 0
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        lassign [tree_nodes $clock] nodes roots
+        [[$block findBTerm $clock] getNet] setDoNotTouch $hold
+        incr nets
+        dict for {name node} $nodes {
+            [$block findInst $name] setDoNotTouch $hold
+            [$block findNet [lindex $node 1]] setDoNotTouch $hold
+            incr nets
+            incr cells
+        }
+    }
+    puts "Clock network [expr {$hold ? "held" : "released"}]: $nets nets, $cells cells"
+}
+if {$cts::trunk} {
+    hold_clock_network 1
+}
 
 set before [cell_states]
 open_incremental
@@ -549,4 +627,7 @@ if {[file exists $drc]} {
 }
 puts "Router violations after the ECO: $violations"
 puts "Antenna violations after the ECO: $antennas"
+if {$cts::trunk} {
+    hold_clock_network 0
+}
 save_stage 11_eco

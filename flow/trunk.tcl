@@ -6,8 +6,8 @@
 # root by repeaters along the south channel and north through the gap east of the vote macro. A
 # clock gate with a large tree of its own moves to its registers and gets taps below it in the same
 # way. Each macro leaf drives one buffer for its macro's clock pins and one per few registers. The
-# builder then builds below the taps only, and the taps are balanced against each other before
-# the leaves.
+# builder then builds below the taps only, and the whole tree is balanced from the root down
+# (balance_tree) before the leaves.
 
 set clk_net [[$block findBTerm $cts::trunk_clock] getNet]
 set pin_box [[lindex [[$block findBTerm $cts::trunk_clock] getBPins] 0] getBBox]
@@ -180,9 +180,15 @@ proc new_buffer {cell pins location name} {
 # corners (write port low on the west edge, read port at the east end of the north edge); one
 # buffer for both drove about 1 mm of wire and left the macro pins the latest sinks, 0.24 ns
 # after the mean of the registers at ss.
+#
+# A load that stands by another channel than the leaf, such as the write-port pin below the
+# macro when the leaf stands among its flops above it, leaves the leaf for the clock net and
+# joins that channel's zone: its net from the leaf had to cross the macro row through a column
+# gap, and routing took one such net 5 mm round the crowded gaps, 1.7 ns late (run s5).
 proc split_leaf {inst name} {
     set pins {}
     set registers {}
+    lassign [centre $inst] leaf_x leaf_y
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -190,10 +196,23 @@ proc split_leaf {inst name} {
         set load [$iterm getInst]
         if {[[$load getMaster] isBlock]} {
             set box [$iterm getBBox]
-            lappend pins [list [$load getName]/[[$iterm getMTerm] getName] \
+            set item [list [$load getName]/[[$iterm getMTerm] getName] \
                 [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
         } else {
-            lappend registers [list [$load getName]/[[$iterm getMTerm] getName] {*}[centre $load]]
+            set item [list [$load getName]/[[$iterm getMTerm] getName] {*}[centre $load]]
+        }
+        lassign $item pin x y
+        if {$leaf_x >= $::west_edge && $x >= $::west_edge && [channel_of $y] != [channel_of $leaf_y]} {
+            $iterm disconnect
+            $iterm connect $::clk_net
+            dict lappend ::zones [zone_of $x $y] $item
+            incr ::moved_loads
+            continue
+        }
+        if {[[$load getMaster] isBlock]} {
+            lappend pins $item
+        } else {
+            lappend registers $item
         }
     }
     # in the channel nearest the pin, at its x: the column gaps beside the west-edge pins have no
@@ -216,6 +235,16 @@ proc split_leaf {inst name} {
         incr index
     }
 }
+
+# Zone of a sink: the west zone, or a stretch of tap_stretch um of its channel
+proc zone_of {x y} {
+    if {$x < $::west_edge} {
+        return west
+    }
+    set stretch [expr {int(floor(($x - $::gap_x) / $::cts::tap_stretch))}]
+    return channel_[channel_of $y]_[expr {$stretch < 0 ? "w[expr {-$stretch}]" : "e$stretch"}]
+}
+set moved_loads 0
 
 # Sinks of clk by zone. A clock gate with a large tree of its own moves to the centre of its
 # registers, which taps of at most tap_sinks gather below it, and is a sink of its zone.
@@ -275,13 +304,9 @@ foreach iterm [$clk_net getITerms] {
         set item [list $pin {*}[centre $inst]]
     }
     lassign $item name x y
-    if {$x < $west_edge} {
-        dict lappend zones west $item
-    } else {
-        set stretch [expr {int(floor(($x - $gap_x) / $cts::tap_stretch))}]
-        dict lappend zones channel_[channel_of $y]_[expr {$stretch < 0 ? "w[expr {-$stretch}]" : "e$stretch"}] $item
-    }
+    dict lappend zones [zone_of $x $y] $item
 }
+puts "Macro leaves' loads moved to the channel taps: $moved_loads"
 
 # Trunk: the root at the pin on the south channel, a hub at each channel crossing of the gap
 add_node root $pin_x [lindex $channel_y 0] ""
