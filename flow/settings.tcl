@@ -244,11 +244,13 @@ namespace eval cts {
     # Trunk of clk by script (flow/trunk.tcl), 0 to leave the whole tree to the builder. Arm
     # repeaters stand every arm_step um along each channel, a channel's tap gathers its sinks over
     # tap_stretch um, and a west-zone tap or a large gate's tap at most tap_sinks registers. A
-    # clock gate of more than direct_gate_fanout registers gets taps of its own. Off: in run s4
-    # only the first trial held 300 ps of skew at ss, and it failed sign-off's clock checks; the
-    # later ones read 363 to 923 ps where the skew report ran, against 329 ps for the builder's
-    # tree, since routing moved the taps 0.5 to 0.65 ns apart and the ECO could not mend it.
-    variable trunk 0
+    # clock gate of more than direct_gate_fanout registers gets taps of its own. On for the base:
+    # balanced from the root down, with the macro leaves' loads of other channels on their own
+    # channel's taps and the ECO's repairs held off the tree, it read 264 ps of skew at ss and a
+    # mean insertion delay of 4.338 ns, against 329 ps and 5.083 ns for the builder's tree (run
+    # s5); in run s4, padded at the taps, no trial after the first held 300 ps. Off for the soft
+    # revision, whose crowded channels overflowed with it (run s4).
+    variable trunk 1
     variable trunk_clock clk
     variable trunk_buffer sky130_fd_sc_hd__clkbuf_16
     variable tap_buffer sky130_fd_sc_hd__clkbuf_16
@@ -267,14 +269,15 @@ namespace eval cts {
     # each of them (419 nets in a trial, against 4 for the builder's own tree), and the channels
     # could not take the wider wires
     variable tap_ndr none
-    # Cells that pad the early taps, with a first guess of their delay at ss in ns. Chains of
-    # clkbuf_4 came out 2.3% slower routed per ns of padding, against 3.9% for the delay cells
-    # (one chain of four spread along the south channel, +21%), and need more rounds (run s4).
+    # Cells that pad the trunk's nodes from the root down (balance_tree), with a first guess of
+    # their delay at ss in ns, and the rounds of it. Chains of clkbuf_4 came out 2.3% slower
+    # routed per ns of padding, against 3.9% for the delay cells (one chain of four spread along
+    # the south channel, +21%) (run s4).
     variable tap_delay_cells {sky130_fd_sc_hd__clkbuf_4 0.31}
     variable tap_rounds 14
     # Balancing counts a delay cell by how much later its leaf came, not by its own delay; on
     # with the trunk (run s4), off for the builder's tree, whose layouts were closed without it
-    variable measure_effect 0
+    variable measure_effect 1
 
     # Leaf balancing: delay cells with a first guess of their delay at ss in ns, the spread
     # left at the leaves, and the rounds of insertion
@@ -354,13 +357,17 @@ namespace eval eco {
     variable leaf_spread 0.20
     # On the 44% outline two rounds left the sinks 303 ps apart at ss (r10); a third, on measured
     # delays, takes the last of it. With the trunk the rounds also swap or take out the cells of
-    # leaves that came out late.
-    variable balance_rounds 3
+    # leaves that came out late; five rounds (run s4).
+    variable balance_rounds 5
     # With the trunk, the leaves are balanced to the latency at this quantile of them; the
     # later ones lose a delay cell of their chain where one fits. Routing left one tap of the
     # south channel 0.65 ns after the rest in a trial, and the latest as target would have padded
     # every other leaf to it.
     variable target_quantile 0.97
+    # With the trunk, rounds of balancing from the root down before the leaves' rounds, each
+    # against the quantile above; in run s5 the three rounds took the routed leaves from 3.914 -
+    # 4.469 ns to 4.060 - 4.469 ns with 128 nets routed again, and the leaves' rounds went on
+    variable tree_rounds 3
     # Routed delay cells come out slower than the guess, and on the 44% outline also slower than
     # their measured twins, so every round inserts against the delay scaled by this much. Round 2
     # at 1.0 took the leaves from 5.573-5.883 to 5.706-6.196 ns (r09).
@@ -391,9 +398,9 @@ namespace eval eco {
     # cell that hold repair put there, gets a buffer of this cell between them; empty for none
     variable port_buffer ""
     # Balancing's delay cells that legalizing moves further than this, in um, come out again; 0
-    # keeps them (the soft revision sets a reach). With the trunk, one in front of a tap in the
-    # south channel went 152 um from it and made the tap 0.92 ns late (run s4).
-    variable delay_cell_reach 0.0
+    # keeps them. With the trunk, one in front of a tap in the south channel went 152 um from it
+    # and made the tap 0.92 ns late (run s4).
+    variable delay_cell_reach 50.0
 }
 
 # Final
@@ -411,6 +418,8 @@ namespace eval revision {
         eco::detour_buffer sky130_fd_sc_hd__buf_8
         eco::port_buffer sky130_fd_sc_hd__buf_8
         eco::repair_rounds 3
-        eco::delay_cell_reach 50.0
+        cts::trunk 0
+        cts::measure_effect 0
+        eco::balance_rounds 3
     }
 }
