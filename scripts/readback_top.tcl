@@ -35,6 +35,19 @@ place_macro -macro_name u_rpr -location [list $margin_x $margin_y] -orientation 
 set macro [$block findInst u_rpr]
 $macro setPlacementStatus FIRM
 
+# A halo round the block that no cell of the top may take: the abstract blocks every metal up
+# to its edge, and a clock buffer of the top's tree legalized flush against its east edge had no
+# access point for its input (release 1.4's base views; the soft views of release 1.2)
+set halo [expr {round(5.0 * $units)}]
+set box [$macro getBBox]
+foreach {x0 y0 x1 y1} [list \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}] \
+    [$box xMax] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] \
+    [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin] \
+    [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]] {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
 # Ports and flops
 place_pins -hor_layers met3 -ver_layers met2
 global_placement -density 0.6
