@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
-figures that sign-off recorded in r17, which r18 wrote again unchanged.
+figures that sign-off recorded in r19 (r17's and r18's until then).
 
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
@@ -38,6 +38,10 @@ r17  62e1402 (v1.3)   the same, soft                +1.173     0       +0.087  8
 s4   f434ce5-c2d11f8  base GDS, clock trunk t0-t14  +0.262(5)  0       +0.101  1,550 (2)  not run  --             trunk by script: skew 299 to 923 ps, off
 r18  5ffa4b2          make signoff, base            +0.599     0       +0.091  1,354 (2)  0        0.453 mm2      SIGNOFF PASS, r17's layout to the byte
 r18  5ffa4b2          the same, soft                +1.173     0       +0.087  813 (2)    0        0.480 mm2      SIGNOFF PASS, r17's layout to the byte
+s5   af4cf6f-17e5f4d  base, soft GDS: a1, a2, b1    +0.224(6)  0       +0.093  1,554 (2)  not run  --             trunk balanced from the root: 264 ps
+r19  17e5f4d (v1.4)   make signoff, base            +0.224     0       +0.093  1,554 (2)  0        0.437 mm2      SIGNOFF PASS, the trunk; skew 264 ps
+r19  17e5f4d (v1.4)   the same, soft                +1.173     0       +0.087  813 (2)    0        0.480 mm2      SIGNOFF PASS, r17's layout to the byte
+h3   17e5f4d (v1.4)   base views read back          +0.008(4)  --      +0.068  --         not run  --             r19's views, 6 of 6 after the halo
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
@@ -47,3 +51,5 @@ r18  5ffa4b2          the same, soft                +1.173     0       +0.087  8
 (4) the timing models' sessions, flow's own extraction, at ss; hold at ff.
 (5) the flow's own after the ECO of trial t12, at ss; hold at ff. Skew by
     ``make skew`` on the trials' final layouts; t0's sign-off in part.
+(6) sign-off in part on trial a2 (electrical, slack, clocks); a2's final DEF is
+    r19's to the byte.

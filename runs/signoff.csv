@@ -1,20 +1,20 @@
 name,figure,value
 rpr,bench_latency_excess_cycles,112
 rpr,bench_pixels_per_cycle,1
-rpr,cell_area_um2,453267
+rpr,cell_area_um2,437009
 rpr,core_area_um2,3.74893e+06
 rpr,die_area_um2,3.83562e+06
-rpr,excepted_endpoints,4321
+rpr,excepted_endpoints,4327
 rpr,exceptions,14
-rpr,hold_slack_ns,0.090804
+rpr,hold_slack_ns,0.092549
 rpr,latency_spread_cycles,0
 rpr,max_delays_ns,89.158
 rpr,period_ns,12.121
-rpr,power_mw,191.533
-rpr,setup_slack_ns,0.599158
+rpr,power_mw,189.493
+rpr,setup_slack_ns,0.224373
 rpr,synth_cells,26303
-rpr,timed_endpoints,29745
-rpr,wire_length_um,2.26454e+06
+rpr,timed_endpoints,29747
+rpr,wire_length_um,2.25843e+06
 rpr_soft,bench_latency_excess_cycles,112
 rpr_soft,bench_pixels_per_cycle,1
 rpr_soft,cell_area_um2,479530
