@@ -225,10 +225,11 @@ the G rows:
      - ``clk`` enters at the middle of the south edge, 1.9 to 2.7 mm from the
        west zone, which adds insertion delay and OCV.
      - low
-     - Open: the trunk with hubs at the channel crossings was built and tried
-       (run s4); it lowered the mean insertion delay at ss from 5.08 to
-       4.43 ns but left the sinks over 300 ps apart after the ECO, and is off.
-     - ``make skew``, run s4
+     - The base's trunk by script, balanced from the root down (runs s4,
+       s5, r19), lowered the mean insertion delay at ss from 5.08 to 4.34 ns
+       and holds 264 ps of skew at ss; the soft revision keeps the builder's
+       tree (431 ps at ss, pending).
+     - ``make skew`` and sign-off's clocks check, run r19
    * - G9
      - Utilization read 44%, 38% or 84% depending on the measure, and the
        aspect 1.84 against about 2:1.
@@ -237,8 +238,7 @@ the G rows:
        check's band; the aspect is 1.86 and the check allows 1.8 to 2.2.
      - floorplan check in CI
 
-One more floorplan weakness came out of the layouts themselves, after that
-review:
+More weaknesses came out of the layouts themselves, after that review:
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +264,27 @@ review:
        up to 2.0 mm, and the soft revision's ECO puts a buffer at the far
        point of such a wire where it misses the slew limit. In r17 none did.
      - sign-off's electrical check
+   * - L2
+     - A macro leaf stands among its flops on one side of its macro row, and
+       one of the SRAM's clock pins faces the channel on the other side. With
+       the trunk, the leaf's net to that pin's buffer was routed 5,054 um
+       round the column gaps and made the pin 1.76 ns later than the earliest
+       leaf (run s5, trial a1).
+     - medium
+     - Fixed for the trunk (commit af4cf6f): such a load goes to the tap of
+       its own channel. The builder's tree (soft revision) keeps one leaf for
+       both pins.
+     - ``make skew``, runs s5 and r19
+   * - L3
+     - The nets that the trunk's scripts and the balancing make are not typed
+       as clock nets in the database, so the ECO's repair after balancing
+       buffered a macro leaf's net: two buffers, 0.4 ns on its sinks (run s5,
+       from the last trunk layout of run s4).
+     - medium
+     - Fixed for the trunk (commit af4cf6f): the ECO walks the tree from each
+       clock port and holds its nets and cells from the repairs after
+       balancing.
+     - ``make skew``, runs s5 and r19
 
 The final RTL drop's section of the specification changed the architecture,
 so it was reviewed once by a review that saw only the requirements and the

@@ -22,9 +22,10 @@ Take ``base`` unless the picture-quality approval asks for the softened
 edges. The design review lists the drop's open findings (H rows), among
 them a seam at the edge between two blocks replaced with the same vector.
 
-Both revisions are signed off (release 1.3, run r17, ``SIGNOFF PASS``). The
-base's models give a minimum period of 11.598 ns for ``clk`` at ss, the soft
-revision's 11.065 ns, both under the 12.121 ns of 82.5 MHz.
+Both revisions are signed off (release 1.4, run r19, ``SIGNOFF PASS``). The
+base's models give a minimum period of 12.113 ns for ``clk`` at ss, 8 ps
+under the 12.121 ns of 82.5 MHz, where sign-off's setup slack on the same
+layout is +0.224 ns (see Not read back); the soft revision's give 11.065 ns.
 
 Integration in brief
 --------------------
@@ -116,21 +117,21 @@ without ``set_driving_cell``, which the model would otherwise count into
 every input arc. A model holds the setup and hold of each input against its
 clock, the clock-to-output of each output as a table over the load, the
 block's own clock insertion delay as clock tree path arcs, and the minimum
-period of the paths inside the block (11.598 ns for ``clk`` at ss, with the
-block's 0.36 ns of uncertainty).
+period of the paths inside the block (12.113 ns for ``clk`` at ss in the
+base, with the block's 0.36 ns of uncertainty).
 
 When the top times with ideal clocks, the timer takes the block's insertion
 delay off its clock pin, so the block's registers sit on the ideal edge
 together with the top's. Once the top has its tree, the clock reaches the
 block's pin, the model adds the insertion delay, and the top's tree must be
 built to it. The mean clock arrival at the registers, by sign-off in run
-r17 (the base's as in r15 and r16), is (ns):
+r19 (the soft revision's as in r17), is (ns):
 
 ==================  =======  =======  =======
 clock               ss       tt       ff
 ==================  =======  =======  =======
-``clk``, base       5.216    2.891    1.899
-``reg_clk``, base   1.462    0.829    0.557
+``clk``, base       4.461    2.483    1.629
+``reg_clk``, base   1.460    0.829    0.556
 ``clk``, soft       5.566    3.068    2.002
 ``reg_clk``, soft   1.024    0.579    0.393
 ==================  =======  =======  =======
@@ -161,11 +162,13 @@ What was read back
 ------------------
 
 ``make handoff-readback`` reads each view as an integrator would. It runs
-outside CI and takes about 80 to 120 s. On the base revision of runs r15 and
-r16 every part passed, with the same result lines in both, and on the soft
-revision of run r17 every part passed too (``runs/r17-release.rst``). The
-base's layout of r17 is r16's to the byte, and its views were not built
-again. The base's results:
+outside CI and takes about 80 to 120 s. On the base revision of release 1.4
+(run h3, from r19's layout) every part passed once the read-back top kept a
+5 um halo round the block; before that, ``readback-top`` failed at tt in
+both modes, where a clock buffer of the top's own tree stood flush against
+the block's edge and its input had no access point. On the soft revision of
+run r17 every part passed, without the halo (``runs/r17-release.rst``). The
+base's results:
 
 ==========================  ===================================================  ======
 part                        what is read                                         result
@@ -190,12 +193,12 @@ worst slack at the block's pins with the tree built, in mode ``func``:
 =======================  ===============  ===============  ===============
 pins                     ss setup / hold  tt setup / hold  ff setup / hold
 =======================  ===============  ===============  ===============
-west stream inputs       5.608 / 1.807    8.519 / 0.981    9.741 / 0.622
-register port inputs     34.519 / 1.446   35.606 / 0.663   36.053 / 0.359
-``scan_in``              7.940 / 2.153    9.772 / 1.130    10.530 / 0.729
-east stream outputs      9.122 / 1.007    10.462 / 0.448   10.932 / 0.262
-register port outputs    35.000 / 0.843   35.848 / 0.393   36.132 / 0.251
-``scan_out``             8.942 / 1.648    10.336 / 0.781   10.872 / 0.489
+west stream inputs       5.980 / 1.632    8.787 / 0.844    9.918 / 0.529
+register port inputs     34.541 / 1.402   35.618 / 0.642   36.049 / 0.358
+``scan_in``              8.177 / 1.985    9.877 / 1.014    10.581 / 0.639
+east stream outputs      9.119 / 0.982    10.346 / 0.531   10.857 / 0.313
+register port outputs    35.062 / 0.868   35.883 / 0.410   36.163 / 0.253
+``scan_out``             9.263 / 1.400    10.458 / 0.708   10.901 / 0.458
 =======================  ===============  ===============  ===============
 
 These slacks belong to the read-back top, whose flops sit next to the block's
@@ -206,21 +209,26 @@ Not read back
 ^^^^^^^^^^^^^
 
 * The models were not compared with flat timing of a top, since there is no
-  top yet. Their minimum period for ``clk`` at ss (11.598 ns) follows the
-  flow's own timing, which reads 0.08 ns worse than sign-off's slack (r15:
-  +0.523 against +0.599 ns). The models' sessions also put the mean ``clk``
-  arrival at ss at 4.876 ns, against sign-off's 5.216 ns in the table
-  above. Their constraints have no ``set_driving_cell``, so the clock pin
+  top yet. Their minimum period for ``clk`` at ss (12.113 ns in the base)
+  follows the flow's own timing, which reads 0.216 ns worse than sign-off's
+  slack on release 1.4's layout (+0.008 against +0.224 ns), against 0.08 ns
+  with the builder's tree (r15: +0.523 against +0.599 ns); where the larger
+  difference comes from was not traced. A top that times the block through
+  the models sees it 8 ps inside the period. The models' sessions also put
+  the mean ``clk`` arrival at ss at 4.118 ns, against sign-off's 4.461 ns in
+  the table above (r15: 4.876 against 5.216 ns). Their constraints have no ``set_driving_cell``, so the clock pin
   sees an ideal edge there. The same session on r15's database with the
   mode's constraints as signed off, driving cell included (run by hand,
   outside ``make``), put it at 5.083 ns, as the project's skew report does,
-  so the driving cell accounts for 0.21 ns. The last 0.13 ns lies between
-  the flow's timer and extraction and sign-off's, and is not explained. A top
+  so the driving cell accounted for 0.21 ns there. The last 0.13 ns lies
+  between the flow's timer and extraction and sign-off's, and is not
+  explained; on release 1.4's layout the two parts were not measured apart. A top
   that builds its tree to the model's insertion delay should allow for it.
 * The soft revision's views of release 1.2 (run r16) had failed the
-  read-back top at tt in both modes, where the top's own router found no
-  access point for one of the top's clock buffers (not investigated). Those
-  of release 1.3 (run r17) passed all six parts.
+  read-back top at tt in both modes with the same error as the base's of
+  release 1.4 before the halo (not investigated then). Those of release 1.3
+  (run r17) passed all six parts, and were not read back again with the
+  halo.
 * The top was not given a power grid, so the supply pins were checked only as
   shapes, against the feed points.
 * ``rpr_pg.v`` ran one bench run and was not compared with the GDS by LVS.

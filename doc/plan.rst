@@ -435,23 +435,23 @@ channel then kept a long net over the SRAM's 27.56 fF, and each round of
 capacitance repair put one more buffer in front of the last, 22 on the
 worst read path of run r16. The soft layout therefore places a ``buf_4`` in
 the row next to each of the 320 read pins before global placement and holds
-it there. Its ECO also has steps that the base's leaves off: a balancing
-delay cell that the legalizer moved more than 50 um comes out again, clock
-nets over the slew limit get a ``clkbuf_16`` driver before balancing and
-after it, a signal net that the router took the long way round gets a
-``buf_8`` at the far point of its wire, an output port behind a cell that is
-no buffer gets a ``buf_8``, and repair runs three rounds. In run r17 only
-the first of these had work to do (six cells); the others mended the
-trials on the first soft netlist (run s3). These are the soft revision's own
-values in ``flow/settings.tcl``, so the base's database is built exactly as
-before.
+it there. Its ECO takes out a balancing delay cell that the legalizer moved
+more than 50 um (the base does too since run r19, with its trunk), and also
+has steps that the base's leaves off: clock nets over the slew limit get a
+``clkbuf_16`` driver before balancing and after it, a signal net that the
+router took the long way round gets a ``buf_8`` at the far point of its
+wire, an output port behind a cell that is no buffer gets a ``buf_8``, and
+repair runs three rounds. In run r17 only the first of these had work to do
+(six cells); the others mended the trials on the first soft netlist (run
+s3). These are the soft revision's own values in ``flow/settings.tcl``, and
+the base's database is built from the base's values alone.
 
 =================================  ==========  ==========
-figure (run r17)                   base        soft
+figure (run r19)                   base        soft
 =================================  ==========  ==========
 core less the macros, placed       40.7%       42.8%
 west zone, placed                  55.8%       60.7%
-global route, gcell edges over     1,354       813
+global route, gcell edges over     1,554       813
 =================================  ==========  ==========
 
 The soft placement is above the floorplan check's 42.2% of the core less the
@@ -726,54 +726,70 @@ Clock tree
 ``clk`` enters at the middle of the south edge, in the gap between columns 0
 and 1. Each macro's clock pins share a leaf buffer with the capture flops of
 its wrapper, placed among those flops, so that the half-period read and the
-capture see the same clock. The tree builder then builds the tree from the
-pin with a buffer every 500 um on the root's wire. It keeps no such distance
-between its own levels: the base's longest net of the tree spans 870 um, and
-the soft revision's 1.33 mm, a clkbuf_8 whose load sees 0.84 ns of slew at
-ss (r13). Halving such nets was tried and taken out again, since in the soft
-revision the halved branch raised the balancing target and its global route
-then missed the detailed route's gate (runs r14 and r15). The flow then
-balances the leaves with delay cells twice: on the placement's estimates after the tree, and on the
-extracted wires in the ECO stage. The target is 300 ps of skew across all
+capture see the same clock. The target is 300 ps of skew across all
 registers and macro clock pins at every corner, so that the port registers
 stay inside sign-off's window around the mean arrival, and the project's
-skew report measures it (``make skew``). On the base revision of run r15 it
-reads 329, 257 and 172 ps at ss, tt and ff, over the target at ss, with the
-port registers within 158 ps of the mean. Sign-off puts the mean insertion
-delay at 5.22 ns at ss. After the ECO's last balancing round the leaves
-still spread from 4.964 to 5.262 ns at ss in the flow. The ECO inserts a
-delay cell only where its delay, times a margin of 1.3 for the routed wire,
-fits the deficit, and makes only drivers of four sinks or fewer smaller,
-after a larger leaf behind a smaller driver reached 204 ps of sink slew at
-tt (sign-off allows 150). Making larger leaves' drivers smaller was tried
-after r15 and made other leaves earlier, since the smaller driver loads its
-parent less. ``reg_clk`` has its own
-small tree from the north edge.
+skew report measures it (``make skew``). ``reg_clk`` has its own small tree
+from the north edge.
 
-The plan's own trunk, from the pin north to the channel crossings with arms
-along the channels, was built by script and tried (run r10). Placed, it
+The base revision's ``clk`` has the trunk by script (``flow/trunk.tcl``,
+``cts::trunk`` 1, from run r19): a root buffer at the pin in the south
+channel, a hub at each channel crossing of the pin's column gap (x =
+1,242.7 um; channels at y = 22.1, 476.1, 952.2 and 1,415.0 um), a branch
+beside each hub, arm repeaters every 800 um along each channel and one tap
+for the sinks of each 350 um of channel. The west zone's registers are
+gathered into taps of at most 128 under a small tree, fed from the root by
+repeaters along the south channel and north through the gap east of the
+vote macro. The two large clock gates (the correlation array's 2,002
+registers and the vote record's 256) move to their registers and get taps of
+their own. Each macro leaf drives a buffer for each of its macro's clock
+pins, in the channel nearest the pin, and one for each group of at most 18
+of its flops; a pin or flop that stands by another channel than its leaf
+goes to that channel's tap instead, since the net from the leaf would cross
+the macro row through a crowded column gap (one was routed 5 mm round them,
+run s5). The tree builder works below the 63 taps only.
+
+The tree is then balanced from the root down (``balance_tree``): each buffer
+or clock gate of the tree gets, in front of its input, padding cells
+(``clkbuf_4``) for what the latest leaf below it lacks against the target
+once the padding above it is counted, so that a whole subtree moves by one
+chain high in the tree. The leaves' own rounds follow with delay cells and
+smaller drivers. The ECO stage does the same on the extracted wires: three
+rounds from the root down against the leaf mean at the 0.97 quantile, then
+the leaves' rounds, and its later repairs leave the tree's nets and cells
+alone. On the base of run r19 the skew report reads 264, 188 and 124 ps at
+ss, tt and ff, with a mean insertion delay of 4.338, 2.396 and 1.576 ns, and
+the port registers within 141 ps of the mean at ss. The builder's tree that
+the base had up to r18 read 329, 257 and 172 ps, with a mean of 5.083 ns at
+ss.
+
+The plan's first trunk, from the pin north to the channel crossings with
+arms along the channels, was built by script and tried (run r10). Placed, it
 halved the raw spread of the leaves, but routed it spread them over 1.1 ns,
 because every arm had its own chain from the pin and all of them ran through
-the same gap and read channel.
+the same gap and read channel. The trunk with shared hubs (run s4) reached
+its taps between 1.5 and 3.4 ns and was padded at the taps by up to 2.2 ns;
+routing then moved the taps 0.5 to 0.65 ns apart, and the ECO's rounds at
+the leaves could not bring them back. What changed in run s5 was the
+padding high in the tree, the macro leaves' far loads on their own
+channel's taps, and the ECO's repairs held off the tree after balancing
+(one had put two buffers on a macro leaf's net, 0.4 ns on its sinks).
 
-The trunk with shared hubs was then built (``flow/trunk.tcl``, run s4): a
-root at the pin, a hub at each channel crossing of the pin's column gap, arm
-repeaters every 800 um along each channel, a tap for each 350 um of channel,
-the west zone in taps of at most 128 registers under a small tree fed along
-the south channel, the two large clock gates moved to their registers with
-taps of their own, and a buffer at each SRAM clock pin. The tree builder
-works below the taps only. It lowers the mean insertion delay at ss from
-5.08 to 4.43 ns (``make skew``), but the raw trunk reaches its taps between
-1.5 and 3.4 ns, so the early taps are padded by up to 2.2 ns, and routing
-then moves the taps 0.5 to 0.65 ns apart: the west zone's taps came out
-about 0.12 ns earlier than placed, the read channel's 0.12 ns later, and the
-padding chains up to 21% slower. Balancing on the
-routes (at global route, in the ECO's rounds, with routed offsets from an
-earlier run; trials t1 to t14) did not bring the sinks within 300 ps after
-the ECO, so ``cts::trunk`` is 0 and both revisions keep the builder's tree. The
-next attempt would balance the trunk by its construction: arms fed from a
-centre hub at equal depth, a flatter tree for the west zone and the
-correlation gate, and the ECO's repair kept off the clock after balancing.
+The soft revision keeps the tree builder's tree (``cts::trunk`` 0 in its
+own settings), since its channels overflowed at global route with the trunk
+in run s4. The builder builds from the pin with a buffer every 500 um on
+the root's wire, and keeps no such distance between its own levels: the
+soft revision's longest net of the tree spans 1.33 mm, a clkbuf_8 whose load
+sees 0.84 ns of slew at ss (r13). Halving such nets was tried and taken out
+again, since in the soft revision the halved branch raised the balancing
+target and its global route then missed the detailed route's gate (runs r14
+and r15). The flow balances its leaves with delay cells on the placement's
+estimates after the tree and on the extracted wires in the ECO stage. The
+ECO inserts a delay cell only where its delay, times a margin of 1.3 for the
+routed wire, fits the deficit, and makes only drivers of four sinks or fewer
+smaller, after a larger leaf behind a smaller driver reached 204 ps of sink
+slew at tt (sign-off allows 150). The soft revision's skew report reads 431,
+248 and 163 ps at ss, tt and ff (r17 to r19), over the target at ss.
 
 Power grid
 ----------
