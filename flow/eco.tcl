@@ -441,13 +441,11 @@ if {!$skew_miss && !$timing_miss} {
     exit
 }
 
-# Leaf balancing on the extracted wires, each round routed and extracted again. The target
-# stays the latest leaf as routed; with the trunk, each round first trims the leaves later than
-# a quantile of them and takes that or the latest leaf that it could not trim as its target.
-# With the trunk, rounds from the root down come first: the routed tree moves by groups (in run
-# s4 the west zone's taps came out 0.15 ns earlier than placed, the macro leaves up to 0.2 ns
-# later), which a chain high in the tree mends with few cells and few nets routed again. A round
-# that widens the spread is taken back, and the rounds stop there.
+# With the trunk, rounds from the root down come first: the routed tree moves by groups (in the
+# last trunk layout of run s4 the west zone's taps came out 0.13 to 0.16 ns earlier than
+# placed, the macro leaves' buffers 0.1 to 0.2 ns later; run s5), which a chain high in the tree
+# mends with few cells and few nets routed again. A round that widens the spread is taken back,
+# and the rounds stop there.
 if {$cts::trunk && $skew_miss} {
     set tree_delay [dict create {*}$cts::tap_delay_cells]
     lassign [tree_nodes clk] nodes roots
@@ -498,6 +496,9 @@ if {$cts::trunk && $skew_miss} {
     set skew_miss [expr {$latest - $earliest > $eco::leaf_spread}]
 }
 
+# Leaf balancing on the extracted wires, each round routed and extracted again. The target
+# stays the latest leaf as routed; with the trunk, each round first trims the leaves later than
+# a quantile of them and takes that or the latest leaf that it could not trim as its target.
 set delay [dict create {*}$cts::delay_cells]
 
 set target $latest

@@ -184,7 +184,8 @@ proc new_buffer {cell pins location name} {
 # A load that stands by another channel than the leaf, such as the write-port pin below the
 # macro when the leaf stands among its flops above it, leaves the leaf for the clock net and
 # joins that channel's zone: its net from the leaf had to cross the macro row through a column
-# gap, and routing took one such net 5 mm round the crowded gaps, 1.7 ns late (run s5).
+# gap, and routing took one such net 5 mm round the crowded gaps, its pin 1.76 ns after the
+# earliest leaf (run s5).
 proc split_leaf {inst name} {
     set pins {}
     set registers {}
