@@ -747,7 +747,10 @@ pins, in the channel nearest the pin, and one for each group of at most 18
 of its flops; a pin or flop that stands by another channel than its leaf
 goes to that channel's tap instead, since the net from the leaf would cross
 the macro row through a crowded column gap (one was routed 5 mm round them,
-run s5). The tree builder works below the 63 taps only.
+run s5). So the write-port clock pins (``clk0``) of the stripe, next and
+previous SRAMs hang from the taps of the channel below or above them, and
+each read port (``clk1``) stays on its leaf with the capture flops; the vote
+SRAM's leaf keeps both. The tree builder works below the 63 taps only.
 
 The tree is then balanced from the root down (``balance_tree``): each buffer
 or clock gate of the tree gets, in front of its input, padding cells

@@ -75,8 +75,12 @@ cells, leaves then at 5.249 - 5.527 ns). The run was stopped in the ECO's
 repairs; nothing after that was measured.
 
 a2 added the fourth change and the quantile target. Nine loads of the
-macro leaves moved to their channel's taps (the vote SRAM's leaf stands in
-the west zone and kept its loads). Figures at ss,
+macro leaves moved to their channel's taps: the write-port clock pins
+(``clk0``) of the nine stripe, next and previous SRAMs, read from a2's clock
+tree stage. Each read port (``clk1``) stayed on its leaf with the capture
+flops, and the vote SRAM's leaf, in the west zone, kept both pins. In the
+skew report on the final layout the 20 macro clock pins lie within 209 ps
+of each other at ss (4.216 to 4.425 ns). Figures at ss,
 the flow's own:
 
 ==============================================  =======================================
