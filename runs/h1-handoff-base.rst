@@ -19,16 +19,16 @@ sign-off there. The whole sign-off did not run on this build.
 Each timing model was written in a session of its own corner. The slack of
 the block in those sessions, and the mean clock arrival at its registers:
 
-==============  =============  =============  =============
-figure          ss             tt             ff
-==============  =============  =============  =============
-func setup      +0.336 ns      +3.759 ns      +4.487 ns
-func hold       +0.179 ns      +0.094 ns      +0.051 ns
-shift setup     +17.564 ns     +18.535 ns     +18.776 ns
-shift hold      +0.179 ns      +0.094 ns      +0.056 ns
-clk arrival     4.591 ns       2.512 ns       1.664 ns
-reg_clk arrival 0.867 ns       0.491 ns       0.333 ns
-==============  =============  =============  =============
+================  =============  =============  =============
+figure            ss             tt             ff
+================  =============  =============  =============
+func setup        +0.336 ns      +3.759 ns      +4.487 ns
+func hold         +0.179 ns      +0.094 ns      +0.051 ns
+shift setup       +17.564 ns     +18.535 ns     +18.776 ns
+shift hold        +0.179 ns      +0.094 ns      +0.056 ns
+clk arrival       4.591 ns       2.512 ns       1.664 ns
+reg_clk arrival   0.867 ns       0.491 ns       0.333 ns
+================  =============  =============  =============
 
 These come from the flow's own extraction and timer, and differ from
 sign-off's in two places. Setup at ss reads 0.157 ns worse than sign-off's

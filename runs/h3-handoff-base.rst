@@ -11,16 +11,16 @@ none ran again.
 The models' sessions, each with one corner loaded (the flow's own timer and
 extraction):
 
-==============  =============  =============  =============
-figure          ss             tt             ff
-==============  =============  =============  =============
-func setup      +0.008 ns      +3.706 ns      +4.646 ns
-func hold       +0.365 ns      +0.158 ns      +0.068 ns
-shift setup     +16.965 ns     +18.242 ns     +18.595 ns
-shift hold      +0.483 ns      +0.203 ns      +0.101 ns
-clk arrival     4.118 ns       2.275 ns       1.496 ns
-reg_clk arrival 1.218 ns       0.689 ns       0.462 ns
-==============  =============  =============  =============
+================  =============  =============  =============
+figure            ss             tt             ff
+================  =============  =============  =============
+func setup        +0.008 ns      +3.706 ns      +4.646 ns
+func hold         +0.365 ns      +0.158 ns      +0.068 ns
+shift setup       +16.965 ns     +18.242 ns     +18.595 ns
+shift hold        +0.483 ns      +0.203 ns      +0.101 ns
+clk arrival       4.118 ns       2.275 ns       1.496 ns
+reg_clk arrival   1.218 ns       0.689 ns       0.462 ns
+================  =============  =============  =============
 
 The ``func`` model at ss gives a minimum period of 12.113 ns for ``clk``,
 8 ps under the 12.121 ns of 82.5 MHz. Sign-off's setup slack on the same

@@ -87,13 +87,11 @@ the flow's own:
 step                                            leaves (mean latency of each leaf net)
 ==============================================  =======================================
 placement, the tree as the scripts left it      1.875 - 4.296 ns
-seven rounds from the root down                 4.042 - 4.284 ns
+six rounds from the root down, 299 cells        4.042 - 4.284 ns (a seventh found nothing to pad)
 the leaves' rounds                              4.046 - 4.285 ns
 detailed route, extracted                       3.914 - 4.469 ns
-ECO, three rounds from the root down (target    4.060 - 4.469 ns, 128 nets routed again
-4.389 ns)
-ECO, the leaves' rounds (220 and 166 delay      4.222 - 4.470 ns
-cells, then none)
+ECO, three rounds from the root down            4.060 - 4.469 ns (target 4.389 ns), 128 nets routed again
+ECO, the leaves' rounds: 220, 166, 0 cells      4.222 - 4.470 ns
 ==============================================  =======================================
 
 The ECO's repairs then made 260 SRAM input drivers stronger and repaired
