@@ -146,9 +146,11 @@ b1 ran a2's flow on the soft revision's placement of r17 (its own settings,
 with the trunk on), while r19 ran. The trunk made 67 taps; global route
 left 1,668 gcell edges over (813 with the builder's tree in r17), and the
 detailed route closed. The ECO's rounds left the leaves at 4.405 -
-4.745 ns. Its timing repair left setup at +0.115 ns at ss in the flow, and
-the repair rounds after the antenna step then took it to -0.836 and
--1.300 ns, which was not traced. ``make skew`` on b1's final layout:
+4.745 ns. Its timing repair left setup at +0.115 ns at ss in the flow with
+71 slew misses (2 at the same point of r17's soft layout, with the builder's
+tree), and the repair rounds after the antenna step (8 detour buffers and 88
+repair buffers in the first) then took setup to -0.836 and -1.300 ns. Which
+nets missed the slew limit and which paths lost the setup was not traced. ``make skew`` on b1's final layout:
 
 ::
 
