@@ -181,25 +181,24 @@ proc measured_delays {inserted delay {leaves ""}} {
 
 # Rounds of passes, each followed by the command that brings the wires up to date. The target
 # stays the latest leaf of the tree as it came: a leaf made later than that would move it for all.
-# The leaves are the clock's leaf nets (leaves_of, clock_leaves unless given).
-proc balance_clock {clock cells tolerance rounds refresh {leaves_of clock_leaves}} {
+proc balance_clock {clock cells tolerance rounds refresh} {
     set delay [dict create {*}$cells]
-    set leaves [$leaves_of $clock]
+    set leaves [clock_leaves $clock]
     lassign [leaf_span $leaves] earliest target
     for {set round 1} {$round <= $rounds} {incr round} {
         lassign [leaf_span $leaves] earliest latest
-        puts [format "Balance %s round %d: %d %s from %.3f to %.3f ns, target %.3f" $clock $round \
-            [dict size $leaves] $leaves_of $earliest $latest $target]
+        puts [format "Balance %s round %d: %d leaves from %.3f to %.3f ns, target %.3f" $clock $round \
+            [dict size $leaves] $earliest $latest $target]
         lassign [balance_pass $leaves $target $tolerance $delay] inserted resized
         if {![llength $inserted] && !$resized} {
             break
         }
         uplevel #0 $refresh
-        set leaves [$leaves_of $clock]
+        set leaves [clock_leaves $clock]
         set delay [measured_delays $inserted $delay $leaves]
     }
     lassign [leaf_span $leaves] earliest latest
-    puts [format "Balance %s: %s from %.3f to %.3f ns" $clock $leaves_of $earliest $latest]
+    puts [format "Balance %s: leaves from %.3f to %.3f ns" $clock $earliest $latest]
 }
 
 # A buffer or delay cell taken out, its loads back on its input net, which is returned
@@ -365,18 +364,27 @@ proc tree_nodes {clock} {
     list $nodes $roots
 }
 
-# Latest leaf latency below each node, as a dict, from the nodes' own sinks up
-proc node_latencies {nodes} {
+# Mean sink latency of each node that drives sinks itself, as a dict
+proc leaf_means {nodes} {
+    set means [dict create]
+    dict for {name node} $nodes {
+        set sinks [lindex $node 3]
+        if {[llength $sinks] && [set mean [mean_latency $sinks]] ne ""} {
+            dict set means $name $mean
+        }
+    }
+    return $means
+}
+
+# Latest leaf latency below each node, as a dict, from the nodes' own leaf means up
+proc node_latencies {nodes means} {
     set latency [dict create]
     # the nodes stand in the dict from the root down, so backwards each comes after its children
     foreach name [lreverse [dict keys $nodes]] {
-        lassign [dict get $nodes $name] input output children sinks
+        set children [lindex [dict get $nodes $name] 2]
         set values {}
-        if {[llength $sinks]} {
-            set mean [mean_latency $sinks]
-            if {$mean ne ""} {
-                lappend values $mean
-            }
+        if {[dict exists $means $name]} {
+            lappend values [dict get $means $name]
         }
         foreach child $children {
             if {[dict exists $latency $child]} {
@@ -456,33 +464,16 @@ proc balance_tree_pass {nodes roots latency target tolerance delay} {
     list $inserted $trimmed $nets
 }
 
-# Mean sink latency of each node that drives sinks itself
-proc tree_leaf_means {nodes} {
-    set values {}
-    dict for {name node} $nodes {
-        set sinks [lindex $node 3]
-        if {[llength $sinks] && [set mean [mean_latency $sinks]] ne ""} {
-            lappend values $mean
-        }
-    }
-    return $values
-}
-
-# Spread of the leaf means below the roots, as {earliest latest}
-proc tree_span {nodes} {
-    set values [tree_leaf_means $nodes]
+# Spread of the leaf means, as {earliest latest}
+proc tree_span {means} {
+    set values [dict values $means]
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-# Leaf mean at a quantile of all leaves below the roots
-proc tree_quantile {nodes quantile} {
-    set values [lsort -real [tree_leaf_means $nodes]]
+# Leaf mean at a quantile of all leaves; 1.0 gives the latest
+proc tree_quantile {means quantile} {
+    set values [lsort -real [dict values $means]]
     lindex $values [expr {min([llength $values] - 1, int(floor($quantile * [llength $values])))}]
-}
-
-# Latest leaf below the roots
-proc tree_target {roots latency} {
-    tcl::mathfunc::max {*}[lmap root $roots {expr {[dict exists $latency $root] ? [dict get $latency $root] : 0}}]
 }
 
 # Rounds of top-down passes, each followed by the refresh command; the target is the latest leaf
@@ -490,10 +481,11 @@ proc tree_target {roots latency} {
 proc balance_tree {clock cells tolerance rounds refresh} {
     set delay [dict create {*}$cells]
     lassign [tree_nodes $clock] nodes roots
-    set latency [node_latencies $nodes]
-    set target [tree_target $roots $latency]
+    set means [leaf_means $nodes]
+    set latency [node_latencies $nodes $means]
+    set target [tree_quantile $means 1.0]
     for {set round 1} {$round <= $rounds} {incr round} {
-        lassign [tree_span $nodes] earliest latest
+        lassign [tree_span $means] earliest latest
         puts [format "Balance tree %s round %d: %d nodes, leaves from %.3f to %.3f ns, target %.3f" \
             $clock $round [dict size $nodes] $earliest $latest $target]
         lassign [balance_tree_pass $nodes $roots $latency $target $tolerance $delay] inserted trimmed nets
@@ -503,8 +495,9 @@ proc balance_tree {clock cells tolerance rounds refresh} {
         uplevel #0 $refresh
         set delay [measured_delays $inserted $delay]
         lassign [tree_nodes $clock] nodes roots
-        set latency [node_latencies $nodes]
+        set means [leaf_means $nodes]
+        set latency [node_latencies $nodes $means]
     }
-    lassign [tree_span $nodes] earliest latest
+    lassign [tree_span $means] earliest latest
     puts [format "Balance tree %s: leaves from %.3f to %.3f ns" $clock $earliest $latest]
 }

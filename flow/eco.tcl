@@ -449,13 +449,14 @@ if {!$skew_miss && !$timing_miss} {
 if {$cts::trunk && $skew_miss} {
     set tree_delay [dict create {*}$cts::tap_delay_cells]
     lassign [tree_nodes clk] nodes roots
-    set latency [node_latencies $nodes]
+    set means [leaf_means $nodes]
+    set latency [node_latencies $nodes $means]
     # a quantile, so that a few leaves that routing made late lose a padding cell instead of
     # setting the target for all
-    set tree_goal [tree_quantile $nodes $eco::target_quantile]
+    set tree_goal [tree_quantile $means $eco::target_quantile]
     puts [format "ECO tree target %.3f ns" $tree_goal]
     for {set round 1} {$round <= $eco::tree_rounds} {incr round} {
-        lassign [tree_span $nodes] earliest latest
+        lassign [tree_span $means] earliest latest
         set spread [expr {$latest - $earliest}]
         set before [cell_states]
         open_incremental
@@ -468,8 +469,9 @@ if {$cts::trunk && $skew_miss} {
         route_changes $before
         set tree_delay [measured_delays $inserted $tree_delay]
         lassign [tree_nodes clk] nodes roots
-        set latency [node_latencies $nodes]
-        lassign [tree_span $nodes] earliest latest
+        set means [leaf_means $nodes]
+        set latency [node_latencies $nodes $means]
+        lassign [tree_span $means] earliest latest
         puts [format "ECO tree round %d: leaves from %.3f to %.3f ns" $round $earliest $latest]
         report_corners "eco tree $round"
         if {$latest - $earliest > $spread + $cts::balance_tolerance && !$trimmed} {
@@ -483,7 +485,7 @@ if {$cts::trunk && $skew_miss} {
             }
             route_changes $before
             lassign [tree_nodes clk] nodes roots
-            lassign [tree_span $nodes] earliest latest
+            lassign [tree_span [leaf_means $nodes]] earliest latest
             puts [format "ECO tree round %d taken back: leaves from %.3f to %.3f ns" $round $earliest $latest]
             break
         }
