@@ -115,3 +115,9 @@ In the same checkout, the base's hand-off views were built and read back
 from the base's final DEF with the flow's picture script (the command of
 ``make readme-picture``, run directly so that make would not judge the
 stages again).
+
+Commit 977d7df, after this run, changed how the balancing reads its leaf
+latencies (once a round instead of twice) and dropped two redundant helpers.
+The base and soft layouts, rebuilt with it from their placements (``make
+layout-final`` in trial folders, 4 threads), gave final DEFs byte-identical
+to this run's (sha256 f8718a7d... and 3a262932...).
