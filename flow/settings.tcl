@@ -366,7 +366,7 @@ namespace eval eco {
     variable target_quantile 0.97
     # With the trunk, rounds of balancing from the root down before the leaves' rounds, each
     # against the quantile above; in run s5 the three rounds took the routed leaves from 3.914 -
-    # 4.469 ns to 4.060 - 4.469 ns with 128 nets routed again, and the leaves' rounds went on
+    # 4.469 ns to 4.060 - 4.469 ns with 128 nets routed again, before the leaves' rounds
     variable tree_rounds 3
     # Routed delay cells come out slower than the guess, and on the 44% outline also slower than
     # their measured twins, so every round inserts against the delay scaled by this much. Round 2
