@@ -76,13 +76,16 @@ readback-pg-netlist: $(HANDOFF)/rpr_pg.v scripts/readback_pg_tb.sv
 	    -- $(call SIM_RUN,readback_pg_tb) $(call SIM_DEFINE,USE_POWER_PINS) $(SIM_CELL_MODELS) $(SRAM_MODELS) \
 	    $(HANDOFF)/rpr_pg.v $(READBACK_BENCH_FILES) scripts/readback_pg_tb.sv +test=registers +period_ns=$(READBACK_PERIOD_NS)
 
-# All of it, each part reported before make fails
+# All of it, each part reported before make fails. The views and the layout are up to date
+# once the manifest is, and a sub-make gets none of make's -o, so it is told to take them as
+# they stand.
 READBACK_PARTS := readback-abstract readback-gds readback-liberty readback-top readback-netlist readback-pg-netlist
+READBACK_HELD := $(foreach file,$(HANDOFF_VIEWS) $(HANDOFF_DB) $(LAYOUT)/$(HANDOFF_STAGE).def,-o $(file))
 handoff-readback: $(HANDOFF)/manifest.txt
 	@passed=0; failed=0; \
 	for part in $(READBACK_PARTS); do \
 	    echo "handoff-readback: $$part"; \
-	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $(READBACK_HELD) $$part; then passed=$$((passed + 1)); \
 	    else echo "handoff-readback: $$part FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -13,4 +13,7 @@ create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 0.36 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# No derates here: the model already carries the block's 5% on its paths
+# OCV as at the block. The model's delay arcs come out at nominal delay and only its checks
+# carry the block's 5%, so the top derates the model like its own cells.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
