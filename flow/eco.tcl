@@ -108,11 +108,11 @@ proc slew_misses {} {
     return $misses
 }
 
-# Cells as they stand, to find the nets that an edit touches
+# Cells as they stand (cell, location and orientation), to find the nets that an edit touches
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     return $states
 }
@@ -136,15 +136,20 @@ proc route_changes {before} {
     set block [ord::get_db_block]
     set locked {}
     set placed_at {}
+    set resized {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name]} {
             dict set placed_at $name [$inst getLocation]
         }
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+            continue
+        }
+        if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {![string match clock_delay_* $name] && [clock_sink $inst]} {
+            dict set resized $name [dict get $before $name]
         }
     }
     set touched {}
@@ -163,6 +168,17 @@ proc route_changes {before} {
         set ::round_undone 1
         legalize
     }
+    # a cell taken back stands as before, but the incremental route took the wires off its nets
+    # when its pins moved, so they are routed again in full
+    set taken_back {}
+    while {[llength [set taken [take_back_far_resizes $resized]]]} {
+        foreach inst $taken {
+            dict unset resized [$inst getName]
+        }
+        lappend locked {*}$taken
+        lappend taken_back {*}$taken
+        legalize
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -171,7 +187,8 @@ proc route_changes {before} {
     }
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
+            $inst ni $taken_back} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -196,6 +213,41 @@ proc route_changes {before} {
     close_route
     extract_corners
     puts "ECO: [dict size $touched] nets routed again"
+}
+
+# A cell with an input on a clock net: a register, or a cell of the tree
+proc clock_sink {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Registers that a repair resized go back to their old cell, place and orientation where the
+# legalizer moved them further than eco::resize_reach um, and stay there while the rest is
+# legalized again, since their clock pins hang on leaves that are already balanced and routed.
+# Balancing's delay cells are judged by balancing itself. The cells taken back.
+proc take_back_far_resizes {resized} {
+    set block [ord::get_db_block]
+    set taken {}
+    dict for {name old} $resized {
+        lassign $old master location orient
+        set inst [$block findInst $name]
+        set distance [moved_um $inst $location]
+        if {$distance <= $::eco::resize_reach} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus LOCKED
+        lappend taken $inst
+        puts [format "Resized cell %s taken back to %s: legalized %.1f um from its place" $name $master $distance]
+    }
+    return $taken
 }
 
 # The router can stop with violations left after routing a few nets again, and extraction then
@@ -632,11 +684,14 @@ if {$cts::trunk && $skew_miss} {
 set delay [dict create {*}$cts::delay_cells]
 
 set target $latest
+set trimming $cts::trunk
 for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
+    set spread [expr {$latest - $earliest}]
+    trial_begin
     set before [cell_states]
     open_incremental
     set trimmed {}
-    if {$cts::trunk} {
+    if {$trimming} {
         lassign [trim_late $leaves $eco::target_quantile $cts::balance_tolerance $delay] target trimmed nets
         lappend ::pending_nets {*}$nets
     }
@@ -644,10 +699,32 @@ for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
     lassign [balance_pass [dict remove $leaves {*}$trimmed] $target $cts::balance_tolerance $delay] inserted resized
     route_changes $before
     set leaves [clock_leaves clk]
-    set delay [measured_delays $inserted $delay $leaves]
     lassign [leaf_span $leaves] earliest latest
     puts [format "ECO round %d: clk leaves from %.3f to %.3f ns" $round $earliest $latest]
     report_corners "eco $round"
+    # A round that widens the spread is taken back where the tool can. In r21's soft ECO a late
+    # leaf's delay cell swapped for a smaller one came out 0.23 ns later, and the next round
+    # padded the other leaves toward it. After a round that trimmed, the rounds go on without
+    # trimming, toward the latest leaf; after any other, they end.
+    if {$latest - $earliest > $spread + $cts::balance_tolerance} {
+        set undone [trial_end 0]
+        if {$undone} {
+            set leaves [clock_leaves clk]
+            lassign [leaf_span $leaves] earliest latest
+            puts [format "ECO round %d taken back: clk leaves from %.3f to %.3f ns" $round $earliest $latest]
+            report_corners "eco $round taken back"
+        }
+        if {$undone && [llength $trimmed]} {
+            puts "ECO round $round widened the leaves' spread; the rounds go on without trimming"
+            set trimming 0
+            set target $latest
+            continue
+        }
+        puts "ECO round $round widened the leaves' spread; the rounds end"
+        break
+    }
+    trial_end 1
+    set delay [measured_delays $inserted $delay $leaves]
     if {$latest - $earliest <= $eco::leaf_spread || $::round_undone} {
         break
     }

@@ -418,6 +418,13 @@ namespace eval eco {
     # max_slew, so the weakest use up that margin in some 50 um. In r19 the legalizer moved 55 of
     # the base's 260 drivers and 33 of the soft revision's 234 further than that, up to 254 um.
     variable macro_input_reach 50.0
+    # A register that a repair resized keeps its old cell where legalizing would move it further
+    # than this, in um, since its clock leaf is balanced and routed. In r21's soft ECO two
+    # registers made stronger were moved 554 and 785 um along the south channel, and their leaf's
+    # wire reached 962 um (309 ps of clock slew at tt at sign-off). The base's 299 resized cells
+    # moved 49.5 um at most. Other cells move freely: held to 50 um too, a slew driver that the
+    # repair would have moved 76 um stayed at 0.76 ns of slew (trial t1).
+    variable resize_reach 50.0
     # Routes again after a route of the ECO that leaves violations, before the stage stops
     variable close_rounds 3
     # Clock drivers whose net misses eco::max_slew are made this cell, before balancing and after
