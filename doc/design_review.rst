@@ -491,8 +491,10 @@ approval, as each row says.
      - The soft west-zone cap of 61% rests on r19's own placed density
        (60.7%) and gives 0.3 points for placement noise.
      - medium
-     - Open: the release's soft layout decides it against the check; a miss
-       is a pending row.
+     - The cap was derived again from release 1.5's soft layout (run r21),
+       which placed the zone at 62.3% and routed with no violation, and
+       stays 2 points under the 65.0% of trial s1, which did not route: 63%.
+       Its density and growth still come from the same layout.
      - floorplan check of the soft revision
    * - D12
      - The region fills mix a placed density with a region setting.

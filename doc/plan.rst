@@ -551,7 +551,7 @@ Its tree was the builder's up to release 1.4, and with the ECO's added steps
 it added more after placement than the base's trunk does. In run r19 the soft revision placed
 427,197 um2 of its final 495,000 um2, a share of 0.863, so its 48% becomes
 41.4% at placement, and the check allows 40.4% to 44.4%, 1 point under and 3
-over as in the base. The soft west zone is held to 61%, derived with the
+over as in the base. The soft west zone is held to 63%, derived with the
 base's cap in the floorplan section.
 
 ==================================  =========  =========  =========  =========
@@ -567,8 +567,8 @@ global route, gcell edges over      1,554      813        1,297      1,200
 Both placements of r19 lie inside their windows, and like the base the soft
 revision ends above its target, since the outline is frozen. In r21 the
 soft revision has the trunk and the drop's netlist after the design
-review's rows (29,048 cells); its west zone placed at 62.3%, over its cap of
-61%, and routed with no violation.
+review's rows (29,048 cells); its west zone placed at 62.3%, over the cap of
+61% then, and routed with no violation, which took the cap to 63%.
 
 Register port
 -------------
@@ -866,17 +866,17 @@ The edges below are counted by ``runs/congestion_zones.py`` on the report of
 global route after repair, in the zone as far as column 0 and without those
 over the vote macro:
 
-=======================================  ================  ==========
-west zone, run r19                       base              soft
-=======================================  ================  ==========
-placed density                           55.8%             60.7%
-final density                            61.8%             70.2%
-cells added, placement to final          2,619             4,117
-edges over, global route after repair    79 (167 tracks)   9 (9)
-edges over, the ECO's global route       0                 1
-router violations                        0                 0
-cap of the floorplan check               58%               61%
-=======================================  ================  ==========
+=======================================  ================  ==========  ==========
+west zone                                base r19          soft r19    soft r21
+=======================================  ================  ==========  ==========
+placed density                           55.8%             60.7%       62.3%
+final density                            61.8%             70.2%       70.4%
+cells added, placement to final          2,619             4,117       2,723
+edges over, global route after repair    79 (167 tracks)   9 (9)       143 (186)
+edges over, the ECO's global route       0                 1           1
+router violations                        0                 0           0
+cap of the floorplan check               58%               61%         63%
+=======================================  ================  ==========  ==========
 
 Of the base's 79 edges, 39 (108 tracks) lie along the west edge just above
 the vote macro, where repair's buffers drive nets down past the macro's west
@@ -894,6 +894,18 @@ that bound is 63.4%, and the cap stays at 58%. For the soft revision the bound
 is 60.7%, which the cap takes to the whole percent, 61%. That leaves no room
 for noise, so a denser soft placement fails the check until a layout of it is
 seen to route.
+
+Release 1.5's soft netlist (run r21) placed the zone at 62.3%, over that cap,
+and its layout routed with no violation. Of the 143 edges over after repair,
+37 lie at the vote macro's north-east corner, where the vote unit's nets turn
+into the column gap, and nearly all the rest are over by one track, spread
+over the correlation array's region. So 70.4% is now the highest final
+density known to route in the zone. With r21's own growth of 1.130 the soft
+bound is 62.3%, which the cap takes to the whole percent, 63%. That is still
+2 points under the 65.0% of trial s1, which did not route. The base's cap is
+unchanged, since its r21 placement (55.8%) and growth (1.142) give the same
+58%. The r21 cells were counted on the DEFs without macros, taps, decaps and
+fill.
 
 Pins are on met3 on the west and east edges and met2 on the north and south
 edges, in the order of ``flow/pins.order``: ``prev_*`` north, ``stripe_*`` in

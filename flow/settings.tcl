@@ -152,7 +152,7 @@ namespace eval floorplan {
     variable placed_share 0.897
     variable utilization_window {0.01 0.03}
     # West zone's placed density at most, from its overflow at global route and its growth to the
-    # final layout (run r19)
+    # final layout (runs r19 and r21)
     variable west_zone_density 0.58
 }
 
@@ -463,6 +463,6 @@ namespace eval revision {
         eco::max_slew_from start
         floorplan::final_utilization 0.48
         floorplan::placed_share 0.863
-        floorplan::west_zone_density 0.61
+        floorplan::west_zone_density 0.63
     }
 }
