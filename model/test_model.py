@@ -180,6 +180,40 @@ def test_pass_through_latency():
         assert entry[4] == source[3] and entry[5] == 0x00005 and entry[6] == 0 and entry[7] == 7
 
 
+def test_cut_fourth_line_keeps_the_earlier_decisions():
+    # the fourth line is cut at column 232 by an early sol; the correlation takes the rest as luma 0
+    config = configuration(lags=40, line_length=256, line_period=320, frame_lines=8)
+    luma = triangle(256, 14)
+    vectors = [(18, 0) if block % 2 or block == 14 else (4, 0) for block in range(16)]
+
+    def line(count):
+        columns = [(x, int(luma[x]), vectors[x // 16]) for x in range(count)]
+        return {"columns": columns, "breach": False, "short": count < 256}
+
+    upper = [{"corrected": (4, 0)}] * 16
+    tables = []
+    for count in (256, 232):
+        lines = [line(256)] * 3 + [line(count)]
+        row_periods = [model.periods(each, config) for each in lines]
+        table, _ = model.decide_block_row(lines, row_periods, 1, 16, upper, config)
+        tables.append(table)
+    whole, cut = tables
+
+    # blocks 0 to 13 decide as on the whole line, up to the block beside the cut
+    for block in range(14):
+        assert cut[block]["peak"] == whole[block]["peak"]
+        assert cut[block]["corrected"] == whole[block]["corrected"]
+        assert cut[block]["replaced"] == whole[block]["replaced"]
+    for block in range(1, 14, 2):
+        assert cut[block]["peak"] == 14
+        assert cut[block]["replaced"] and cut[block]["corrected"] == (4, 0)
+
+    # block 14 holds the first missing column and passes unchanged; block 15's vector never came
+    assert whole[14]["replaced"] and whole[14]["corrected"] == (4, 0)
+    assert cut[14]["replaced"] is False and cut[14]["corrected"] == (18, 0)
+    assert cut[15]["replaced"] is False and cut[15]["corrected"] is None
+
+
 # soft revision
 
 def example_sums():
