@@ -494,6 +494,37 @@ def case_double_cut(rng, lags, first=40, second=6):
     return config, frames, {"shifts": shifts, "lines": lines}
 
 
+def case_fourth_line_cut(rng, lags):
+    # T - L is 64, so a sol 70 to 108 cycles early, less than P, can cut a fourth line short. In
+    # each frame the fourth lines of block rows 1 and 4 are cut, at a block boundary, inside a
+    # block and inside the overlap block, and the block rows after them start early and pass
+    # unchanged. The blocks before each cut keep their own decisions. Only the block row's first
+    # line can be replaced, because the cut also closes the fourth line's reference window early,
+    # and the other three leave with the block table's incoming vectors.
+    config = configuration(lags, 256, 320, 24)
+    period = config["line_period"]
+    cuts = {(0, 7): 224, (0, 19): 212, (1, 7): 250, (1, 19): 232}
+    shifts = {(index, row + 1): cut - period for (index, row), cut in cuts.items()}
+    lines = {key: {"valid": cut} for key, cut in cuts.items()}
+    frames = []
+    for phase, tvx, texture in ((16, 4, 14), (16, -6, 18)):
+        plane = image(rng, 256, config["frame_lines"], [(0, [(0, 256, "texture", texture)])])
+        vectors = uniform_vectors(config, (tvx, 0))
+
+        # Wrong vectors on alternate blocks, the other parity in the block row above, and vertical
+        # components that tell the blocks of the cut block rows apart
+        for block_row in (1, 4):
+            for block in range(1, 15):
+                m = int(rng.choice([1, -1, 2, -2]))
+                wrong = tvx + m * texture
+                vy = block % 5 - 2
+                vectors[block_row][block] = (wrong, vy) if block % 2 else (tvx, vy)
+                if block % 2 == 0:
+                    vectors[block_row - 1][block] = (wrong, 0)
+        frames.append(frame(plane, config, phase, (tvx, 0), vectors))
+    return config, frames, {"shifts": shifts, "lines": lines}
+
+
 def case_frame_edge(rng, lags):
     config = configuration(lags, 256, 320, 16)
     frames = []
@@ -939,6 +970,7 @@ CASES = {
     "double_cut": case_double_cut,
     "block_cut": lambda rng, lags: case_double_cut(rng, lags, first=33, second=6),
     "one_pixel_line": lambda rng, lags: case_double_cut(rng, lags, first=33, second=1),
+    "fourth_line_cut": case_fourth_line_cut,
     "frame_edge": case_frame_edge,
     "boundary": case_boundary,
     "boundary_48": lambda rng, lags: case_boundary_48(rng),
