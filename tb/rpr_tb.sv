@@ -574,7 +574,7 @@ module rpr_tb;
     end
     $display("test %s, clk period %0.3f ns, reg_clk period %0.3f ns", test, period_ns, REG_PERIOD_NS);
     case (test)
-      "workload", "edges", "phase", "boundary", "one_pixel_line", "boundary_48": begin
+      "workload", "edges", "phase", "boundary", "one_pixel_line", "fourth_line_cut", "boundary_48": begin
         test_cases('{test});
       end
       "line_timing": begin
