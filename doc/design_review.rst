@@ -162,8 +162,10 @@ the test or run that covers it. Bench runs are named as in the test plan
        the earlier blocks keep theirs. Found in release 1.5 by a scratch
        case outside the repository: 176 mismatches on both revisions.
      - medium
-     - None yet: the base RTL is frozen, and the case is not in the bench.
-     - none
+     - None yet: the base RTL is frozen, so the case stays out of the bench.
+     - case ``fourth_line_cut``, listed as a known miss (``make
+       known-misses``): 652 mismatches on the base and 716 on the soft
+       revision
 
 The floorplan at the 44% outline changed the architecture, so its section of
 the plan was reviewed once more by a review that saw only the requirements

@@ -372,11 +372,14 @@ whether a case still fails or passes, and fails only when the bench does not
 build or a run ends without a clean verdict. The build takes about two
 minutes, the run well under a second.
 
-==============  ==============================================================
-case            what it shows
-==============  ==============================================================
-one_pixel_line  a line cut short after one pixel by the next line
-==============  ==============================================================
+===============  =============================================================
+case             what it shows
+===============  =============================================================
+one_pixel_line   a line cut short after one pixel by the next line
+fourth_line_cut  a block row's fourth line cut short by a ``sol`` less than
+                 ``P`` early, whose last blocks before the cut lose their
+                 decisions
+===============  =============================================================
 
 In the second frame of ``one_pixel_line``, row 4 comes 100 cycles late and
 row 5 cuts it after 33 pixels. Row 6 cuts row 5 after a single pixel, and row
@@ -389,6 +392,47 @@ row 5 cuts it after 33 pixels. Row 6 cuts row 5 after a single pixel, and row
 The output path takes a line's strip slot at its launch and passes it to the
 pixel counter five cycles later, so a line of fewer than five pixels leaves
 with the slot of the line after it (design review, F4).
+
+``fourth_line_cut`` has two frames at ``L`` 256 and ``T`` 320. There a
+``sol`` less than ``P`` early can still cut the line before it, because
+``T - L`` is only 64. In each frame the fourth lines of block rows 1 and 4
+are cut by the next line, after 224 and 212 pixels in the first frame and
+after 250 and 232 in the second, so that next line comes 96, 108, 70 and 88
+cycles early. It breaks the timing, so its own block row passes unchanged.
+The whole line holds one texture, of period 14 in the first frame and 18 in
+the second. The vectors are wrong in the odd blocks of each cut block row
+and in the even blocks of the block row above, and each block of a cut
+block row has its own vertical component, so every block before a cut
+decides otherwise than the block above it. The cut also closes the window of
+the fourth line's reference row early, so only the first line of a cut block
+row can be replaced, and the other three leave with the block table's
+incoming vectors. The model's tests also hold the rule for a cut fourth
+line. That test was seen to fail on two wrong copies of the model, run by
+hand, one that holds every block of a cut fourth line and one that drops the
+peaks of the blocks ending within 36 columns of the cut.
+
+Both revisions fail it, each with the RTL and bench of commit 8346a5f
+(logs in ``build/misses`` and ``build/misses-soft``):
+
+::
+
+    base: MISS fourth_line_cut: 652 mismatches (first: case cycle 2576, in_cycle 1504: out_replaced expected 0 got 1)
+    soft: MISS fourth_line_cut: 716 mismatches (first: case cycle 2560, in_cycle 1488: out_pixel expected a063 got 9f63 out_vector expected ff004 got 00004 out_replaced expected 1 got 0)
+
+A copy of the bench that prints every mismatch, run by hand and not kept
+(``build/f5-debug``), put them all in the cut block rows. From the first
+block whose correlation look-ahead (28 columns past its last column) reaches
+the cut, every block leaves with the decision of the block above: its
+corrected vector and replacement on the first line, and its incoming vector
+on the other three. In the base that loses blocks 12 and 13 at the cut after
+224 pixels, 11 and 12 at 212, 13 and 14 at 250, and 12 and 13 at 232, which
+must keep their own decisions. The blocks from the one that holds the first
+missing column on must pass unchanged, and show the block above's decision
+too wherever it differs. The soft revision also loses block 11 at the cut
+after 224, whose look-ahead ends 5 columns short of it. Of the 652
+mismatching cycles of the base, 572 have a wrong ``out_vector``, 176 a wrong
+``out_replaced`` and 110 a wrong ``out_pixel``, and of the soft revision's
+716, 636, 192 and 104 (design review, F5).
 
 With an empty list the target prints ``known misses: none listed`` without
 building the bench.
