@@ -164,7 +164,7 @@ the test or run that covers it. Bench runs are named as in the test plan
      - medium
      - None yet: the base RTL is frozen, so the case stays out of the bench.
      - case ``fourth_line_cut``, listed as a known miss (``make
-       known-misses``): 652 mismatches on the base and 716 on the soft
+       known-misses``), with 652 mismatches on the base and 716 on the soft
        revision
 
 The floorplan at the 44% outline changed the architecture, so its section of
