@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
-figures that sign-off recorded in r21 (r19's, r17's and r18's until then).
+figures that sign-off recorded in r22 (r21's, r19's, r17's and r18's until then).
 
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
@@ -49,6 +49,9 @@ s8   39b9ea6-776a3b5  trials c0-c10, s1-s10         +0.981(9)  0       +0.085  8
 r20  9a521f1          make signoff, stopped         --         --      --      --         --       --             soft ECO took back a good repair
 r21  deb5938 (v1.5)   make signoff, base            +1.213     0       +0.090  1,297 (2)  0        0.447 mm2      SIGNOFF PASS; skew 267 ps
 r21  deb5938 (v1.5)   the same, soft                +0.480     0       +0.079  1,200 (2)  0        0.486 mm2      SIGNOFF FAIL: clock slew, size goal
+s9   b1af6a6          soft ECO again, trials t1-t5  +0.250(10) 0       +0.087  --         not run  0.482 mm2      registers held, leaf rounds taken back
+r22  e55ec1a (v1.5.1) make signoff, base            +1.213     0       +0.090  1,297 (2)  0        0.447 mm2      SIGNOFF PASS; r21's layout to the byte
+r22  e55ec1a (v1.5.1) the same, soft                +0.250     0       +0.087  1,200 (2)  0        0.482 mm2      SIGNOFF OPEN: size goal; skew 313 ps
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
@@ -65,3 +68,5 @@ r21  deb5938 (v1.5)   the same, soft                +0.480     0       +0.079  1
 (8) the models' sessions on sign-off's parasitics, at ss; hold at ff.
 (9) sign-off in part (electrical, slack, clocks) on trial s2, the soft
     revision's trunk on the drop's netlist of commit 96d6583.
+(10) sign-off in part (electrical, slack, clocks) on trial t5, from r21's
+    soft databases of stage 10; its final DEF is r22's to the byte.

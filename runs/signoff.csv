@@ -17,17 +17,17 @@ rpr,timed_endpoints,29739
 rpr,wire_length_um,2.24676e+06
 rpr_soft,bench_latency_excess_cycles,112
 rpr_soft,bench_pixels_per_cycle,1
-rpr_soft,cell_area_um2,486354
+rpr_soft,cell_area_um2,482214
 rpr_soft,core_area_um2,3.74893e+06
 rpr_soft,die_area_um2,3.83562e+06
-rpr_soft,excepted_endpoints,4711
+rpr_soft,excepted_endpoints,4713
 rpr_soft,exceptions,14
-rpr_soft,hold_slack_ns,0.078661
+rpr_soft,hold_slack_ns,0.086653
 rpr_soft,latency_spread_cycles,0
 rpr_soft,max_delays_ns,89.158
 rpr_soft,period_ns,12.121
-rpr_soft,power_mw,191.802
-rpr_soft,setup_slack_ns,0.480147
+rpr_soft,power_mw,190.36
+rpr_soft,setup_slack_ns,0.249845
 rpr_soft,synth_cells,29048
-rpr_soft,timed_endpoints,31913
-rpr_soft,wire_length_um,2.38884e+06
+rpr_soft,timed_endpoints,31915
+rpr_soft,wire_length_um,2.37582e+06
