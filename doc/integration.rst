@@ -22,14 +22,14 @@ Take ``base`` unless the picture-quality approval asks for the softened
 edges. The design review lists the drop's open findings (H rows), among
 them a seam at the edge between two blocks replaced with the same vector.
 
-In release 1.5 (run r21) the base is signed off (``SIGNOFF PASS``). The soft
-revision is not: sign-off failed the clock slew of one leaf (309 ps at tt
-against 150) and its own size goal (29,048 cells against 29,003), both
+In release 1.5.1 (run r22) the base is signed off (``SIGNOFF PASS``). The
+soft revision is not: sign-off left its own size goal open (29,048 cells
+against 29,003), and its skew at ss is 313 ps against the plan's 300, both
 listed in ``signoff/pending``. The base's models give a minimum period of
 10.723 ns for ``clk`` at ss for the paths inside the block. Sign-off's worst
 path of the base at ss (+1.213 ns) starts at the ``stripe_valid`` input,
 which the models hold as that port's setup arc. The soft revision's models
-give 11.642 ns, the period less sign-off's +0.480 ns on the same layout.
+give 11.874 ns, the period less sign-off's +0.250 ns on the same layout.
 
 Integration in brief
 --------------------
@@ -138,16 +138,16 @@ up to 0.19 ns too small. The old soft models (r17) had their clock-to-output
 up to 0.28 ns early and their minimum period 37 ps short at tt. Both were
 optimistic for a top and are replaced.
 
-The minimum period of each model, built from run r21's layouts (ns), the
-same in both modes:
+The minimum period of each model, built from run r22's layouts (ns), the
+same in both modes. The base's layout is r21's to the byte.
 
 ==========================  =======  =======  =======
 clock                       ss       tt       ff
 ==========================  =======  =======  =======
 ``clk``, base               10.723   5.814    3.762
 ``reg_clk``, base           5.803    3.102    2.062
-``clk``, soft               11.642   5.953    3.871
-``reg_clk``, soft           5.992    3.142    2.077
+``clk``, soft               11.874   6.054    3.916
+``reg_clk``, soft           5.995    3.144    2.078
 ==========================  =======  =======  =======
 
 Release 1.4's models, on r19's layouts, gave 11.897 ns (base) and 10.949 ns
@@ -159,15 +159,15 @@ delay off its clock pin, so the block's registers sit on the ideal edge
 together with the top's. Once the top has its tree, the clock reaches the
 block's pin, the model adds the insertion delay, and the top's tree must be
 built to it. The mean clock arrival at the registers, by sign-off in run
-r21, is (ns):
+r22, is (ns):
 
 ==================  =======  =======  =======
 clock               ss       tt       ff
 ==================  =======  =======  =======
 ``clk``, base       4.457    2.483    1.627
 ``reg_clk``, base   1.471    0.836    0.560
-``clk``, soft       4.793    2.661    1.739
-``reg_clk``, soft   0.931    0.526    0.357
+``clk``, soft       4.633    2.577    1.684
+``reg_clk``, soft   0.932    0.526    0.358
 ==================  =======  =======  =======
 
 Note these points when using the models:
@@ -210,7 +210,10 @@ run r17 every part passed, without the halo (``runs/r17-release.rst``), and
 again in run h4 with the halo and its views rebuilt from r19's soft layout.
 In release 1.5 the views of both revisions were built from run r21's
 layouts by ``make handoff`` in the release's checkout and read back there
-(``runs/r21-release.rst``): 6 of 6 parts passed for each. The base's results:
+(``runs/r21-release.rst``): 6 of 6 parts passed for each. In release 1.5.1
+they were built again from run r22's layouts in its checkout and read back
+with the top's derates (``runs/r22-release.rst``), and again 6 of 6 parts
+passed for each. The base's results:
 
 ==========================  ===================================================  ======
 part                        what is read                                         result
@@ -230,25 +233,27 @@ the model relates the pin to, and the place-and-route tool places the block
 as a macro with the flops around it. It then builds the top's tree to the
 block's insertion delay and routes every net to the block's pins on met1 to
 met4, which left no violation and no open net in any of the six runs. The
-worst slack at the block's pins with the tree built, in mode ``func``
-(run h4):
+worst slack at the block's pins with the tree built, in mode ``func``, on
+the base's views of run r22:
 
 =======================  ===============  ===============  ===============
 pins                     ss setup / hold  tt setup / hold  ff setup / hold
 =======================  ===============  ===============  ===============
-west stream inputs       6.083 / 1.526    8.759 / 0.855    9.896 / 0.542
-register port inputs     34.538 / 1.397   35.614 / 0.645   36.051 / 0.352
-``scan_in``              8.194 / 1.914    9.826 / 1.034    10.542 / 0.661
-east stream outputs      9.027 / 1.068    10.339 / 0.525   10.855 / 0.306
-register port outputs    35.077 / 0.830   35.887 / 0.386   36.159 / 0.246
-``scan_out``             9.187 / 1.458    10.469 / 0.687   10.911 / 0.439
+west stream inputs       5.772 / 1.386    8.600 / 0.755    9.813 / 0.455
+register port inputs     34.375 / 1.296   35.534 / 0.591   35.987 / 0.326
+``scan_in``              8.068 / 1.594    9.773 / 0.860    10.527 / 0.528
+east stream outputs      8.463 / 0.528    10.011 / 0.238   10.623 / 0.137
+register port outputs    34.838 / 0.634   35.752 / 0.282   36.081 / 0.167
+``scan_out``             8.644 / 0.920    10.149 / 0.404   10.684 / 0.274
 =======================  ===============  ===============  ===============
 
 These slacks belong to the read-back top, whose flops sit next to the block's
 pins. They show that the arcs are there and consistent, not the budgets that
-a real top has, which the specification gives. The read-back top sets no
-derate, so its figures at the outputs lack the block's 5% on the
-clock-to-output.
+a real top has, which the specification gives. Since release 1.5.1 the
+read-back top derates the model's delays and its own cells' by 5%, as a top
+must. On the same layout without the derates (release 1.5's read-back) the
+slacks at ss read up to 0.31 ns better in setup at the inputs and 0.56 ns
+better in hold at the outputs.
 
 Not read back
 ^^^^^^^^^^^^^

@@ -956,7 +956,9 @@ chain high in the tree. The leaves' own rounds follow with delay cells and
 smaller drivers. The ECO stage does the same on the extracted wires: three
 rounds from the root down against the leaf mean at the 0.97 quantile, then
 the leaves' rounds, and its later repairs leave the tree's nets and cells
-alone. On the base of run r19 the skew report reads 264, 188 and 124 ps at
+alone. A leaf round that widens the spread is taken back, and a register
+that a repair makes larger keeps its old cell where the legalizer would move
+it more than 50 um, so that its balanced leaf keeps its length (run s9). On the base of run r19 the skew report reads 264, 188 and 124 ps at
 ss, tt and ff, with a mean insertion delay of 4.338, 2.396 and 1.576 ns, and
 the port registers within 141 ps of the mean at ss. The builder's tree that
 the base had up to r18 read 329, 257 and 172 ps, with a mean of 5.083 ns at
@@ -987,8 +989,9 @@ clock-tree stage on, and the base's leaves ended 0.32 ns apart (run s8).
 The soft revision has the same trunk since release 1.5. On the drop's
 netlist the builder's tree reached global route 0.78 ns short of the clock
 and balanced to 690 ps at ss, the trunk to 442 ps with 0.98 ns of setup to
-spare (run s8). The soft revision's skew stays over the target at ss (run
-r20 gives the figures).
+spare (run s8). The soft revision's skew stays over the target at ss, at
+313 ps in release 1.5.1 (run r22), where the leaves' rounds end 0.31 ns
+apart and no delay cell fits the gap.
 
 Power grid
 ----------
