@@ -1,5 +1,5 @@
 s9: resized registers held near their place, and leaf rounds taken back
-======================================================================
+=======================================================================
 
 Release run r21 left the soft revision with five register clock pins of one
 leaf at 309 ps of slew at tt, against sign-off's 150. The ECO's repair had
