@@ -50,8 +50,8 @@ r20  9a521f1          make signoff, stopped         --         --      --      -
 r21  deb5938 (v1.5)   make signoff, base            +1.213     0       +0.090  1,297 (2)  0        0.447 mm2      SIGNOFF PASS; skew 267 ps
 r21  deb5938 (v1.5)   the same, soft                +0.480     0       +0.079  1,200 (2)  0        0.486 mm2      SIGNOFF FAIL: clock slew, size goal
 s9   b1af6a6          soft ECO again, trials t1-t5  +0.250     0       +0.087  --         not run  0.482 mm2      registers held, leaf rounds (10)
-r22  e55ec1a (v1.5.1) make signoff, base            +1.213     0       +0.090  1,297 (2)  0        0.447 mm2      SIGNOFF PASS; r21's layout to the byte
-r22  e55ec1a (v1.5.1) the same, soft                +0.250     0       +0.087  1,200 (2)  0        0.482 mm2      SIGNOFF OPEN: size goal; skew 313 ps
+r22  e55ec1a v1.5.1   make signoff, base            +1.213     0       +0.090  1,297 (2)  0        0.447 mm2      SIGNOFF PASS; r21's layout to the byte
+r22  e55ec1a v1.5.1   the same, soft                +0.250     0       +0.087  1,200 (2)  0        0.482 mm2      SIGNOFF OPEN: size goal; skew 313 ps
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
