@@ -69,4 +69,4 @@ r22  e55ec1a v1.5.1   the same, soft                +0.250     0       +0.087  1
 (9) sign-off in part (electrical, slack, clocks) on trial s2, the soft
     revision's trunk on the drop's netlist of commit 96d6583.
 (10) sign-off in part (electrical, slack, clocks) on trial t5, from r21's
-    soft databases of stage 10; its final DEF is r22's to the byte.
+     soft databases of stage 10; its final DEF is r22's to the byte.
