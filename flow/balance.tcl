@@ -88,9 +88,10 @@ proc leaf_span {leaves} {
 }
 
 # One pass over the leaves: each leaf that is early on the target by more than the tolerance gets
-# the delay cell that comes nearest its deficit without passing it, or, for a deficit under any
-# cell's delay, a smaller driver. Returns the new cells as {name cell}, and the count resized.
-proc balance_pass {leaves target tolerance delay} {
+# the delay cell that comes nearest its deficit without passing it by more than the overshoot,
+# or, for a deficit under any cell's delay, a smaller driver. Returns the new cells as
+# {name cell}, and the count resized.
+proc balance_pass {leaves target tolerance delay {overshoot 0}} {
     set block [ord::get_db_block]
     set inserted {}
     set resized 0
@@ -125,7 +126,7 @@ proc balance_pass {leaves target tolerance delay} {
                 continue
             }
             set time [expr {$time * $::balance_caution}]
-            if {$time <= $deficit && ($best eq "" || abs($deficit - $time) < abs($deficit - [dict get $delay $best] * $::balance_caution))} {
+            if {$time <= $deficit + $overshoot && ($best eq "" || abs($deficit - $time) < abs($deficit - [dict get $delay $best] * $::balance_caution))} {
                 set best $cell
             }
         }

@@ -696,7 +696,7 @@ for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
         lappend ::pending_nets {*}$nets
     }
     set balance_caution $eco::caution
-    lassign [balance_pass [dict remove $leaves {*}$trimmed] $target $cts::balance_tolerance $delay] inserted resized
+    lassign [balance_pass [dict remove $leaves {*}$trimmed] $target $cts::balance_tolerance $delay $eco::overshoot] inserted resized
     route_changes $before
     set leaves [clock_leaves clk]
     lassign [leaf_span $leaves] earliest latest
