@@ -52,7 +52,9 @@ Stream inputs are sampled on the rising edge of ``clk``, and ``sof``, ``sol``,
 Outputs change on the rising edge of ``clk``, and every ``out_*`` output but
 ``out_valid`` is 0 while ``out_valid`` is low. ``reg_rdata`` is 0 except while
 ``reg_ack`` is high after a read. In the RTL ``scan_out`` is tied low, and the
-chains are stitched in the layout.
+chains are stitched in the layout. With ``test_mode`` high a ``rst_n`` pulse
+of any length, also one between two rising edges of ``clk``, resets the core
+as a longer one does (specification, Resets).
 
 Registers
 ---------

@@ -591,7 +591,9 @@ Resets
 
 Each reset is asserted asynchronously and released through
 ``rpr_reset_sync`` in its own domain. In ``test_mode`` the synchronizers are
-bypassed, so the tester owns both resets.
+bypassed, so the tester owns both resets. A ``rst_n`` pulse is then a full
+core reset whatever its length, even one that asserts and releases between two
+rising edges of ``clk``, and it leaves the block as a longer ``rst_n`` does.
 
 ``rst_n`` alone clears the video pipeline, the line timing, the block table,
 the register bank and the ``clk`` side of the port. ``ENABLE`` comes out at
