@@ -384,6 +384,64 @@ module rpr_tb;
     show_status();
   endtask
 
+  // In test mode rst_n reaches the core without its synchronizer, so a pulse
+  // can assert and release between two rising clk edges. A flop without its
+  // asynchronous reset then keeps what it held.
+  task automatic pulse_core_reset(string what);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    u_stream.note_core_reset();
+    $display("%s: rst_n pulsed at case cycle %0d, stripe_valid %b, out_valid %b", what, u_stream.case_cycle,
+             stripe_valid, out_valid);
+    #(period_ns / 2.0);
+    rst_n = 1'b1;
+  endtask
+
+  // The outputs are checked quiet in every cycle up to the end of the drain,
+  // which covers every pixel that was inside the pipeline at the pulse.
+  task automatic mode_reset_sequence(int pulse_cycle);
+    int drain_cycles;
+    int drain_end;
+    wait_case_cycle(pulse_cycle);
+    pulse_core_reset("test-mode reset pulse");
+    drain_cycles = u_stream.cfg_d + u_stream.cfg_line_period;
+    drain_end = u_stream.clk_cycle + drain_cycles;
+
+    // registers after the pulse
+    check_core_reset_flag("test-mode reset pulse");
+    check_reset_values("after the test-mode reset pulse");
+
+    // drain
+    while (u_stream.clk_cycle < drain_end) begin
+      @(negedge clk);
+    end
+    $display("test-mode reset pulse: outputs checked quiet for %0d clk cycles after the pulse", drain_cycles);
+  endtask
+
+  task automatic test_mode_reset_pulse();
+    int pulse_cycle;
+    if (!load("reset_a")) begin
+      return;
+    end
+    test_mode = 1'b1;
+    program_case();
+    pulse_cycle = u_stream.busy_cycle(16, 16);
+    fork
+      u_stream.run_case();
+      mode_reset_sequence(pulse_cycle);
+    join
+
+    // a fresh frame after reprogramming, still in test mode
+    if (!load("reset_b")) begin
+      return;
+    end
+    program_case();
+    u_stream.run_case();
+    show_status();
+    test_mode = 1'b0;
+  endtask
+
   // port reset alone, in each handshake phase, while the video runs on
   task automatic port_traffic(string what);
     u_host.check_reg(ADDR_ID, id_value(u_stream.cfg_lags), ALL_BITS, {what, ": ID"});
@@ -594,6 +652,11 @@ module rpr_tb;
       end
       "core_reset": begin
         test_core_reset();
+        test_mode_reset_pulse();
+      end
+      "test_mode_reset": begin
+        power_up();
+        test_mode_reset_pulse();
       end
       "port_reset": begin
         test_port_reset();
