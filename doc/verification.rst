@@ -850,11 +850,35 @@ the base's function fixes, coverage reached 99.8% of lines (1,105 of 1,107)
 and 99.2% of branches (392 of 395), and the mutants were caught 29 of 30 and
 20 of 20 in control logic (``make soft-bench``, ``build/signoff-soft-bench``).
 The lines not reached are the vote unit's branch for ``F = G``, as in the
-base. One survivor stays open:
+base. One mutant survived there, ``product_valid`` in ``u_regather`` without
+its reset. In functional mode the reset synchronizer holds the core in reset
+for at least two ``clk`` edges, and the flop loads the cleared
+``blend_valid`` on the first, so no functional run can see it.
 
-* ``product_valid`` without its reset. The reset synchronizer holds the core
-  in reset for at least two ``clk`` edges, and the flop loads the cleared
-  ``blend_valid`` on the first, so no run we know of can see it.
+The test-mode reset pulse of the ``core_reset`` run now kills it. With
+``test_mode`` high the synchronizer is bypassed, and a ``rst_n`` pulse between
+two rising edges of ``clk`` clears ``blend_valid`` and ``out_valid`` but
+leaves the mutant's flop at 1, so ``out_valid`` rises at the next edge with
+no pixel behind it while ``ENABLE`` is 0. We checked this by hand on a copy of
+the soft RTL with that reset removed as the mutant has it (the flop clocked
+with no reset at all), built with the bench of commit c0bf6c2. Run alone
+(``+test=test_mode_reset``) in the simulator and in Verilator, it failed
+with one mismatch in the cycle after the pulse, while the soft RTL passed:
+
+::
+
+    test-mode reset pulse: rst_n pulsed at case cycle 3672, stripe_valid 0, out_valid 1
+    MISMATCH at 49696.100 ns: case cycle 3674: out_valid expected 0 got 1 out_pixel expected 0000 got 61c4 out_vector expected 00000 got 00002
+    BENCH FAIL: 1 output mismatches, 0 other errors
+
+The bench before that commit passed the same copy in the ``core_reset`` run.
+On commit c0bf6c2 ``make soft-bench THREADS=3`` caught 30 of 30 mutants and 20
+of 20 in control logic (``build/signoff-soft-bench``). The ``core_reset`` run
+caught ``u_regather.product_valid is never reset`` with the same mismatch at
+case cycle 3677. Coverage reached 99.8% of lines (1,173 of 1,175) and 99.5% of
+branches (414 of 416), with 14.0 s of simulation for the twelve runs. On the
+same commit ``make bench THREADS=3`` caught 30 of 30 and 20 of 20 on the base
+(``build/signoff-bench``), where the pulse passes too.
 
 Before the fixes, ``read_done`` inverted in the output path also survived,
 and before ``noisy_margin`` joined the ``phase`` run, bit 1 of the period's
