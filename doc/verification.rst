@@ -30,7 +30,8 @@ every run. Both resets start high and fall 1 ns into the run, so asynchronous
 resets see an edge also in a simulator whose variables start at 0. The port
 reset is released first. The core stays in reset for four more ``reg_clk``
 cycles, so ``STATUS.CORE_RESET`` must read 1 at the first access.
-``scan_en``, ``test_mode`` and ``scan_in`` stay at 0.
+``scan_en`` and ``scan_in`` stay at 0, and so does ``test_mode`` except in
+the test-mode reset pulse of the ``core_reset`` run.
 
 Cycle numbers
 ^^^^^^^^^^^^^
@@ -175,7 +176,8 @@ frame_edge     vertical components in the top and bottom block rows against
                ``FRAME_LINES``
 boundary       the longest line, with textures at both stripe edges, so the
                vote weights of columns ``F`` and ``G`` count
-core_reset     ``rst_n`` alone, in mid-traffic and in each handshake phase
+core_reset     ``rst_n`` alone, in mid-traffic and in each handshake phase,
+               and a pulse shorter than a ``clk`` period in test mode
 port_reset     ``reg_rst_n`` alone in each handshake phase while a case runs
 registers      reset values, read-back, read-only and reserved addresses, W1C
 =============  ================================================================
@@ -249,6 +251,20 @@ Two more resets follow in the same run:
 Each reset checks at its start that the handshake really was in the intended
 phase. At the end the run reprograms the block, enables it and plays case
 ``reset_b``, which must match in full.
+
+Test-mode reset pulse
+^^^^^^^^^^^^^^^^^^^^^
+
+The run then raises ``test_mode``, with ``scan_en`` still low, so ``rst_n``
+reaches the core without its synchronizer. It programs and plays ``reset_a``
+again, and near the middle of its output ``rst_n`` falls 1 ns after a rising
+edge of ``clk`` and rises half a period later, before the next rising edge.
+The outputs must stay at 0 from that cycle on for ``D + T`` cycles (1,136 at
+``T`` 256), which is longer than any pixel inside the pipeline at the pulse
+needs to leave. ``CORE_RESET`` must read 1 and clear, and every register must
+read its reset value. The block is then reprogrammed and enabled, still in
+test mode, and ``reset_b`` must match in full. ``+test=test_mode_reset`` plays
+this part alone, after a power-up.
 
 Port reset
 ^^^^^^^^^^
