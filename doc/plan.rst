@@ -991,9 +991,13 @@ clock-tree stage on, and the base's leaves ended 0.32 ns apart (run s8).
 The soft revision has the same trunk since release 1.5. On the drop's
 netlist the builder's tree reached global route 0.78 ns short of the clock
 and balanced to 690 ps at ss, the trunk to 442 ps with 0.98 ns of setup to
-spare (run s8). The soft revision's skew stays over the target at ss, at
-313 ps in release 1.5.1 (run r22), where the leaves' rounds end 0.31 ns
-apart and no delay cell fits the gap.
+spare (run s8). In release 1.5.1 the soft revision's leaves ended 0.31 ns
+apart at ss (313 ps by ``make skew``, run r22). The ECO counts each delay
+cell's guessed delay 1.3 times, so the finest cell (some 0.24 ns, counted
+0.312 ns) could not fill that gap without passing the target. A delay cell
+may now end its leaf up to the balancing tolerance of 0.03 ns past the
+target, which took the soft revision to 282 ps at ss and the base from 267
+to 262 ps.
 
 Power grid
 ----------
