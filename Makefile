@@ -152,7 +152,7 @@ early: $(PLACED_DEF)
 CI_FLOW_CHECKS := equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; \
-	for step in bench soft-bench model-tests variant-bench placement $(CI_FLOW_CHECKS); do \
+	for step in bench soft-bench pair-check pair-check-fault model-tests variant-bench placement $(CI_FLOW_CHECKS); do \
 	    case $$step in \
 	        placement) goal="$(PLACED_DEF) $(PLACED_NETLIST)";; \
 	        equivalence) goal="equivalence EQ_NETLIST=$(PLACED_NETLIST)";; \
