@@ -5,12 +5,8 @@ source [file join $flow_dir detours.tcl]
 set status [open [file join $layout_dir 9_global_route.status]]
 set found [dict create {*}[read $status]]
 close $status
-# A missing or unknown figure would compare as a string and let the route start unseen
 foreach name {overflow setup hold} {
-    set value [expr {[dict exists $found $name] ? [dict get $found $name] : ""}]
-    if {[catch {expr {abs($value) < 1e29}} finite] || !$finite} {
-        fail "the global route's $name is not a number: '$value'"
-    }
+    timer_number [expr {[dict exists $found $name] ? [dict get $found $name] : ""}] "the global route's $name"
 }
 if {[dict get $found overflow] > $route::most_overflow} {
     fail "global route left [dict get $found overflow] gcell edges over capacity, more than $route::most_overflow"
@@ -24,14 +20,10 @@ open_stage_corners 9_global_route
 set_wire_values
 read_constraints_propagated -global_routing
 
-# The count of threads is pinned, so that runs repeat
-set_thread_count $route::detail_threads
 set drc [file join $layout_dir route_drc.rpt]
 file delete $drc
-detailed_route -bottom_routing_layer $route::bottom_layer -top_routing_layer $route::top_layer \
-    -output_drc $drc -droute_end_iter $route::end_iteration -verbose 1
+route_detailed $drc 1
 
-set_thread_count $::env(LAYOUT_THREADS)
 set antennas [finish_routes $drc]
 
 puts "Antenna violations after detailed route: $antennas"

@@ -68,10 +68,7 @@ proc reroute_detours {drc} {
         foreach entry $found {
             odb::dbWire_destroy [[lindex $entry 0] getWire]
         }
-        set_thread_count $::route::detail_threads
-        detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
-            -output_drc $drc -droute_end_iter $::route::end_iteration -verbose 0
-        set_thread_count $::env(LAYOUT_THREADS)
+        route_detailed $drc
     }
     set left [llength [detoured_nets]]
     puts "Detours left: $left"

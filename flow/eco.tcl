@@ -23,20 +23,6 @@ read_constraints
 extract_corners
 report_corners "routed"
 
-# A slack or slew read from the timer. Anything but a finite number, such as an empty string or
-# the infinite slack of an unconstrained pin, would compare as a string or pass every test
-# unseen, so the stage stops on it.
-proc finite_number {value} {
-    expr {![catch {expr {abs($value) < 1e29}} finite] && $finite}
-}
-
-proc timer_number {value what} {
-    if {![finite_number $value]} {
-        fail "$what is not a number: '$value'"
-    }
-    return $value
-}
-
 # The ECO holds slew under the constraints' 0.5 ns, to eco::max_slew, since sign-off's extraction
 # read 0.54 ns where the flow read under 0.5 (r12). The limit is set once, at the start or
 # before the repair rounds (eco::max_slew_from), and the helpers that mend slew check that it
@@ -205,10 +191,7 @@ proc route_changes {before} {
     }
     global_connect
     global_route -end_incremental -congestion_report_file [file join $::layout_dir congestion_eco.rpt] -allow_congestion
-    set_thread_count $::route::detail_threads
-    detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
-        -output_drc [file join $::layout_dir route_drc_eco.rpt] -droute_end_iter $::route::end_iteration -verbose 0
-    set_thread_count $::env(LAYOUT_THREADS)
+    route_detailed [file join $::layout_dir route_drc_eco.rpt]
     reroute_detours [file join $::layout_dir route_drc_eco.rpt]
     close_route
     extract_corners
@@ -259,10 +242,7 @@ proc close_route {} {
             fail "the router left $left violations after $::eco::close_rounds more routes"
         }
         puts "Router violations left: $left, routed again"
-        set_thread_count $::route::detail_threads
-        detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
-            -output_drc [file join $::layout_dir route_drc_eco.rpt] -droute_end_iter $::route::end_iteration -verbose 0
-        set_thread_count $::env(LAYOUT_THREADS)
+        route_detailed [file join $::layout_dir route_drc_eco.rpt]
     }
 }
 

@@ -37,6 +37,28 @@ proc fail {message} {
     exit 1
 }
 
+# A slack, slew or count read from a tool. Anything but a finite number, such as an empty string
+# or the infinite slack of an unconstrained pin, would compare as a string or pass every test
+# unseen, so the stage stops on it.
+proc finite_number {value} {
+    expr {![catch {expr {abs($value) < 1e29}} finite] && $finite}
+}
+
+proc timer_number {value what} {
+    if {![finite_number $value]} {
+        fail "$what is not a number: '$value'"
+    }
+    return $value
+}
+
+# Detailed route on the signal layers, at the pinned count of threads so that runs repeat
+proc route_detailed {drc {verbose 0}} {
+    set_thread_count $::route::detail_threads
+    detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
+        -output_drc $drc -droute_end_iter $::route::end_iteration -verbose $verbose
+    set_thread_count $::env(LAYOUT_THREADS)
+}
+
 proc read_libraries {} {
     read_liberty $::env(SLOW_LIB)
     foreach lib $::env(MACRO_LIBS) {
@@ -168,10 +190,7 @@ proc repair_routed_antennas {rounds drc} {
     set antennas [check_antennas]
     for {set round 1} {$antennas > 0 && $round <= $rounds} {incr round} {
         repair_antennas $::route::diode_cell -ratio_margin $::route::antenna_margin
-        set_thread_count $::route::detail_threads
-        detailed_route -bottom_routing_layer $::route::bottom_layer -top_routing_layer $::route::top_layer \
-            -output_drc $drc -droute_end_iter $::route::end_iteration -verbose 0
-        set_thread_count $::env(LAYOUT_THREADS)
+        route_detailed $drc
         set antennas [check_antennas]
         puts "Antenna round $round: $antennas nets left"
     }

@@ -7,11 +7,7 @@ set_dont_use $layout::dont_use
 report_corners "after tree"
 
 repair_design
-# An unknown slack would compare as a string and skip the setup repair unseen
-set setup [worst_slack -max]
-if {[catch {expr {abs($setup) < 1e29}} finite] || !$finite} {
-    fail "the setup slack after the tree is not a number: '$setup'"
-}
+set setup [timer_number [worst_slack -max] "the setup slack after the tree"]
 if {$setup < $repair::setup_margin_placed} {
     repair_timing -setup -setup_margin $repair::setup_margin_placed
     report_corners "setup"
