@@ -854,7 +854,8 @@ cycle as well, and there it changed no output, so only the check sees it:
     PAIR CHECK FAIL: 52701 cycles checked, 12153 with two neighbouring candidates
     BENCH FAIL: 0 output mismatches, 12153 other errors
 
-Neither target is part of ``make ci`` or ``make signoff`` yet.
+Both targets run in ``make signoff``, among the soft revision's own checks,
+and in ``make ci`` after the soft bench.
 
 Earlier results
 ^^^^^^^^^^^^^^^
