@@ -362,22 +362,24 @@ on the section as written.
        levels each, about 14 ns by the plan's own 1.2 ns a full adder for a
        ripple compare.
      - medium
-     - None needed: in release 1.5.1 (run r22) the soft revision met setup
-       at ss by +0.250 ns, and no path of the runner-up stages was among the
-       five worst of the ``clk`` group (a line-timing path, then running
-       sums); so also in r21 (+0.480 ns).
-     - sign-off's slack check of the soft revision, runs r21 and r22
+     - None needed: in release 1.5.2 (run r23) the soft revision met setup
+       at ss by +0.262 ns, and no path of the runner-up stages was among the
+       five worst of the ``clk`` group (all five running sums); so also in
+       r21 (+0.480 ns) and r22 (+0.250 ns).
+     - sign-off's slack check of the soft revision, runs r21 to r23
    * - H7
      - The running-sum path lost its slack in synthesis (0.18 to 0.006 ns)
        although the section says the drop does not touch it.
      - medium
      - As H6: the running sum is the soft revision's worst path at ss in run
        r21 (``u_corr.taps[29][0]`` to ``u_corr.lag[14].sum[11]``, +0.480 ns,
-       where the base's worst is +1.213 ns elsewhere), and its second worst
+       where the base's worst is +1.213 ns elsewhere), its second worst
        in r22 (``u_corr.taps[49][0]`` to ``u_corr.lag[27].sum[10]``,
-       +0.393 ns), so the drop does cost it slack through placement; the
+       +0.393 ns), and its worst in r23 (``u_corr.taps[33][1]`` to
+       ``u_corr.lag[27].sum[10]``, +0.262 ns, the base's worst +1.188 ns at
+       an input), so the drop does cost it slack through placement; the
        section's wording is open.
-     - sign-off's slack check of the soft revision, runs r21 and r22
+     - sign-off's slack check of the soft revision, runs r21 to r23
    * - H8
      - The soft size table's rows add up to 30,492 cells, not 30,482.
      - low
