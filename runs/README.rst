@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
-figures that sign-off recorded in r22 (r21's, r19's, r17's and r18's until then).
+figures that sign-off recorded in r23 (r22's, r21's, r19's, r17's and r18's until then).
 
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
@@ -52,6 +52,9 @@ r21  deb5938 (v1.5)   the same, soft                +0.480     0       +0.079  1
 s9   b1af6a6          soft ECO again, trials t1-t5  +0.250     0       +0.087  --         not run  0.482 mm2      registers held, leaf rounds (10)
 r22  e55ec1a v1.5.1   make signoff, base            +1.213     0       +0.090  1,297 (2)  0        0.447 mm2      SIGNOFF PASS; r21's layout to the byte
 r22  e55ec1a v1.5.1   the same, soft                +0.250     0       +0.087  1,200 (2)  0        0.482 mm2      SIGNOFF OPEN: size goal; skew 313 ps
+r23  4be2972 v1.5.2   make signoff, base            +1.188     0       +0.098  1,297 (2)  0        0.449 mm2      SIGNOFF PASS; skew 262 ps
+r23  4be2972 v1.5.2   the same, soft                +0.262     0       +0.089  1,200 (2)  0        0.484 mm2      SIGNOFF OPEN: size goal; skew 282 ps
+s10  4df3f6e branch   synthesis seeds, soft layout  --         --      --      --         not run  --             removals proved; ECO 445 ps, stopped
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
