@@ -22,14 +22,14 @@ Take ``base`` unless the picture-quality approval asks for the softened
 edges. The design review lists the drop's open findings (H rows), among
 them a seam at the edge between two blocks replaced with the same vector.
 
-In release 1.5.1 (run r22) the base is signed off (``SIGNOFF PASS``). The
+In release 1.5.2 (run r23) the base is signed off (``SIGNOFF PASS``). The
 soft revision is not: sign-off left its own size goal open (29,048 cells
-against 29,003), and its skew at ss is 313 ps against the plan's 300, both
-listed in ``signoff/pending``. The base's models give a minimum period of
-10.723 ns for ``clk`` at ss for the paths inside the block. Sign-off's worst
-path of the base at ss (+1.213 ns) starts at the ``stripe_valid`` input,
+against 29,003), listed in ``signoff/pending``. Its skew is 282 ps at ss,
+within the plan's 300. The base's models give a minimum period of
+10.766 ns for ``clk`` at ss for the paths inside the block. Sign-off's worst
+path of the base at ss (+1.188 ns) starts at the ``stripe_valid`` input,
 which the models hold as that port's setup arc. The soft revision's models
-give 11.874 ns, the period less sign-off's +0.250 ns on the same layout.
+give 11.860 ns, the period less sign-off's +0.262 ns on the same layout.
 
 Integration in brief
 --------------------
@@ -124,7 +124,7 @@ without ``set_driving_cell``, which the model would otherwise count into
 every input arc. A model holds the setup and hold of each input against its
 clock, the clock-to-output of each output as a table over the load, the
 block's own clock insertion delay as clock tree path arcs, and the minimum
-period of the paths inside the block (10.723 ns for ``clk`` at ss in the
+period of the paths inside the block (10.766 ns for ``clk`` at ss in the
 base, with the block's 0.36 ns of uncertainty).
 
 The models are written on the same parasitics as sign-off's, so a model
@@ -138,16 +138,16 @@ up to 0.19 ns too small. The old soft models (r17) had their clock-to-output
 up to 0.28 ns early and their minimum period 37 ps short at tt. Both were
 optimistic for a top and are replaced.
 
-The minimum period of each model, built from run r22's layouts (ns), the
-same in both modes. The base's layout is r21's to the byte.
+The minimum period of each model, built from run r23's layouts (ns), the
+same in both modes.
 
 ==========================  =======  =======  =======
 clock                       ss       tt       ff
 ==========================  =======  =======  =======
-``clk``, base               10.723   5.814    3.762
-``reg_clk``, base           5.803    3.102    2.062
-``clk``, soft               11.874   6.054    3.916
-``reg_clk``, soft           5.995    3.144    2.078
+``clk``, base               10.766   5.814    3.763
+``reg_clk``, base           5.805    3.103    2.063
+``clk``, soft               11.860   6.066    3.939
+``reg_clk``, soft           5.994    3.143    2.077
 ==========================  =======  =======  =======
 
 Release 1.4's models, on r19's layouts, gave 11.897 ns (base) and 10.949 ns
@@ -159,14 +159,14 @@ delay off its clock pin, so the block's registers sit on the ideal edge
 together with the top's. Once the top has its tree, the clock reaches the
 block's pin, the model adds the insertion delay, and the top's tree must be
 built to it. The mean clock arrival at the registers, by sign-off in run
-r22, is (ns):
+r23, is (ns):
 
 ==================  =======  =======  =======
 clock               ss       tt       ff
 ==================  =======  =======  =======
-``clk``, base       4.457    2.483    1.627
+``clk``, base       4.482    2.497    1.637
 ``reg_clk``, base   1.471    0.836    0.560
-``clk``, soft       4.633    2.577    1.684
+``clk``, soft       4.658    2.589    1.693
 ``reg_clk``, soft   0.932    0.526    0.358
 ==================  =======  =======  =======
 
@@ -213,7 +213,9 @@ layouts by ``make handoff`` in the release's checkout and read back there
 (``runs/r21-release.rst``): 6 of 6 parts passed for each. In release 1.5.1
 they were built again from run r22's layouts in its checkout and read back
 with the top's derates (``runs/r22-release.rst``), and again 6 of 6 parts
-passed for each. The base's results:
+passed for each. In release 1.5.2 they were built from run r23's layouts in
+its checkout and read back in the same way (``runs/r23-release.rst``), with
+6 of 6 parts passing for each. The base's results:
 
 ==========================  ===================================================  ======
 part                        what is read                                         result
@@ -234,17 +236,17 @@ as a macro with the flops around it. It then builds the top's tree to the
 block's insertion delay and routes every net to the block's pins on met1 to
 met4, which left no violation and no open net in any of the six runs. The
 worst slack at the block's pins with the tree built, in mode ``func``, on
-the base's views of run r22:
+the base's views of run r23:
 
 =======================  ===============  ===============  ===============
 pins                     ss setup / hold  tt setup / hold  ff setup / hold
 =======================  ===============  ===============  ===============
-west stream inputs       5.772 / 1.386    8.600 / 0.755    9.813 / 0.455
-register port inputs     34.375 / 1.296   35.534 / 0.591   35.987 / 0.326
-``scan_in``              8.068 / 1.594    9.773 / 0.860    10.527 / 0.528
-east stream outputs      8.463 / 0.528    10.011 / 0.238   10.623 / 0.137
-register port outputs    34.838 / 0.634   35.752 / 0.282   36.081 / 0.167
-``scan_out``             8.644 / 0.920    10.149 / 0.404   10.684 / 0.274
+west stream inputs       5.754 / 1.555    8.598 / 0.802    9.803 / 0.492
+register port inputs     34.372 / 1.299   35.533 / 0.590   35.987 / 0.326
+``scan_in``              8.042 / 1.667    9.778 / 0.858    10.518 / 0.545
+east stream outputs      8.499 / 0.497    10.019 / 0.232   10.639 / 0.121
+register port outputs    34.834 / 0.633   35.750 / 0.282   36.080 / 0.167
+``scan_out``             8.658 / 0.895    10.145 / 0.408   10.690 / 0.265
 =======================  ===============  ===============  ===============
 
 These slacks belong to the read-back top, whose flops sit next to the block's
