@@ -362,27 +362,6 @@ module rpr_tb;
     check_reset_values("after core reset 3");
   endtask
 
-  task automatic test_core_reset();
-    int reset_cycle;
-    if (!load("reset_a")) begin
-      return;
-    end
-    power_up();
-    program_case();
-    reset_cycle = u_stream.busy_cycle(16, 16);
-    fork
-      u_stream.run_case();
-      core_reset_sequence(reset_cycle);
-    join
-
-    // a fresh frame after reprogramming
-    if (!load("reset_b")) begin
-      return;
-    end
-    program_case();
-    u_stream.run_case();
-    show_status();
-  endtask
 
   // In test mode rst_n reaches the core without its synchronizer, so a pulse
   // can assert and release between two rising clk edges. A flop without its
@@ -419,20 +398,30 @@ module rpr_tb;
     $display("test-mode reset pulse: outputs checked quiet for %0d clk cycles after the pulse", drain_cycles);
   endtask
 
-  task automatic test_mode_reset_pulse();
-    int pulse_cycle;
+  // Case reset_a with a core reset amid traffic, then case reset_b. In test
+  // mode the reset is a pulse between two clk edges.
+  task automatic reset_case_pair(bit in_test_mode);
+    int reset_cycle;
     if (!load("reset_a")) begin
       return;
     end
-    test_mode = 1'b1;
+    if (in_test_mode) begin
+      test_mode = 1'b1;
+    end else begin
+      power_up();
+    end
     program_case();
-    pulse_cycle = u_stream.busy_cycle(16, 16);
+    reset_cycle = u_stream.busy_cycle(16, 16);
     fork
       u_stream.run_case();
-      mode_reset_sequence(pulse_cycle);
+      if (in_test_mode) begin
+        mode_reset_sequence(reset_cycle);
+      end else begin
+        core_reset_sequence(reset_cycle);
+      end
     join
 
-    // a fresh frame after reprogramming, still in test mode
+    // a fresh frame after reprogramming
     if (!load("reset_b")) begin
       return;
     end
@@ -651,12 +640,12 @@ module rpr_tb;
         test_cases('{"frame_edge", "tall_frame"});
       end
       "core_reset": begin
-        test_core_reset();
-        test_mode_reset_pulse();
+        reset_case_pair(1'b0);
+        reset_case_pair(1'b1);
       end
       "test_mode_reset": begin
         power_up();
-        test_mode_reset_pulse();
+        reset_case_pair(1'b1);
       end
       "port_reset": begin
         test_port_reset();
