@@ -362,7 +362,6 @@ module rpr_tb;
     check_reset_values("after core reset 3");
   endtask
 
-
   // In test mode rst_n reaches the core without its synchronizer, so a pulse
   // can assert and release between two rising clk edges. A flop without its
   // asynchronous reset then keeps what it held.
