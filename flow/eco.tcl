@@ -676,7 +676,11 @@ for {set round 1} {$skew_miss && $round <= $eco::balance_rounds} {incr round} {
         lappend ::pending_nets {*}$nets
     }
     set balance_caution $eco::caution
-    lassign [balance_pass [dict remove $leaves {*}$trimmed] $target $cts::balance_tolerance $delay $eco::overshoot] inserted resized
+    # A delay cell may end its leaf up to the tolerance past the target, where the leaf counts as
+    # balanced. Under the caution the finest cell (0.24 ns, counted 0.312) was barred from a gap
+    # of 0.31 ns, and release 1.5.1's soft layout kept 313 ps of skew at ss (run r22).
+    lassign [balance_pass [dict remove $leaves {*}$trimmed] $target $cts::balance_tolerance $delay \
+        $cts::balance_tolerance] inserted resized
     route_changes $before
     set leaves [clock_leaves clk]
     lassign [leaf_span $leaves] earliest latest

@@ -384,10 +384,6 @@ namespace eval eco {
     # their measured twins, so every round inserts against the delay scaled by this much. Round 2
     # at 1.0 took the leaves from 5.573-5.883 to 5.706-6.196 ns (r09).
     variable caution 1.3
-    # A leaf's delay cell may end it this much (ns) past the target, the balancing tolerance:
-    # with the caution above the finest cell (0.24 ns, counted 0.312) was barred from a gap of
-    # 0.31 ns, and release 1.5.1's soft layout kept 313 ps of skew at ss (run r22)
-    variable overshoot 0.03
     # Rounds of repair on the extracted wires once the rest is done, and the slew they hold to,
     # under the constraints' 0.5 ns, since sign-off's extraction reads a few percent off the flow's
     variable repair_rounds 2
