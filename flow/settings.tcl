@@ -79,10 +79,11 @@ namespace eval floorplan {
     variable vote_orient R0
 
     # Channels
-    # Edge channels stay at 22 um, since the strips are written from them and rows that run the
-    # full width get their taps. At 40 um between macros the read channel overflowed in global
-    # route, so the column gaps take the kit's 60 um beside SRAMs. The read channel, with two read
-    # ports and most of the traffic to the east, still overflowed at 80 um and is 100 um wide.
+    # Widths come from the traffic counted along each channel, checked in global route. The read
+    # channel, with two read ports and the output assembly, is the widest at 64 um. The edge
+    # channels keep rows under the macro halos for the write paths. The column gaps follow no
+    # rule of the kit: 20 um holds the macros' side pins and their access, and the gap between
+    # columns 0 and 1 is 40 um for the output path's control.
     variable edge_channel 22.0
     variable north_channel 26.0
     variable read_channel 64.0
