@@ -45,7 +45,9 @@ stripe row ``r``. The window opens in the cycle of stripe row ``r``'s ``sol``
 and closes at the earlier of the next stripe ``sol`` and ``T`` cycles after
 it. The reference line's ``sol`` may share the opening cycle, and its last
 pixel must come before the closing cycle. Each reference stream marks its row
-0 with its own ``sof``.
+0 with its own ``sof`` and numbers the rows after it by the count of their
+``sol``\ s. Reference valid cycles after a row's ``L``-th pixel, or outside a
+row, are ignored.
 
 Configuration (``CTRL``, ``LINE_LENGTH``, ``LINE_PERIOD``, ``FRAME_LINES`` and
 ``DETECT``) is copied from the register bank in the cycle of every stripe
@@ -142,8 +144,10 @@ overlaps shared with the neighbouring stripes, count as measured.
 Where ``F`` and ``G`` are one column (``L = 16 + LAGS``), that column stands
 once for every column from 16 to ``L - 17`` and counts ``L - 32`` times. With
 ``L`` a multiple of 16 and ``LAGS`` in the accepted 28 to 40, this happens
-only at ``LAGS`` 32 and ``L`` 48, where column 24 counts 16 times. So every block collects at most 16 votes from each
-of its lines, whatever ``L`` and ``LAGS`` are.
+only at ``LAGS`` 32 and ``L`` 48, where column 24 counts 16 times. Where
+``F`` lies after ``G`` (``L`` below ``16 + LAGS``), every column counts once.
+So every block collects at most 16 votes from each of its lines, whatever
+``L`` and ``LAGS`` are.
 
 After the fourth line of a block row, each block's peak is the lag with the
 highest count, the smallest lag on a tie, provided that count is at least
@@ -212,7 +216,9 @@ from an older row.
 
 A replaced block's lines also need their reference rows. Output line ``y`` is
 replaced only where rows ``y - 1`` to ``y + 2`` of both references, those of
-them inside 0 to ``FRAME_LINES - 1``, each arrived whole inside its window.
+them inside 0 to ``FRAME_LINES - 1``, each arrived whole inside its window,
+and each of those windows closed at least 17 cycles (15 in the base) before
+the line's first pixel leaves.
 Otherwise the whole line passes unchanged, with each block's incoming vector
 and ``out_replaced`` low.
 
@@ -228,7 +234,8 @@ The block checks each stripe line against the rules above and sets a sticky
 * A line whose valid drops, or which meets a new ``sol``, before ``L`` cycles
   is short. Its missing columns are taken as luma 0 by the correlation, and
   their output pixels are unspecified.
-* Valid cycles after the ``L``-th, or without a line, are ignored.
+* Valid cycles after the ``L``-th, or without a line, are ignored and set no
+  ``STATUS`` bit.
 
 A timing breach on any line of a block row, or a short line among its first
 three, makes the whole block row pass unchanged. A short fourth line makes
@@ -240,9 +247,8 @@ its window closes, and the lines that need it pass unchanged.
 These outcomes hold for lines that move by less than ``P`` cycles from their
 predicted times, which is all the checks need to see a breach. A line that
 moves further can also reach the block row above: more than about 170 cycles
-early it rewrites block table entries that the row above still reads, and
-more than ``P`` cycles late it closes a reference window after a line that
-needed that row has left. The outputs of those lines are then unspecified.
+early it rewrites block table entries that the row above still reads. The
+outputs of those lines are then unspecified.
 
 Edge-softened replacement (``soft``)
 ------------------------------------
