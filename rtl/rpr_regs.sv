@@ -64,7 +64,6 @@ module rpr_regs #(
   logic        clear_core_reset;
 
   // clk side
-  logic        request_rst_n;
   logic        request_synced;
   logic        acknowledge;
   logic        core_ready;
@@ -181,15 +180,15 @@ module rpr_regs #(
     end
   end
 
-  // Request into clk. The port reset also clears this synchronizer, so a
-  // request cut off by a port reset can never be taken later with the held
-  // fields of the next one. Its release needs no timing to clk, because the
-  // request is still low then.
-  assign request_rst_n = core_rst_n & port_rst_n;
-
+  // Request into clk. We keep the port reset out of the clk side, where it
+  // would clear flops between clk edges. It clears the request flop instead,
+  // whose fall reaches clk within three clk edges. The next request waits at
+  // least two reg_clk periods after the release, until the synchronized
+  // core-ready that the port reset cleared is high again, so a request cut off
+  // by a port reset is never taken with the held fields of the next one.
   rpr_sync u_request_sync (
     .clk  (clk),
-    .rst_n(request_rst_n),
+    .rst_n(core_rst_n),
     .d    (request),
     .q    (request_synced)
   );

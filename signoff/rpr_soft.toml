@@ -79,11 +79,6 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "outside pin, asserted asynchronously and released through rpr_reset_sync"
 
-[[crossing]]
-scheme = "reset"
-from = ["u_reg_reset_sync.stage_last"]
-reason = "the port reset also clears the clk-side request synchronizer, so a request cut by it is never taken later with the next request's held fields; the request level is low at release"
-
 # register bits that no register holds
 [[allow]]
 what = "unread_input"
