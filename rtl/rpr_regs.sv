@@ -68,6 +68,7 @@ module rpr_regs #(
   logic        acknowledge;
   logic        core_ready;
   logic [2:0]  ready_count;
+  logic        access_armed;
   logic        access;
   logic        bank_write;
   logic        bank_clk;
@@ -209,8 +210,22 @@ module rpr_regs #(
     end
   end
 
+  // One access per request. Access is an AND of flops that the core reset
+  // clears, none of them inverted, so the reset can only lower it in whatever
+  // order it reaches them. Otherwise a reset after a read's acknowledge could
+  // reload read_hold from a bank that is being cleared.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_armed <= 1'b0;
+    end else if (access) begin
+      access_armed <= 1'b0;
+    end else if (core_ready && !request_synced) begin
+      access_armed <= 1'b1;
+    end
+  end
+
   // access and acknowledge
-  assign access = request_synced & ~acknowledge & core_ready;
+  assign access = request_synced & access_armed;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

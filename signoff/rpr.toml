@@ -62,7 +62,7 @@ reason = "loaded by a read before the acknowledge rises, and captured in reg_clk
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside pin, asserted asynchronously and released through rpr_reset_sync"
+reason = "outside pin into rpr_reset_sync alone. The core is released on a clk edge and cleared between edges in no set order. read_hold, the one clk flop that reg_clk reads and no reset clears, loads only while the synchronized request and access_armed are both high, and the assertion can only lower them"
 
 [[crossing]]
 scheme = "reset"
