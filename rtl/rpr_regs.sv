@@ -64,11 +64,11 @@ module rpr_regs #(
   logic        clear_core_reset;
 
   // clk side
-  logic        request_rst_n;
   logic        request_synced;
   logic        acknowledge;
   logic        core_ready;
   logic [2:0]  ready_count;
+  logic        access_armed;
   logic        access;
   logic        bank_write;
   logic        bank_clk;
@@ -181,15 +181,15 @@ module rpr_regs #(
     end
   end
 
-  // Request into clk. The port reset also clears this synchronizer, so a
-  // request cut off by a port reset can never be taken later with the held
-  // fields of the next one. Its release needs no timing to clk, because the
-  // request is still low then.
-  assign request_rst_n = core_rst_n & port_rst_n;
-
+  // Request into clk. We keep the port reset out of the clk side, where it
+  // would clear flops between clk edges. It clears the request flop instead,
+  // whose fall reaches clk within three clk edges. The next request waits at
+  // least two reg_clk periods after the release, until the synchronized
+  // core-ready that the port reset cleared is high again, so a request cut off
+  // by a port reset is never taken with the held fields of the next one.
   rpr_sync u_request_sync (
     .clk  (clk),
-    .rst_n(request_rst_n),
+    .rst_n(core_rst_n),
     .d    (request),
     .q    (request_synced)
   );
@@ -210,8 +210,22 @@ module rpr_regs #(
     end
   end
 
+  // One access per request. Access is an AND of flops that the core reset
+  // clears, none of them inverted, so the reset can only lower it in whatever
+  // order it reaches them. Otherwise a reset after a read's acknowledge could
+  // reload read_hold from a bank that is being cleared.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_armed <= 1'b0;
+    end else if (access) begin
+      access_armed <= 1'b0;
+    end else if (core_ready && !request_synced) begin
+      access_armed <= 1'b1;
+    end
+  end
+
   // access and acknowledge
-  assign access = request_synced & ~acknowledge & core_ready;
+  assign access = request_synced & access_armed;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -71,18 +71,13 @@ reason = "loaded by a read before the acknowledge rises, and captured in reg_clk
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside pin, asserted asynchronously and released through rpr_reset_sync"
+reason = "outside pin into rpr_reset_sync alone. The core is released on a clk edge and cleared between edges in no set order. read_hold, the one clk flop that reg_clk reads and no reset clears, loads only while the synchronized request and access_armed are both high, and the assertion can only lower them"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "outside pin, asserted asynchronously and released through rpr_reset_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reg_reset_sync.stage_last"]
-reason = "the port reset also clears the clk-side request synchronizer, so a request cut by it is never taken later with the next request's held fields; the request level is low at release"
 
 # register bits that no register holds
 [[allow]]
