@@ -495,6 +495,83 @@ module rpr_tb;
     show_status();
   endtask
 
+  // The register port's reset hazards need a reset tree whose clears arrive
+  // at different times, so these runs reach inside the block. They build only
+  // with RPR_TB_RESET_PROBES and are not in sign-off's bench, which also runs
+  // on netlists.
+`ifdef RPR_TB_RESET_PROBES
+  localparam logic [31:0] READ_VALUE = 32'd1100;
+
+  // We hold back the clears of core_ready and of the request synchronizer,
+  // the synchronizer last, as a reset tree may. The pulse ends before the
+  // reg_clk side takes the read data, because the handshake monitor counts an
+  // acknowledge that rises while rst_n is asserted.
+  localparam real CORE_READY_LAG_NS = 1.5;
+  localparam real REQUEST_LAG_NS = 3.0;
+  localparam real READ_RESET_NS = 20.0;
+
+  // core reset with a skewed tree
+  task automatic skewed_core_reset(string what);
+    if (dut.u_regs.core_ready !== 1'b1 || dut.u_regs.request_synced !== 1'b1) begin
+      log_error($sformatf("%s: core_ready %b and request_synced %b at the reset, the phase was missed", what,
+                          dut.u_regs.core_ready, dut.u_regs.request_synced));
+    end
+    force dut.u_regs.core_ready = 1'b1;
+    force dut.u_regs.u_request_sync.stage_last = 1'b1;
+    rst_n = 1'b0;
+
+    #(CORE_READY_LAG_NS);
+    force dut.u_regs.core_ready = 1'b0;
+    release dut.u_regs.core_ready;
+
+    #(REQUEST_LAG_NS - CORE_READY_LAG_NS);
+    force dut.u_regs.u_request_sync.stage_last = 1'b0;
+    release dut.u_regs.u_request_sync.stage_last;
+
+    #(READ_RESET_NS - REQUEST_LAG_NS);
+    rst_n = 1'b1;
+  endtask
+
+  // A read of LINE_PERIOD is acknowledged by the core and the reg_clk side has
+  // seen it, and the core reset falls lead_ns before the next clk edge but one.
+  task automatic test_core_reset_read();
+    string what;
+    real lead_ns;
+    int errors_before;
+    int wrong;
+    int points;
+    u_stream.case_name = "workload";
+    if (!u_stream.read_config()) begin
+      return;
+    end
+    allow_cycles(100_000);
+    power_up();
+    u_host.write_reg(ADDR_STATUS, STATUS_CORE_RESET);
+
+    wrong = 0;
+    points = 40;
+    for (int step = 0; step < points; step++) begin
+      lead_ns = 0.05 + 0.1 * real'(step);
+      what = $sformatf("core reset %0.2f ns before a clk edge after a read", lead_ns);
+      errors_before = errors;
+      u_host.write_reg(ADDR_LINE_PERIOD, READ_VALUE);
+      @(negedge reg_clk);
+      u_host.raise(0, ADDR_LINE_PERIOD, 32'h0);
+      @(posedge dut.u_regs.acknowledge);
+      @(posedge reg_clk);
+      @(posedge clk);
+      #(period_ns - lead_ns);
+      skewed_core_reset(what);
+      u_host.finish_read(READ_VALUE, ALL_BITS, what);
+      if (errors != errors_before) begin
+        wrong++;
+      end
+      check_core_reset_flag(what);
+    end
+    $display("core_reset_read: %0d of %0d reset times failed", wrong, points);
+  endtask
+`endif
+
   // register bank
   task automatic check_pattern(logic [7:0] addr, logic [31:0] mask, string name);
     logic [31:0] patterns[4];
@@ -652,6 +729,15 @@ module rpr_tb;
       "registers": begin
         test_registers();
       end
+`ifdef RPR_TB_RESET_PROBES
+      "core_reset_read": begin
+        test_core_reset_read();
+      end
+`else
+      "core_reset_read": begin
+        log_error($sformatf("test %s reaches inside the block and builds only with RPR_TB_RESET_PROBES", test));
+      end
+`endif
       default: begin
         log_error($sformatf("unknown test %s", test));
       end
