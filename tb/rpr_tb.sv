@@ -496,11 +496,13 @@ module rpr_tb;
   endtask
 
   // The register port's reset hazards need a reset tree whose clears arrive
-  // at different times, so these runs reach inside the block. They build only
-  // with RPR_TB_RESET_PROBES and are not in sign-off's bench, which also runs
-  // on netlists.
+  // at different times, or a look at the write enable, so these runs reach
+  // inside the block. They build only with RPR_TB_RESET_PROBES and are not in
+  // sign-off's bench, which also runs on netlists.
 `ifdef RPR_TB_RESET_PROBES
   localparam logic [31:0] READ_VALUE = 32'd1100;
+  localparam logic [31:0] NEW_FRAME_LINES = 32'd540;
+  localparam logic [31:0] STATUS_TIMING_BITS = STATUS_STRIPE_TIMING | STATUS_PREV_TIMING | STATUS_NEXT_TIMING;
 
   // We hold back the clears of core_ready and of the request synchronizer,
   // the synchronizer last, as a reset tree may. The pulse ends before the
@@ -509,6 +511,32 @@ module rpr_tb;
   localparam real CORE_READY_LAG_NS = 1.5;
   localparam real REQUEST_LAG_NS = 3.0;
   localparam real READ_RESET_NS = 20.0;
+
+  // A write control that moves this close before a clk edge, and not on an
+  // edge, is taken as unresolved at that edge.
+  localparam real WRITE_SETUP_NS = 0.5;
+
+  // write enable watch
+  bit write_watch = 0;
+  int write_hazards = 0;
+  real edge_ns = 0.0;
+  real access_moved_ns = -1.0;
+
+  always @(posedge clk) begin
+    if (write_watch && access_moved_ns >= 0.0 && $realtime - access_moved_ns < WRITE_SETUP_NS) begin
+      write_hazards++;
+      log_error($sformatf("port reset: the write enable changed %0.2f ns before a clk edge, between edges, so the write can be half made",
+                          $realtime - access_moved_ns));
+    end
+    access_moved_ns = -1.0;
+    edge_ns = $realtime;
+  end
+
+  always @(dut.u_regs.access) begin
+    if ($realtime != edge_ns) begin
+      access_moved_ns = $realtime;
+    end
+  end
 
   // core reset with a skewed tree
   task automatic skewed_core_reset(string what);
@@ -569,6 +597,77 @@ module rpr_tb;
       check_core_reset_flag(what);
     end
     $display("core_reset_read: %0d of %0d reset times failed", wrong, points);
+  endtask
+
+  // reg_rst_n falls lead_ns before the clk edge that ends the cycle in which
+  // the core makes the write
+  task automatic port_reset_in_write(real lead_ns, logic [7:0] addr, logic [31:0] data);
+    @(negedge reg_clk);
+    u_host.raise(1, addr, data);
+    @(posedge dut.u_regs.access);
+    #(period_ns - lead_ns);
+    reg_rst_n = 1'b0;
+    u_host.abandon();
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic set_status_bits();
+    u_stream.build_status_frame(u_stream.cfg_lags);
+    allow_cycles(u_stream.cfg_cycles);
+    program_case();
+    u_stream.run_case();
+    u_host.check_reg(ADDR_STATUS, STATUS_TIMING_BITS, ALL_BITS, "STATUS after the broken frame");
+  endtask
+
+  task automatic test_port_reset_write();
+    logic [31:0] data;
+    string what;
+    real lead_ns;
+    real status_leads[$];
+    int points;
+    u_stream.case_name = "workload";
+    if (!u_stream.read_config()) begin
+      return;
+    end
+    allow_cycles(100_000);
+    power_up();
+    u_host.write_reg(ADDR_STATUS, STATUS_CORE_RESET);
+    write_watch = 1;
+
+    // FRAME_LINES from 1080 to 540, over the whole cycle
+    points = 61;
+    for (int step = 0; step < points; step++) begin
+      lead_ns = 0.05 + 0.2 * real'(step);
+      what = $sformatf("port reset %0.2f ns before a clk edge in a write of FRAME_LINES", lead_ns);
+      u_host.write_reg(ADDR_FRAME_LINES, RESET_FRAME_LINES);
+      port_reset_in_write(lead_ns, ADDR_FRAME_LINES, NEW_FRAME_LINES);
+      u_host.raise(0, ADDR_FRAME_LINES, 32'h0);
+      @(negedge reg_clk);
+      u_host.finish_read_either(RESET_FRAME_LINES, NEW_FRAME_LINES, ALL_BITS, what, data);
+    end
+    $display("port_reset_write: FRAME_LINES, %0d reset times, %0d with the write enable inside the setup window",
+             points, write_hazards);
+
+    // W1C of the three timing bits, close to the edge and then across the cycle
+    set_status_bits();
+    allow_cycles(100_000);
+    status_leads = '{0.05, 0.15, 0.25, 0.35, 0.45, 0.55, 0.65, 0.85, 1.05, 2.05, 4.05, 6.05, 8.05, 10.05, 12.05};
+    write_hazards = 0;
+    foreach (status_leads[i]) begin
+      what = $sformatf("port reset %0.2f ns before a clk edge in a W1C of STATUS", status_leads[i]);
+      port_reset_in_write(status_leads[i], ADDR_STATUS, STATUS_TIMING_BITS);
+      u_host.raise(0, ADDR_STATUS, 32'h0);
+      @(negedge reg_clk);
+      u_host.finish_read_either(STATUS_TIMING_BITS, 32'h0, MASK_STATUS, what, data);
+      if ((data & MASK_STATUS) !== STATUS_TIMING_BITS) begin
+        set_status_bits();
+        allow_cycles(100_000);
+      end
+    end
+    $display("port_reset_write: STATUS, %0d reset times, %0d with the write enable inside the setup window",
+             status_leads.size(), write_hazards);
+    write_watch = 0;
   endtask
 `endif
 
@@ -733,8 +832,11 @@ module rpr_tb;
       "core_reset_read": begin
         test_core_reset_read();
       end
+      "port_reset_write": begin
+        test_port_reset_write();
+      end
 `else
-      "core_reset_read": begin
+      "core_reset_read", "port_reset_write": begin
         log_error($sformatf("test %s reaches inside the block and builds only with RPR_TB_RESET_PROBES", test));
       end
 `endif

@@ -148,6 +148,25 @@ module rpr_tb_host
     wait_idle();
   endtask
 
+  // Completes a read that may return either of two values, as after a write
+  // that a reset may have cut off, and hands back the value read.
+  task automatic finish_read_either(logic [31:0] first, logic [31:0] second, logic [31:0] mask, string what,
+                                    output logic [31:0] data);
+    bit ok;
+    wait_ack(data, ok);
+    drop();
+    if (!ok) begin
+      pending = 0;
+      return;
+    end
+    if ((data & mask) !== (first & mask) && (data & mask) !== (second & mask)) begin
+      log_error($sformatf("%s: register %h read %h, neither %h nor %h under mask %h", what, pending_addr, data,
+                          first, second, mask));
+    end
+    @(negedge reg_clk);
+    wait_idle();
+  endtask
+
   // The acknowledge must not rise while the core is in reset.
   always @(posedge reg_ack) begin
     if (monitor_on && rst_n === 1'b0) begin
