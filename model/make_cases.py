@@ -1085,7 +1085,7 @@ def main():
     args = parser.parse_args()
 
     columns = ("case", "L", "T", "lines", "cycles", "outputs", "periods", "peaks", "replaced",
-               "held_rows", "held_lines", "open_blocks")
+               "held_rows", "held_lines", "at_risk")
     print(" ".join(f"{column:>13}" for column in columns))
     for name in args.cases:
         if args.soft:
@@ -1094,7 +1094,7 @@ def main():
             config, stats = build(name, args.lags, args.seed, args.out)
         values = (name, config["line_length"], config["line_period"], stats["lines"], stats["cycles"],
                   stats["outputs"], stats["periods"], stats["peaks"], stats["replaced"],
-                  stats["held_rows"], stats["held_lines"], stats["open_blocks"])
+                  stats["held_rows"], stats["held_lines"], stats["at_risk"])
         print(" ".join(f"{value:>13}" for value in values))
 
 

@@ -7,6 +7,11 @@ import numpy as np
 
 P = 112
 BIN_MAX = 63
+STRIPE_SLOTS = 6
+
+# Mask bits of an expected output: pixel, vector and replaced are checked, and AT_RISK marks a line
+# that may be lost, which leaves either as expected or with anything, and then sets STATUS.OVERRUN.
+AT_RISK = 8
 
 
 # stream fields
@@ -277,6 +282,14 @@ def replaced_pixel(x, y, vector, phase, previous_rows, next_rows):
 
 # block row decision
 
+def incoming_vector(lines, column):
+    # the fourth line's vector, else that of the last line of the block row that holds the column
+    for line in reversed(lines):
+        if column < len(line["columns"]):
+            return line["columns"][column][2]
+    return (0, 0)
+
+
 def decide_block_row(lines, row_periods, block_row, phase, upper_table, config, row_margins=None):
     length = config["line_length"]
     bins = vote(row_periods, length, config["lags"])
@@ -287,8 +300,7 @@ def decide_block_row(lines, row_periods, block_row, phase, upper_table, config, 
 
     table = []
     for block in range(length // 16):
-        first_column = 16 * block
-        incoming = fourth["columns"][first_column][2] if first_column < len(fourth["columns"]) else None
+        incoming = incoming_vector(lines, 16 * block)
         lag = peak(bins[block], config["vote_min"])
         entry = {"incoming": incoming, "corrected": incoming, "replaced": False, "peak": lag}
         if totals is not None:
@@ -299,15 +311,11 @@ def decide_block_row(lines, row_periods, block_row, phase, upper_table, config, 
         if row_held or block >= first_held:
             continue
 
-        # a neighbour whose vector never came in leaves the decision open
         neighbours = []
         if block > 0:
             neighbours.append(table[block - 1]["corrected"])
         if upper_table is not None:
             neighbours.append(upper_table[block]["corrected"])
-        if any(vector is None for vector in neighbours):
-            entry.update(corrected=None, replaced=None)
-            continue
 
         # in the soft revision a block of weight 0 is not replaced
         chosen = select(incoming, lag, [vector[0] for vector in neighbours])
@@ -322,7 +330,7 @@ def decide_block_row(lines, row_periods, block_row, phase, upper_table, config, 
 def line_output(line, y, table, lines_ok, phase, previous_rows, next_rows, config):
     length = config["line_length"]
     latency = delay(config)
-    end = length if line["cut"] is None else min(length, line["cut"] - line["sol"])
+    end = output_length(line, length)
     entries = []
     for x in range(end):
         entry = table[x // 16]
@@ -330,29 +338,53 @@ def line_output(line, y, table, lines_ok, phase, previous_rows, next_rows, confi
         in_cycle = line["columns"][x][0] if present else -1
         mask = 7
         pixel = 0
-        vector = (0, 0)
-        replaced = False
-        if lines_ok and entry["replaced"] is None:
-            mask = 0
+        replaced = entry["replaced"] and lines_ok
+        if replaced:
+            vector = entry["corrected"]
+            pixel = replaced_pixel(x, y, vector, phase, previous_rows, next_rows)
         else:
-            replaced = bool(entry["replaced"]) and lines_ok
-            if replaced:
-                vector = entry["corrected"]
-                pixel = replaced_pixel(x, y, vector, phase, previous_rows, next_rows)
+            vector = entry["incoming"]
+            if present:
+                pixel = line["columns"][x][1]
             else:
-                vector = entry["incoming"]
-                if present:
-                    pixel = line["columns"][x][1]
-                else:
-                    mask &= ~1
-                if vector is None:
-                    vector = (0, 0)
-                    mask &= ~2
+                mask &= ~1
+
+        if line["at_risk"]:
+            mask |= AT_RISK
         entries.append((
             line["sol"] + x + latency, in_cycle, int(y == 0 and x == 0), int(x == 0),
             pixel, pack_vector(vector), int(replaced), mask,
         ))
     return entries
+
+
+def output_length(line, length):
+    return length if line["cut"] is None else min(length, line["cut"] - line["sol"])
+
+
+def lost_lines(lines, config, whole):
+    # Lines lost with six stripe slots, where a slot is held from a line's sol until its output
+    # starts, or with whole, until its last output pixel
+    latency = delay(config)
+    held = []
+    lost = set()
+    for index, line in enumerate(lines):
+        held = [end for end in held if end >= line["sol"]]
+        if len(held) >= STRIPE_SLOTS:
+            lost.add(index)
+            continue
+        length = output_length(line, config["line_length"]) if whole else 1
+        held.append(line["sol"] + latency + length - 1)
+    return lost
+
+
+def mark_at_risk(frames, config):
+    # The specification leaves open how long a line holds its slot, so a line that either way finds
+    # every slot held may be lost.
+    lines = sorted((line for frame in frames for line in frame["lines"]), key=lambda line: line["sol"])
+    at_risk = lost_lines(lines, config, False) | lost_lines(lines, config, True)
+    for index, line in enumerate(lines):
+        line["at_risk"] = index in at_risk
 
 
 def row_pixels(reference_frame, frame_lines, length):
@@ -367,11 +399,13 @@ def run(config, stripe, previous, next_, soft=False):
     length = config["line_length"]
     frame_lines = config["frame_lines"]
     frames = split_stripe(stripe, config)
+    mark_at_risk(frames, config)
     frame_windows = windows(frames, config)
     references = [split_reference(previous, length), split_reference(next_, length)]
 
     expect = []
-    stats = {"periods": 0, "peaks": 0, "replaced": 0, "held_rows": 0, "held_lines": 0, "open_blocks": 0}
+    stats = {"periods": 0, "peaks": 0, "replaced": 0, "held_rows": 0, "held_lines": 0,
+             "at_risk": sum(1 for frame in frames for line in frame["lines"] if line["at_risk"])}
     for index, frame in enumerate(frames):
         lines = frame["lines"]
         if len(lines) % 4:
@@ -396,7 +430,6 @@ def run(config, stripe, previous, next_, soft=False):
             stats["periods"] += sum(1 for line_periods in row_periods for lag in line_periods if lag)
             stats["peaks"] += sum(1 for entry in table if entry["peak"])
             stats["replaced"] += sum(1 for entry in table if entry["replaced"])
-            stats["open_blocks"] += sum(1 for entry in table if entry["replaced"] is None)
             if any(line["breach"] for line in row_lines) or any(line["short"] for line in row_lines):
                 stats["held_rows"] += 1
 
@@ -509,20 +542,16 @@ def soft_pixel(original, replaced, x, y, block_weight, sides=(True, True, True))
 
 
 def side_softened(entry, across):
-    """True, False, or None where the block across is still open."""
-    if across is None:
-        return False
-    if across["replaced"] is None or across["corrected"] is None:
-        return None
-    return across["corrected"] != entry["corrected"]
+    return across is not None and across["corrected"] != entry["corrected"]
 
 
 def block_sides(table, upper_table, block):
-    # the picture's edge and the overlap blocks count as the same vector; the lower side is never softened
+    # The picture's edge and the overlap blocks count as the same vector, so an overlap block's upper
+    # side is never softened. The lower side is never softened either.
     entry = table[block]
     last = len(table) - 1
     left = table[block - 1] if 0 < block - 1 < last else None
-    upper = upper_table[block] if upper_table is not None else None
+    upper = upper_table[block] if upper_table is not None and 0 < block < last else None
     right = table[block + 1] if 0 < block + 1 < last else None
     return tuple(side_softened(entry, across) for across in (left, upper, right))
 
@@ -536,15 +565,8 @@ def soften(entries, line, y, table, upper_table=None):
             block = table[x // 16]
             original = line["columns"][x][1]
             sides = block_sides(table, upper_table, x // 16)
-
-            # a side whose neighbour is open leaves the sample unchecked where it matters
-            choices = {soft_pixel(original, pixel, x, y, block["weight"],
-                                  tuple(True if side is None else side for side in sides)),
-                       soft_pixel(original, pixel, x, y, block["weight"],
-                                  tuple(False if side is None else side for side in sides))}
-            if len(choices) > 1:
-                mask &= ~1
-            entry = (out_cycle, in_cycle, sof, sol, min(choices), vector, replaced, mask)
+            entry = (out_cycle, in_cycle, sof, sol, soft_pixel(original, pixel, x, y, block["weight"], sides),
+                     vector, replaced, mask)
         softened.append(entry)
     return softened
 

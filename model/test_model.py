@@ -208,10 +208,72 @@ def test_cut_fourth_line_keeps_the_earlier_decisions():
         assert cut[block]["peak"] == 14
         assert cut[block]["replaced"] and cut[block]["corrected"] == (4, 0)
 
-    # block 14 holds the first missing column and passes unchanged; block 15's vector never came
+    # block 14 holds the first missing column and passes unchanged, and so does block 15 with the
+    # vector of the third line
     assert whole[14]["replaced"] and whole[14]["corrected"] == (4, 0)
     assert cut[14]["replaced"] is False and cut[14]["corrected"] == (18, 0)
-    assert cut[15]["replaced"] is False and cut[15]["corrected"] is None
+    assert cut[15]["replaced"] is False and cut[15]["corrected"] == (18, 0)
+
+
+def test_missing_first_column_takes_the_last_line_that_holds_it():
+    config = configuration(lags=40, line_length=64, line_period=256, frame_lines=4)
+
+    def line(count, vy):
+        return {"columns": [(x, 0, (x // 16, vy)) for x in range(count)], "breach": False, "short": count < 64}
+
+    # block 1's first column is on the fourth line, blocks 2 and 3 take the third line's vectors
+    lines = [line(64, 0), line(64, 1), line(64, 2), line(20, 3)]
+    table, _ = model.decide_block_row(lines, [[0] * 64] * 4, 1, 16, None, config)
+    assert [entry["incoming"] for entry in table] == [(0, 3), (1, 3), (2, 2), (3, 2)]
+    assert [entry["corrected"] for entry in table] == [(0, 3), (1, 3), (2, 2), (3, 2)]
+
+    # further back where the third line is short too, and 0 where no line holds the column
+    lines = [line(64, 0), line(40, 1), line(33, 2), line(20, 3)]
+    table, _ = model.decide_block_row(lines, [[0] * 64] * 4, 1, 16, None, config)
+    assert [entry["incoming"] for entry in table] == [(0, 3), (1, 3), (2, 2), (3, 0)]
+    lines = [line(40, 0), line(40, 1), line(33, 2), line(20, 3)]
+    table, _ = model.decide_block_row(lines, [[0] * 64] * 4, 1, 16, None, config)
+    assert table[3]["incoming"] == (0, 0) and table[3]["replaced"] is False
+
+
+def sols_stripe(sols, counts, length):
+    stripe = []
+    for row, (sol, count) in enumerate(zip(sols, counts)):
+        for x in range(min(count, length)):
+            stripe.append((sol + x, int(row == 0 and x == 0), int(x == 0), 0x8000, 0x00005, 16))
+    return stripe
+
+
+def test_a_seventh_line_within_the_latency_is_at_risk():
+    # rows 5 to 10 come 111 cycles early, each cutting the one before after 145 pixels
+    config = configuration(line_length=192, line_period=256, frame_lines=16)
+    sols = [32 + 256 * row for row in range(5)] + [32 + 1024 + 145 * (row - 4) for row in range(5, 11)]
+    sols += [sols[10] + 256 * (row - 10) for row in range(11, 16)]
+    counts = [192] * 4 + [145] * 6 + [192] * 6
+    frames = model.split_stripe(sols_stripe(sols, counts, 192), config)
+    lines = frames[0]["lines"]
+
+    # Row 10 starts while rows 4 to 9 wait for their outputs. Row 9 starts while rows 3 to 8 still
+    # leave. Either is lost, and no other line.
+    assert model.lost_lines(lines, config, False) == {10}
+    assert model.lost_lines(lines, config, True) == {9}
+    model.mark_at_risk(frames, config)
+    assert [row for row, line in enumerate(lines) if line["at_risk"]] == [9, 10]
+
+    expect, stats = model.run(config, sols_stripe(sols, counts, 192), [], [])
+    assert stats["at_risk"] == 2
+    at_risk = [entry for entry in expect if entry[7] & model.AT_RISK]
+    assert len(at_risk) == 145 + 192
+    assert {entry[1] for entry in at_risk if entry[3]} == {sols[9], sols[10]}
+    assert all(entry[7] & 7 == 7 for entry in expect)
+
+
+def test_lines_at_their_times_are_never_lost():
+    config = configuration(line_length=192, line_period=256, frame_lines=16)
+    sols = [32 + 256 * row for row in range(16)]
+    frames = model.split_stripe(sols_stripe(sols, [192] * 16, 192), config)
+    model.mark_at_risk(frames, config)
+    assert not any(line["at_risk"] for line in frames[0]["lines"])
 
 
 # soft revision
@@ -352,23 +414,22 @@ def test_sides_are_softened_against_a_different_corrected_vector():
     assert model.block_sides(row, upper, 3) == (True, False, False)
     assert model.block_sides(row, upper, 5) == (True, False, False)
 
-    # the overlap blocks' outer sides and block row 0's upper side are never softened
-    assert model.block_sides(row, upper, 0) == (False, True, False)
+    # The overlap blocks' outer and upper sides and block row 0's upper side are never softened.
+    # Their sides towards the inner blocks are compared like any other.
+    assert model.block_sides(row, upper, 0) == (False, False, False)
     assert model.block_sides(row, None, 1) == (False, False, False)
     row[1] = block_entry((6, 0))
-    assert model.block_sides(row, upper, 0) == (False, True, True)
+    assert model.block_sides(row, upper, 0) == (False, False, True)
     assert model.block_sides(row, upper, 1) == (False, True, True)
-    assert model.block_sides(row, upper, 6) == (True, True, False)
-
-    # an open neighbour leaves its side undecided
-    row[4] = block_entry(None, None)
-    assert model.block_sides(row, upper, 3) == (True, False, None)
-    assert model.block_sides(row, upper, 5) == (None, False, False)
+    assert model.block_sides(row, upper, 6) == (True, False, False)
+    row[5] = block_entry((9, 0))
+    assert model.block_sides(row, upper, 6) == (False, False, False)
 
 
 def test_two_block_stripe_is_all_overlap():
     row = [block_entry((5, 0)), block_entry((9, 0))]
-    assert model.block_sides(row, [block_entry((1, 0))] * 2, 0) == (False, True, False)
+    assert model.block_sides(row, [block_entry((1, 0))] * 2, 0) == (False, False, False)
+    assert model.block_sides(row, [block_entry((1, 0))] * 2, 1) == (False, False, False)
     assert model.block_sides(row, None, 1) == (False, False, False)
 
 
