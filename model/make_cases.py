@@ -715,6 +715,136 @@ def case_reset(rng, lags, period, true_vector, phase, **detect):
     return config, frames, {}
 
 
+def aliased_frame(rng, config, phase, true_vector, period, share=0.7):
+    # One texture over the whole line, with vectors one or two periods off in about share of the
+    # inner blocks, and vertical components that tell the blocks of each block row apart
+    length = config["line_length"]
+    plane = image(rng, length, config["frame_lines"], [(0, [(0, length, "texture", period)])])
+    vectors = uniform_vectors(config, true_vector)
+    inner = {block: period for block in range(1, length // 16 - 1)}
+    for block_row, row in enumerate(vectors):
+        mark_wrong(rng, vectors, block_row, inner, true_vector, share)
+        for block, (vx, _) in enumerate(row):
+            row[block] = (vx, true_vector[1] + (block + block_row) % 5 - 2)
+    return frame(plane, config, phase, true_vector, vectors)
+
+
+def case_late_fourth_line(rng, lags):
+    # Block row 0's fourth line comes 80 cycles late, in the first frame on its own and in the second
+    # after a second and a third line 40 late each. Every line of the block row leaves unchanged,
+    # with each block's own incoming vector, though the first leaves only 32 cycles after that
+    # vector came in.
+    config = configuration(lags, 128, 256, 8)
+    frames = [aliased_frame(rng, config, 16, (6, 0), 10), aliased_frame(rng, config, 16, (-3, 0), 12)]
+    shifts = {(0, 3): 80, (1, 1): 40, (1, 2): 40}
+    return config, frames, {"shifts": shifts}
+
+
+def case_short_fourth_vector(rng, lags):
+    # Short fourth lines: row 7 drops stripe_valid after 20 pixels in the first frame, and rows 3 and
+    # 11 after 45 and 100 in the second. The blocks whose first column is missing take the vector of
+    # the line above, and block row 2 takes them as its upper neighbours. The driver puts junk on
+    # every stripe field while valid is low.
+    config = configuration(lags, 128, 256, 12)
+    frames = [aliased_frame(rng, config, 16, (4, 0), 10), aliased_frame(rng, config, 16, (-5, 0), 14)]
+    lines = {(0, 7): {"valid": 20}, (1, 3): {"valid": 45}, (1, 11): {"valid": 100}}
+    return config, frames, {"lines": lines}
+
+
+def case_few_pixel_cut(rng, lags):
+    # In frame k - 1, row 6 cuts row 5 after k pixels, k = 1 to 4. Row 7 keeps its place, so the
+    # block table is rewritten at its usual time.
+    config = configuration(lags, 64, 256, 16)
+    period = config["line_period"]
+    frames = [aliased_frame(rng, config, 16, (tvx, 0), 10) for tvx in (4, -5, 2, -1)]
+    shifts = {}
+    lines = {}
+    for index, count in enumerate((1, 2, 3, 4)):
+        shifts[(index, 6)] = count - period
+        shifts[(index, 7)] = period - count
+        lines[(index, 5)] = {"valid": count}
+    return config, frames, {"shifts": shifts, "lines": lines}
+
+
+def case_early_fourth_cut(rng, lags):
+    # A sol 76 cycles early cuts block row 0's fourth line after 212 pixels, and in the second frame
+    # one 98 cycles early cuts block row 1's after 190. The look-ahead of the last blocks before the
+    # cut has not run when the next line starts, and they must keep their decisions all the same.
+    config = configuration(lags, 224, 288, 12)
+    period = config["line_period"]
+    frames = [aliased_frame(rng, config, 16, (3, 0), 9, share=0.8),
+              aliased_frame(rng, config, 16, (-4, 0), 11, share=0.8)]
+    cuts = {(0, 3): 212, (1, 7): 190}
+    shifts = {(index, row + 1): cut - period for (index, row), cut in cuts.items()}
+    lines = {key: {"valid": cut} for key, cut in cuts.items()}
+    return config, frames, {"shifts": shifts, "lines": lines}
+
+
+def case_early_after_fourth(rng, lags):
+    # Row 4 comes 64 cycles early, in the cycle after row 3's last pixel, and in the second frame
+    # row 8 comes 50 early. Nothing is cut, so every block of the block row before keeps its decision.
+    config = configuration(lags, 208, 272, 8)
+    frames = [aliased_frame(rng, config, 16, (3, 0), 9, share=0.8),
+              aliased_frame(rng, config, 16, (-4, 0), 11, share=0.8)]
+    return config, frames, {"shifts": {(0, 4): -64, (1, 4): -50}}
+
+
+def case_early_lines(rng, lags):
+    # Rows 9, 10 and 11 each come 80 cycles before their time, so block row 2 is decided 240 cycles
+    # early, while block row 1's last lines still leave with their own decisions.
+    config = configuration(lags, 144, 256, 16)
+    frames = [aliased_frame(rng, config, 16, (5, 0), 10, share=0.8)]
+    return config, frames, {"shifts": {(0, 9): -80, (0, 10): -80, (0, 11): -80}}
+
+
+def case_overrun_cut(rng, lags):
+    # Row 7 comes 68 cycles early and cuts row 6 after 220 pixels, and rows 8 to 11 each start 5
+    # cycles after the one before, so eight lines wait for their outputs at once. Block rows 2 and 3
+    # carry the true horizontal component, so their decisions do not rest on a line that is lost.
+    config = configuration(lags, 224, 288, 16)
+    period = config["line_period"]
+    data = aliased_frame(rng, config, 16, (4, 0), 10, share=0.8)
+    for block_row in (2, 3):
+        data["vectors"][block_row] = [(4, vy) for _, vy in data["vectors"][block_row]]
+    shifts = {(0, 7): -68}
+    lines = {(0, 6): {"valid": 220}}
+    for row in range(8, 12):
+        shifts[(0, row)] = 5 - period
+        lines[(0, row - 1)] = {"valid": 5}
+    return config, [data], {"shifts": shifts, "lines": lines}
+
+
+def case_overrun_early(rng, lags):
+    # Rows 5 to 10 each come 111 cycles before their time, less than P, and start 145 cycles apart,
+    # so seven lines start within D.
+    config = configuration(lags, 192, 256, 16)
+    data = aliased_frame(rng, config, 16, (-3, 0), 12, share=0.8)
+    for block_row in (2, 3):
+        data["vectors"][block_row] = [(-3, vy) for _, vy in data["vectors"][block_row]]
+    shifts = {(0, row): -111 for row in range(5, 11)}
+    lines = {(0, row): {"valid": 145} for row in range(4, 10)}
+    return config, [data], {"shifts": shifts, "lines": lines}
+
+
+def case_frame_4092(rng, lags):
+    # The tallest frame. Block row 512 starts at line 2048: its blocks take the block row above as
+    # their upper neighbour, block 1 reads a row above its own, and in the soft revision its upper
+    # side is softened. The last block row must not read below line 4091.
+    frame_lines = 4092
+    config = configuration(lags, 48, 256, frame_lines, vote_min=8)
+    period = 6
+    true_vector = (0, 0)
+    plane = image(rng, 48, frame_lines, [(0, [(0, 48, "texture", period)])])
+    vectors = uniform_vectors(config, true_vector)
+    bottom = frame_lines // 4 - 1
+    for block_row in (1, 2, 510, 513, 514, bottom - 1):
+        vectors[block_row][block_row % 3] = (period * (1 - 2 * (block_row % 2)), 0)
+    vectors[511] = [(0, 0), (0, 1), (0, 0)]
+    vectors[512] = [(period, 0), (period, -2), (-period, 0)]
+    vectors[bottom] = [(period, 2), (-period, 0), (period, 1)]
+    return config, [frame(plane, config, 16, true_vector, vectors)], {}
+
+
 # soft revision's rules
 # These cases come from the drop's section of the specification. Their references are darker than
 # the stripe (soft_frame), so each blend weight gives its own output value. Blocks of one clean
@@ -795,6 +925,22 @@ def case_soften_other(rng, lags):
     vectors[1][7] = (tvx + SOFT_PERIOD, tvy)
     vectors[2][8] = (tvx + 3 + SOFT_PERIOD, tvy)
     return config, [soft_frame(clean_texture(rng, config), config, 16, SOFT_VECTOR, vectors)], {}
+
+
+def case_soften_overlap(rng, lags):
+    # Six block columns on a texture of period 4. In block row 1, block 0 is replaced at (1, 0) like
+    # block 1 beside it, under an overlap block at (0, 0), and block 5 at (0, 0) beside block 4 at
+    # (1, 0). In block row 2 both overlap blocks are replaced under blocks of another vector. No
+    # upper side of an overlap block is softened, and block 5's left side is.
+    config = configuration(lags, 96, 256, 12, vote_min=0)
+    vectors = uniform_vectors(config, (0, 0))
+    vectors[1][0] = (5, 0)
+    vectors[1][1] = (1, 0)
+    vectors[1][4] = (1, 0)
+    vectors[1][5] = (-4, 0)
+    vectors[2][0] = (4, 0)
+    vectors[2][5] = (4, 0)
+    return config, [soft_frame(clean_texture(rng, config, 4), config, 16, (0, 0), vectors)], {}
 
 
 def case_soften_upper(rng, lags):
@@ -994,6 +1140,16 @@ CASES = {
     "shift_0": case_shift_count,
     "shift_15": case_shift_high,
     "square_24": case_square_24,
+    "late_fourth_line": case_late_fourth_line,
+    "short_fourth_vector": case_short_fourth_vector,
+    "soften_overlap": case_soften_overlap,
+    "few_pixel_cut": case_few_pixel_cut,
+    "early_fourth_cut": case_early_fourth_cut,
+    "early_after_fourth": case_early_after_fourth,
+    "early_lines": case_early_lines,
+    "overrun_cut": case_overrun_cut,
+    "overrun_early": case_overrun_early,
+    "frame_4092": case_frame_4092,
     "reset_a": lambda rng, lags: case_reset(rng, lags, 10, (2, 0), 16),
     "reset_b": lambda rng, lags: case_reset(rng, lags, 14, (-2, 0), 10, contrast_min=1400, depth=6, vote_min=20),
 }
@@ -1049,7 +1205,7 @@ SOFT_SHIFTS = {"workload": 7, "edges": 5, "phase": 9, "saturate": 3, "boundary":
                "detect_edge": 6, "tall_frame": 10, "noisy_margin": 9, "soften_run": 5, "soften_beside": 5,
                "soften_lower": 5, "split_vote": 7, "deep_runner": 7, "weight_zero": 10, "shift_0": 0, "shift_15": 15,
                "square_24": 7, "soften_inside": 5, "soften_other": 5, "soften_upper": 5, "soften_border": 5,
-               "period_12_5": 7}
+               "period_12_5": 7, "soften_overlap": 0, "frame_4092": 3}
 
 
 def build_soft(name, out):
