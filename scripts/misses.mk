@@ -1,6 +1,6 @@
 # Known misses: cases that the RTL fails today, run outside the bench
 
-MISSES ?= one_pixel_line fourth_line_cut
+MISSES ?=
 MISSES_DIR := build/misses
 MISS_BENCH := $(MISSES_DIR)/obj/bench
 MISS_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')

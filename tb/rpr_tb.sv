@@ -283,6 +283,13 @@ module rpr_tb;
     $display("STATUS after case %s: %h", u_stream.case_name, status);
   endtask
 
+  // OVERRUN is set exactly where a line was lost
+  task automatic check_overrun();
+    logic [31:0] expected;
+    expected = (u_stream.lost > 0) ? STATUS_OVERRUN : 32'h0;
+    u_host.check_reg(ADDR_STATUS, expected, STATUS_OVERRUN, $sformatf("case %s: STATUS.OVERRUN", u_stream.case_name));
+  endtask
+
   function automatic bit load(string name);
     bit ok;
     ok = u_stream.load_case(name);
@@ -301,6 +308,7 @@ module rpr_tb;
       end
       program_case();
       u_stream.run_case();
+      check_overrun();
       show_status();
     end
   endtask
@@ -620,23 +628,29 @@ module rpr_tb;
     end
     $display("test %s, clk period %0.3f ns, reg_clk period %0.3f ns", test, period_ns, REG_PERIOD_NS);
     case (test)
-      "workload", "edges", "phase", "boundary", "one_pixel_line", "fourth_line_cut", "boundary_48": begin
+      "workload", "edges", "phase", "one_pixel_line", "fourth_line_cut", "boundary_48", "late_fourth_line",
+      "short_fourth_vector", "few_pixel_cut", "early_fourth_cut", "early_after_fourth", "early_lines", "overrun_cut",
+      "overrun_early", "frame_4092": begin
         test_cases('{test});
       end
+      "boundary": begin
+        test_cases('{"boundary", "fourth_line_cut", "early_fourth_cut", "early_after_fourth"});
+      end
       "line_timing": begin
-        test_cases('{"line_timing", "double_cut", "block_cut"});
+        test_cases('{"line_timing", "double_cut", "block_cut", "one_pixel_line", "few_pixel_cut", "late_fourth_line",
+                     "early_lines"});
       end
       "short_line": begin
-        test_cases('{"short_line", "short_line_32"});
+        test_cases('{"short_line", "short_line_32", "short_fourth_vector"});
       end
       "reference": begin
-        test_cases('{"reference", "reference_gaps"});
+        test_cases('{"reference", "reference_gaps", "overrun_cut", "overrun_early"});
       end
       "saturate": begin
         test_cases('{"saturate", "vote_ties", "detect_edge", "vote_empty"});
       end
       "frame_edge": begin
-        test_cases('{"frame_edge", "tall_frame"});
+        test_cases('{"frame_edge", "tall_frame", "frame_4092"});
       end
       "core_reset": begin
         reset_case_pair(1'b0);

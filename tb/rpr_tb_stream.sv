@@ -57,6 +57,7 @@ module rpr_tb_stream
   int next_index = 0;
   int expect_index = 0;
   int dropped = 0;
+  int lost = 0;
 
   // throughput and latency
   int in_pixels = 0;
@@ -471,10 +472,15 @@ module rpr_tb_stream
   endfunction
 
   // Output pixels are paired with expected lines in order, so a latency that is
-  // off by a constant still gives its real figure.
+  // off by a constant still gives its real figure. Lines that were lost pair
+  // with nothing.
   function automatic void note_latency(int cycle);
     int excess;
-    if (paired < expect_q.size() && expect_q[paired].in_cycle >= 0) begin
+    while (paired < expect_q.size() && expect_q[paired].mask[3] && expect_q[paired].out_cycle < cycle) begin
+      paired++;
+    end
+    if (paired < expect_q.size() && expect_q[paired].in_cycle >= 0
+        && (!expect_q[paired].mask[3] || expect_q[paired].out_cycle == cycle)) begin
       excess = cycle - expect_q[paired].in_cycle - 3 * cfg_line_period;
       if (latency_pixels == 0 || excess < latency_min) begin
         latency_min = excess;
@@ -485,6 +491,31 @@ module rpr_tb_stream
       latency_pixels++;
     end
     paired++;
+  endfunction
+
+  function automatic string output_diff(expect_beat_t beat);
+    string diff;
+    diff = "";
+    if (out_valid !== 1'b1) begin
+      diff = $sformatf(" out_valid expected 1 got %b", out_valid);
+    end else begin
+      if (out_sof !== beat.sof) begin
+        diff = {diff, $sformatf(" out_sof expected %b got %b", beat.sof, out_sof)};
+      end
+      if (out_sol !== beat.sol) begin
+        diff = {diff, $sformatf(" out_sol expected %b got %b", beat.sol, out_sol)};
+      end
+      if (beat.mask[0] && out_pixel !== beat.pixel) begin
+        diff = {diff, $sformatf(" out_pixel expected %h got %h", beat.pixel, out_pixel)};
+      end
+      if (beat.mask[1] && out_vector !== beat.vector) begin
+        diff = {diff, $sformatf(" out_vector expected %h got %h", beat.vector, out_vector)};
+      end
+      if (beat.mask[2] && out_replaced !== beat.replaced) begin
+        diff = {diff, $sformatf(" out_replaced expected %b got %b", beat.replaced, out_replaced)};
+      end
+    end
+    return diff;
   endfunction
 
   function automatic void check_cycle(int cycle);
@@ -513,25 +544,17 @@ module rpr_tb_stream
       return;
     end
 
-    diff = "";
-    if (out_valid !== 1'b1) begin
-      diff = $sformatf(" out_valid expected 1 got %b", out_valid);
-    end else begin
-      if (out_sof !== beat.sof) begin
-        diff = {diff, $sformatf(" out_sof expected %b got %b", beat.sof, out_sof)};
+    // A line that may be lost leaves as expected or is counted lost. While
+    // out_valid is low the other outputs must still be 0.
+    diff = output_diff(beat);
+    if (beat.mask[3]) begin
+      if (diff != "") begin
+        lost++;
+        if (out_valid !== 1'b1) begin
+          check_quiet($sformatf("case cycle %0d, lost line", cycle));
+        end
       end
-      if (out_sol !== beat.sol) begin
-        diff = {diff, $sformatf(" out_sol expected %b got %b", beat.sol, out_sol)};
-      end
-      if (beat.mask[0] && out_pixel !== beat.pixel) begin
-        diff = {diff, $sformatf(" out_pixel expected %h got %h", beat.pixel, out_pixel)};
-      end
-      if (beat.mask[1] && out_vector !== beat.vector) begin
-        diff = {diff, $sformatf(" out_vector expected %h got %h", beat.vector, out_vector)};
-      end
-      if (beat.mask[2] && out_replaced !== beat.replaced) begin
-        diff = {diff, $sformatf(" out_replaced expected %b got %b", beat.replaced, out_replaced)};
-      end
+      return;
     end
     if (diff != "") begin
       log_mismatch($sformatf("case cycle %0d, in_cycle %0d:%s", cycle, beat.in_cycle, diff));
@@ -589,6 +612,7 @@ module rpr_tb_stream
     expect_index = 0;
     paired = 0;
     dropped = 0;
+    lost = 0;
     in_pixels = in_pixels + stripe_q.size();
     case_active = 1;
     for (int cycle = 0; cycle <= cfg_cycles; cycle++) begin
@@ -605,6 +629,9 @@ module rpr_tb_stream
     case_cycle = cfg_cycles + 1;
     if (dropped > 0) begin
       log_note($sformatf("case %s: %0d expected outputs after the core reset not checked", case_name, dropped));
+    end
+    if (lost > 0) begin
+      log_note($sformatf("case %s: %0d outputs of lines that may be lost did not leave as expected", case_name, lost));
     end
     $display("case %s done: %0d output pixels", case_name, out_pixels - pixels_before);
   endtask
