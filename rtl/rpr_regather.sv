@@ -218,6 +218,24 @@ module rpr_regather (
     end
   end
 
+  // Each launch carries its slot and sof flag along the delay to the pixel counter, because the
+  // next line can be launched within those five cycles.
+  logic [2:0] delay_slot [4];
+  logic [3:0] delay_sof;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_slot <= '{default: '0};
+      delay_sof <= '0;
+    end else begin
+      delay_slot[0] <= line_slot;
+      for (int k = 1; k < 4; k++) begin
+        delay_slot[k] <= delay_slot[k-1];
+      end
+      delay_sof <= {delay_sof[2:0], line_sof};
+    end
+  end
+
   // block table reads, 12 cycles ahead of each block's first pixel
   logic       front_active;
   logic [8:0] front_column;
@@ -408,8 +426,8 @@ module rpr_regather (
       if (launch_delay[4]) begin
         pixel_active <= 1'b1;
         pixel_column <= '0;
-        pixel_slot <= line_slot;
-        pixel_sof <= line_sof;
+        pixel_slot <= delay_slot[3];
+        pixel_sof <= delay_sof[3];
       end else if (pixel_active) begin
         pixel_active <= pixel_column != last_column;
         pixel_column <= pixel_column + 9'd1;
