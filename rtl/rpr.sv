@@ -110,13 +110,13 @@ module rpr #(
   logic        corr_valid;
   logic        corr_sol;
   logic [7:0]  corr_luma;
-  logic [10:0] corr_tag;
+  logic [11:0] corr_tag;
   logic        vec_valid;
   logic [4:0]  vec_block;
   logic [19:0] vec_vector;
   logic        vec_ok;
   logic        start_valid;
-  logic [10:0] start_row;
+  logic [11:0] start_row;
   logic [2:0]  start_slot;
   logic        start_sof;
   logic        row_held;
@@ -203,11 +203,11 @@ module rpr #(
   logic [8:0]  period_column;
   logic [5:0]  period;
   logic        period_last;
-  logic [10:0] period_tag;
+  logic [11:0] period_tag;
 
   rpr_corr #(
     .LAGS     (LAGS),
-    .TAG_WIDTH(11)
+    .TAG_WIDTH(12)
   ) u_corr (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -230,11 +230,11 @@ module rpr #(
   logic        peak_valid;
   logic [4:0]  peak_block;
   logic [5:0]  peak_lag;
-  logic [10:0] peak_tag;
+  logic [11:0] peak_tag;
 
   rpr_vote #(
     .LAGS     (LAGS),
-    .TAG_WIDTH(11)
+    .TAG_WIDTH(12)
   ) u_vote (
     .clk        (clk),
     .rst_n      (core_rst_n),

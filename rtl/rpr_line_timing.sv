@@ -47,7 +47,7 @@ module rpr_line_timing (
   output logic        corr_valid,
   output logic        corr_sol,
   output logic [7:0]  corr_luma,
-  output logic [10:0] corr_tag,
+  output logic [11:0] corr_tag,
 
   // block vectors for the selector
   output logic        vec_valid,
@@ -57,7 +57,7 @@ module rpr_line_timing (
 
   // line starts for the output queue
   output logic        start_valid,
-  output logic [10:0] start_row,
+  output logic [11:0] start_row,
   output logic [2:0]  start_slot,
   output logic        start_sof,
   output logic        row_held,
@@ -160,14 +160,14 @@ module rpr_line_timing (
   // stripe line events
   logic        line_active;
   logic [8:0]  column;
-  logic [10:0] row;
+  logic [11:0] row;
   logic [2:0]  row_slot;
   logic [13:0] since_sol;
   logic        row_broken;
   logic [8:0]  last_column;
   logic        sol_seen;
   logic        new_line;
-  logic [10:0] new_row;
+  logic [11:0] new_row;
   logic [2:0]  new_slot;
   logic        off_time;
   logic        pixel_seen;
@@ -180,7 +180,7 @@ module rpr_line_timing (
   assign last_column = 9'(line_length - 10'd1);
   assign sol_seen = stripe_valid_q & stripe_sol_q;
   assign new_line = sol_seen & accepted;
-  assign new_row = stripe_sof_q ? 11'd0 : row + 11'd1;
+  assign new_row = stripe_sof_q ? 12'd0 : row + 12'd1;
   assign new_slot = (stripe_sof_q || row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
   assign off_time = new_line & ~stripe_sof_q & (since_sol != {1'b0, line_period});
   assign pixel_seen = stripe_valid_q & ~stripe_sol_q & line_active;
@@ -338,11 +338,11 @@ module rpr_line_timing (
   // reference windows
   // The window of row r opens with the stripe sol of row r and closes at the next stripe sol or T
   // cycles after its own, whichever comes first. A reference line still running then is cut off.
-  logic       window_open;
-  logic       window_close;
-  logic       window_open_next;
-  logic [10:0] window_row_next;
-  logic [2:0] window_slot_next;
+  logic        window_open;
+  logic        window_close;
+  logic        window_open_next;
+  logic [11:0] window_row_next;
+  logic [2:0]  window_slot_next;
 
   assign window_close = window_open & (sol_seen | (since_sol == {1'b0, line_period}));
   assign window_open_next = new_line | (window_open & ~window_close);
@@ -374,7 +374,7 @@ module rpr_line_timing (
 
   for (genvar k = 0; k < 2; k++) begin : g_reference
     logic        known;
-    logic [10:0] ref_row;
+    logic [11:0] ref_row;
     logic        active;
     logic [8:0]  ref_column;
     logic        matched;
@@ -382,7 +382,7 @@ module rpr_line_timing (
     logic [5:0]  good;
     logic        line_start;
     logic        known_now;
-    logic [10:0] row_now;
+    logic [11:0] row_now;
     logic        match_start;
     logic        match_keep;
     logic        pixel_in;
@@ -394,7 +394,7 @@ module rpr_line_timing (
     // the close can no longer arrive in time.
     assign line_start = ref_valid[k] & ref_sol[k];
     assign known_now = ref_sof[k] | known;
-    assign row_now = ref_sof[k] ? 11'd0 : ref_row + 11'd1;
+    assign row_now = ref_sof[k] ? 12'd0 : ref_row + 12'd1;
     assign match_start = line_start & known_now & (row_now == window_row_next);
     assign match_keep = matched & ~window_close & ~new_line;
     assign pixel_in = ref_valid[k] & ~ref_sol[k] & active;

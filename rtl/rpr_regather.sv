@@ -16,7 +16,7 @@ module rpr_regather (
 
   // line starts
   input  logic        start_valid,
-  input  logic [10:0] start_row,
+  input  logic [11:0] start_row,
   input  logic [2:0]  start_slot,
   input  logic        start_sof,
   input  logic        row_held,
@@ -126,10 +126,10 @@ module rpr_regather (
   logic        push;
   logic        launch;
   logic        arrival;
-  logic [10:0] arrival_row;
+  logic [11:0] arrival_row;
   logic [2:0]  arrival_slot;
   logic        arrival_sof;
-  logic [11:0] row_wide;
+  logic [12:0] row_wide;
   logic [3:0]  need;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,10 +151,10 @@ module rpr_regather (
   assign queue_overrun = arrival & full;
   assign launch = (count != 4'd0) & (entry_due[head] == now);
   assign row_wide = {1'b0, arrival_row};
-  assign need[0] = arrival_row != 11'd0;
-  assign need[1] = row_wide < frame_rows;
-  assign need[2] = row_wide + 12'd1 < frame_rows;
-  assign need[3] = row_wide + 12'd2 < frame_rows;
+  assign need[0] = arrival_row != 12'd0;
+  assign need[1] = row_wide < {1'b0, frame_rows};
+  assign need[2] = row_wide + 13'd1 < {1'b0, frame_rows};
+  assign need[3] = row_wide + 13'd2 < {1'b0, frame_rows};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
