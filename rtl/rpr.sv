@@ -120,7 +120,8 @@ module rpr #(
   logic [2:0]  start_slot;
   logic        start_sof;
   logic        row_held;
-  logic        queue_overrun;
+  logic [5:0]  slot_waiting;
+  logic [5:0]  slot_reading;
   logic        stripe_wr_valid;
   logic [2:0]  stripe_wr_slot;
   logic [8:0]  stripe_wr_column;
@@ -181,7 +182,8 @@ module rpr #(
     .start_slot      (start_slot),
     .start_sof       (start_sof),
     .row_held        (row_held),
-    .queue_overrun   (queue_overrun),
+    .slot_waiting    (slot_waiting),
+    .slot_reading    (slot_reading),
     .stripe_wr_valid (stripe_wr_valid),
     .stripe_wr_slot  (stripe_wr_slot),
     .stripe_wr_column(stripe_wr_column),
@@ -292,7 +294,8 @@ module rpr #(
     .start_slot      (start_slot),
     .start_sof       (start_sof),
     .row_held        (row_held),
-    .queue_overrun   (queue_overrun),
+    .slot_waiting    (slot_waiting),
+    .slot_reading    (slot_reading),
     .stripe_wr_valid (stripe_wr_valid),
     .stripe_wr_slot  (stripe_wr_slot),
     .stripe_wr_column(stripe_wr_column),

@@ -61,7 +61,8 @@ module rpr_line_timing (
   output logic [2:0]  start_slot,
   output logic        start_sof,
   output logic        row_held,
-  input  logic        queue_overrun,
+  input  logic [5:0]  slot_waiting,
+  input  logic [5:0]  slot_reading,
 
   // memory write streams, one pixel a cycle
   output logic        stripe_wr_valid,
@@ -306,6 +307,42 @@ module rpr_line_timing (
 
   assign vec_vector = block_vector;
 
+  // slot checks
+  // A line is stored only where the last line of its slot has begun to leave, so that the output
+  // reads each stripe word before the new line writes it. A line not stored never leaves. A
+  // replaced line reads the references of rows y-1 to y+2 at any column, so a row's references
+  // are not stored while the line of the slot before its own, of its own or of the next one
+  // leaves with replacement. Either loss sets OVERRUN.
+  logic [2:0] before_slot;
+  logic [2:0] after_slot;
+  logic       slot_free;
+  logic       references_free;
+  logic       line_stored;
+  logic       window_stored;
+  logic       window_store_next;
+  logic [2:0] closing_next_slot;
+
+  assign before_slot = (new_slot == 3'd0) ? 3'd5 : new_slot - 3'd1;
+  assign after_slot = (new_slot == 3'd5) ? 3'd0 : new_slot + 3'd1;
+  assign slot_free = ~slot_waiting[new_slot];
+  assign references_free = slot_free & ~slot_reading[before_slot] & ~slot_reading[new_slot] &
+                           ~slot_reading[after_slot];
+  assign window_store_next = new_line ? references_free : window_stored;
+
+  // A closing window's row is taken as good only once no line of the next slot waits, since that
+  // line would find the new row in the slot of the row above it.
+  assign closing_next_slot = (row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_stored <= 1'b0;
+      window_stored <= 1'b0;
+    end else if (new_line) begin
+      line_stored <= slot_free;
+      window_stored <= references_free;
+    end
+  end
+
   // output queue entry and stripe delay write
   // row_held tells the output side, when a block row's first line is launched, that the row is
   // already broken or that its 4th line is overdue. That line then passes unchanged, because a
@@ -320,8 +357,8 @@ module rpr_line_timing (
       stripe_wr_valid <= 1'b0;
       row_held <= 1'b0;
     end else begin
-      start_valid <= new_line;
-      stripe_wr_valid <= new_line | pixel_seen;
+      start_valid <= new_line & slot_free;
+      stripe_wr_valid <= (new_line & slot_free) | (pixel_seen & line_stored);
       row_held <= row[1] & (row_broken | (~row[0] & overdue));
     end
   end
@@ -439,7 +476,7 @@ module rpr_line_timing (
 
         // a closing window writes its slot first, the row that opens clears its own
         if (window_close) begin
-          good[row_slot] <= arrived;
+          good[row_slot] <= arrived & window_stored & ~slot_waiting[closing_next_slot];
         end
         if (new_line) begin
           good[new_slot] <= 1'b0;
@@ -447,7 +484,7 @@ module rpr_line_timing (
       end
     end
 
-    assign ref_write[k] = match_start | (pixel_in & match_keep);
+    assign ref_write[k] = (match_start | (pixel_in & match_keep)) & window_store_next;
     assign ref_write_column[k] = line_start ? 9'd0 : ref_column;
     assign ref_late[k] = window_close & ~arrived;
     assign ref_good[k] = good;
@@ -484,7 +521,7 @@ module rpr_line_timing (
       status_set[0] <= off_time | short_line;
       status_set[1] <= ref_late[0];
       status_set[2] <= ref_late[1];
-      status_set[3] <= queue_overrun;
+      status_set[3] <= new_line & ~references_free;
     end
   end
 

@@ -20,7 +20,8 @@ module rpr_regather (
   input  logic [2:0]  start_slot,
   input  logic        start_sof,
   input  logic        row_held,
-  output logic        queue_overrun,
+  output logic [5:0]  slot_waiting,
+  output logic [5:0]  slot_reading,
 
   // memory write streams
   input  logic        stripe_wr_valid,
@@ -113,7 +114,9 @@ module rpr_regather (
 
   // output timestamp queue
   // need holds which of rows y-1, y, y+1 and y+2 lie inside the frame, since only those must
-  // have arrived whole in both references for the line to be replaced.
+  // have arrived whole in both references for the line to be replaced. The line timing stores a
+  // line only in a slot whose last line has begun to leave, so no more than six lines wait and
+  // the queue never fills.
   logic [14:0] entry_due [QUEUE_DEPTH];
   logic [2:0]  entry_slot [QUEUE_DEPTH];
   logic        entry_sof [QUEUE_DEPTH];
@@ -122,8 +125,6 @@ module rpr_regather (
   logic [2:0]  head;
   logic [2:0]  tail;
   logic [3:0]  count;
-  logic        full;
-  logic        push;
   logic        launch;
   logic        arrival;
   logic [11:0] arrival_row;
@@ -146,9 +147,6 @@ module rpr_regather (
     arrival_sof <= start_sof;
   end
 
-  assign full = count == 4'(QUEUE_DEPTH);
-  assign push = arrival & ~full;
-  assign queue_overrun = arrival & full;
   assign launch = (count != 4'd0) & (entry_due[head] == now);
   assign row_wide = {1'b0, arrival_row};
   assign need[0] = arrival_row != 12'd0;
@@ -162,22 +160,22 @@ module rpr_regather (
       tail <= '0;
       count <= '0;
     end else begin
-      if (push) begin
+      if (arrival) begin
         tail <= tail + 3'd1;
       end
       if (launch) begin
         head <= head + 3'd1;
       end
-      if (push && !launch) begin
+      if (arrival && !launch) begin
         count <= count + 4'd1;
-      end else if (launch && !push) begin
+      end else if (launch && !arrival) begin
         count <= count - 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (arrival) begin
       entry_due[tail] <= due_now;
       entry_slot[tail] <= arrival_slot;
       entry_sof[tail] <= arrival_sof;
@@ -218,21 +216,24 @@ module rpr_regather (
     end
   end
 
-  // Each launch carries its slot and sof flag along the delay to the pixel counter, because the
-  // next line can be launched within those five cycles.
+  // Each launch carries its slot, sof flag and replacement along the delay to the pixel counter,
+  // because the next line can be launched within those five cycles.
   logic [2:0] delay_slot [4];
   logic [3:0] delay_sof;
+  logic [3:0] delay_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_slot <= '{default: '0};
       delay_sof <= '0;
+      delay_ok <= '0;
     end else begin
       delay_slot[0] <= line_slot;
       for (int k = 1; k < 4; k++) begin
         delay_slot[k] <= delay_slot[k-1];
       end
       delay_sof <= {delay_sof[2:0], line_sof};
+      delay_ok <= {delay_ok[2:0], line_ok};
     end
   end
 
@@ -271,8 +272,8 @@ module rpr_regather (
   // block decisions, kept for the output stage
   // The output takes the decisions in the order they were read, one at each block start, ten
   // cycles after the read. Lines cut short can put several block starts into those cycles, so
-  // the store holds eight decisions in that order rather than one per line and block parity. It
-  // overflows only when seven lines start within nine cycles.
+  // the store holds eight decisions in that order rather than one per line and block parity.
+  // At most six lines launch within any D - 7 cycles, so no more than seven decisions wait.
   logic        block_replaced;
   logic [19:0] block_vector;
   logic [20:0] vector_store [8];
@@ -412,6 +413,7 @@ module rpr_regather (
   logic [8:0] pixel_column;
   logic [2:0] pixel_slot;
   logic       pixel_sof;
+  logic       pixel_ok;
   logic       block_start;
 
   assign block_start = pixel_active & (pixel_column[3:0] == 4'd0);
@@ -422,17 +424,42 @@ module rpr_regather (
       pixel_column <= '0;
       pixel_slot <= '0;
       pixel_sof <= 1'b0;
+      pixel_ok <= 1'b0;
     end else begin
       if (launch_delay[4]) begin
         pixel_active <= 1'b1;
         pixel_column <= '0;
         pixel_slot <= delay_slot[3];
         pixel_sof <= delay_sof[3];
+        pixel_ok <= delay_ok[3];
       end else if (pixel_active) begin
         pixel_active <= pixel_column != last_column;
         pixel_column <= pixel_column + 9'd1;
       end
     end
+  end
+
+  // slots in use
+  // A slot waits from its line's entry until the pixel counter passes the line's first column.
+  // While the counter runs a line that can be replaced, the line reads the references of the
+  // slots around its own. The memory reads trail the counter by two cycles, and a line admitted
+  // on these flags writes from three cycles after its sol, so no write overtakes a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_waiting <= '0;
+    end else begin
+      for (int k = 0; k < 6; k++) begin
+        if (arrival && arrival_slot == 3'(k)) begin
+          slot_waiting[k] <= 1'b1;
+        end else if (pixel_active && pixel_column == 9'd0 && pixel_slot == 3'(k)) begin
+          slot_waiting[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_slot_reading
+    assign slot_reading[k] = pixel_active & pixel_ok & (pixel_slot == 3'(k));
   end
 
   // read addresses
