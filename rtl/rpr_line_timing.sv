@@ -312,7 +312,8 @@ module rpr_line_timing (
   // reads each stripe word before the new line writes it. A line not stored never leaves. A
   // replaced line reads the references of rows y-1 to y+2 at any column, so a row's references
   // are not stored while the line of the slot before its own, of its own or of the next one
-  // leaves with replacement. Either loss sets OVERRUN.
+  // leaves with replacement. A line of the next slot that still waits loses the row above it to
+  // the new row and passes unchanged. Each of these losses sets OVERRUN.
   logic [2:0] before_slot;
   logic [2:0] after_slot;
   logic       slot_free;
@@ -521,7 +522,7 @@ module rpr_line_timing (
       status_set[0] <= off_time | short_line;
       status_set[1] <= ref_late[0];
       status_set[2] <= ref_late[1];
-      status_set[3] <= new_line & ~references_free;
+      status_set[3] <= new_line & (~references_free | slot_waiting[after_slot]);
     end
   end
 
