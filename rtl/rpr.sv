@@ -110,17 +110,18 @@ module rpr #(
   logic        corr_valid;
   logic        corr_sol;
   logic [7:0]  corr_luma;
-  logic [10:0] corr_tag;
+  logic [11:0] corr_tag;
   logic        vec_valid;
   logic [4:0]  vec_block;
   logic [19:0] vec_vector;
   logic        vec_ok;
   logic        start_valid;
-  logic [10:0] start_row;
+  logic [11:0] start_row;
   logic [2:0]  start_slot;
   logic        start_sof;
   logic        row_held;
-  logic        queue_overrun;
+  logic [5:0]  slot_waiting;
+  logic [5:0]  slot_reading;
   logic        stripe_wr_valid;
   logic [2:0]  stripe_wr_slot;
   logic [8:0]  stripe_wr_column;
@@ -181,7 +182,8 @@ module rpr #(
     .start_slot      (start_slot),
     .start_sof       (start_sof),
     .row_held        (row_held),
-    .queue_overrun   (queue_overrun),
+    .slot_waiting    (slot_waiting),
+    .slot_reading    (slot_reading),
     .stripe_wr_valid (stripe_wr_valid),
     .stripe_wr_slot  (stripe_wr_slot),
     .stripe_wr_column(stripe_wr_column),
@@ -203,11 +205,11 @@ module rpr #(
   logic [8:0]  period_column;
   logic [5:0]  period;
   logic        period_last;
-  logic [10:0] period_tag;
+  logic [11:0] period_tag;
 
   rpr_corr #(
     .LAGS     (LAGS),
-    .TAG_WIDTH(11)
+    .TAG_WIDTH(12)
   ) u_corr (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -230,11 +232,11 @@ module rpr #(
   logic        peak_valid;
   logic [4:0]  peak_block;
   logic [5:0]  peak_lag;
-  logic [10:0] peak_tag;
+  logic [11:0] peak_tag;
 
   rpr_vote #(
     .LAGS     (LAGS),
-    .TAG_WIDTH(11)
+    .TAG_WIDTH(12)
   ) u_vote (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -292,7 +294,8 @@ module rpr #(
     .start_slot      (start_slot),
     .start_sof       (start_sof),
     .row_held        (row_held),
-    .queue_overrun   (queue_overrun),
+    .slot_waiting    (slot_waiting),
+    .slot_reading    (slot_reading),
     .stripe_wr_valid (stripe_wr_valid),
     .stripe_wr_slot  (stripe_wr_slot),
     .stripe_wr_column(stripe_wr_column),

@@ -47,7 +47,7 @@ module rpr_line_timing (
   output logic        corr_valid,
   output logic        corr_sol,
   output logic [7:0]  corr_luma,
-  output logic [10:0] corr_tag,
+  output logic [11:0] corr_tag,
 
   // block vectors for the selector
   output logic        vec_valid,
@@ -57,11 +57,12 @@ module rpr_line_timing (
 
   // line starts for the output queue
   output logic        start_valid,
-  output logic [10:0] start_row,
+  output logic [11:0] start_row,
   output logic [2:0]  start_slot,
   output logic        start_sof,
   output logic        row_held,
-  input  logic        queue_overrun,
+  input  logic [5:0]  slot_waiting,
+  input  logic [5:0]  slot_reading,
 
   // memory write streams, one pixel a cycle
   output logic        stripe_wr_valid,
@@ -160,14 +161,14 @@ module rpr_line_timing (
   // stripe line events
   logic        line_active;
   logic [8:0]  column;
-  logic [10:0] row;
+  logic [11:0] row;
   logic [2:0]  row_slot;
   logic [13:0] since_sol;
   logic        row_broken;
   logic [8:0]  last_column;
   logic        sol_seen;
   logic        new_line;
-  logic [10:0] new_row;
+  logic [11:0] new_row;
   logic [2:0]  new_slot;
   logic        off_time;
   logic        pixel_seen;
@@ -180,7 +181,7 @@ module rpr_line_timing (
   assign last_column = 9'(line_length - 10'd1);
   assign sol_seen = stripe_valid_q & stripe_sol_q;
   assign new_line = sol_seen & accepted;
-  assign new_row = stripe_sof_q ? 11'd0 : row + 11'd1;
+  assign new_row = stripe_sof_q ? 12'd0 : row + 12'd1;
   assign new_slot = (stripe_sof_q || row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
   assign off_time = new_line & ~stripe_sof_q & (since_sol != {1'b0, line_period});
   assign pixel_seen = stripe_valid_q & ~stripe_sol_q & line_active;
@@ -306,6 +307,43 @@ module rpr_line_timing (
 
   assign vec_vector = block_vector;
 
+  // slot checks
+  // A line is stored only where the last line of its slot has begun to leave, so that the output
+  // reads each stripe word before the new line writes it. A line not stored never leaves. A
+  // replaced line reads the references of rows y-1 to y+2 at any column, so a row's references
+  // are not stored while the line of the slot before its own, of its own or of the next one
+  // leaves with replacement. A line of the next slot that still waits loses the row above it to
+  // the new row and passes unchanged. Each of these losses sets OVERRUN.
+  logic [2:0] before_slot;
+  logic [2:0] after_slot;
+  logic       slot_free;
+  logic       references_free;
+  logic       line_stored;
+  logic       window_stored;
+  logic       window_store_next;
+  logic [2:0] closing_next_slot;
+
+  assign before_slot = (new_slot == 3'd0) ? 3'd5 : new_slot - 3'd1;
+  assign after_slot = (new_slot == 3'd5) ? 3'd0 : new_slot + 3'd1;
+  assign slot_free = ~slot_waiting[new_slot];
+  assign references_free = slot_free & ~slot_reading[before_slot] & ~slot_reading[new_slot] &
+                           ~slot_reading[after_slot];
+  assign window_store_next = new_line ? references_free : window_stored;
+
+  // A closing window's row is taken as good only once no line of the next slot waits, since that
+  // line would find the new row in the slot of the row above it.
+  assign closing_next_slot = (row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_stored <= 1'b0;
+      window_stored <= 1'b0;
+    end else if (new_line) begin
+      line_stored <= slot_free;
+      window_stored <= references_free;
+    end
+  end
+
   // output queue entry and stripe delay write
   // row_held tells the output side, when a block row's first line is launched, that the row is
   // already broken or that its 4th line is overdue. That line then passes unchanged, because a
@@ -320,8 +358,8 @@ module rpr_line_timing (
       stripe_wr_valid <= 1'b0;
       row_held <= 1'b0;
     end else begin
-      start_valid <= new_line;
-      stripe_wr_valid <= new_line | pixel_seen;
+      start_valid <= new_line & slot_free;
+      stripe_wr_valid <= (new_line & slot_free) | (pixel_seen & line_stored);
       row_held <= row[1] & (row_broken | (~row[0] & overdue));
     end
   end
@@ -338,11 +376,11 @@ module rpr_line_timing (
   // reference windows
   // The window of row r opens with the stripe sol of row r and closes at the next stripe sol or T
   // cycles after its own, whichever comes first. A reference line still running then is cut off.
-  logic       window_open;
-  logic       window_close;
-  logic       window_open_next;
-  logic [10:0] window_row_next;
-  logic [2:0] window_slot_next;
+  logic        window_open;
+  logic        window_close;
+  logic        window_open_next;
+  logic [11:0] window_row_next;
+  logic [2:0]  window_slot_next;
 
   assign window_close = window_open & (sol_seen | (since_sol == {1'b0, line_period}));
   assign window_open_next = new_line | (window_open & ~window_close);
@@ -374,7 +412,7 @@ module rpr_line_timing (
 
   for (genvar k = 0; k < 2; k++) begin : g_reference
     logic        known;
-    logic [10:0] ref_row;
+    logic [11:0] ref_row;
     logic        active;
     logic [8:0]  ref_column;
     logic        matched;
@@ -382,7 +420,7 @@ module rpr_line_timing (
     logic [5:0]  good;
     logic        line_start;
     logic        known_now;
-    logic [10:0] row_now;
+    logic [11:0] row_now;
     logic        match_start;
     logic        match_keep;
     logic        pixel_in;
@@ -394,7 +432,7 @@ module rpr_line_timing (
     // the close can no longer arrive in time.
     assign line_start = ref_valid[k] & ref_sol[k];
     assign known_now = ref_sof[k] | known;
-    assign row_now = ref_sof[k] ? 11'd0 : ref_row + 11'd1;
+    assign row_now = ref_sof[k] ? 12'd0 : ref_row + 12'd1;
     assign match_start = line_start & known_now & (row_now == window_row_next);
     assign match_keep = matched & ~window_close & ~new_line;
     assign pixel_in = ref_valid[k] & ~ref_sol[k] & active;
@@ -439,7 +477,7 @@ module rpr_line_timing (
 
         // a closing window writes its slot first, the row that opens clears its own
         if (window_close) begin
-          good[row_slot] <= arrived;
+          good[row_slot] <= arrived & window_stored & ~slot_waiting[closing_next_slot];
         end
         if (new_line) begin
           good[new_slot] <= 1'b0;
@@ -447,7 +485,7 @@ module rpr_line_timing (
       end
     end
 
-    assign ref_write[k] = match_start | (pixel_in & match_keep);
+    assign ref_write[k] = (match_start | (pixel_in & match_keep)) & window_store_next;
     assign ref_write_column[k] = line_start ? 9'd0 : ref_column;
     assign ref_late[k] = window_close & ~arrived;
     assign ref_good[k] = good;
@@ -484,7 +522,7 @@ module rpr_line_timing (
       status_set[0] <= off_time | short_line;
       status_set[1] <= ref_late[0];
       status_set[2] <= ref_late[1];
-      status_set[3] <= queue_overrun;
+      status_set[3] <= new_line & (~references_free | slot_waiting[after_slot]);
     end
   end
 
