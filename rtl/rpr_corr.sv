@@ -1,10 +1,12 @@
 // Luma period detector. For every pixel we keep a running sum of absolute differences for each lag 1 to
 // LAGS over a 16-pixel window, each lag's sample pair centred on the window, fed from one luma shift
-// register that is cleared at every line start so that columns outside the line count as luma 0.
+// register that is cleared as a line takes over the array, so that columns outside the line count as luma 0.
 // The peak search then takes the contrast maximum over the lags whose window lies inside the line, its
 // threshold (C * DEPTH) >> 4 and the smallest deep local minimum, gated by CONTRAST_MIN.
 // The period of column x leaves CORR_LATENCY = 13 + ceil(LAGS / 2) cycles after the cycle that brought
-// its luma (33 at LAGS 40).
+// its luma (33 at LAGS 40). A line that starts while the last one's look-ahead still runs waits, with its
+// luma taken as 0, until the last one's final column has its sums, and its periods then follow the last
+// one's in column order.
 module rpr_corr #(
   parameter int LAGS = 32,
   parameter int TAG_WIDTH = 11
@@ -34,67 +36,146 @@ module rpr_corr #(
   localparam int OCTETS = (LAGS + 7) / 8;
 
   // line sequencing
-  logic       start;
-  logic       start_delayed;
-  logic       clear_sums;
-  logic       busy;
-  logic       feeding;
-  logic [9:0] step;
-  logic [9:0] last_step;
-  logic       array_clk;
+  // Two lines can be in flight. The older one's periods are leaving, and it owns the array until its last
+  // column has had its sums. A newer line that starts before then feeds zeros, so that the older one sees
+  // luma 0 past its cut, and takes over the array (launch) in the cycle of the older one's last sum. Its own
+  // columns up to then count as luma 0 for its periods, which changes no decision: a line that early breaks
+  // the timing rule, so its block row passes unchanged, and frames never overlap. A start that finds two
+  // lines in flight cuts the newer one and is left out of the array, so it gets no periods.
+  logic                 start;
+  logic                 take_older;
+  logic                 take_newer;
+  logic                 feeding;
+  logic                 older_active;
+  logic [9:0]           older_step;
+  logic [8:0]           older_last;
+  logic [TAG_WIDTH-1:0] older_tag;
+  logic                 older_ending;
+  logic                 newer_active;
+  logic                 newer_launched;
+  logic                 newer_waiting;
+  logic [9:0]           newer_step;
+  logic [8:0]           newer_last;
+  logic [TAG_WIDTH-1:0] newer_tag;
+  logic                 start_delayed;
+  logic                 launch_newer;
+  logic                 launch;
+  logic                 clear_sums;
+  logic                 emit;
+  logic [8:0]           emit_column;
+  logic                 emit_last;
+  logic                 array_clk;
+
+  // A line cut in step s keeps its columns 0 to s - 1.
+  function automatic logic [8:0] cut_last(input logic [9:0] step, input logic [8:0] last);
+    return ({1'b0, last} >= step) ? 9'(step - 10'd1) : last;
+  endfunction
 
   assign start = in_valid & in_sol;
-  assign last_step = line_length + 10'(FIRST_OUT_STEP - 1);
+  assign emit = older_active & (older_step >= 10'(FIRST_OUT_STEP));
+  assign emit_column = 9'(older_step - 10'(FIRST_OUT_STEP));
+  assign emit_last = emit & (emit_column == older_last);
+  assign take_older = start & (~older_active | (emit_last & ~newer_active));
+  assign take_newer = start & ~take_older & ~newer_active;
+  assign newer_waiting = newer_active & ~newer_launched;
+
+  // from the cycle before the older line's last sum on
+  assign older_ending = older_step >= {1'b0, older_last} + 10'(LEAD + 1);
+  assign launch = start_delayed | launch_newer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delayed <= 1'b0;
+      launch_newer <= 1'b0;
       clear_sums <= 1'b0;
-      busy <= 1'b0;
       feeding <= 1'b0;
-      step <= '0;
+      older_active <= 1'b0;
+      older_step <= '0;
+      older_last <= '0;
+      newer_active <= 1'b0;
+      newer_launched <= 1'b0;
+      newer_step <= '0;
+      newer_last <= '0;
     end else begin
-      start_delayed <= start;
-      clear_sums <= start_delayed;
+      start_delayed <= take_older;
+      launch_newer <= (take_newer | (newer_waiting & ~launch_newer)) & older_ending;
+      clear_sums <= launch;
       if (start) begin
-        busy <= 1'b1;
-        step <= 10'd1;
-      end else if (busy) begin
-        busy <= step != last_step;
-        step <= step + 10'd1;
+        feeding <= take_older | take_newer;
       end
-      feeding <= start | (feeding & in_valid & (step != line_length - 10'd1));
+
+      // The newer line moves up as the older one's last column leaves.
+      if (take_older) begin
+        older_active <= 1'b1;
+        older_step <= 10'd1;
+        older_last <= 9'(line_length - 10'd1);
+      end else if (emit_last && newer_active) begin
+        older_step <= newer_step + 10'd1;
+        older_last <= start ? cut_last(newer_step, newer_last) : newer_last;
+      end else if (older_active) begin
+        older_active <= !emit_last;
+        older_step <= older_step + 10'd1;
+        if (start && !newer_active) begin
+          older_last <= cut_last(older_step, older_last);
+        end
+      end
+
+      if (take_newer) begin
+        newer_active <= 1'b1;
+        newer_launched <= 1'b0;
+        newer_step <= 10'd1;
+        newer_last <= 9'(line_length - 10'd1);
+      end else if (emit_last) begin
+        newer_active <= 1'b0;
+      end else if (newer_active) begin
+        newer_launched <= newer_launched | launch_newer;
+        newer_step <= newer_step + 10'd1;
+        if (start) begin
+          newer_last <= cut_last(newer_step, newer_last);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_older) begin
+      older_tag <= in_tag;
+    end else if (emit_last && newer_active) begin
+      older_tag <= newer_tag;
+    end
+    if (take_newer) begin
+      newer_tag <= in_tag;
     end
   end
 
   rpr_clock_gate u_array_gate (
     .clk    (clk),
-    .enable (busy),
+    .enable (older_active | newer_active),
     .scan_en(scan_en),
     .gclk   (array_clk)
   );
 
   // luma input
-  // A short line feeds zeros from its first missing column on, even if valid returns.
-  logic [7:0]           sample;
-  logic [TAG_WIDTH-1:0] line_tag;
+  // A short line feeds zeros from its first missing column on, as does a line that waits.
+  logic [7:0] sample;
+  logic       sample_taken;
+
+  assign sample_taken = start ? (take_older | (take_newer & older_ending))
+                              : (feeding & ~(newer_waiting & ~older_ending));
 
   always_ff @(posedge clk) begin
-    sample <= (in_valid & (start | feeding)) ? in_luma : 8'd0;
-    if (start) begin
-      line_tag <= in_tag;
-    end
+    sample <= (in_valid & sample_taken) ? in_luma : 8'd0;
   end
 
   // luma shift register
-  // Cleared as a line's column 0 enters, so that a line which restarts another still sees luma 0 to its
-  // left. The sums restart one cycle later, from differences of the cleared taps.
+  // Cleared as a line's first taken column enters, so that it sees luma 0 to its left. The sums restart
+  // one cycle later, from differences of the cleared taps.
   logic [7:0] taps [TAPS];
 
   always_ff @(posedge array_clk) begin
     taps[0] <= sample;
     for (int p = 1; p < TAPS; p++) begin
-      taps[p] <= start_delayed ? 8'd0 : taps[p-1];
+      taps[p] <= launch ? 8'd0 : taps[p-1];
     end
   end
 
@@ -136,6 +217,7 @@ module rpr_corr #(
   // valid lags
   // Computed a cycle ahead for the column that the sums will hold next. Column and reaches are two's
   // complement, so bit 12 is the sign.
+  logic [9:0]  array_step;
   logic [11:0] next_column;
   logic [11:0] right_room;
   logic [12:0] left_reach;
@@ -144,7 +226,8 @@ module rpr_corr #(
   logic [5:0]  right_lags;
   logic [5:0]  valid_lags;
 
-  assign next_column = 12'(step) - 12'(LEAD + 2);
+  assign array_step = (newer_active & newer_launched) ? newer_step : older_step;
+  assign next_column = 12'(array_step) - 12'(LEAD + 2);
   assign right_room = 12'(line_length) - 12'd8 - next_column;
   assign left_reach = {next_column, 1'b0} - 13'd15;
   assign right_reach = {right_room, 1'b0};
@@ -263,12 +346,6 @@ module rpr_corr #(
   assign period = (found && contrast >= contrast_min) ? first_deep : 6'd0;
 
   // output
-  // A restart drops the old line's outputs from the new line's first cycle on, since the configuration
-  // may change with it.
-  logic emit;
-
-  assign emit = busy && !start && step >= 10'(FIRST_OUT_STEP);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -278,10 +355,10 @@ module rpr_corr #(
       out_tag <= '0;
     end else begin
       out_valid <= emit;
-      out_column <= emit ? 9'(step - 10'(FIRST_OUT_STEP)) : 9'd0;
+      out_column <= emit ? emit_column : 9'd0;
       out_period <= emit ? period : 6'd0;
-      out_last <= emit && step == last_step;
-      out_tag <= emit ? line_tag : '0;
+      out_last <= emit_last;
+      out_tag <= emit ? older_tag : '0;
     end
   end
 
