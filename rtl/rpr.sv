@@ -111,6 +111,13 @@ module rpr #(
   logic        corr_sol;
   logic [7:0]  corr_luma;
   logic [10:0] corr_tag;
+  logic        vector_valid;
+  logic [4:0]  vector_block;
+  logic        vector_parity;
+  logic [19:0] vector_value;
+  logic        sweep_valid;
+  logic [4:0]  sweep_block;
+  logic        sweep_parity;
   logic        vec_valid;
   logic [4:0]  vec_block;
   logic [19:0] vec_vector;
@@ -119,7 +126,6 @@ module rpr #(
   logic [10:0] start_row;
   logic [2:0]  start_slot;
   logic        start_sof;
-  logic        row_held;
   logic        queue_overrun;
   logic        stripe_wr_valid;
   logic [2:0]  stripe_wr_slot;
@@ -172,6 +178,13 @@ module rpr #(
     .corr_sol        (corr_sol),
     .corr_luma       (corr_luma),
     .corr_tag        (corr_tag),
+    .vector_valid    (vector_valid),
+    .vector_block    (vector_block),
+    .vector_parity   (vector_parity),
+    .vector_value    (vector_value),
+    .sweep_valid     (sweep_valid),
+    .sweep_block     (sweep_block),
+    .sweep_parity    (sweep_parity),
     .vec_valid       (vec_valid),
     .vec_block       (vec_block),
     .vec_vector      (vec_vector),
@@ -180,7 +193,6 @@ module rpr #(
     .start_row       (start_row),
     .start_slot      (start_slot),
     .start_sof       (start_sof),
-    .row_held        (row_held),
     .queue_overrun   (queue_overrun),
     .stripe_wr_valid (stripe_wr_valid),
     .stripe_wr_slot  (stripe_wr_slot),
@@ -254,6 +266,7 @@ module rpr #(
 
   // selection
   logic [4:0]  table_block;
+  logic        table_parity;
   logic [19:0] table_incoming;
   logic [19:0] table_corrected;
   logic        table_replaced;
@@ -270,10 +283,18 @@ module rpr #(
     .vec_block      (vec_block),
     .vec_vector     (vec_vector),
     .vec_ok         (vec_ok),
+    .vector_valid   (vector_valid),
+    .vector_block   (vector_block),
+    .vector_parity  (vector_parity),
+    .vector_value   (vector_value),
+    .sweep_valid    (sweep_valid),
+    .sweep_block    (sweep_block),
+    .sweep_parity   (sweep_parity),
     .line_length    (line_length),
     .frame_lines    (frame_lines),
     .phase          (phase),
     .table_block    (table_block),
+    .table_parity   (table_parity),
     .table_incoming (table_incoming),
     .table_corrected(table_corrected),
     .table_replaced (table_replaced)
@@ -291,7 +312,6 @@ module rpr #(
     .start_row       (start_row),
     .start_slot      (start_slot),
     .start_sof       (start_sof),
-    .row_held        (row_held),
     .queue_overrun   (queue_overrun),
     .stripe_wr_valid (stripe_wr_valid),
     .stripe_wr_slot  (stripe_wr_slot),
@@ -308,6 +328,7 @@ module rpr #(
     .prev_good       (prev_good),
     .next_good       (next_good),
     .table_block     (table_block),
+    .table_parity    (table_parity),
     .table_incoming  (table_incoming),
     .table_corrected (table_corrected),
     .table_replaced  (table_replaced),

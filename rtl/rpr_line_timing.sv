@@ -1,7 +1,8 @@
 // Input side of the block. We register the three west streams, copy the configuration at every
 // stripe sof, count rows and columns, and check each stripe line against the period T and the
 // length L of its frame. Accepted stripe pixels go to the correlation array and the stripe delay,
-// and the 4th line of each block row gives the selector one vector entry per block at a fixed time.
+// every line hands the selector the vector at each block's first column that it holds, and the 4th
+// line of each block row gives the selector one entry per block at a fixed time.
 // Reference rows are written to the strips only inside their window, and each window leaves a good
 // bit for its slot when it closes.
 module rpr_line_timing (
@@ -49,7 +50,14 @@ module rpr_line_timing (
   output logic [7:0]  corr_luma,
   output logic [10:0] corr_tag,
 
-  // block vectors for the selector
+  // block vectors and entries for the selector
+  output logic        vector_valid,
+  output logic [4:0]  vector_block,
+  output logic        vector_parity,
+  output logic [19:0] vector_value,
+  output logic        sweep_valid,
+  output logic [4:0]  sweep_block,
+  output logic        sweep_parity,
   output logic        vec_valid,
   output logic [4:0]  vec_block,
   output logic [19:0] vec_vector,
@@ -60,7 +68,6 @@ module rpr_line_timing (
   output logic [10:0] start_row,
   output logic [2:0]  start_slot,
   output logic        start_sof,
-  output logic        row_held,
   input  logic        queue_overrun,
 
   // memory write streams, one pixel a cycle
@@ -242,7 +249,63 @@ module rpr_line_timing (
   assign corr_luma = stripe_pixel_q[7:0];
   assign corr_tag = new_row;
 
-  // block vectors from the 4th line
+  // block vectors
+  // Each block row's vectors go to the table bank of its parity. Only cycles with valid carry a
+  // vector, so a block whose first column is missing from a line keeps the one of the last line
+  // that held it.
+  logic column_first;
+
+  assign column_first = new_line | (pixel_seen & (column[3:0] == 4'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_valid <= 1'b0;
+    end else begin
+      vector_valid <= column_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vector_block <= new_line ? 5'd0 : column[8:4];
+    vector_parity <= new_line ? new_row[2] : row[2];
+    vector_value <= stripe_vector_q;
+  end
+
+  // The row's first line starts each block's entry afresh as it passes the block's first column,
+  // in step with its vector, and not all at its sol, because the last line of the row two above
+  // may still read the entries further on. A cycle count runs on past a break, so every block is
+  // reached.
+  logic       row_start;
+  logic       sweep_active;
+  logic [8:0] sweep_count;
+  logic       sweeping;
+  logic [8:0] sweep_now;
+
+  assign row_start = new_line & (new_row[1:0] == 2'd0);
+  assign sweeping = row_start | sweep_active;
+  assign sweep_now = row_start ? 9'd0 : sweep_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      sweep_count <= '0;
+      sweep_valid <= 1'b0;
+      sweep_block <= '0;
+      sweep_parity <= 1'b0;
+    end else begin
+      sweep_active <= sweeping & (sweep_now != last_column);
+      if (sweeping) begin
+        sweep_count <= sweep_now + 9'd1;
+      end
+      sweep_valid <= sweeping & (sweep_now[3:0] == 4'd0);
+      sweep_block <= sweep_now[8:4];
+      if (row_start) begin
+        sweep_parity <= new_row[2];
+      end
+    end
+  end
+
+  // selector entries from the 4th line
   // Entries run off a cycle count from the 4th line's sol, so every block gets one even when the
   // line breaks. The entry of block bx leaves 16 * bx + 17 cycles after that sol stood on the pins,
   // two cycles after the block's last column. A block is good only if all 16 of its columns came
@@ -298,8 +361,11 @@ module rpr_line_timing (
     end
   end
 
+  // Only a block whose first column is on the 4th line can be replaced, so only its entry needs
+  // the vector, which it takes from that column. The others pass unchanged with the vector that
+  // their row's bank holds.
   always_ff @(posedge clk) begin
-    if (counting && count_now[3:0] == 4'd0) begin
+    if (column_in && count_now[3:0] == 4'd0) begin
       block_vector <= stripe_vector_q;
     end
   end
@@ -307,22 +373,13 @@ module rpr_line_timing (
   assign vec_vector = block_vector;
 
   // output queue entry and stripe delay write
-  // row_held tells the output side, when a block row's first line is launched, that the row is
-  // already broken or that its 4th line is overdue. That line then passes unchanged, because a
-  // late 4th line leaves the block table holding the decisions of the row above.
-  logic overdue;
-
-  assign overdue = since_sol > {1'b0, line_period};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_valid <= 1'b0;
       stripe_wr_valid <= 1'b0;
-      row_held <= 1'b0;
     end else begin
       start_valid <= new_line;
       stripe_wr_valid <= new_line | pixel_seen;
-      row_held <= row[1] & (row_broken | (~row[0] & overdue));
     end
   end
 

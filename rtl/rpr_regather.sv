@@ -19,7 +19,6 @@ module rpr_regather (
   input  logic [10:0] start_row,
   input  logic [2:0]  start_slot,
   input  logic        start_sof,
-  input  logic        row_held,
   output logic        queue_overrun,
 
   // memory write streams
@@ -40,6 +39,7 @@ module rpr_regather (
 
   // block table
   output logic [4:0]  table_block,
+  output logic        table_parity,
   input  logic [19:0] table_incoming,
   input  logic [19:0] table_corrected,
   input  logic        table_replaced,
@@ -118,7 +118,7 @@ module rpr_regather (
   logic [2:0]  entry_slot [QUEUE_DEPTH];
   logic        entry_sof [QUEUE_DEPTH];
   logic [3:0]  entry_need [QUEUE_DEPTH];
-  logic        entry_first [QUEUE_DEPTH];
+  logic        entry_parity [QUEUE_DEPTH];
   logic [2:0]  head;
   logic [2:0]  tail;
   logic [3:0]  count;
@@ -182,13 +182,13 @@ module rpr_regather (
       entry_slot[tail] <= arrival_slot;
       entry_sof[tail] <= arrival_sof;
       entry_need[tail] <= need;
-      entry_first[tail] <= arrival_row[1:0] == 2'd0;
+      entry_parity[tail] <= arrival_row[2];
     end
   end
 
   // line launch
   // A line is replaced only where rows y-1 to y+2 of both references that lie inside the frame
-  // arrived whole, and a block row's first line also not while the line timing holds the row.
+  // arrived whole.
   logic [7:0] both_good;
   logic [3:0] rows_ok;
   logic [2:0] line_slot;
@@ -212,7 +212,7 @@ module rpr_regather (
       if (launch) begin
         line_slot <= entry_slot[head];
         line_sof <= entry_sof[head];
-        line_ok <= (&rows_ok) & ~(entry_first[head] & row_held);
+        line_ok <= &rows_ok;
       end
       launch_delay <= {launch_delay[3:0], launch};
     end
@@ -232,12 +232,14 @@ module rpr_regather (
       front_active <= 1'b0;
       front_column <= '0;
       front_ok <= 1'b0;
+      table_parity <= 1'b0;
       read_done <= 1'b0;
       read_block <= '0;
     end else begin
       if (launch) begin
         front_active <= 1'b1;
         front_column <= '0;
+        table_parity <= entry_parity[head];
       end else if (front_active) begin
         front_active <= front_column != last_column;
         front_column <= front_column + 9'd1;

@@ -3,9 +3,11 @@
 // Each block's vector waits in a slot until its peak comes. The pair then runs
 // through five stages: neighbour read, neighbour sums with the rounding
 // products, choice among the candidates 0, +1, -1, +2, -2 periods (the first
-// least cost wins), the chosen vector's rounded offset, and the reach check with
-// the table write. The table keeps one entry per block column and serves as the
-// upper neighbour of the next block row.
+// least cost wins), the chosen vector's rounded offset, and the reach check,
+// and the decision is written a cycle later. The table has a bank for each
+// block row parity, which every line of the row fills with the vectors at the
+// blocks' first columns and the decisions then join, so each line of a block
+// row reads its own row's bank and the row below reads it as the upper neighbour.
 module rpr_select (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,15 +15,23 @@ module rpr_select (
   input  logic        peak_valid,
   input  logic [4:0]  peak_block,
   input  logic [5:0]  peak_lag,
-  input  logic [10:0] peak_row,
+  input  logic [11:0] peak_row,
   input  logic        vec_valid,
   input  logic [4:0]  vec_block,
   input  logic [19:0] vec_vector,
   input  logic        vec_ok,
+  input  logic        vector_valid,
+  input  logic [4:0]  vector_block,
+  input  logic        vector_parity,
+  input  logic [19:0] vector_value,
+  input  logic        sweep_valid,
+  input  logic [4:0]  sweep_block,
+  input  logic        sweep_parity,
   input  logic [9:0]  line_length,
   input  logic [11:0] frame_lines,
   input  logic [4:0]  phase,
   input  logic [4:0]  table_block,
+  input  logic        table_parity,
   output logic [19:0] table_incoming,
   output logic [19:0] table_corrected,
   output logic        table_replaced
@@ -52,10 +62,16 @@ module rpr_select (
     return 15'(dx) >= -$signed({6'b000000, block, 4'b0000}) && 15'(dx) <= 15'(block_room);
   endfunction
 
-  // table
-  logic [19:0] entry_incoming [32];
-  logic [11:0] entry_corrected_x [32];
-  logic        entry_replaced [32];
+  // Table, one bank per block row parity. A row's first line clears each
+  // entry's seen and decided flags as it passes, so a block reads 0 until one of
+  // the row's lines holds its first column, and a decision counts only for the
+  // row that made it. The last line of the row two above reads the same entries,
+  // so that first line must start at least 3T + 98 cycles after it.
+  logic [19:0] entry_incoming [2][32];
+  logic [31:0] entry_seen [2];
+  logic [31:0] entry_decided [2];
+  logic [11:0] entry_chosen_x [2][32];
+  logic        entry_replaced [2][32];
   logic [11:0] left_x;
 
   // Waiting vectors, one slot per block modulo 4. A row's first vector clears
@@ -67,6 +83,9 @@ module rpr_select (
   logic        waiting_ok [4];
   logic [1:0]  slot;
   logic        paired;
+  logic        upper_parity;
+  logic [19:0] upper_vector;
+  logic        upper_replaced;
 
   assign slot = peak_block[1:0];
   assign paired = peak_valid && waiting_valid[slot] && waiting_block[slot] == peak_block;
@@ -100,6 +119,10 @@ module rpr_select (
   end
 
   // neighbour read
+  assign upper_parity = ~peak_row[2];
+  assign upper_vector = entry_seen[upper_parity][peak_block] ? entry_incoming[upper_parity][peak_block] : 20'd0;
+  assign upper_replaced = entry_decided[upper_parity][peak_block] && entry_replaced[upper_parity][peak_block];
+
   logic        pair_valid;
   logic [4:0]  pair_block;
   logic [19:0] pair_vector;
@@ -109,7 +132,7 @@ module rpr_select (
   logic [11:0] pair_left_x;
   logic        pair_has_up;
   logic        pair_has_left;
-  logic [8:0]  pair_block_row;
+  logic [9:0]  pair_block_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,11 +148,11 @@ module rpr_select (
       pair_vector <= waiting_vector[slot];
       pair_ok <= waiting_ok[slot];
       pair_lag <= peak_lag;
-      pair_up_x <= entry_corrected_x[peak_block];
+      pair_up_x <= upper_replaced ? entry_chosen_x[upper_parity][peak_block] : upper_vector[11:0];
       pair_left_x <= left_x;
-      pair_has_up <= peak_row[10:2] != 9'd0;
+      pair_has_up <= peak_row[11:2] != 10'd0;
       pair_has_left <= peak_block != 5'd0;
-      pair_block_row <= peak_row[10:2];
+      pair_block_row <= peak_row[11:2];
     end
   end
 
@@ -157,7 +180,7 @@ module rpr_select (
   logic [5:0]         sum_lag;
   logic               sum_has_neighbour;
   logic               sum_has_up;
-  logic [8:0]         sum_block_row;
+  logic [9:0]         sum_block_row;
   logic signed [13:0] sum_offset;
   logic [11:0]        sum_spread;
   logic signed [17:0] sum_phase_x;
@@ -238,11 +261,12 @@ module rpr_select (
     round_y = sum_phase_y[13:5];
     dy_previous = -10'(round_y);
     dy_next = $signed({sum_vector[19], sum_vector[19:12]}) - 10'(round_y);
-    room_below = $signed({1'b0, frame_lines}) - $signed({2'b00, sum_block_row, 2'b00}) - 13'sd4;
+    room_below = $signed({1'b0, frame_lines}) - $signed({1'b0, sum_block_row, 2'b00}) - 13'sd4;
   end
 
   logic               choice_valid;
   logic [4:0]         choice_block;
+  logic               choice_parity;
   logic [19:0]        choice_vector;
   logic               choice_ok;
   logic [5:0]         choice_lag;
@@ -264,6 +288,7 @@ module rpr_select (
   always_ff @(posedge clk) begin
     if (sum_valid) begin
       choice_block <= sum_block;
+      choice_parity <= sum_block_row[0];
       choice_vector <= sum_vector;
       choice_ok <= sum_ok;
       choice_lag <= sum_lag;
@@ -302,6 +327,7 @@ module rpr_select (
 
   logic               reach_valid;
   logic [4:0]         reach_block;
+  logic               reach_parity;
   logic [19:0]        reach_vector;
   logic               reach_wanted;
   logic signed [12:0] reach_x;
@@ -318,6 +344,7 @@ module rpr_select (
   always_ff @(posedge clk) begin
     if (choice_valid) begin
       reach_block <= choice_block;
+      reach_parity <= choice_parity;
       reach_vector <= choice_vector;
       reach_wanted <= choice_ok && choice_alias && choice_rows_fit;
       reach_x <= $signed({choice_vector[11], choice_vector[11:0]}) + step_x;
@@ -348,47 +375,106 @@ module rpr_select (
     end
   end
 
-  // table write, one gated clock per entry
-  for (genvar i = 0; i < 32; i++) begin : g_entry
-    logic        entry_clk;
-    logic [19:0] incoming;
-    logic [11:0] stored_x;
-    logic        replaced;
+  // The decision is written a cycle later, so that the reach check drives no table entries.
+  logic        write_valid;
+  logic [4:0]  write_block;
+  logic        write_parity;
+  logic [11:0] write_x;
+  logic        write_replaced;
 
-    rpr_clock_gate u_entry_gate (
-      .clk    (clk),
-      .enable (reach_valid && reach_block == 5'(i)),
-      .scan_en(scan_en),
-      .gclk   (entry_clk)
-    );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= reach_valid;
+    end
+  end
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        incoming <= 20'd0;
-        stored_x <= 12'd0;
-        replaced <= 1'b0;
-      end else begin
-        incoming <= reach_vector;
-        stored_x <= corrected_x;
-        replaced <= replace;
+  always_ff @(posedge clk) begin
+    if (reach_valid) begin
+      write_block <= reach_block;
+      write_parity <= reach_parity;
+      write_x <= reach_x[11:0];
+      write_replaced <= replace;
+    end
+  end
+
+  // Table writes. Every entry has one gated clock for the vector that the lines
+  // bring and one for the decision. Their flops need no reset, since the seen
+  // and decided flags stand for them until they are written.
+  for (genvar p = 0; p < 2; p++) begin : g_bank
+    for (genvar i = 0; i < 32; i++) begin : g_entry
+      logic        vector_clk;
+      logic        decision_clk;
+      logic [19:0] incoming;
+      logic [11:0] chosen_x;
+      logic        replaced;
+
+      rpr_clock_gate u_vector_gate (
+        .clk    (clk),
+        .enable (vector_valid && vector_parity == 1'(p) && vector_block == 5'(i)),
+        .scan_en(scan_en),
+        .gclk   (vector_clk)
+      );
+
+      rpr_clock_gate u_decision_gate (
+        .clk    (clk),
+        .enable (write_valid && write_parity == 1'(p) && write_block == 5'(i)),
+        .scan_en(scan_en),
+        .gclk   (decision_clk)
+      );
+
+      always_ff @(posedge vector_clk) begin
+        incoming <= vector_value;
       end
+
+      always_ff @(posedge decision_clk) begin
+        chosen_x <= write_x;
+        replaced <= write_replaced;
+      end
+
+      assign entry_incoming[p][i] = incoming;
+      assign entry_chosen_x[p][i] = chosen_x;
+      assign entry_replaced[p][i] = replaced;
     end
 
-    assign entry_incoming[i] = incoming;
-    assign entry_corrected_x[i] = stored_x;
-    assign entry_replaced[i] = replaced;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_seen[p] <= '0;
+        entry_decided[p] <= '0;
+      end else begin
+        for (int i = 0; i < 32; i++) begin
+          if (sweep_valid && sweep_parity == 1'(p) && sweep_block == 5'(i)) begin
+            entry_seen[p][i] <= 1'b0;
+            entry_decided[p][i] <= 1'b0;
+          end
+          if (vector_valid && vector_parity == 1'(p) && vector_block == 5'(i)) begin
+            entry_seen[p][i] <= 1'b1;
+          end
+          if (write_valid && write_parity == 1'(p) && write_block == 5'(i)) begin
+            entry_decided[p][i] <= 1'b1;
+          end
+        end
+      end
+    end
   end
 
   // table read port
+  logic [19:0] read_vector;
+  logic        read_replaced;
+
+  assign read_vector = entry_seen[table_parity][table_block] ? entry_incoming[table_parity][table_block] : 20'd0;
+  assign read_replaced = entry_decided[table_parity][table_block] && entry_replaced[table_parity][table_block];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_incoming <= 20'd0;
       table_corrected <= 20'd0;
       table_replaced <= 1'b0;
     end else begin
-      table_incoming <= entry_incoming[table_block];
-      table_corrected <= {entry_incoming[table_block][19:12], entry_corrected_x[table_block]};
-      table_replaced <= entry_replaced[table_block];
+      table_incoming <= read_vector;
+      table_corrected <= {read_vector[19:12], read_replaced ? entry_chosen_x[table_parity][table_block] : read_vector[11:0]};
+      table_replaced <= read_replaced;
     end
   end
 
