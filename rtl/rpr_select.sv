@@ -70,8 +70,7 @@ module rpr_select (
   logic [19:0] entry_incoming [2][32];
   logic [31:0] entry_seen [2];
   logic [31:0] entry_decided [2];
-  logic [11:0] entry_chosen_x [2][32];
-  logic        entry_replaced [2][32];
+  logic [7:0]  entry_step [2][32];
   logic [11:0] left_x;
 
   // Waiting vectors, one slot per block modulo 4. A row's first vector clears
@@ -85,7 +84,7 @@ module rpr_select (
   logic        paired;
   logic        upper_parity;
   logic [19:0] upper_vector;
-  logic        upper_replaced;
+  logic [7:0]  upper_step;
 
   assign slot = peak_block[1:0];
   assign paired = peak_valid && waiting_valid[slot] && waiting_block[slot] == peak_block;
@@ -121,7 +120,7 @@ module rpr_select (
   // neighbour read
   assign upper_parity = ~peak_row[2];
   assign upper_vector = entry_seen[upper_parity][peak_block] ? entry_incoming[upper_parity][peak_block] : 20'd0;
-  assign upper_replaced = entry_decided[upper_parity][peak_block] && entry_replaced[upper_parity][peak_block];
+  assign upper_step = entry_decided[upper_parity][peak_block] ? entry_step[upper_parity][peak_block] : 8'd0;
 
   logic        pair_valid;
   logic [4:0]  pair_block;
@@ -148,7 +147,7 @@ module rpr_select (
       pair_vector <= waiting_vector[slot];
       pair_ok <= waiting_ok[slot];
       pair_lag <= peak_lag;
-      pair_up_x <= upper_replaced ? entry_chosen_x[upper_parity][peak_block] : upper_vector[11:0];
+      pair_up_x <= upper_vector[11:0] + {{4{upper_step[7]}}, upper_step};
       pair_left_x <= left_x;
       pair_has_up <= peak_row[11:2] != 10'd0;
       pair_has_left <= peak_block != 5'd0;
@@ -331,6 +330,7 @@ module rpr_select (
   logic [19:0]        reach_vector;
   logic               reach_wanted;
   logic signed [12:0] reach_x;
+  logic [7:0]         reach_step;
   logic signed [12:0] reach_round;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -348,6 +348,7 @@ module rpr_select (
       reach_vector <= choice_vector;
       reach_wanted <= choice_ok && choice_alias && choice_rows_fit;
       reach_x <= $signed({choice_vector[11], choice_vector[11:0]}) + step_x;
+      reach_step <= 8'(step_x);
       reach_round <= phase_chosen[17:5];
     end
   end
@@ -375,12 +376,12 @@ module rpr_select (
     end
   end
 
-  // The decision is written a cycle later, so that the reach check drives no table entries.
+  // The decision is written a cycle later, so that the reach check drives no table entries. It is
+  // the chosen alias's step from v, within 80 either way, and 0 where the block is not replaced.
   logic        write_valid;
   logic [4:0]  write_block;
   logic        write_parity;
-  logic [11:0] write_x;
-  logic        write_replaced;
+  logic [7:0]  write_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -394,8 +395,7 @@ module rpr_select (
     if (reach_valid) begin
       write_block <= reach_block;
       write_parity <= reach_parity;
-      write_x <= reach_x[11:0];
-      write_replaced <= replace;
+      write_step <= replace ? reach_step : 8'd0;
     end
   end
 
@@ -407,8 +407,7 @@ module rpr_select (
       logic        vector_clk;
       logic        decision_clk;
       logic [19:0] incoming;
-      logic [11:0] chosen_x;
-      logic        replaced;
+      logic [7:0]  step;
 
       rpr_clock_gate u_vector_gate (
         .clk    (clk),
@@ -429,13 +428,11 @@ module rpr_select (
       end
 
       always_ff @(posedge decision_clk) begin
-        chosen_x <= write_x;
-        replaced <= write_replaced;
+        step <= write_step;
       end
 
       assign entry_incoming[p][i] = incoming;
-      assign entry_chosen_x[p][i] = chosen_x;
-      assign entry_replaced[p][i] = replaced;
+      assign entry_step[p][i] = step;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -461,10 +458,10 @@ module rpr_select (
 
   // table read port
   logic [19:0] read_vector;
-  logic        read_replaced;
+  logic [7:0]  read_step;
 
   assign read_vector = entry_seen[table_parity][table_block] ? entry_incoming[table_parity][table_block] : 20'd0;
-  assign read_replaced = entry_decided[table_parity][table_block] && entry_replaced[table_parity][table_block];
+  assign read_step = entry_decided[table_parity][table_block] ? entry_step[table_parity][table_block] : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -473,8 +470,8 @@ module rpr_select (
       table_replaced <= 1'b0;
     end else begin
       table_incoming <= read_vector;
-      table_corrected <= {read_vector[19:12], read_replaced ? entry_chosen_x[table_parity][table_block] : read_vector[11:0]};
-      table_replaced <= read_replaced;
+      table_corrected <= {read_vector[19:12], read_vector[11:0] + {{4{read_step[7]}}, read_step}};
+      table_replaced <= read_step != 8'd0;
     end
   end
 
