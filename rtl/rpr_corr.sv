@@ -41,46 +41,45 @@ module rpr_corr #(
   // luma 0 past its cut, and takes over the array (launch) in the cycle of the older one's last sum. Its own
   // columns up to then count as luma 0 for its periods, which changes no decision: a line that early breaks
   // the timing rule, so its block row passes unchanged, and frames never overlap. A start that finds two
-  // lines in flight cuts the newer one and is left out of the array, so it gets no periods.
+  // lines in flight is left out of the array and gets no periods, and the newer line's columns run on as
+  // luma 0 up to the next line that is taken, or to L - 1.
   logic                 start;
   logic                 take_older;
   logic                 take_newer;
   logic                 feeding;
   logic                 older_active;
   logic [9:0]           older_step;
-  logic [8:0]           older_last;
   logic [TAG_WIDTH-1:0] older_tag;
   logic                 older_ending;
+  logic                 older_done;
   logic                 newer_active;
   logic                 newer_launched;
   logic                 newer_waiting;
   logic [9:0]           newer_step;
-  logic [8:0]           newer_last;
   logic [TAG_WIDTH-1:0] newer_tag;
+  logic                 handover;
+  logic                 move_up;
   logic                 start_delayed;
   logic                 launch_newer;
   logic                 launch;
   logic                 clear_sums;
   logic                 emit;
-  logic [8:0]           emit_column;
   logic                 emit_last;
   logic                 array_clk;
 
-  // A line cut in step s keeps its columns 0 to s - 1.
-  function automatic logic [8:0] cut_last(input logic [9:0] step, input logic [8:0] last);
-    return ({1'b0, last} >= step) ? 9'(step - 10'd1) : last;
-  endfunction
-
+  // The older line's columns end at L - 1, or where the newer line's column 0 follows them.
   assign start = in_valid & in_sol;
   assign emit = older_active & (older_step >= 10'(FIRST_OUT_STEP));
-  assign emit_column = 9'(older_step - 10'(FIRST_OUT_STEP));
-  assign emit_last = emit & (emit_column == older_last);
-  assign take_older = start & (~older_active | (emit_last & ~newer_active));
+  assign older_done = older_active & (older_step == line_length + 10'(FIRST_OUT_STEP - 1));
+  assign handover = newer_active & (newer_step == 10'(FIRST_OUT_STEP - 1));
+  assign emit_last = older_done | handover;
+  assign move_up = newer_active & emit_last;
+  assign take_older = start & (~older_active | (older_done & ~newer_active));
   assign take_newer = start & ~take_older & ~newer_active;
   assign newer_waiting = newer_active & ~newer_launched;
 
   // from the cycle before the older line's last sum on
-  assign older_ending = older_step >= {1'b0, older_last} + 10'(LEAD + 1);
+  assign older_ending = (older_step >= line_length + 10'(LEAD)) | (newer_active & (newer_step >= 10'(LEAD)));
   assign launch = start_delayed | launch_newer;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,11 +90,9 @@ module rpr_corr #(
       feeding <= 1'b0;
       older_active <= 1'b0;
       older_step <= '0;
-      older_last <= '0;
       newer_active <= 1'b0;
       newer_launched <= 1'b0;
       newer_step <= '0;
-      newer_last <= '0;
     end else begin
       start_delayed <= take_older;
       launch_newer <= (take_newer | (newer_waiting & ~launch_newer)) & older_ending;
@@ -108,31 +105,22 @@ module rpr_corr #(
       if (take_older) begin
         older_active <= 1'b1;
         older_step <= 10'd1;
-        older_last <= 9'(line_length - 10'd1);
-      end else if (emit_last && newer_active) begin
+      end else if (move_up) begin
         older_step <= newer_step + 10'd1;
-        older_last <= start ? cut_last(newer_step, newer_last) : newer_last;
       end else if (older_active) begin
-        older_active <= !emit_last;
+        older_active <= !older_done;
         older_step <= older_step + 10'd1;
-        if (start && !newer_active) begin
-          older_last <= cut_last(older_step, older_last);
-        end
       end
 
       if (take_newer) begin
         newer_active <= 1'b1;
         newer_launched <= 1'b0;
         newer_step <= 10'd1;
-        newer_last <= 9'(line_length - 10'd1);
-      end else if (emit_last) begin
+      end else if (move_up) begin
         newer_active <= 1'b0;
       end else if (newer_active) begin
         newer_launched <= newer_launched | launch_newer;
         newer_step <= newer_step + 10'd1;
-        if (start) begin
-          newer_last <= cut_last(newer_step, newer_last);
-        end
       end
     end
   end
@@ -140,7 +128,7 @@ module rpr_corr #(
   always_ff @(posedge clk) begin
     if (take_older) begin
       older_tag <= in_tag;
-    end else if (emit_last && newer_active) begin
+    end else if (move_up) begin
       older_tag <= newer_tag;
     end
     if (take_newer) begin
@@ -355,7 +343,7 @@ module rpr_corr #(
       out_tag <= '0;
     end else begin
       out_valid <= emit;
-      out_column <= emit ? emit_column : 9'd0;
+      out_column <= emit ? 9'(older_step - 10'(FIRST_OUT_STEP)) : 9'd0;
       out_period <= emit ? period : 6'd0;
       out_last <= emit_last;
       out_tag <= emit ? older_tag : '0;
