@@ -152,8 +152,10 @@ the test or run that covers it. Bench runs are named as in the test plan
        last line launched five cycles after a launch, so row 5's pixel left
        as row 6's first.
      - low
-     - None yet. Found while testing F1, after the three fixes were planned.
-     - case ``one_pixel_line``, listed as a known miss (``make known-misses``)
+     - Each launch carries its slot and ``sof`` flag along the five-cycle
+       delay to the pixel counter.
+     - cases ``one_pixel_line`` and ``few_pixel_cut`` (cuts after one to four
+       pixels), bench run ``line_timing``
    * - F5
      - A block row's fourth line cut short by an early ``sol``, with the next
        line less than ``P`` early (possible where ``T - L < 112``), loses the
@@ -162,10 +164,11 @@ the test or run that covers it. Bench runs are named as in the test plan
        the earlier blocks keep theirs. Found in release 1.5 by a scratch
        case outside the repository: 176 mismatches on both revisions.
      - medium
-     - None yet: the base RTL is frozen, so the case stays out of the bench.
-     - case ``fourth_line_cut``, listed as a known miss (``make
-       known-misses``), with 652 mismatches on the base and 716 on the soft
-       revision
+     - A line that starts during the last one's look-ahead waits for the
+       correlation array, which runs the last one's columns to its end, and
+       every line of a block row reads its row's own bank of the block table.
+     - cases ``fourth_line_cut``, ``early_fourth_cut`` and
+       ``early_after_fourth``, bench run ``boundary``
 
 The floorplan at the 44% outline changed the architecture, so its section of
 the plan was reviewed once more by a review that saw only the requirements

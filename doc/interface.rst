@@ -119,7 +119,7 @@ a write to a *frame* field during a frame        the frame keeps its copy; the n
                                                  ``CORE_RESET`` tells; if not, the write is made
                                                  again after the reset
 ``reg_rst_n`` during a request                   the request is dropped without an acknowledge; a
-                                                 write may or may not have been made
+                                                 write is made whole or not at all
 an access in the first cycle after a reset       accepted: ``reg_clk`` side waits for the old
                                                  acknowledge to drop, and for core-ready
 a strip row being written while another is read  never on one word: the slot being written is

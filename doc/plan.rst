@@ -165,7 +165,9 @@ Selection
 ---------
 
 A block's incoming vector ``v`` is the stripe vector at the block's first
-column on its fourth line. With peak ``p``, the candidates are ``v`` with the
+column on its fourth line. A block whose first column is missing from its
+fourth line takes ``v`` from the last line of its block row that holds that
+column (0 where none does). With peak ``p``, the candidates are ``v`` with the
 horizontal component replaced by ``vx + m * p``, tried in the order
 ``m = 0, +1, -1, +2, -2``. Candidates whose horizontal component leaves
 -2048 to 2047 are dropped, and with ``p = 0`` only ``v`` stands.
@@ -340,8 +342,11 @@ of the blocks round it is not softened at all. A side on the picture's edge,
 or on the stripe's overlap, is never softened: a missing neighbour (above
 block row 0, or beyond the first or last block column) and the overlap
 blocks themselves (block columns 0 and ``L/16 - 1``, whose pixels the
-neighbouring stripe engines put out) count as the same vector. The left, upper and right neighbours are decided by the time the
-block's first line leaves (see Pipeline and latency). The block below is decided only after the block's
+neighbouring stripe engines put out) count as the same vector. So an
+overlap block's upper side is never softened, and its sides towards the
+inner blocks are compared like any other. The left, upper and right
+neighbours are decided by the time the block's first line leaves (see
+Pipeline and latency). The block below is decided only after the block's
 last line has left, so the lower side is never softened. The upper side of
 that block below is softened instead, where it is replaced and the two
 differ.
@@ -477,13 +482,15 @@ cycles to spare, right side                     --              21
 
 So the decisions meet the deadline of ``16 * bx + 90`` cycles as in the
 base. Each table entry holds one flag, set where the block's corrected
-vector equals that of the block above, and in block row 0. The selection
+vector equals that of the block above, and in block row 0 and block columns
+0 and ``L/16 - 1``. The selection
 makes it while it decides the block, from the upper entry, which it reads
 before the rewrite. The left and right sides are compared by the output. It
 reads entry ``bx`` in cycle ``16bx + 98`` and entry ``bx + 1`` in the next,
 and compares their corrected vectors. That gives the right side of ``bx``
-and the left side of ``bx + 1``, except that the sides towards block columns
-0 and ``L/16 - 1`` and the line's ends count as equal. Entry ``bx + 1`` is
+and the left side of ``bx + 1``, except that the sides of blocks 1 and
+``L/16 - 2`` that face the overlap blocks, and the line's ends, count as
+equal. Entry ``bx + 1`` is
 written in cycle ``16bx + 77``, so the right side has 21 cycles to spare. So
 in the ``soft`` revision the output reads entry ``bx`` from cycle
 ``16bx + 83`` on, seven cycles ahead of the base's deadline of
@@ -590,7 +597,10 @@ through ``rpr_sync``. ``reg_ack`` and the read data are driven from
 
 Reads take their data from a ``clk``-side holding register that only a read
 loads and no reset clears, so a core reset in the last cycles of a read cannot
-change data that is already on its way.
+change data that is already on its way. The access is the AND of the
+synchronized request and a flop that is set while the core is ready and no
+request is seen, both cleared by ``rst_n``, so a core reset can only lower it,
+in whatever order the reset tree clears the flops.
 
 Resets
 ------
@@ -612,8 +622,11 @@ has been high since the request was issued. A request caught by a core reset
 is issued again once core-ready returns, so every request gets exactly one
 acknowledge.
 
-``reg_rst_n`` alone clears the port's handshake state and ``CORE_RESET``. The
-video path runs on. A write that was in flight may or may not have been made.
+``reg_rst_n`` alone clears the ``reg_clk`` side of the port's handshake and
+``CORE_RESET``. The ``clk`` side sees the request drop through its
+synchronizer within three ``clk`` edges, so the port reset reaches no ``clk``
+register directly. The video path runs on. A write that was in flight is made
+whole or not at all.
 After release the port starts a new request only once the acknowledge from
 before the reset has dropped.
 
