@@ -244,6 +244,45 @@ module rpr_line_timing (
     end
   end
 
+  // slot checks
+  // A line is stored only where the last line of its slot has begun to leave, so that the output
+  // reads each stripe word before the new line writes it. A block row's first line also waits for
+  // the line of the next slot, the last of the block row two above, whose table bank it starts
+  // afresh. A line not stored never leaves. The line of the next slot still needs the row above
+  // it, which the new row's references replace, and a replaced line reads the references of rows
+  // y-1 to y+2 at any column. So a row's references are not stored while the line of the next
+  // slot waits, or while the line of the slot before its own, of its own or of the next one
+  // leaves with replacement. Either loss sets OVERRUN.
+  logic [2:0] before_slot;
+  logic [2:0] after_slot;
+  logic       slot_free;
+  logic       references_free;
+  logic       line_stored;
+  logic       window_stored;
+  logic       window_store_next;
+  logic [2:0] closing_next_slot;
+
+  assign before_slot = (new_slot == 3'd0) ? 3'd5 : new_slot - 3'd1;
+  assign after_slot = (new_slot == 3'd5) ? 3'd0 : new_slot + 3'd1;
+  assign slot_free = ~slot_waiting[new_slot] & ~(slot_waiting[after_slot] & (new_row[1:0] == 2'd0));
+  assign references_free = slot_free & ~slot_waiting[after_slot] & ~slot_reading[before_slot] &
+                           ~slot_reading[new_slot] & ~slot_reading[after_slot];
+  assign window_store_next = new_line ? references_free : window_stored;
+
+  // A closing window's row is taken as good only once no line of the next slot waits, since that
+  // line would find the new row in the slot of the row above it.
+  assign closing_next_slot = (row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_stored <= 1'b0;
+      window_stored <= 1'b0;
+    end else if (new_line) begin
+      line_stored <= slot_free;
+      window_stored <= references_free;
+    end
+  end
+
   // correlation input
   assign corr_valid = new_line | pixel_seen;
   assign corr_sol = new_line;
@@ -262,7 +301,7 @@ module rpr_line_timing (
     if (!rst_n) begin
       vector_valid <= 1'b0;
     end else begin
-      vector_valid <= column_first;
+      vector_valid <= column_first & (new_line ? slot_free : line_stored);
     end
   end
 
@@ -272,28 +311,34 @@ module rpr_line_timing (
     vector_value <= stripe_vector_q;
   end
 
-  // The row's first line starts each block's entry afresh as it passes the block's first column,
-  // in step with its vector, and not all at its sol, because the last line of the row two above
-  // may still read the entries further on. A cycle count runs on past a break, so every block is
-  // reached.
+  // The row's first stored line starts each block's entry afresh as it passes the block's first
+  // column, in step with its vector, and not all at its sol, because the last line of the row two
+  // above may still read the entries further on. A lost line writes nothing into the table, since
+  // the lines of the row two above can still wait for it. A cycle count runs on past a break, so
+  // every block is reached.
   logic       row_start;
+  logic       sweep_due;
+  logic       sweep_due_next;
   logic       sweep_active;
   logic [8:0] sweep_count;
   logic       sweeping;
   logic [8:0] sweep_now;
 
-  assign row_start = new_line & (new_row[1:0] == 2'd0);
+  assign sweep_due_next = (new_line && new_row[1:0] == 2'd0) ? 1'b1 : sweep_due;
+  assign row_start = new_line & slot_free & sweep_due_next;
   assign sweeping = row_start | sweep_active;
   assign sweep_now = row_start ? 9'd0 : sweep_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sweep_due <= 1'b0;
       sweep_active <= 1'b0;
       sweep_count <= '0;
       sweep_valid <= 1'b0;
       sweep_block <= '0;
       sweep_parity <= 1'b0;
     end else begin
+      sweep_due <= sweep_due_next & ~row_start;
       sweep_active <= sweeping & (sweep_now != last_column);
       if (sweeping) begin
         sweep_count <= sweep_now + 9'd1;
@@ -315,6 +360,7 @@ module rpr_line_timing (
   logic [8:0] vector_count;
   logic       vector_live;
   logic       vector_row_ok;
+  logic       vector_row_stored;
   logic       block_ok;
   logic [19:0] block_vector;
   logic       fourth_start;
@@ -333,6 +379,7 @@ module rpr_line_timing (
       vector_count <= '0;
       vector_live <= 1'b0;
       vector_row_ok <= 1'b0;
+      vector_row_stored <= 1'b0;
       block_ok <= 1'b0;
       vec_valid <= 1'b0;
       vec_block <= '0;
@@ -346,6 +393,7 @@ module rpr_line_timing (
       if (fourth_start) begin
         vector_live <= 1'b1;
         vector_row_ok <= ~row_broken_next;
+        vector_row_stored <= ~(sweep_due_next & ~row_start);
       end else if (sol_seen || line_done || valid_dropped) begin
         vector_live <= 1'b0;
       end
@@ -356,7 +404,7 @@ module rpr_line_timing (
         block_ok <= block_ok & column_in;
       end
 
-      vec_valid <= counting & (count_now[3:0] == 4'd15);
+      vec_valid <= counting & (count_now[3:0] == 4'd15) & vector_row_stored;
       vec_block <= count_now[8:4];
       vec_ok <= vector_row_ok & block_ok & column_in;
     end
@@ -372,43 +420,6 @@ module rpr_line_timing (
   end
 
   assign vec_vector = block_vector;
-
-  // slot checks
-  // A line is stored only where the last line of its slot has begun to leave, so that the output
-  // reads each stripe word before the new line writes it. A line not stored never leaves. A
-  // replaced line reads the references of rows y-1 to y+2 at any column, so a row's references
-  // are not stored while the line of the slot before its own, of its own or of the next one
-  // leaves with replacement. A line of the next slot that still waits loses the row above it to
-  // the new row and passes unchanged. Each of these losses sets OVERRUN.
-  logic [2:0] before_slot;
-  logic [2:0] after_slot;
-  logic       slot_free;
-  logic       references_free;
-  logic       line_stored;
-  logic       window_stored;
-  logic       window_store_next;
-  logic [2:0] closing_next_slot;
-
-  assign before_slot = (new_slot == 3'd0) ? 3'd5 : new_slot - 3'd1;
-  assign after_slot = (new_slot == 3'd5) ? 3'd0 : new_slot + 3'd1;
-  assign slot_free = ~slot_waiting[new_slot];
-  assign references_free = slot_free & ~slot_reading[before_slot] & ~slot_reading[new_slot] &
-                           ~slot_reading[after_slot];
-  assign window_store_next = new_line ? references_free : window_stored;
-
-  // A closing window's row is taken as good only once no line of the next slot waits, since that
-  // line would find the new row in the slot of the row above it.
-  assign closing_next_slot = (row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_stored <= 1'b0;
-      window_stored <= 1'b0;
-    end else if (new_line) begin
-      line_stored <= slot_free;
-      window_stored <= references_free;
-    end
-  end
 
   // output queue entry and stripe delay write
   always_ff @(posedge clk or negedge rst_n) begin
@@ -579,7 +590,7 @@ module rpr_line_timing (
       status_set[0] <= off_time | short_line;
       status_set[1] <= ref_late[0];
       status_set[2] <= ref_late[1];
-      status_set[3] <= new_line & (~references_free | slot_waiting[after_slot]);
+      status_set[3] <= new_line & ~references_free;
     end
   end
 
