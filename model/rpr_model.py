@@ -10,7 +10,7 @@ BIN_MAX = 63
 STRIPE_SLOTS = 6
 
 # Mask bits of an expected output: pixel, vector and replaced are checked, and AT_RISK marks a line
-# that may be lost, which leaves either as expected or with anything, and then sets STATUS.OVERRUN.
+# that may be lost or pass unchanged, which then sets STATUS.OVERRUN.
 AT_RISK = 8
 
 
@@ -283,8 +283,11 @@ def replaced_pixel(x, y, vector, phase, previous_rows, next_rows):
 # block row decision
 
 def incoming_vector(lines, column):
-    # the fourth line's vector, else that of the last line of the block row that holds the column
+    # The fourth line's vector, else that of the last line of the block row that holds the column.
+    # A lost line writes nothing into the block table, so it holds no column here.
     for line in reversed(lines):
+        if line.get("lost"):
+            continue
         if column < len(line["columns"]):
             return line["columns"][column][2]
     return (0, 0)
@@ -330,9 +333,10 @@ def decide_block_row(lines, row_periods, block_row, phase, upper_table, config, 
 def line_output(line, y, table, lines_ok, phase, previous_rows, next_rows, config):
     length = config["line_length"]
     latency = delay(config)
-    end = output_length(line, length)
+    end = line.get("output_end", line["sol"] + output_length(line, length)) - line["sol"]
+    first = max(0, line.get("covered_until", line["sol"]) - line["sol"])
     entries = []
-    for x in range(end):
+    for x in range(first, end):
         entry = table[x // 16]
         present = x < len(line["columns"])
         in_cycle = line["columns"][x][0] if present else -1
@@ -362,29 +366,73 @@ def output_length(line, length):
     return length if line["cut"] is None else min(length, line["cut"] - line["sol"])
 
 
-def lost_lines(lines, config, whole):
-    # Lines lost with six stripe slots, where a slot is held from a line's sol until its output
-    # starts, or with whole, until its last output pixel
+# The six stripe slots are taken in turn, from slot 0 at each sof. A stored line waits from its
+# sol until its output starts, which the output path begins 7 cycles ahead of D (9 in the soft
+# revision). A line is stored only where the last stored line of its slot no longer waits, and a
+# block row's first line also that of the next slot. Its references are stored only where,
+# besides, the line of the next slot no longer waits and the line being output is not of the slot
+# before its own, its own or the next one. Either loss sets STATUS.OVERRUN.
+OUTPUT_LEAD = 7
+SOFT_OUTPUT_LEAD = 9
+
+
+def slot_outcomes(lines, config, lead):
+    """Per line in sol order: whether it is stored and whether its references are stored."""
     latency = delay(config)
-    held = []
-    lost = set()
-    for index, line in enumerate(lines):
-        held = [end for end in held if end >= line["sol"]]
-        if len(held) >= STRIPE_SLOTS:
-            lost.add(index)
-            continue
-        length = output_length(line, config["line_length"]) if whole else 1
-        held.append(line["sol"] + latency + length - 1)
-    return lost
+    length = config["line_length"]
+    last_stored = {}
+    outputs = []
+    outcomes = []
+    slot = 0
+    for line in lines:
+        slot = 0 if line["row"] == 0 else (slot + 1) % STRIPE_SLOTS
+        sol = line["sol"]
+        waiting = {k for k, last in last_stored.items() if sol - last < latency - lead}
+        next_waits = (slot + 1) % STRIPE_SLOTS in waiting
+        stored = slot not in waiting and not (next_waits and line["row"] % 4 == 0)
+
+        # Whether the line being output can be replaced is left aside, and its run is taken a
+        # cycle wider at both ends, so the set of lines whose references may be lost is a superset.
+        near = {(slot + step) % STRIPE_SLOTS for step in (-1, 0, 1)}
+        reading = any(k in near and start - 2 <= sol <= start + length - 1 for start, k in outputs)
+        outcomes.append((stored, stored and not next_waits and not reading))
+        if stored:
+            last_stored[slot] = sol
+            outputs.append((sol + latency - lead, slot))
+    return outcomes
 
 
-def mark_at_risk(frames, config):
-    # The specification leaves open how long a line holds its slot, so a line that either way finds
-    # every slot held may be lost.
+def mark_at_risk(frames, config, soft=False):
+    # A lost line never leaves. Where a row's references are lost, lines n - 2 to n + 1 can pass
+    # unchanged, and so can those of lines n - 8 to n - 5 that still wait, which need row n - 6,
+    # because the new line clears the good flag of its slot.
     lines = sorted((line for frame in frames for line in frame["lines"]), key=lambda line: line["sol"])
-    at_risk = lost_lines(lines, config, False) | lost_lines(lines, config, True)
+    lead = SOFT_OUTPUT_LEAD if soft else OUTPUT_LEAD
+    outcomes = slot_outcomes(lines, config, lead)
+    at_risk = set()
+    for index, (stored, references) in enumerate(outcomes):
+        if not references:
+            sol = lines[index]["sol"]
+            at_risk.update(earlier for earlier in range(max(index - 8, 0), max(index - 4, 0))
+                           if lines[earlier]["sol"] + delay(config) - lead >= sol - 2)
+            at_risk.update(range(max(index - 2, 0), min(index + 2, len(lines))))
     for index, line in enumerate(lines):
+        line["lost"] = not outcomes[index][0]
         line["at_risk"] = index in at_risk
+
+    # A line's output runs on until the next stored line's starts, so a line cut by a lost line
+    # leaves its missing columns too, in cycles of the lost line.
+    length = config["line_length"]
+    stored = [line for line in lines if not line["lost"]]
+    for line, following in zip(stored, stored[1:] + [None]):
+        end = line["sol"] + length
+        line["output_end"] = end if following is None else min(end, following["sol"])
+    covered = None
+    for line in lines:
+        if line["lost"] and covered is not None:
+            line["covered_until"] = covered
+        elif not line["lost"]:
+            covered = line["output_end"]
 
 
 def row_pixels(reference_frame, frame_lines, length):
@@ -399,7 +447,7 @@ def run(config, stripe, previous, next_, soft=False):
     length = config["line_length"]
     frame_lines = config["frame_lines"]
     frames = split_stripe(stripe, config)
-    mark_at_risk(frames, config)
+    mark_at_risk(frames, config, soft)
     frame_windows = windows(frames, config)
     references = [split_reference(previous, length), split_reference(next_, length)]
 

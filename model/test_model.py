@@ -244,7 +244,7 @@ def sols_stripe(sols, counts, length):
     return stripe
 
 
-def test_a_seventh_line_within_the_latency_is_at_risk():
+def test_a_line_is_lost_while_the_line_of_its_slot_waits():
     # rows 5 to 10 come 111 cycles early, each cutting the one before after 145 pixels
     config = configuration(line_length=192, line_period=256, frame_lines=16)
     sols = [32 + 256 * row for row in range(5)] + [32 + 1024 + 145 * (row - 4) for row in range(5, 11)]
@@ -253,19 +253,42 @@ def test_a_seventh_line_within_the_latency_is_at_risk():
     frames = model.split_stripe(sols_stripe(sols, counts, 192), config)
     lines = frames[0]["lines"]
 
-    # Row 10 starts while rows 4 to 9 wait for their outputs. Row 9 starts while rows 3 to 8 still
-    # leave. Either is lost, and no other line.
-    assert model.lost_lines(lines, config, False) == {10}
-    assert model.lost_lines(lines, config, True) == {9}
+    # Output starts D - 7 = 873 cycles after the sol. Row 8, a block row's first line, comes 836
+    # cycles after row 3 of the next slot and is lost. Row 9 comes 981 after row 3 of its own slot
+    # and is stored, but its references are not, since row 4 of the next slot waits. Row 10 comes
+    # 870 after row 4 of its own slot and is lost.
+    outcomes = model.slot_outcomes(lines, config, model.OUTPUT_LEAD)
+    assert [row for row, (stored, _) in enumerate(outcomes) if not stored] == [8, 10]
+    assert [row for row, (_, references) in enumerate(outcomes) if not references][:4] == [6, 7, 8, 9]
     model.mark_at_risk(frames, config)
-    assert [row for row, line in enumerate(lines) if line["at_risk"]] == [9, 10]
+    assert [row for row, line in enumerate(lines) if line["lost"]] == [8, 10]
+    at_risk = [row for row, line in enumerate(lines) if line["at_risk"]]
+    assert {3, 4, 5, 6, 7, 8, 9, 10, 11} <= set(at_risk)
+    assert 0 not in at_risk and 15 not in at_risk
 
+    # Rows 7 and 9, cut by the lost rows 8 and 10, leave their missing columns 145 to 191 in the
+    # first cycles of those rows.
     expect, stats = model.run(config, sols_stripe(sols, counts, 192), [], [])
-    assert stats["at_risk"] == 2
-    at_risk = [entry for entry in expect if entry[7] & model.AT_RISK]
-    assert len(at_risk) == 145 + 192
-    assert {entry[1] for entry in at_risk if entry[3]} == {sols[9], sols[10]}
-    assert all(entry[7] & 7 == 7 for entry in expect)
+    assert stats["at_risk"] == len(at_risk)
+    latency = model.delay(config)
+    tail = [entry for entry in expect if sols[8] + latency <= entry[0] < sols[7] + latency + 192]
+    assert len(tail) == 47 and all(entry[1] == -1 and entry[3] == 0 and entry[7] == 6 | model.AT_RISK for entry in tail)
+    starts = {entry[1] for entry in expect if entry[7] & model.AT_RISK and entry[3]}
+    assert starts == {sols[row] for row in at_risk if row not in (8, 10)}
+    assert all(entry[7] & 7 == 7 for entry in expect if entry[1] != -1)
+    assert len([entry for entry in expect if sols[10] + latency <= entry[0] < sols[9] + latency + 192]) == 47
+
+
+def test_soft_slots_free_two_cycles_sooner():
+    # A frame's row 0 takes slot 0 D - 8 cycles after the last frame's: lost in the base, whose
+    # output starts 7 cycles ahead of D, and stored in the soft revision, whose output starts 9 ahead.
+    config = configuration(line_length=64, line_period=256, frame_lines=16)
+    latency = model.delay(config)
+    lines = [{"row": 0, "sol": 32}, {"row": 0, "sol": 32 + latency - 8}]
+    assert model.slot_outcomes(lines, config, model.OUTPUT_LEAD)[1][0] is False
+    assert model.slot_outcomes(lines, config, model.SOFT_OUTPUT_LEAD)[1][0] is True
+    lines[1]["sol"] += 1
+    assert model.slot_outcomes(lines, config, model.OUTPUT_LEAD)[1][0] is True
 
 
 def test_lines_at_their_times_are_never_lost():

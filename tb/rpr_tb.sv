@@ -283,9 +283,14 @@ module rpr_tb;
     $display("STATUS after case %s: %h", u_stream.case_name, status);
   endtask
 
-  // OVERRUN is set exactly where a line was lost
+  // OVERRUN is set where a line was lost or passed unchanged, and clear where no line was at risk.
+  // Lines at risk that all left as expected leave it open, because a row's references can be lost
+  // without a visible change.
   task automatic check_overrun();
     logic [31:0] expected;
+    if (u_stream.lost == 0 && u_stream.at_risk > 0) begin
+      return;
+    end
     expected = (u_stream.lost > 0) ? STATUS_OVERRUN : 32'h0;
     u_host.check_reg(ADDR_STATUS, expected, STATUS_OVERRUN, $sformatf("case %s: STATUS.OVERRUN", u_stream.case_name));
   endtask

@@ -58,6 +58,7 @@ module rpr_tb_stream
   int expect_index = 0;
   int dropped = 0;
   int lost = 0;
+  int at_risk = 0;
 
   // throughput and latency
   int in_pixels = 0;
@@ -518,6 +519,43 @@ module rpr_tb_stream
     return diff;
   endfunction
 
+  function automatic int stripe_index_at(int cycle);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = stripe_q.size() - 1;
+    while (low <= high) begin
+      middle = (low + high) / 2;
+      if (stripe_q[middle].cycle == cycle) begin
+        return middle;
+      end
+      if (stripe_q[middle].cycle < cycle) begin
+        low = middle + 1;
+      end else begin
+        high = middle - 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // An unchanged pixel is the stripe's own, with the vector that came with it,
+  // or the expected one where the block was not to be replaced.
+  function automatic bit unchanged_output(expect_beat_t beat);
+    int index;
+    if (out_sof !== beat.sof || out_sol !== beat.sol || out_replaced !== 1'b0) begin
+      return 0;
+    end
+    if (!beat.replaced && beat.mask[1] && out_vector !== beat.vector) begin
+      return 0;
+    end
+    if (beat.in_cycle < 0) begin
+      return 1;
+    end
+    index = stripe_index_at(beat.in_cycle);
+    return index >= 0 && out_pixel === stripe_q[index].pixel && out_vector === stripe_q[index].vector;
+  endfunction
+
   function automatic void check_cycle(int cycle);
     expect_beat_t beat;
     bit expected;
@@ -544,14 +582,17 @@ module rpr_tb_stream
       return;
     end
 
-    // A line that may be lost leaves as expected or is counted lost. While
-    // out_valid is low the other outputs must still be 0.
+    // A line at risk leaves as expected, is lost or passes unchanged, and the
+    // last two count. While out_valid is low the other outputs must still be 0.
     diff = output_diff(beat);
     if (beat.mask[3]) begin
       if (diff != "") begin
         lost++;
         if (out_valid !== 1'b1) begin
           check_quiet($sformatf("case cycle %0d, lost line", cycle));
+        end else if (!unchanged_output(beat)) begin
+          log_mismatch($sformatf("case cycle %0d, in_cycle %0d, line at risk neither as expected nor unchanged:%s",
+                                 cycle, beat.in_cycle, diff));
         end
       end
       return;
@@ -613,6 +654,10 @@ module rpr_tb_stream
     paired = 0;
     dropped = 0;
     lost = 0;
+    at_risk = 0;
+    foreach (expect_q[i]) begin
+      at_risk += expect_q[i].mask[3];
+    end
     in_pixels = in_pixels + stripe_q.size();
     case_active = 1;
     for (int cycle = 0; cycle <= cfg_cycles; cycle++) begin
@@ -631,7 +676,7 @@ module rpr_tb_stream
       log_note($sformatf("case %s: %0d expected outputs after the core reset not checked", case_name, dropped));
     end
     if (lost > 0) begin
-      log_note($sformatf("case %s: %0d outputs of lines that may be lost did not leave as expected", case_name, lost));
+      log_note($sformatf("case %s: %0d outputs of lines at risk were lost or passed unchanged", case_name, lost));
     end
     $display("case %s done: %0d output pixels", case_name, out_pixels - pixels_before);
   endtask
