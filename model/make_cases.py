@@ -845,6 +845,48 @@ def case_frame_4092(rng, lags):
     return config, [frame(plane, config, 16, true_vector, vectors)], {}
 
 
+
+def case_unseen_blocks(rng, lags):
+    # Every line of block row 2 drops stripe_valid after 20 pixels in the first frame, and every line
+    # of block row 1 after 40 in the second. No line of those rows holds the first column of the
+    # blocks after the drop, so they leave with vector 0 and not with the entries that the same
+    # bank kept from the row two above or from the frame before.
+    config = configuration(lags, 128, 256, 12)
+    frames = [aliased_frame(rng, config, 16, (4, 0), 10), aliased_frame(rng, config, 16, (-5, 0), 14)]
+    lines = {(0, row): {"valid": 20} for row in range(8, 12)}
+    lines.update({(1, row): {"valid": 40} for row in range(4, 8)})
+    return config, frames, {"lines": lines}
+
+
+def case_far_blocks(rng, lags):
+    # Blocks 25 and 27 of block row 1 differ in their decisions, one replaced and the other not, each
+    # way round in one frame, so a decision written to the wrong one of the two entries shows.
+    config = configuration(lags, 512, 576, 12)
+    period = 10
+    frames = []
+    for tvx, wrong, right in ((3, 25, 27), (-4, 27, 25)):
+        data = aliased_frame(rng, config, 16, (tvx, 0), period, share=0.6)
+        above, row = data["vectors"][:2]
+        for block in range(23, 28):
+            above[block] = (tvx, above[block][1])
+            row[block] = (tvx, row[block][1])
+        row[wrong] = (tvx + period, row[wrong][1])
+        frames.append(data)
+    return config, frames, {}
+
+
+def case_edge_periods(rng, lags):
+    # The left half of every line has period 8 and the right half period 5, so the last block's votes
+    # differ from those of the next line's block 0. Block 0 of block rows 1 and 2 comes two periods
+    # off and is replaced at (0,0) only if its own columns alone decide its peak.
+    config = configuration(lags, 128, 256, 12, vote_min=8)
+    regions = [(0, 64, "texture", 8), (64, 128, "texture", 5)]
+    plane = image(rng, 128, config["frame_lines"], [(0, regions)])
+    vectors = uniform_vectors(config, (0, 0))
+    vectors[1][0] = (16, 0)
+    vectors[2][0] = (-16, 0)
+    return config, [frame(plane, config, 16, (0, 0), vectors)], {}
+
 # soft revision's rules
 # These cases come from the drop's section of the specification. Their references are darker than
 # the stripe (soft_frame), so each blend weight gives its own output value. Blocks of one clean
@@ -1150,6 +1192,9 @@ CASES = {
     "overrun_cut": case_overrun_cut,
     "overrun_early": case_overrun_early,
     "frame_4092": case_frame_4092,
+    "unseen_blocks": case_unseen_blocks,
+    "far_blocks": case_far_blocks,
+    "edge_periods": case_edge_periods,
     "reset_a": lambda rng, lags: case_reset(rng, lags, 10, (2, 0), 16),
     "reset_b": lambda rng, lags: case_reset(rng, lags, 14, (-2, 0), 10, contrast_min=1400, depth=6, vote_min=20),
 }
