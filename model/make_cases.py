@@ -887,6 +887,48 @@ def case_edge_periods(rng, lags):
     vectors[2][0] = (-16, 0)
     return config, [frame(plane, config, 16, (0, 0), vectors)], {}
 
+
+def case_upper_step(rng, lags):
+    # Block 20 of one block row is replaced one period down, a step of -10, and block 20 of the row
+    # below comes a period low. It is replaced at the true vector only if its upper neighbour is the
+    # corrected one, since one 16 further off would tie with its own vector.
+    config = configuration(lags, 384, 448, 12)
+    period = 10
+    frames = []
+    for tvx, upper in ((3, 0), (-2, 1)):
+        data = aliased_frame(rng, config, 16, (tvx, 0), period, share=0)
+        data["vectors"][upper][20] = (tvx + period, 0)
+        data["vectors"][upper + 1][20] = (tvx - period, 0)
+        frames.append(data)
+    return config, frames, {}
+
+
+def case_late_last_pixel(rng, lags):
+    # Next-frame row 5 comes last in its window and pauses for 4 cycles ahead of its last pixel,
+    # which then comes after the window has closed. Lines 3 to 6 need that row and pass unchanged.
+    config = configuration(lags, 128, 256, 12)
+    frames = [aliased_frame(rng, config, 16, (4, 0), 10, share=0.8)]
+
+    def latest(index, row, room):
+        return room if row == 5 else 8
+
+    return config, frames, {"next": latest, "next_gaps": {(0, 5): (127, 4)}}
+
+
+def case_early_reference(rng, lags):
+    # Previous-frame row 7 starts 5 cycles after row 6 has ended, before its own window opens, and
+    # is not taken. Row 6 stays as it came, so line 4, which needs rows 3 to 6, is replaced. Block
+    # row 1's vertical component -3 makes its blocks read the previous frame two rows down.
+    config = configuration(lags, 128, 256, 12)
+    frames = [aliased_frame(rng, config, 16, (-3, 0), 12, share=0.8)]
+    frames[0]["vectors"][1] = [(vx, -3) for vx, _ in frames[0]["vectors"][1]]
+    early = config["line_period"] - config["line_length"] - 5
+
+    def placed(index, row, room):
+        return -early if row == 7 else 0
+
+    return config, frames, {"previous": placed}
+
 # soft revision's rules
 # These cases come from the drop's section of the specification. Their references are darker than
 # the stripe (soft_frame), so each blend weight gives its own output value. Blocks of one clean
@@ -1194,6 +1236,9 @@ CASES = {
     "frame_4092": case_frame_4092,
     "unseen_blocks": case_unseen_blocks,
     "far_blocks": case_far_blocks,
+    "upper_step": case_upper_step,
+    "late_last_pixel": case_late_last_pixel,
+    "early_reference": case_early_reference,
     "edge_periods": case_edge_periods,
     "reset_a": lambda rng, lags: case_reset(rng, lags, 10, (2, 0), 16),
     "reset_b": lambda rng, lags: case_reset(rng, lags, 14, (-2, 0), 10, contrast_min=1400, depth=6, vote_min=20),

@@ -817,7 +817,8 @@ module rpr_tb;
                      "early_lines"});
       end
       "short_line": begin
-        test_cases('{"short_line", "short_line_32", "short_fourth_vector", "unseen_blocks", "edge_periods"});
+        test_cases('{"short_line", "short_line_32", "short_fourth_vector", "unseen_blocks", "edge_periods",
+                     "late_last_pixel", "early_reference"});
       end
       "reference": begin
         test_cases('{"reference", "reference_gaps", "overrun_cut", "overrun_early"});
@@ -826,7 +827,7 @@ module rpr_tb;
         test_cases('{"saturate", "vote_ties", "detect_edge", "vote_empty"});
       end
       "frame_edge": begin
-        test_cases('{"frame_edge", "tall_frame", "frame_4092", "far_blocks"});
+        test_cases('{"frame_edge", "tall_frame", "frame_4092", "far_blocks", "upper_step"});
       end
       "core_reset": begin
         reset_case_pair(1'b0);
