@@ -889,16 +889,17 @@ def case_edge_periods(rng, lags):
 
 
 def case_upper_step(rng, lags):
-    # Block 20 of one block row is replaced one period down, a step of -10, and block 20 of the row
-    # below comes a period low. It is replaced at the true vector only if its upper neighbour is the
-    # corrected one, since one 16 further off would tie with its own vector.
+    # Blocks 11 and 20 of one block row are replaced one period down, a step of -10, and the same
+    # blocks of the row below come a period low. They are replaced at the true vector only if their
+    # upper neighbours are the corrected ones, since one 16 further off would tie with their own.
     config = configuration(lags, 384, 448, 12)
     period = 10
     frames = []
     for tvx, upper in ((3, 0), (-2, 1)):
         data = aliased_frame(rng, config, 16, (tvx, 0), period, share=0)
-        data["vectors"][upper][20] = (tvx + period, 0)
-        data["vectors"][upper + 1][20] = (tvx - period, 0)
+        for block in (11, 20):
+            data["vectors"][upper][block] = (tvx + period, 0)
+            data["vectors"][upper + 1][block] = (tvx - period, 0)
         frames.append(data)
     return config, frames, {}
 
