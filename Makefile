@@ -55,6 +55,7 @@ include tools/tools.mk
 -include scripts/misses.mk
 -include scripts/variant.mk
 -include scripts/pairs.mk
+-include scripts/probes.mk
 -include scripts/readback.mk
 
 .PHONY: all synth equivalence cases bench model-tests early ci signoff clean-synth
@@ -152,7 +153,7 @@ early: $(PLACED_DEF)
 CI_FLOW_CHECKS := equivalence early floorplan-check
 ci:
 	@passed=0; failed=0; \
-	for step in bench soft-bench pair-check pair-check-fault model-tests variant-bench placement $(CI_FLOW_CHECKS); do \
+	for step in bench soft-bench pair-check pair-check-fault reset-probes soft-reset-probes model-tests variant-bench placement $(CI_FLOW_CHECKS); do \
 	    case $$step in \
 	        placement) goal="$(PLACED_DEF) $(PLACED_NETLIST)";; \
 	        equivalence) goal="equivalence EQ_NETLIST=$(PLACED_NETLIST)";; \
@@ -173,7 +174,7 @@ ci:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, to be committed after a change that
 # moves the figures
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses variant-bench
+OWN_CHECKS := scan-shift scan-shift-fault reset-x reset-x-fault floorplan-check skew known-misses variant-bench reset-probes
 # The soft revision follows with its own configuration, the same checks on its RTL, bench and
 # layout, each in folders of its own, its macros and supply grid against the base's, and the
 # pair premise of its correlation on every bench run
@@ -181,7 +182,7 @@ SOFT_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 SOFT_CHECKS := $(OWN_CHECKS) frozen-floorplan pair-check pair-check-fault
 SOFT_CHECK_ARGS = $(SOFT_LAYOUT_ARGS) RTL_FILES="$(SOFT_RTL_FILES)" MISS_BENCH_FILES="$(SOFT_BENCH_FILES)" \
     X_FAULT_FILE=$(SOFT_DIR)/rtl/rpr_regather.sv CHECKS=build/checks-soft MISSES_DIR=build/misses-soft \
-    VARIANT_DIR=build/variant-soft
+    VARIANT_DIR=build/variant-soft PROBES_DIR=build/probes-soft
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) soft-layout-attempt
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
