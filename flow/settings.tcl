@@ -101,11 +101,13 @@ namespace eval floorplan {
     variable gcell 6.9
 
     # West-zone regions, stacked north from the vote macro: name, cells and placed density.
-    # The stripe pins face the correlation region.
+    # The stripe pins face the correlation region. The block table's bank for each block-row
+    # parity took the selector from 60,000 to 90,000 um2, and at 50% the three regions need
+    # 110 um more than the zone's height, so each is filled to 56%.
     variable regions {
-        vote {u_vote.*} 0.50
-        corr {u_corr.*} 0.50
-        select {u_select.*} 0.50
+        vote {u_vote.*} 0.56
+        corr {u_corr.*} 0.56
+        select {u_select.*} 0.56
     }
     # The regions leave a strip this wide along the west pins to the input stage that registers
     # them. Covering the pins, they pushed that stage to their edges, and its port nets ran
@@ -149,23 +151,24 @@ namespace eval floorplan {
     # Floorplan check. The final layout's utilization as the specification gives it, the share
     # of it that placement reaches with this revision's tree and repair (cells and taps, run r19),
     # and how far under and over that the placement may lie.
-    variable final_utilization 0.44
+    # The specification's 44% sized the outline. The netlist with the block table's second bank
+    # fills the frozen outline to about 49.5% (placed at 44.4%, run r24).
+    variable final_utilization 0.495
     variable placed_share 0.897
     variable utilization_window {0.01 0.03}
     # West zone's placed density at most, from its overflow at global route and its growth to the
-    # final layout (runs r19 and r21)
-    variable west_zone_density 0.58
+    # final layout (runs r19, r21 and r24)
+    variable west_zone_density 0.63
 }
 
 # Soft revision: its floorplan is the base's (FLOORPLAN_FROM), with regions made for its own cells
 namespace eval soft {
-    # West-zone regions. The drop adds some 33,000 um2 to the correlation array, and the west zone of
-    # the base's outline holds the three units only at 58% or more, so each region is filled to 59%
-    # rather than the base's 50%.
+    # West-zone regions. The drop and the block table's second bank leave the three units 26 um
+    # taller than the zone at 59%, so each region is filled to 61%.
     variable regions {
-        vote {u_vote.*} 0.59
-        corr {u_corr.*} 0.59
-        select {u_select.*} 0.59
+        vote {u_vote.*} 0.61
+        corr {u_corr.*} 0.61
+        select {u_select.*} 0.61
     }
     # Read capture strips. The ECO's balancing puts clkbuf_16 delay cells beside the macro clock
     # leaves, and in the base's strips at 50% two of them found no room in the soft layout.
@@ -349,8 +352,9 @@ namespace eval route {
     # Global route reads the gcells that macro edges and met4 straps cut as nearly full. On the
     # 44% outline it left 301 edges (r08) and then 1,405 (r09) over by one to five tracks at the
     # channel and gap mouths, and each time the detailed router closed them in under a minute with
-    # no violation. Past this many, the detailed route is not started.
-    variable most_overflow 2000
+    # no violation. The soft revision with the block table's second bank left 3,125 (run r24), which
+    # it closed in 750 s with no violation. Past this many, the detailed route is not started.
+    variable most_overflow 3500
 }
 
 # Nets routed far round their pins, routed again after the detailed route and each ECO route: a
@@ -462,8 +466,8 @@ namespace eval revision {
         eco::port_buffer sky130_fd_sc_hd__buf_8
         eco::repair_rounds 3
         eco::max_slew_from start
-        floorplan::final_utilization 0.48
+        floorplan::final_utilization 0.57
         floorplan::placed_share 0.863
-        floorplan::west_zone_density 0.63
+        floorplan::west_zone_density 0.69
     }
 }

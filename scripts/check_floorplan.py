@@ -10,7 +10,9 @@ import subprocess
 import sys
 
 # Utilization of each revision's final layout, as the specification gives it. The settings hold
-# each revision's target, the share of it at placement, the window and the west zone's cap.
+# each revision's target, the share of it at placement, the window and the west zone's cap. A
+# target may lie above the specification's figure where the netlist has grown in the frozen
+# outline, never below it.
 UTILIZATION = {"base": 0.44, "soft": 0.48}
 
 # Targets of the plan; the settings may be stricter, never looser
@@ -230,7 +232,7 @@ def main():
     placed_share = number("floorplan::placed_share")
     below, above = (float(v) for v in setting("floorplan::utilization_window").split())
     west_cap = number("floorplan::west_zone_density")
-    report.check(abs(target - UTILIZATION[args.revision]) < 1e-9 and
+    report.check(target >= UTILIZATION[args.revision] - 1e-9 and
                  abs(float(base_settings["floorplan::utilization"]) - UTILIZATION["base"]) < 1e-9 and
                  0 < placed_share <= 1 and below >= 0 and above >= 0, "settings utilization",
                  f"{args.revision} revision {target} of the final layout (specification "
