@@ -80,7 +80,7 @@ address  register      bits    access   reset       meaning
 0x06     STATUS        0       W1C      0           STRIPE_TIMING: a stripe line broke the rules
 \                      1       W1C      0           PREV_TIMING: a previous-frame row broke the rules
 \                      2       W1C      0           NEXT_TIMING: a next-frame row broke the rules
-\                      3       W1C      0           OVERRUN: a line found the output queue full
+\                      3       W1C      0           OVERRUN: a line or a row's references were lost
 \                      31      W1C      0           CORE_RESET: the core was reset (``reg_clk`` domain)
 0x07     SOFT          3:0     RW       7           MARGIN_SHIFT, 0 to 10, *frame*, ``soft`` revision only
 =======  ============  ======  =======  ==========  ======================================
@@ -124,13 +124,12 @@ an access in the first cycle after a reset       accepted: ``reg_clk`` side wait
                                                  acknowledge to drop, and for core-ready
 a strip row being written while another is read  never on one word: the slot being written is
                                                  never in the reach of the line being output
-a block table entry being rewritten              the entry is read as the upper neighbour and then
-                                                 written, after the last line of the block row
-                                                 above has left; with lines at their times and
-                                                 ``LINE_PERIOD`` at least 256 this holds with
-                                                 over 170 cycles to spare
+a block table entry being rewritten              each block-row parity has its own bank, so a
+                                                 row writes the bank that the row two above
+                                                 used, after its last line has left (see the
+                                                 specification's Broken lines for the limit)
 a stripe line starting while the last one        the last one is short (see the specification),
-  is still running                               and the new one starts. Each keeps its blocks'
-                                                 vectors unless seven lines start within nine
-                                                 cycles
+  is still running                               and the new one starts with its own pixels and
+                                                 vectors. A line that finds its stripe slot
+                                                 still waiting is lost and sets ``OVERRUN``
 ===============================================  ===============================================

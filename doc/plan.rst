@@ -84,9 +84,9 @@ step                                                           cycles, at ``LAGS
 rest of the block on its fourth line                           15
 correlation look-ahead (``8 + LAGS/2``) and the sums            30
 histogram merge and peak search                                6
-selection and block table write                                4
+selection and block table write                                5
 strip address, read, capture, align, average, output register  10
-spare, for the final RTL drop and for stages across the die    47
+spare, for the final RTL drop and for stages across the die    46
 =============================================================  ======================
 
 The spare cycles are slack in the schedule, not idle pipeline stages, so the
@@ -101,6 +101,11 @@ Each stripe pixel's luma ``Y(c)`` is taken, with ``Y(c) = 0`` for columns
 outside 0 to ``L - 1``. For column ``x`` and lag ``k`` (1 to ``LAGS``)::
 
     S(k, x) = sum over j = -8 .. 7 of | Y(x + j - floor(k/2)) - Y(x + j + ceil(k/2)) |
+
+The array runs each line's columns through that reach past the line's end or
+cut before it takes the next line. A line that starts sooner, which breaks
+the timing rule since ``T`` is at least ``L + 64``, has its columns up to then
+taken as luma 0.
 
 Each lag's sample pair sits symmetrically about the 16-pixel window, so the
 reach is ``8 + LAGS/2`` columns on either side. A lag is valid at ``x`` only
@@ -180,10 +185,13 @@ candidate in the order above with the least cost is chosen, so ``v`` wins
 every tie.
 
 The corrected vector is what the block puts out as ``out_vector``: the chosen
-vector if the block is replaced, and ``v`` otherwise. The block table holds,
-for each of the 32 block columns, the incoming and corrected vectors and
-whether the block is replaced. An entry serves as the upper neighbour of the
-next block row and is rewritten after that read.
+vector if the block is replaced, and ``v`` otherwise. The block table has a
+bank for each block-row parity, each with an entry for each of the 32 block
+columns. Every line of a block row writes the vector at each block's first
+column into its row's bank, and the decision (the chosen alias's step from
+``v``) joins it. Each line reads its own row's bank, and a block whose
+decision has not come leaves unchanged with ``v``. The other bank serves as
+the upper neighbour.
 
 Replacement
 -----------
@@ -247,10 +255,28 @@ breaks its rules sets ``STATUS.PREV_TIMING`` or ``STATUS.NEXT_TIMING`` when
 its window closes, and the lines that need it pass unchanged.
 
 These outcomes hold for lines that move by less than ``P`` cycles from their
-predicted times, which is all the checks need to see a breach. A line that
-moves further can also reach the block row above: more than about 170 cycles
-early it rewrites block table entries that the row above still reads. The
-outputs of those lines are then unspecified.
+predicted times, which is all the checks need to see a breach, within the
+limits below. The block table has a bank for each block-row parity, which
+every line of the row fills, so each line reads its own row's vectors and
+decisions. A block row's first line that starts less than ``3T + 98`` cycles
+(``3T + 96`` in the ``soft`` revision) after the last line of the block row
+two above shares that row's bank while it is still read, as five lines each
+83 cycles early at ``T`` 256 do, and the outputs of both rows are then
+unspecified. A fourth line more than 97 cycles late (95 in ``soft``) comes
+after its row's first line has read the table, which then shows the vectors
+of the row's earlier lines, unchanged.
+
+The stripe delay holds six lines in slots taken in turn, from slot 0 at each
+``sof``. A line waits from its ``sol`` until its output starts, ``D - 7``
+cycles later (``D - 9`` in ``soft``). A line whose slot still holds a waiting
+line is lost, and so is a block row's first line while the line of the next
+slot waits. A lost line never leaves (``out_valid`` stays low in its cycles),
+writes nothing into the block table and sets ``STATUS.OVERRUN``. A row's
+references are not stored while the line of the next slot waits or while the
+line being output is of the slot before its own, its own or the next one.
+Output lines ``n - 2`` to ``n + 1`` then pass unchanged, and ``OVERRUN`` is
+set. Within the rule on moves this can happen only where lines come early by
+nearly ``P`` in a row, such as six lines each 111 cycles early at ``T`` 256.
 
 Edge-softened replacement (``soft``)
 ------------------------------------
@@ -459,9 +485,9 @@ output             side flags from neighbouring entries and the upper edge's    
 
 The three correlation stages move every decision three cycles later, and the
 two output stages start the output path two cycles earlier. Both come out of
-the 47 spare cycles of the latency budget, which leaves 42, and ``P`` stays
-112. The selection has five register stages, the last of them the table
-entry, which is written at the end of the fourth cycle after the peak's, as
+the 46 spare cycles of the latency budget, which leaves 41, and ``P`` stays
+112. The selection has six register stages, the last of them the table
+entry, which is written at the end of the fifth cycle after the peak's, as
 the schedule in Why ``P`` is 112 counts. The schedule's other rows differ
 from the RTL by a few cycles, so the cycles that matter are counted here
 from the RTL. They are fixed pipeline depths, the same for every
@@ -473,11 +499,11 @@ of the block row's fourth line on the pins.
 event for block column ``bx``                   base            ``soft``
 ==============================================  ==============  ==============
 peak leaves the vote                            ``16bx + 54``   ``16bx + 57``
-table entry written, at the end of the cycle    ``16bx + 58``   ``16bx + 61``
+table entry written, at the end of the cycle    ``16bx + 59``   ``16bx + 62``
 entry read for the block row's first line       ``16bx + 100``  ``16bx + 98``
-cycles to spare                                 41              36
+cycles to spare                                 40              35
 entry ``bx + 1`` read, for the right side       --              ``16bx + 99``
-cycles to spare, right side                     --              21
+cycles to spare, right side                     --              20
 ==============================================  ==============  ==============
 
 So the decisions meet the deadline of ``16 * bx + 90`` cycles as in the
@@ -491,7 +517,7 @@ and compares their corrected vectors. That gives the right side of ``bx``
 and the left side of ``bx + 1``, except that the sides of blocks 1 and
 ``L/16 - 2`` that face the overlap blocks, and the line's ends, count as
 equal. Entry ``bx + 1`` is
-written in cycle ``16bx + 77``, so the right side has 21 cycles to spare. So
+written in cycle ``16bx + 78``, so the right side has 20 cycles to spare. So
 in the ``soft`` revision the output reads entry ``bx`` from cycle
 ``16bx + 83`` on, seven cycles ahead of the base's deadline of
 ``16bx + 90``, and the decision must be written by then. The same read takes the upper edge's
@@ -500,12 +526,10 @@ weight only grows with the distance, so the weight of ``min(h, u)`` is the
 lesser of the weights of ``h`` and ``u``.
 
 Each side is thus compared with what the table holds for the block across
-at the time of the read. A block can get no decision in a block row when its
-fourth line is cut by an early ``sol``. The correlation then restarts, the
-peaks of the blocks that it had not passed yet never come, and the entry
-keeps the row above's decision, with which the block leaves. The
-neighbour's side is then compared with that vector, the one that the block
-shows, and never with a flag made for the row above.
+at the time of the read. A block that gets no decision in a block row, as
+one whose first column is missing from a cut fourth line, leaves unchanged
+with its own ``v``, and the neighbour's side is compared with that vector,
+the one that the block shows.
 
 Register
 ^^^^^^^^
