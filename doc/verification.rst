@@ -73,8 +73,8 @@ expect.txt   each output cycle with ``out_valid`` high:
 
 ``in_cycle`` is the cycle at which the source pixel came in, or -1 for a
 column that never came in (the missing end of a short line). The mask says
-which of pixel (bit 0), vector (bit 1) and replaced (bit 2) are compared.
-``sof`` and ``sol`` are always compared.
+which of pixel (bit 0), vector (bit 1) and replaced (bit 2) are compared, and
+bit 3 marks a line at risk (below). ``sof`` and ``sol`` are always compared.
 
 The bench refuses a case that it cannot read whole. It checks that ``p`` is
 112, that ``d`` is ``3 * line_period + p``, that the cycles in each file rise,
@@ -101,8 +101,41 @@ before the first, the outputs must also stay at 0. Each mismatching cycle
 counts once, and the first twelve are printed with the cycle, the field, the
 expected value and the value seen.
 
-Inputs that are not valid carry random values, ``sof``, ``sol`` and the phase
-included, because the block must read them only with their valid.
+Inputs that are not valid carry random values, ``sof``, ``sol``, the stripe's
+vector and the phase included, because the block must read them only with
+their valid. A block whose first column is missing from its fourth line takes
+its vector from an earlier line of its block row, so a vector latched from the
+pins without ``stripe_valid`` shows as a random value on ``out_vector``.
+
+Lost lines
+^^^^^^^^^^
+
+The stripe delay has six slots. Where lines come early or close together, a
+new line can find its slot still held by a line that has not left, and the
+block then drops it, or drops the references of its row so that the lines
+around it pass unchanged. The model marks every line that the slot rules put
+at risk, with bit 3 of the mask on each of its outputs. The bench takes one of
+three outcomes for each output of such a line:
+
+* the expected output, as for any other line,
+* nothing: ``out_valid`` and every other output at 0, the line lost,
+* the line unchanged: ``out_replaced`` 0 and the stripe's own pixel with the
+  vector that came with it, where the column came in at all.
+
+Anything else is a mismatch. The second and third count as lost. An output
+that does not come out pairs with nothing for the latency figure. After every case of a plain case
+run the bench reads ``STATUS.OVERRUN``: it must be set where an output was
+lost or unchanged, and clear where the case has no line at risk. Where lines
+were at risk and all left as expected the bit is not checked, because a row's
+references can be lost without a visible change.
+
+The check was seen to fail on wrong expected outputs. As first written, with
+three expected pixels of row 9 of ``overrun_early`` changed, it gave ``3
+outputs of lines that may be lost did not leave as expected`` and
+``STATUS.OVERRUN: register 06 read 00000007, expected 00000008 under mask
+00000008``. In its present form it failed 208 outputs of ``overrun_cut`` whose
+expected outputs came from a model that still gave a lost line's vector to a
+block.
 
 Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -152,10 +185,11 @@ Runs
 ----
 
 Each run is one simulation with ``+test=NAME``. The first nine play the case
-of the same name after a clean power-up. Five of them then play further cases
+of the same name after a clean power-up. Six of them then play further cases
 (second table). Each further case is loaded, the registers are programmed and
 the block is enabled again, with no reset in between, so the outputs must stay
-at 0 from the end of one case to the first output of the next.
+at 0 from the end of one case to the first output of the next. After each case
+of these runs the bench reads ``STATUS.OVERRUN`` as described under Lost lines.
 
 =============  ================================================================
 run            what it adds
@@ -182,40 +216,93 @@ port_reset     ``reg_rst_n`` alone in each handshake phase while a case runs
 registers      reset values, read-back, read-only and reserved addresses, W1C
 =============  ================================================================
 
-==============  ============  ==================================================
-case            played by     what it adds
-==============  ============  ==================================================
-short_line_32   short_line    ``L`` 32, the shortest line with periods, and
-                              block 0 replaced in block row 1
-reference_gaps  reference     ``L`` 512 with block 0 replaced from column 0 of
-                              the previous frame, previous rows early in their
-                              windows so that idle cycles follow them, a
-                              previous row that pauses, a row of each stream
-                              that stops one pixel short, and block 0 of the
-                              bottom block row one row out of reach
-vote_ties       saturate      blocks whose two strongest lags tie or differ by
-                              one, with odd and even counts, at every level of
-                              the peak search, and blocks whose highest count
-                              is ``VOTE_MIN`` or one less
-detect_edge     saturate      square waves whose contrast is exactly
-                              ``CONTRAST_MIN``, and ``DEPTH`` 0, so that only a
-                              sum of exactly 0 is deep
-vote_empty      saturate      ``VOTE_MIN`` 0, with flat blocks that cast no
-                              vote and carry vectors one or two off their
-                              neighbours, which must leave as they came
-tall_frame      frame_edge    a whole frame of 1032 lines at ``L`` 32 and
-                              ``T`` 256, with replaced blocks in block rows 1,
-                              2, 100, 256 and 257, a previous row a cycle early
-                              under block row 2, and block 0 of the bottom
-                              block row out of reach
-double_cut      line_timing   a line cut short by a new line that is itself cut
-                              after 6 pixels, so three lines wait on the output
-                              at once (see below)
-block_cut       line_timing   as ``double_cut``, with the first cut one pixel
-                              into block 2, so that the decision of block 2 and
-                              that of the next line's block 0 follow each other
-                              on the output
-==============  ============  ==================================================
+===================  ===========  ==================================================
+case                 played by    what it adds
+===================  ===========  ==================================================
+short_line_32        short_line   ``L`` 32, the shortest line with periods, and
+                                  block 0 replaced in block row 1
+short_fourth_vector  short_line   fourth lines that drop ``stripe_valid`` after 20,
+                                  45 and 100 pixels: the blocks past the drop take
+                                  the vector of the last line of their block row
+                                  that holds them, as output and as upper neighbour
+unseen_blocks        short_line   every line of a block row stops after 20 or 40
+                                  pixels, so the blocks past it leave with vector 0
+                                  and not with what the same bank kept from the row
+                                  two above or the frame before
+edge_periods         short_line   period 8 on the left half of each line and 5 on
+                                  the right, so block 0's peak shows if the last
+                                  block's counts run on into it
+late_last_pixel      short_line   a next-frame row that pauses ahead of its last
+                                  pixel, which then comes after its window has
+                                  closed, so lines 3 to 6 pass unchanged
+early_reference      short_line   a previous-frame row that starts before its window
+                                  opens, is not taken and leaves the row before it
+                                  as it came
+reference_gaps       reference    ``L`` 512 with block 0 replaced from column 0 of
+                                  the previous frame, previous rows early in their
+                                  windows so that idle cycles follow them, a
+                                  previous row that pauses, a row of each stream
+                                  that stops one pixel short, and block 0 of the
+                                  bottom block row one row out of reach
+overrun_cut          reference    a line 68 cycles early that cuts the one before,
+                                  and four more 5 cycles apart, so eight lines wait
+                                  for their outputs at once
+overrun_early        reference    rows 5 to 10 each 111 cycles early, less than
+                                  ``P``, so seven lines start within ``D``
+vote_ties            saturate     blocks whose two strongest lags tie or differ by
+                                  one, with odd and even counts, at every level of
+                                  the peak search, and blocks whose highest count is
+                                  ``VOTE_MIN`` or one less
+detect_edge          saturate     square waves whose contrast is exactly
+                                  ``CONTRAST_MIN``, and ``DEPTH`` 0, so that only a
+                                  sum of exactly 0 is deep
+vote_empty           saturate     ``VOTE_MIN`` 0, with flat blocks that cast no vote
+                                  and carry vectors one or two off their neighbours,
+                                  which must leave as they came
+tall_frame           frame_edge   a whole frame of 1032 lines at ``L`` 32 and ``T``
+                                  256, with replaced blocks in block rows 1, 2, 100,
+                                  256 and 257, a previous row a cycle early under
+                                  block row 2, and block 0 of the bottom block row
+                                  out of reach
+frame_4092           frame_edge   ``FRAME_LINES`` 4092 at ``L`` 48 and ``T`` 256,
+                                  with decisions at line 2048, whose block row takes
+                                  the one above as its upper neighbour, and in the
+                                  last block row
+far_blocks           frame_edge   ``L`` 512, blocks 25 and 27 of block row 1 decided
+                                  differently, each way round in one frame
+upper_step           frame_edge   blocks 11 and 20 replaced a period down, and the
+                                  blocks below them replaced at the true vector only
+                                  through their corrected upper neighbours
+double_cut           line_timing  a line cut short by a new line that is itself cut
+                                  after 6 pixels, so three lines wait on the output
+                                  at once
+block_cut            line_timing  as ``double_cut``, with the first cut one pixel
+                                  into block 2, so that the decision of block 2 and
+                                  that of the next line's block 0 follow each other
+                                  on the output
+one_pixel_line       line_timing  as ``double_cut``, with the second line cut after
+                                  a single pixel, which must leave as its own
+few_pixel_cut        line_timing  row 5 cut by row 6 after 1, 2, 3 and 4 pixels, one
+                                  frame each
+late_fourth_line     line_timing  block row 0's fourth line 80 cycles late, alone
+                                  and after a second and third line 40 late each:
+                                  the first line leaves with each block's own
+                                  incoming vector
+early_lines          line_timing  rows 9 to 11 each 80 cycles early, while row 7
+                                  still leaves with block row 1's decisions
+fourth_line_cut      boundary     ``L`` 256 and ``T`` 320, fourth lines cut by a
+                                  ``sol`` 70 to 108 cycles early: the blocks before
+                                  each cut keep their decisions
+early_fourth_cut     boundary     ``L`` 224, fourth lines cut after 212 and 190
+                                  pixels by a ``sol`` 76 and 98 cycles early, before
+                                  the last blocks' look-ahead has run
+early_after_fourth   boundary     a ``sol`` 64 and 50 cycles early, right after a
+                                  fourth line's last pixel: every block of the block
+                                  row before keeps its decision
+soften_overlap       boundary     soft revision only: six block columns, no upper
+                                  side of an overlap block softened, and block 5's
+                                  side towards block 4 compared
+===================  ===========  ==================================================
 
 Exact ties are rare in natural textures, so the generator builds
 ``vote_ties``. Around each target block it draws lines that hold one texture,
@@ -223,6 +310,66 @@ the other, or a split between them, and keeps four whose counts in the block
 stand as the table asks. The square waves of ``detect_edge`` step by exactly
 100, so every sum is a multiple of 100 and the contrast is 1600 wherever the
 window lies inside one wave.
+
+Of the further cases, ``short_fourth_vector``, ``overrun_cut``,
+``overrun_early``, ``frame_4092``, ``one_pixel_line``, ``few_pixel_cut``,
+``late_fourth_line``, ``early_lines``, ``fourth_line_cut``,
+``early_fourth_cut`` and ``early_after_fourth``, and ``soften_overlap`` in the
+soft revision, also run alone under their own ``+test`` name after a
+power-up. The others run only inside their run.
+
+Cases of the line store and the line timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of these cases was written to fail on the RTL of both revisions as it
+stood before the block table got a bank per block-row parity, the stripe
+slots their checks, the correlation room for a second line, the rows 12 bits
+and the soft revision its overlap sides. Played alone with the bench that
+first took them, they gave these output mismatches:
+
+===================  =====  =====
+case                 base   soft
+===================  =====  =====
+late_fourth_line     256    256
+short_fourth_vector  896    896
+soften_overlap       --     40
+few_pixel_cut        10     10
+early_fourth_cut     466    466
+early_after_fourth   256    320
+early_lines          144    144
+overrun_cut          678    678
+overrun_early        468    388
+frame_4092           384    384
+===================  =====  =====
+
+The masks of ``overrun_cut`` and ``overrun_early`` have changed since, with
+the model's slot rules. ``one_pixel_line`` and ``fourth_line_cut`` were known
+misses until then. ``one_pixel_line`` failed with one mismatch, row 5's pixel
+leaving as a copy of row 6's first one, and ``fourth_line_cut`` with 652
+(base) and 716 (soft), every block from the first whose look-ahead reaches
+the cut leaving with the decision of the block above.
+
+Six cases were written for mutants that sign-off's mutant check kept alive on
+the new RTL. Each was seen to fail its run on a copy of the RTL with the
+mutant, and passes on the RTL of both revisions:
+
+===============  ==============================================  ==========  ==========
+case             mutant                                          run         mismatches
+===============  ==============================================  ==========  ==========
+unseen_blocks    the row's first line kept from clearing the     short_line  704
+                 table (``row_start`` stuck at 0)
+edge_periods     bit 0 of ``FIRST_OUT_STEP`` inverted in         short_line  128
+                 ``emit``, so the first emitted step is one
+                 later
+far_blocks       ``write_block[1]`` stuck at 0 in the decision   frame_edge  192
+                 gate of bank 1, entry 25
+upper_step       bit 4 of the upper step of block 20, and of     frame_edge  128 each
+                 block 11, stuck at 0
+late_last_pixel  the next stream's done taken without a valid    short_line  176
+                 pixel
+early_reference  ``prev_wr_valid`` stuck at 1                    short_line  64 (39
+                                                                             soft)
+===============  ==============================================  ==========  ==========
 
 Core reset
 ^^^^^^^^^^
@@ -327,8 +474,9 @@ bench also runs in the four-state simulator with the same files. Each run
 prints its simulated time and ends with ``BENCH PASS``, or with ``BENCH FAIL``
 and the number of output mismatches and other errors. A global watchdog ends
 a run that is still going 0.4 ms of simulated time after the cycles its
-cases need. All twelve runs take about 6 s together in Verilator, half of it
-the tall frame.
+cases need. Most of the bench's time goes to ``frame_edge``, with its frames of
+1032 and 4092 lines: in a Verilator run of the base, two runs at a time, it
+took 18.6 s of the twelve runs' 24 s.
 
 Checks beside the bench
 -----------------------
@@ -355,10 +503,55 @@ target                     what it checks                                 seen t
 ``make pair-check``        the soft bench with a check bound into         ``pair-check-fault``: the
                            ``rpr_corr``: no two neighbouring lags both    left half of the candidate
                            candidates, in every cycle of every run        test non-strict
+``make reset-probes``      ``core_reset_read`` and ``port_reset_write``   the register port before
+                           on the RTL, with single register-port clears   its mends: 15 of 40 reset
+                           held back (``soft-reset-probes`` on the soft   times, and 8 errors
+                           RTL)
 =========================  =============================================  ==========================
 
 Latency and its constancy across runs are sign-off goals on the bench's
 figures, so they need no script of their own.
+
+Reset probes
+^^^^^^^^^^^^
+
+Two runs look at the register port's reset hazards, which a bench at the
+ports cannot show, since in simulation a reset clears all its flops at once.
+``core_reset_read`` and ``port_reset_write`` force names inside the block, so
+they build only with ``RPR_TB_RESET_PROBES`` defined, and without it they fail
+at once and say why. They run on the RTL alone. They are not among sign-off's
+runs, which number twelve, the most it allows, and may not reach inside the
+design. ``make reset-probes`` builds the bench so under ``build/probes`` and
+plays both, and ``make soft-reset-probes`` does the same with the soft RTL
+under ``build/probes-soft``. A probe passes with exit 0, one ``BENCH PASS``
+and no simulator error. Both targets run in ``make ci``, and
+``reset-probes`` is one of the own checks of ``make signoff`` for each
+revision.
+
+``core_reset_read`` reads ``LINE_PERIOD``, programmed to 1100. Once the core
+has acknowledged the read and the ``reg_clk`` side has sampled the
+acknowledge, ``rst_n`` falls 0.05 to 3.95 ns before a ``clk`` edge, in 40
+steps of 0.1 ns. The clears of ``core_ready`` and of the request
+synchronizer's last flop are held back by 1.5 and 3.0 ns, so a ``clk`` edge
+can come while the acknowledge is already clear and the other two are still
+set. The read must return 1100 with one acknowledge, and ``CORE_RESET`` must
+be set and clear.
+
+``port_reset_write`` has the host write ``FRAME_LINES`` from 1080 to 540, and
+``reg_rst_n`` falls 0.05 to 12.05 ns before the ``clk`` edge that ends the
+cycle in which the core makes the write, 61 times 0.2 ns apart.
+``FRAME_LINES``, read in the cycle of the release, must be 1080 or 540. After a
+frame that sets the three timing bits of ``STATUS``, a W1C of those bits is
+cut the same way at 15 reset times, and they must read all set or all clear.
+The simulator has no setup time, so a mix of old and new bits never shows by
+itself. The run therefore also watches the write enable and counts an error
+where it moves between ``clk`` edges less than 0.5 ns before the next one.
+
+Built on the register port before its mends, both probes failed in the base
+and the soft revision alike: ``core_reset_read: 15 of 40 reset times failed``,
+each of the 15 reading 611, and ``port_reset_write`` with ``BENCH FAIL: 0
+output mismatches, 8 other errors``, 3 of the ``FRAME_LINES`` writes and 5 of
+the ``STATUS`` clears, all at reset times below 0.5 ns.
 
 Cases at LAGS 32
 ^^^^^^^^^^^^^^^^
@@ -378,97 +571,18 @@ and mutant checks do not see this build, so the branch of the vote unit for
 Known misses
 ------------
 
-A case that the RTL fails stays in the project as a known miss. The generator
-writes it like every other case, and the bench plays it with its own
-``+test``, but it is not one of the twelve runs, so sign-off judges the bench
-on runs that must pass. ``make known-misses`` builds the bench with the RTL in
-Verilator under ``build/misses``, plays each miss at the ``clk`` period and
-prints one line per case. The target reports and does not gate. It exits 0
-whether a case still fails or passes, and fails only when the bench does not
-build or a run ends without a clean verdict. The build takes about two
-minutes, the run well under a second.
+A case that the RTL fails stays in the project as a known miss. It is played
+outside the twelve runs, so that sign-off judges the bench on runs that must
+pass. ``make known-misses`` builds the bench with the RTL in Verilator under
+``build/misses``, plays each listed miss at the ``clk`` period and prints one
+line per case, ``MISS`` with its count and first mismatch or ``FIXED`` where
+it passes now. The target reports and does not gate: it fails only when the
+bench does not build or a run ends without a clean verdict.
 
-===============  =============================================================
-case             what it shows
-===============  =============================================================
-one_pixel_line   a line cut short after one pixel by the next line
-fourth_line_cut  a block row's fourth line cut short by a ``sol`` less than
-                 ``P`` early, whose last blocks before the cut lose their
-                 decisions
-===============  =============================================================
-
-In the second frame of ``one_pixel_line``, row 4 comes 100 cycles late and
-row 5 cuts it after 33 pixels. Row 6 cuts row 5 after a single pixel, and row
-7 keeps its place. Row 5's pixel leaves as a copy of row 6's first pixel:
-
-::
-
-    MISS one_pixel_line: 1 mismatches (first: case cycle 8733, in_cycle 7469: out_pixel expected 84c4 got 95c2)
-
-The output path takes a line's strip slot at its launch and passes it to the
-pixel counter five cycles later, so a line of fewer than five pixels leaves
-with the slot of the line after it (design review, F4).
-
-``fourth_line_cut`` has two frames at ``L`` 256 and ``T`` 320. There a
-``sol`` less than ``P`` early can still cut the line before it, because
-``T - L`` is only 64. In each frame the fourth lines of block rows 1 and 4
-are cut by the next line, after 224 and 212 pixels in the first frame and
-after 250 and 232 in the second, so that next line comes 96, 108, 70 and 88
-cycles early. It breaks the timing, so its own block row passes unchanged.
-The whole line holds one texture, of period 14 in the first frame and 18 in
-the second. The vectors are wrong in the odd blocks of each cut block row
-and in the even blocks of the block row above, and each block of a cut
-block row has its own vertical component, so every block before a cut
-decides otherwise than the block above it. The cut also closes the window of
-the fourth line's reference row early, so only the first line of a cut block
-row can be replaced, and the other three leave with the block table's
-incoming vectors. The model's tests also hold the rule for a cut fourth
-line. That test was seen to fail on two wrong copies of the model, run by
-hand, one that holds every block of a cut fourth line and one that drops the
-peaks of the blocks ending within 36 columns of the cut.
-
-Both revisions fail it, each with the RTL and bench of commit 8346a5f
-(logs in ``build/misses`` and ``build/misses-soft``):
-
-::
-
-    base: MISS fourth_line_cut: 652 mismatches (first: case cycle 2576, in_cycle 1504: out_replaced expected 0 got 1)
-    soft: MISS fourth_line_cut: 716 mismatches (first: case cycle 2560, in_cycle 1488: out_pixel expected a063 got 9f63 out_vector expected ff004 got 00004 out_replaced expected 1 got 0)
-
-A copy of the bench that prints every mismatch, run by hand and not kept
-(``build/f5-debug``), put them all in the cut block rows. From the first
-block whose correlation look-ahead (28 columns past its last column) reaches
-the cut, every block leaves with the decision of the block above: its
-corrected vector and replacement on the first line, and its incoming vector
-on the other three. In the base that loses blocks 12 and 13 at the cut after
-224 pixels, 11 and 12 at 212, 13 and 14 at 250, and 12 and 13 at 232, which
-must keep their own decisions. The blocks from the one that holds the first
-missing column on must pass unchanged, and show the block above's decision
-too wherever it differs. The soft revision also loses block 11 at the cut
-after 224, whose look-ahead ends 5 columns short of it. Of the 652
-mismatching cycles of the base, 572 have a wrong ``out_vector``, 176 a wrong
-``out_replaced`` and 110 a wrong ``out_pixel``, and of the soft revision's
-716, 636, 192 and 104 (design review, F5).
-
-With an empty list the target prints ``known misses: none listed`` without
-building the bench.
-
-The first miss was ``double_cut``. In its second frame, row 4 comes 100 cycles
-late and row 5 cuts it after 40 pixels. Row 6 cuts row 5 after 6 pixels, and
-row 7 keeps its place four line periods after row 3. The timing breach makes
-block row 1 pass unchanged, so columns 0 to 39 of row 4 must leave with their
-incoming vectors. The frozen RTL gave the last three of them the vector of
-block 0 instead of that of block 2:
-
-::
-
-    MISS double_cut: 3 mismatches (first: case cycle 8737, in_cycle 7473: out_vector expected 00014 got feffb)
-
-The output kept one block decision for each of two line lanes and each block
-parity, and the third line's block 0 overwrote the entry that the first line
-was still using (design review, F1). After the fix the target printed
-``FIXED double_cut: passes now, move it into the bench``, and the case is now
-played by the ``line_timing`` run.
+There are no known misses now. The list is empty, and ``make known-misses``
+prints ``known misses: none listed`` without building the bench, in both
+revisions. The former misses ``double_cut``, ``one_pixel_line`` and
+``fourth_line_cut`` are played by the ``line_timing`` and ``boundary`` runs.
 
 Soft revision
 -------------
@@ -940,22 +1054,30 @@ A few points that the specification leaves open are read as follows.
   block row whose timing broke holds the incoming vectors.
 * The same corrected vector means both components, so a block replaced with
   (4, 0) beside one replaced with (4, 1) is softened on that side.
-* The overlap blocks count as the same vector only for their neighbours'
-  sides. The inner side of a replaced block 0 or ``L/16 - 1`` is softened
-  like any other side where block 1 or ``L/16 - 2`` differs. No case shows
-  it, because at ``L`` 256 block 0 gets at most 8 votes on a period of 12,
-  so its weight of 2 hides every edge weight.
 * A lag near a multiple of the period is any lag ``k`` with
   ``|k - n * p| < n`` for some ``n >= 2``, also where the multiple ``n * p``
   itself lies beyond ``LAGS``.
-* A block's right neighbour can stay undecided, where its vector never came
-  in after a short fourth line in the block row above. The model then leaves
-  unchecked the samples whose weight that side would change. No case has
-  such a block.
-* A line that breaks the timing rules moves at most a few cycles, or comes
-  early to cut the line before it short while the fourth line of its block
-  row stays on time. The specification does not say how far a line may move
-  before the block rows around it are affected. A row more than about ``P``
-  cycles late closes the window of a reference row after the line two rows
-  above has already left, and a fourth line far ahead of its time rewrites the
-  block table while the block row above is still leaving.
+
+What the bench does not show
+----------------------------
+
+* The specification's Replacement section lets a replaced line's reference
+  windows close no later than 17 cycles (15 in the base) before the line's
+  first pixel leaves. The model does not apply that rule, so no case tests
+  it.
+* For the same reason a mutant of ``window_close`` in the reference rows'
+  good flag survives: a case that tells it apart needs that rule in the model
+  first.
+* Some mutants survive, and only reasoning, not a proof or a case, says they
+  are harmless: in ``rpr_corr``, ``take_newer`` in the ``feeding`` term, bit
+  3 of ``newer_tag`` and ``newer_active``, and in the soft revision bit 0 of
+  ``FIRST_OUT_STEP``.
+* Some mutants of the stripe slots' checks are reached only by
+  ``overrun_cut`` and ``overrun_early``, so those checks rest on two cases.
+* ``frame_4092`` writes 23 MB of case files for the two revisions, and it
+  takes 12.7 of the ``frame_edge`` run's 16.5 ms of simulated time.
+* The 0.5 ns setup window in which ``port_reset_write`` counts a moving write
+  enable is the bench's own figure, not one taken from the cell library.
+* The simulator has no setup time, so no run shows a flop that misses its
+  setup, and a half-made write or ``STATUS`` clear shows only through that
+  window.
