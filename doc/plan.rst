@@ -274,9 +274,11 @@ slot waits. A lost line never leaves (``out_valid`` stays low in its cycles),
 writes nothing into the block table and sets ``STATUS.OVERRUN``. A row's
 references are not stored while the line of the next slot waits or while the
 line being output is of the slot before its own, its own or the next one.
-Output lines ``n - 2`` to ``n + 1`` then pass unchanged, and ``OVERRUN`` is
-set. Within the rule on moves this can happen only where lines come early by
-nearly ``P`` in a row, such as six lines each 111 cycles early at ``T`` 256.
+Output lines ``n - 2`` to ``n + 1`` then pass unchanged, as do lines ``n - 8``
+to ``n - 5`` that still wait, and ``OVERRUN`` is set. Slots are taken in turn
+whether a line is stored or not. Within the rule on moves these losses need
+several lines in a row early by most of ``P``, which can happen at
+``LINE_PERIOD`` up to about 330.
 
 Edge-softened replacement (``soft``)
 ------------------------------------
