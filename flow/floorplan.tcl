@@ -93,21 +93,22 @@ set y_vote [gcell_snap [expr {$margin_y + $floorplan::edge_channel}] $vote_h]
 set row $layout::row_height
 set core_h [expr {ceil(($y_prev + $ram_h + $floorplan::north_channel - $margin_y) / $row) * $row}]
 
-# Width from the free area, but never under what the west zone and the three columns need
+# Width of the frozen outline, which must hold the west zone and the three columns
 set site $layout::site_width
 lassign $floorplan::column_gaps gap_west gap_01 gap_12
 set width_for_area [expr {($free_area + $macro_area) / $core_h}]
 set width_for_macros [expr {$vote_w + $floorplan::vote_room + $gap_west + $gap_01 + $gap_12 + 3 * $ram_w + $floorplan::east_zone}]
-set core_w [expr {ceil(max($width_for_area, $width_for_macros) / $site) * $site}]
+set core_w $floorplan::core_width
+if {$core_w < $width_for_macros} {
+    fail [format "the core width %.2f um is under the %.2f um that the macros need" $core_w $width_for_macros]
+}
+puts [format "Frozen core width %.2f um; the area alone would ask for %.0f um" $core_w $width_for_area]
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
 set core_x1 [expr {$margin_x + $core_w}]
 set core_y1 [expr {$margin_y + $core_h}]
 puts [format "Core %.2f x %.2f um (%.3f mm2, aspect %.2f), die %.2f x %.2f um" \
     $core_w $core_h [expr {$core_w * $core_h / 1e6}] [expr {$core_w / $core_h}] $die_w $die_h]
-if {$width_for_macros > $width_for_area} {
-    puts [format "The macros set the width: %.0f um against %.0f um for the area" $width_for_macros $width_for_area]
-}
 
 initialize_floorplan -site $layout::site \
     -die_area [list 0 0 $die_w $die_h] \

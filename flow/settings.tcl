@@ -66,6 +66,9 @@ namespace eval floorplan {
     # placed over synthesized cell area: timing-driven placement's buffers and sizing (r05)
     variable placement_growth 1.21
     variable core_margin_x 10.12
+    # Core width of the outline frozen at the RTL freeze, sized then at 44% (die 2,665.70 um). The
+    # area no longer sets it, since later netlists have grown inside the same outline.
+    variable core_width 2645.46
     variable core_margin_y 10.88
 
     # Macros by instance name, from north to south, with each row's orientation
@@ -103,11 +106,11 @@ namespace eval floorplan {
     # West-zone regions, stacked north from the vote macro: name, cells and placed density.
     # The stripe pins face the correlation region. The block table's bank for each block-row
     # parity took the selector from 60,000 to 90,000 um2, and at 50% the three regions need
-    # 110 um more than the zone's height, so each is filled to 56%.
+    # 110 um more than the zone's height, so each is filled to 58%.
     variable regions {
-        vote {u_vote.*} 0.56
-        corr {u_corr.*} 0.56
-        select {u_select.*} 0.56
+        vote {u_vote.*} 0.58
+        corr {u_corr.*} 0.58
+        select {u_select.*} 0.58
     }
     # The regions leave a strip this wide along the west pins to the input stage that registers
     # them. Covering the pins, they pushed that stage to their edges, and its port nets ran
@@ -157,18 +160,18 @@ namespace eval floorplan {
     variable placed_share 0.897
     variable utilization_window {0.01 0.03}
     # West zone's placed density at most, from its overflow at global route and its growth to the
-    # final layout (runs r19, r21 and r24)
-    variable west_zone_density 0.63
+    # final layout (runs r19, r21 and r24, whose soft layout routed with the zone placed at 68.6%)
+    variable west_zone_density 0.65
 }
 
 # Soft revision: its floorplan is the base's (FLOORPLAN_FROM), with regions made for its own cells
 namespace eval soft {
-    # West-zone regions. The drop and the block table's second bank leave the three units 26 um
-    # taller than the zone at 59%, so each region is filled to 61%.
+    # West-zone regions. The drop and the block table's second bank leave the three units taller
+    # than the frozen zone at 59%, so each region is filled to 63%.
     variable regions {
-        vote {u_vote.*} 0.61
-        corr {u_corr.*} 0.61
-        select {u_select.*} 0.61
+        vote {u_vote.*} 0.63
+        corr {u_corr.*} 0.63
+        select {u_select.*} 0.63
     }
     # Read capture strips. The ECO's balancing puts clkbuf_16 delay cells beside the macro clock
     # leaves, and in the base's strips at 50% two of them found no room in the soft layout.
