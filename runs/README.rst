@@ -55,6 +55,10 @@ r22  e55ec1a v1.5.1   the same, soft                +0.250     0       +0.087  1
 r23  4be2972 v1.5.2   make signoff, base            +1.188     0       +0.098  1,297 (2)  0        0.449 mm2      SIGNOFF PASS; skew 262 ps
 r23  4be2972 v1.5.2   the same, soft                +0.262     0       +0.089  1,200 (2)  0        0.484 mm2      SIGNOFF OPEN: size goal; skew 282 ps
 s10  4df3f6e branch   synthesis seeds, soft layout  --         --      --      --         not run  --             removals proved; ECO 445 ps, stopped
+r24  9221727          sign-off, base, area outline  +0.685     0       +0.088  1,462      0        0.496 mm2      SIGNOFF FAIL: die, slews; skew 298 ps
+r24  9221727          the same, soft                +0.328     0       +0.089  3,125      0        0.562 mm2      SIGNOFF FAIL: die, slews, size goal
+r25  d5a0840          sign-off, frozen outline      +0.555     0       +0.094  1,415      0        0.500 mm2      FAIL: record only; skew 429 ps
+r25  d5a0840          the same, soft                --         --      --      3,182      --       --             ECO stopped: no room for delay cells
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
