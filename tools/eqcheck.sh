@@ -62,6 +62,8 @@ coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, reg_rst_n: 0}
+reset_cycles: 2
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 900
