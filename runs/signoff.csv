@@ -1,20 +1,20 @@
 name,figure,value
 rpr,bench_latency_excess_cycles,112
 rpr,bench_pixels_per_cycle,1
-rpr,cell_area_um2,448865
+rpr,cell_area_um2,499652
 rpr,core_area_um2,3.74893e+06
 rpr,die_area_um2,3.83562e+06
-rpr,excepted_endpoints,4315
+rpr,excepted_endpoints,2571
 rpr,exceptions,14
-rpr,hold_slack_ns,0.097971
+rpr,hold_slack_ns,0.093682
 rpr,latency_spread_cycles,0
 rpr,max_delays_ns,89.158
 rpr,period_ns,12.121
-rpr,power_mw,190.576
-rpr,setup_slack_ns,1.18818
-rpr,synth_cells,26303
-rpr,timed_endpoints,29739
-rpr,wire_length_um,2.24921e+06
+rpr,power_mw,191.719
+rpr,setup_slack_ns,0.555408
+rpr,synth_cells,29640
+rpr,timed_endpoints,32139
+rpr,wire_length_um,2.43232e+06
 rpr_soft,bench_latency_excess_cycles,112
 rpr_soft,bench_pixels_per_cycle,1
 rpr_soft,cell_area_um2,483633
