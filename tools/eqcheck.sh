@@ -62,8 +62,6 @@ coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0}
-reset: {rst_n: 0, reg_rst_n: 0}
-reset_cycles: 2
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 900
@@ -74,8 +72,9 @@ JOB
 cd "$work"
 echo "equivalence of $EQ_NETLIST"
 
-# The netlist must agree whatever an x of the RTL holds; the findings name the places to mend if not
-grep -E '^(x|undriven|full_case|parallel_case) ' in/ref.findings || true
+# The netlist must agree whatever an x of the RTL holds; the findings and warnings name the
+# places to mend if not
+grep -E '^(x|undriven|full_case|parallel_case|warning) ' in/ref.findings || true
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
