@@ -261,18 +261,12 @@ module rpr_line_timing (
   logic       window_stored;
   logic       window_store_next;
   logic [2:0] closing_next_slot;
-  logic [7:0] waiting_of;
-  logic [7:0] reading_of;
 
   assign before_slot = (new_slot == 3'd0) ? 3'd5 : new_slot - 3'd1;
   assign after_slot = (new_slot == 3'd5) ? 3'd0 : new_slot + 3'd1;
-  // The slot flags as eight entries, so that no read by a 3-bit slot number passes an end; the
-  // slot count wraps at 5, and slots 6 and 7 read 0
-  assign waiting_of = {2'b00, slot_waiting};
-  assign reading_of = {2'b00, slot_reading};
-  assign slot_free = ~waiting_of[new_slot] & ~(waiting_of[after_slot] & (new_row[1:0] == 2'd0));
-  assign references_free = slot_free & ~waiting_of[after_slot] & ~reading_of[before_slot] &
-                           ~reading_of[new_slot] & ~reading_of[after_slot];
+  assign slot_free = ~slot_waiting[new_slot] & ~(slot_waiting[after_slot] & (new_row[1:0] == 2'd0));
+  assign references_free = slot_free & ~slot_waiting[after_slot] & ~slot_reading[before_slot] &
+                           ~slot_reading[new_slot] & ~slot_reading[after_slot];
   assign window_store_next = new_line ? references_free : window_stored;
 
   // A closing window's row is taken as good only once no line of the next slot waits, since that
@@ -551,7 +545,7 @@ module rpr_line_timing (
 
         // a closing window writes its slot first, the row that opens clears its own
         if (window_close) begin
-          good[row_slot] <= arrived & window_stored & ~waiting_of[closing_next_slot];
+          good[row_slot] <= arrived & window_stored & ~slot_waiting[closing_next_slot];
         end
         if (new_line) begin
           good[new_slot] <= 1'b0;
