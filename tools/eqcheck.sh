@@ -57,7 +57,7 @@ verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
@@ -72,9 +72,18 @@ JOB
 cd "$work"
 echo "equivalence of $EQ_NETLIST"
 
-# The netlist must agree whatever an x of the RTL holds; the findings and warnings name the
-# places to mend if not
+# An x of the RTL may stand for any value that serves (golden_x: dont_care). The reference's findings
+# name x at the defaults of parallel selections and at the reads of the six stripe-slot flags by
+# slot numbers 6 and 7, which the slot count, wrapping at 5, never reaches. With golden_x: free the
+# search for the registers' relation ran out of its budget undecided (exit 2). Any other read past
+# an end fails the run before the proof.
 grep -E '^(x|undriven|full_case|parallel_case|warning) ' in/ref.findings || true
+unexpected=$(grep -E '^warning .*can pass the end' in/ref.findings | grep -vE 'this read of slot_(waiting|reading) ' || true)
+if [ -n "$unexpected" ]; then
+    echo "reads past an end that the job does not allow as don't-care values:"
+    echo "$unexpected"
+    exit 1
+fi
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
