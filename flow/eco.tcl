@@ -115,6 +115,71 @@ proc open_incremental {} {
     }
 }
 
+# Legal placement as legalize gives it, which lists the cells that find no place in the report
+# file when it fails
+proc legalize_listed {report} {
+    join_regions
+    set_placement_padding -masters $::layout::tie_cells -left 1 -right 1
+    detailed_placement -report_file_name $report
+}
+
+# Legalizations, each after taking out the delay cells that the last one found no place for. A
+# cell of an earlier round that a trial put back can be listed too, and comes out the same way.
+# Returns whether the placement is legal, the last message, and the names of the input nets of
+# the cells taken out.
+proc legalize_taking_out {} {
+    set report [file join $::layout_dir eco_unplaced.rpt]
+    set nets {}
+    set message ""
+    for {set attempt 1} {$attempt <= $::eco::legalize_attempts} {incr attempt} {
+        file delete -force $report
+        if {![catch {legalize_listed $report} message]} {
+            return [list 1 "" $nets]
+        }
+        set unplaced [unplaced_delay_cells $report]
+        if {![llength $unplaced]} {
+            break
+        }
+        puts "ECO: legalizing failed ($message); [llength $unplaced] delay cells found no place and come out again"
+        foreach inst $unplaced {
+            lappend nets [[take_out_cell $inst] getName]
+        }
+    }
+    return [list 0 $message $nets]
+}
+
+# Delay cells that the legalizer's report lists as without a place. Empty unless the report
+# exists, names at least one cell, and every cell that it names is a delay cell of the balancing.
+proc unplaced_delay_cells {report} {
+    if {![file exists $report]} {
+        puts "ECO: the legalizer wrote no list of cells without a place"
+        return {}
+    }
+    set block [ord::get_db_block]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    # The report is JSON: each failure names its cell as a source of type inst
+    set found {}
+    foreach {match name} [regexp -all -inline {"type": *"inst", *"name": *"([^"]*)"} $text] {
+        if {![string match clock_delay_* $name]} {
+            puts "ECO: $name, not a delay cell, found no place"
+            return {}
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "ECO: $name of $report is no cell of the design"
+            return {}
+        }
+        dict set found $name $inst
+    }
+    if {![dict size $found]} {
+        puts "ECO: no cell named in $report"
+        return {}
+    }
+    return [dict values $found]
+}
+
 # Everything but new and resized cells stays put; the nets of all that changed lose their wires
 # and are routed again
 proc route_changes {before} {
@@ -144,7 +209,14 @@ proc route_changes {before} {
     }
     set ::pending_nets {}
     set ::round_undone 0
-    if {[catch {legalize} message]} {
+    # Delay cells that found no place come out alone, and the rest of the round stands. In the
+    # dense west zone 7 of a round's 354 found none (run r26), and taking the whole round back
+    # left the leaves 427 ps apart at ss.
+    lassign [legalize_taking_out] legal message nets
+    foreach name $nets {
+        dict set touched $name $name
+    }
+    if {!$legal} {
         # no room for some of the round's cells: the round's delay cells come out again, so that
         # the layout stands as before it but for resized drivers, and the rounds stop there
         puts "ECO: legalizing failed ($message); the round's delay cells come out again"
@@ -152,7 +224,13 @@ proc route_changes {before} {
             dict set touched [$net getName] $net
         }
         set ::round_undone 1
-        legalize
+        lassign [legalize_taking_out] legal message nets
+        foreach name $nets {
+            dict set touched $name $name
+        }
+        if {!$legal} {
+            fail "ECO: no legal placement with the round's delay cells taken out ($message)"
+        }
     }
     # a cell taken back stands as before, but the incremental route took the wires off its nets
     # when its pins moved, so they are routed again in full
@@ -163,7 +241,15 @@ proc route_changes {before} {
         }
         lappend locked {*}$taken
         lappend taken_back {*}$taken
-        legalize
+        # the drivers put back at their size can leave delay cells beside them without a place
+        # (12 in the soft layout of run r26), which come out as above
+        lassign [legalize_taking_out] legal message nets
+        foreach name $nets {
+            dict set touched $name $name
+        }
+        if {!$legal} {
+            fail "ECO: no legal placement with the drivers taken back ($message)"
+        }
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -184,8 +270,10 @@ proc route_changes {before} {
             }
         }
     }
+    # by name, since a net that a taken-out cell drove is gone
     dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }

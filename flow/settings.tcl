@@ -451,6 +451,9 @@ namespace eval eco {
     # keeps them. With the trunk, one in front of a tap in the south channel went 152 um from it
     # and made the tap 0.92 ns late (run s4).
     variable delay_cell_reach 50.0
+    # Legalizations of a round, each after taking out the delay cells that the last one found no
+    # place for, before the round's delay cells all come out again
+    variable legalize_attempts 3
 }
 
 # Final
