@@ -1072,6 +1072,13 @@ What the bench does not show
   are harmless: in ``rpr_corr``, ``take_newer`` in the ``feeding`` term, bit
   3 of ``newer_tag`` and ``newer_active``, and in the soft revision bit 0 of
   ``FIRST_OUT_STEP``.
+* The mutant that holds ``vector_row_stored`` at 1 (``rtl/rpr_line_timing.sv``)
+  survived sign-off's draw on the base in run r26. It differs only where all
+  four lines of a block row are lost to the stripe slots, the fourth too:
+  the row then writes its decisions into its bank, which the row two above
+  may still read. The model does not follow a block row whose lines are all
+  lost, so no case reaches it, and nothing but this reasoning says what it
+  would change.
 * Some mutants of the stripe slots' checks are reached only by
   ``overrun_cut`` and ``overrun_early``, so those checks rest on two cases.
 * ``frame_4092`` writes 23 MB of case files for the two revisions, and it
