@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
-figures that sign-off recorded in r23 (r22's, r21's, r19's, r17's and r18's until then).
+figures that sign-off recorded in r26 (r25's base, and r23's, r22's, r21's, r19's, r17's and r18's until then).
 
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
@@ -59,6 +59,8 @@ r24  9221727          sign-off, base, area outline  +0.685     0       +0.088  1
 r24  9221727          the same, soft                +0.328     0       +0.089  3,125      0        0.562 mm2      SIGNOFF FAIL: die, slews, size goal
 r25  d5a0840          sign-off, frozen outline      +0.555     0       +0.094  1,415      0        0.500 mm2      PASS with --record; skew 429 ps
 r25  d5a0840          the same, soft                --         --      --      3,182      --       --             ECO stopped: no room for delay cells
+r26  92493ae          sign-off, base, ECO room      +0.377     0       +0.097  1,415      0        0.503 mm2      SIGNOFF PASS; skew 277 ps
+r26  92493ae          the same, soft                +0.128     0       +0.091  2,073      0        0.555 mm2      FAIL: electrical; skew 451, zone 70%
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.

@@ -1,33 +1,33 @@
 name,figure,value
 rpr,bench_latency_excess_cycles,112
 rpr,bench_pixels_per_cycle,1
-rpr,cell_area_um2,499652
+rpr,cell_area_um2,502661
 rpr,core_area_um2,3.74893e+06
 rpr,die_area_um2,3.83562e+06
-rpr,excepted_endpoints,2571
+rpr,excepted_endpoints,2573
 rpr,exceptions,14
-rpr,hold_slack_ns,0.093682
+rpr,hold_slack_ns,0.096608
 rpr,latency_spread_cycles,0
 rpr,max_delays_ns,89.158
 rpr,period_ns,12.121
-rpr,power_mw,191.719
-rpr,setup_slack_ns,0.555408
+rpr,power_mw,192.619
+rpr,setup_slack_ns,0.377213
 rpr,synth_cells,29640
-rpr,timed_endpoints,32139
-rpr,wire_length_um,2.43232e+06
+rpr,timed_endpoints,32141
+rpr,wire_length_um,2.4378e+06
 rpr_soft,bench_latency_excess_cycles,112
 rpr_soft,bench_pixels_per_cycle,1
-rpr_soft,cell_area_um2,483633
+rpr_soft,cell_area_um2,554813
 rpr_soft,core_area_um2,3.74893e+06
 rpr_soft,die_area_um2,3.83562e+06
-rpr_soft,excepted_endpoints,4713
+rpr_soft,excepted_endpoints,2679
 rpr_soft,exceptions,14
-rpr_soft,hold_slack_ns,0.0889
+rpr_soft,hold_slack_ns,0.09087
 rpr_soft,latency_spread_cycles,0
 rpr_soft,max_delays_ns,89.158
 rpr_soft,period_ns,12.121
-rpr_soft,power_mw,190.66
-rpr_soft,setup_slack_ns,0.261869
-rpr_soft,synth_cells,29048
-rpr_soft,timed_endpoints,31915
-rpr_soft,wire_length_um,2.37628e+06
+rpr_soft,power_mw,193.389
+rpr_soft,setup_slack_ns,0.127773
+rpr_soft,synth_cells,32779
+rpr_soft,timed_endpoints,34717
+rpr_soft,wire_length_um,2.7793e+06
