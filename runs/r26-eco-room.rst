@@ -127,3 +127,7 @@ ns of functional setup, just past the rule that takes back a round ending
 more than 0.2 ns under zero (the loss allowed raised to 0.25 ns, in a
 copy of the flow outside the tree, from r26's stage 10). Its three rounds
 left 13 slew misses and -0.212 ns, so the rule was not changed.
+Two more trials from the same stage, with the router on 4 threads, took
+the round's setup repair out and then its detour buffers as well: the
+round still ended at -0.208 and -0.206 ns, so the slew repair itself costs
+the setup, on paths not yet read.
