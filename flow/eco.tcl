@@ -115,26 +115,18 @@ proc open_incremental {} {
     }
 }
 
-# Legal placement as legalize gives it, which lists the cells that find no place in the report
-# file when it fails
-proc legalize_listed {report} {
-    join_regions
-    set_placement_padding -masters $::layout::tie_cells -left 1 -right 1
-    detailed_placement -report_file_name $report
-}
-
 # Legalizations, each after taking out the delay cells that the last one found no place for. A
 # cell of an earlier round that a trial put back can be listed too, and comes out the same way.
-# Returns whether the placement is legal, the last message, and the names of the input nets of
-# the cells taken out.
-proc legalize_taking_out {} {
+# The input nets of the cells taken out join the caller's dict of touched nets, by name. Returns
+# whether the placement is legal, and the last message.
+proc legalize_taking_out {touched_var} {
+    upvar 1 $touched_var touched
     set report [file join $::layout_dir eco_unplaced.rpt]
-    set nets {}
     set message ""
     for {set attempt 1} {$attempt <= $::eco::legalize_attempts} {incr attempt} {
         file delete -force $report
-        if {![catch {legalize_listed $report} message]} {
-            return [list 1 "" $nets]
+        if {![catch {legalize $report} message]} {
+            return [list 1 ""]
         }
         set unplaced [unplaced_delay_cells $report]
         if {![llength $unplaced]} {
@@ -142,10 +134,11 @@ proc legalize_taking_out {} {
         }
         puts "ECO: legalizing failed ($message); [llength $unplaced] delay cells found no place and come out again"
         foreach inst $unplaced {
-            lappend nets [[take_out_cell $inst] getName]
+            set name [[take_out_cell $inst] getName]
+            dict set touched $name $name
         }
     }
-    return [list 0 $message $nets]
+    return [list 0 $message]
 }
 
 # Delay cells that the legalizer's report lists as without a place. Empty unless the report
@@ -212,10 +205,7 @@ proc route_changes {before} {
     # Delay cells that found no place come out alone, and the rest of the round stands. In the
     # dense west zone 7 of a round's 354 found none (run r26), and taking the whole round back
     # left the leaves 427 ps apart at ss.
-    lassign [legalize_taking_out] legal message nets
-    foreach name $nets {
-        dict set touched $name $name
-    }
+    lassign [legalize_taking_out touched] legal message
     if {!$legal} {
         # no room for some of the round's cells: the round's delay cells come out again, so that
         # the layout stands as before it but for resized drivers, and the rounds stop there
@@ -224,10 +214,7 @@ proc route_changes {before} {
             dict set touched [$net getName] $net
         }
         set ::round_undone 1
-        lassign [legalize_taking_out] legal message nets
-        foreach name $nets {
-            dict set touched $name $name
-        }
+        lassign [legalize_taking_out touched] legal message
         if {!$legal} {
             fail "ECO: no legal placement with the round's delay cells taken out ($message)"
         }
@@ -243,10 +230,7 @@ proc route_changes {before} {
         lappend taken_back {*}$taken
         # the drivers put back at their size can leave delay cells beside them without a place
         # (12 in the soft layout of run r26), which come out as above
-        lassign [legalize_taking_out] legal message nets
-        foreach name $nets {
-            dict set touched $name $name
-        }
+        lassign [legalize_taking_out touched] legal message
         if {!$legal} {
             fail "ECO: no legal placement with the drivers taken back ($message)"
         }

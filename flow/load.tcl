@@ -297,11 +297,16 @@ proc saved_violations {stage} {
     return $violations
 }
 
-# Legal placement: tie cells keep a site free each side, and region members stay inside
-proc legalize {} {
+# Legal placement: tie cells keep a site free each side, and region members stay inside. Given a
+# report file, the legalizer lists there the cells that find no place when it fails.
+proc legalize {{report ""}} {
     join_regions
     set_placement_padding -masters $::layout::tie_cells -left 1 -right 1
-    detailed_placement
+    if {$report eq ""} {
+        detailed_placement
+    } else {
+        detailed_placement -report_file_name $report
+    }
 }
 
 proc um {value} {
