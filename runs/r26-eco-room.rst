@@ -8,7 +8,12 @@ scripts of every stage; the base's ECO ran with the same text but for the
 path that puts drivers back at their size, which that run did not take.
 ``make layout-final THREADS=4`` in a clean clone of commit 36ec4a1 gave
 the base's DEFs of stages 5, 9, 10 and the final DEF to the byte; the GDS
-differs only in the dates of its library and cell records.
+differs only in the dates of its library and cell records. The same in a
+clean clone of commit 42e6f3a, where the ECO takes the shared legalizer
+call with a report file in place of a copy of its own, gave the base's
+final DEF to the byte again, with the two takings-out of delay cells of
+r26 in its log, and ``make soft-layout`` there gave the soft revision's
+final DEF of r26 to the byte.
 
 Equivalence in CI
 -----------------
