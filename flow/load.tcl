@@ -106,19 +106,27 @@ proc read_constraints_propagated {estimate} {
     estimate_parasitics $estimate
 }
 
-# Worst setup slack of the paths that start elsewhere than at the test pins. The flow's
-# constraints time scan_en and test_mode like stream inputs to get them buffer trees, but in
-# either mode of sign-off both are constant, so their paths exist in the flow alone.
+# Worst setup slack of the functional mode. The flow's constraints leave scan_en and test_mode
+# free and time them like stream inputs to get them buffer trees, but in either mode of sign-off
+# both are constant, so their paths exist in the flow alone. So do the raw resets' paths through
+# the synchronizers' test-mode bypass, which the flow bounds by one clk period and sign-off's
+# shift mode by 40 ns: with test_mode low a raw reset reaches only its synchronizer's registers.
 proc functional_slack {corner} {
-    set test_pins [get_ports $::layout::test_pins]
+    set held [lmap pin [get_ports [concat $::layout::test_pins $::layout::reset_pins]] {get_full_name $pin}]
     set starts [concat [all_registers] [lmap port [all_inputs] {
-        expr {[lsearch -exact [lmap pin $test_pins {get_full_name $pin}] [get_full_name $port]] < 0 ? $port : [continue]}
+        expr {[lsearch -exact $held [get_full_name $port]] < 0 ? $port : [continue]}
     }]]
-    set ends [find_timing_paths -path_delay max -scenes $corner -from $starts -group_path_count 1 -sort_by_slack]
-    if {![llength $ends]} {
+    set paths [find_timing_paths -path_delay max -scenes $corner -from $starts -group_path_count 1 -sort_by_slack]
+    set synchronizers [get_cells $::layout::reset_synchronizers]
+    if {![llength $synchronizers]} {
+        fail "no reset synchronizer register matches $::layout::reset_synchronizers"
+    }
+    lappend paths {*}[find_timing_paths -path_delay max -scenes $corner -from [get_ports $::layout::reset_pins] \
+        -to $synchronizers -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
         return 0.0
     }
-    return [get_property [lindex $ends 0] slack]
+    return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
 }
 
 # Worst setup and hold slack and total negative slack at each corner, on one line

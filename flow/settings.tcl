@@ -52,6 +52,10 @@ namespace eval layout {
 
     # Static pins in either mode of sign-off
     variable test_pins {scan_en test_mode}
+    # The raw resets, and the synchronizers' registers that they clear in the functional mode. In
+    # test mode each synchronizer's bypass takes its raw reset to every register that it clears.
+    variable reset_pins {rst_n reg_rst_n}
+    variable reset_synchronizers {u_clk_reset_sync.* u_reg_reset_sync.*}
 
     # These cells abutting some others (o21ai, and3) break the kit's npc.2 rule, which only the
     # DRC deck sees (and2_0 beside o21ai in sign-off's first full run), so each keeps a site free
