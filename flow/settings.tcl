@@ -287,6 +287,14 @@ namespace eval cts {
     variable feed_step 1000
     variable direct_gate_fanout 100
     variable strong_gate sky130_fd_sc_hd__sdlclkp_4
+    # The buffer that a clock gate's output drives alone goes beside the gate (1), or stays where
+    # the tree builder put it, amid the gate's leaves (0, the base). In the soft layout of run
+    # r26 the block table's vector gates sat 150 to 250 um south of their registers and drove
+    # 300 to 370 um of wire at 0.40 to 0.46 ns of slew at ss: their leaves were the 100 latest,
+    # up to 0.15 ns later than any other. Moving the buffers in the ECO found no room near the
+    # gates for 91 of 94 (run r27).
+    variable gate_roots 0
+    variable gate_cells {*__sdlclkp_*}
     variable tap_tolerance 0.05
     # Below the taps every tree is small: the builder's rule for root nets would give one to
     # each of them (419 nets in a trial, against 4 for the builder's own tree), and the channels
@@ -325,7 +333,10 @@ namespace eval cts {
 # Repair after the tree
 namespace eval repair {
     # Global routes read some 0.6 ns worse than the placement's estimates on the longest paths, so
-    # the repair after the tree keeps that in hand, and the one on the routes needs no margin
+    # the repair after the tree keeps that in hand, and the one on the routes needs no margin. The
+    # soft revision keeps 0.3: at 0.6 its repair sized 10,320 cells up or down and still ended at
+    # -0.10 ns, and its global route at -0.15 ns; at 0.3 they read +0.40 and +0.39 ns, with its
+    # gate buffers beside their gates (run r27).
     variable setup_margin_placed 0.6
     variable setup_margin_routed 0.0
     variable hold_margin 0.10
@@ -475,6 +486,8 @@ namespace eval revision {
         eco::detour_buffer sky130_fd_sc_hd__buf_8
         eco::port_buffer sky130_fd_sc_hd__buf_8
         eco::repair_rounds 3
+        cts::gate_roots 1
+        repair::setup_margin_placed 0.3
         eco::max_slew_from start
         floorplan::final_utilization 0.57
         floorplan::placed_share 0.863
