@@ -886,12 +886,18 @@ for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
     report_corners "eco repair $round"
     # A round that loses setup ends the rounds, taken back where the tool can: in the soft
     # revision's trial s4 the detour and repair buffers of a second round strung 60 cells on
-    # one path and took setup from -0.14 to -4.27 ns
-    if {[repair_lost $start]} {
+    # one path and took setup from -0.14 to -4.27 ns. So does a round that leaves more pins over
+    # the slew limit than it found: the soft layout's third round of run r27 left 16 for 3.
+    set left [slew_misses]
+    if {[repair_lost $start] || $left > $misses} {
         if {[trial_end 0]} {
             report_corners "eco repair $round taken back"
         }
-        puts "ECO repair round $round lost setup; the rounds end"
+        if {$left > $misses} {
+            puts "ECO repair round $round left $left slew misses for $misses; the rounds end"
+        } else {
+            puts "ECO repair round $round lost setup; the rounds end"
+        }
         break
     }
     trial_end 1
