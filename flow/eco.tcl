@@ -538,10 +538,17 @@ proc far_point {net driver load} {
 }
 
 # An eco::detour_buffer at the far point of a net's wire, for the loads beyond it, where the
-# wire runs more than eco::detour_ratio times the way from the driver to its furthest load and
-# at least eco::detour_length um. Opens the incremental global route first. 1 if it placed one.
+# wire runs more than ratio (eco::detour_ratio) times the way from the driver to its furthest
+# load and at least length (eco::detour_length) um. Opens the incremental global route first. 1
+# if it placed one.
 set split_count 0
-proc split_detour {net} {
+proc split_detour {net {ratio ""} {length ""}} {
+    if {$ratio eq ""} {
+        set ratio $::eco::detour_ratio
+    }
+    if {$length eq ""} {
+        set length $::eco::detour_length
+    }
     set driver [net_driver $net]
     if {$driver eq "NULL" || [$net getWire] eq "NULL"} {
         return 0
@@ -561,8 +568,8 @@ proc split_detour {net} {
             }
         }
     }
-    set length [[$net getWire] getLength]
-    if {$furthest eq "" || $length < [um $::eco::detour_length] || $length < $::eco::detour_ratio * $reach} {
+    set wire [[$net getWire] getLength]
+    if {$furthest eq "" || $wire < [um $length] || $wire < $ratio * $reach} {
         return 0
     }
     lassign [far_point $net $driver $furthest] px py
@@ -580,15 +587,16 @@ proc split_detour {net} {
     insert_buffer -buffer_cell $::eco::detour_buffer -load_pins $moved -location [list [to_um $px] [to_um $py]] \
         -buffer_name detour_buffer_$::split_count -net_name detour_buffer_net_$::split_count
     puts [format "detour_buffer %d on %s, %.0f um of wire for %.0f um of way, at %.1f %.1f" $::split_count $name \
-        [to_um $length] [to_um $reach] [to_um $px] [to_um $py]]
+        [to_um $wire] [to_um $reach] [to_um $px] [to_um $py]]
     return 1
 }
 
 # Signal nets over eco::max_slew whose wire the router took the long way round, such as those
 # from the vote unit to the pins on the vote SRAM's bottom edge, round the macro through the
 # column gap: repair places its buffers on the straight way, which leads through the macro, so a
-# buffer goes at the furthest point of the wire itself. The count of buffers.
-proc detour_buffers {} {
+# buffer goes at the furthest point of the wire itself. With a ratio and length, any such net
+# whose wire runs that far. The count of buffers.
+proc detour_buffers {{ratio ""} {length ""}} {
     if {$::eco::detour_buffer eq ""} {
         return 0
     }
@@ -602,7 +610,7 @@ proc detour_buffers {} {
     }
     set count 0
     dict for {name net} $nets {
-        incr count [split_detour $net]
+        incr count [split_detour $net $ratio $length]
     }
     return $count
 }
@@ -901,6 +909,37 @@ for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
         break
     }
     trial_end 1
+}
+
+# Nets still over the limit after the rounds get a buffer at the far point of their wire where
+# it runs eco::split_length um or more, however straight: in the soft layout of run r27 a scan
+# flop's output, whose upsizing the legalizer would have moved 217 um and which was taken back,
+# drove 216 um at 0.79 ns of slew. The step is taken back if it leaves as many misses or loses
+# setup.
+set misses [slew_misses]
+if {$misses && $eco::split_length ne "" && $eco::detour_buffer ne ""} {
+    set start [timer_number [functional_slack slow] "the setup slack"]
+    trial_begin
+    set before [cell_states]
+    open_incremental
+    set split [detour_buffers 0.0 $eco::split_length]
+    if {$split} {
+        route_changes $before
+        set antennas [finish_routes [file join $layout_dir route_drc_eco.rpt]]
+        close_route
+        extract_corners
+        report_corners "eco splits"
+    }
+    set left [slew_misses]
+    if {!$split || [repair_lost $start] || $left >= $misses} {
+        if {[trial_end 0] && $split} {
+            report_corners "eco splits taken back"
+        }
+        puts "ECO splits of the nets left over the limit: $split, taken back with $left slew misses for $misses"
+    } else {
+        trial_end 1
+        puts "ECO splits of the nets left over the limit: $split, $left slew misses left of $misses"
+    }
 }
 puts "Slew misses after the ECO: [slew_misses]"
 

@@ -459,6 +459,9 @@ namespace eval eco {
     variable detour_buffer ""
     variable detour_ratio 1.5
     variable detour_length 400.0
+    # A net still over eco::max_slew after the repair rounds gets a detour_buffer at the far point
+    # of its wire where that runs at least this many um; empty for none (the soft revision sets it)
+    variable split_length ""
     # An output port that misses eco::max_slew behind a cell that is no buffer, such as a delay
     # cell that hold repair put there, gets a buffer of this cell between them; empty for none
     variable port_buffer ""
@@ -487,6 +490,7 @@ namespace eval revision {
         eco::port_buffer sky130_fd_sc_hd__buf_8
         eco::repair_rounds 3
         cts::gate_roots 1
+        eco::split_length 100.0
         repair::setup_margin_placed 0.3
         eco::max_slew_from start
         floorplan::final_utilization 0.57
