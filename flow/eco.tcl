@@ -911,21 +911,23 @@ for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
     trial_end 1
 }
 
-# Nets still over the limit after the rounds get a buffer at the far point of their wire where
-# it runs eco::split_length um or more, however straight: in the soft layout of run r27 a scan
-# flop's output, whose upsizing the legalizer would have moved 217 um and which was taken back,
-# drove 216 um at 0.79 ns of slew. The step is taken back if it leaves as many misses or loses
-# setup.
-set misses [slew_misses]
-if {$misses && $eco::split_length ne "" && $eco::detour_buffer ne ""} {
+# Nets still over the limit get a buffer at the far point of their wire where it runs
+# eco::split_length um or more, however straight: in the soft layout of run r27 a scan flop's
+# output, whose upsizing the legalizer would have moved 217 um and which was taken back, drove
+# 216 um at 0.79 ns of slew. The step is taken back if it leaves as many misses or loses setup.
+proc split_left_misses {label} {
+    set misses [slew_misses]
+    if {!$misses || $::eco::split_length eq "" || $::eco::detour_buffer eq ""} {
+        return
+    }
     set start [timer_number [functional_slack slow] "the setup slack"]
     trial_begin
     set before [cell_states]
     open_incremental
-    set split [detour_buffers 0.0 $eco::split_length]
+    set split [detour_buffers 0.0 $::eco::split_length]
     if {$split} {
         route_changes $before
-        set antennas [finish_routes [file join $layout_dir route_drc_eco.rpt]]
+        set ::antennas [finish_routes [file join $::layout_dir route_drc_eco.rpt]]
         close_route
         extract_corners
         report_corners "eco splits"
@@ -935,12 +937,13 @@ if {$misses && $eco::split_length ne "" && $eco::detour_buffer ne ""} {
         if {[trial_end 0] && $split} {
             report_corners "eco splits taken back"
         }
-        puts "ECO splits of the nets left over the limit: $split, taken back with $left slew misses for $misses"
+        puts "ECO splits $label: $split, taken back with $left slew misses for $misses"
     } else {
         trial_end 1
-        puts "ECO splits of the nets left over the limit: $split, $left slew misses left of $misses"
+        puts "ECO splits $label: $split, $left slew misses left of $misses"
     }
 }
+split_left_misses "after the repair rounds"
 puts "Slew misses after the ECO: [slew_misses]"
 
 # Output buffers, held since placement, made strong enough for their wire to the pin
@@ -971,6 +974,10 @@ report_corners "output buffers"
 puts "Port buffers behind other cells: $port_buffered"
 puts "Output buffers made stronger: $resized"
 report_moves "Output buffers" $output_swaps
+# A stronger output buffer loads the cell ahead of it more: in the soft layout of run r27 a
+# clkbuf_1 drove one 110 um away at 0.53 ns of slew
+split_left_misses "after the output buffers"
+puts "Slew misses after the output buffers: [slew_misses]"
 
 puts "Antenna violations after the ECO: $antennas"
 if {$cts::trunk} {
