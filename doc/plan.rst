@@ -581,8 +581,14 @@ router took the long way round gets a ``buf_8`` at the far point of its
 wire, an output port behind a cell that is no buffer gets a ``buf_8``, and
 repair runs three rounds. In run r17 only the first of these had work to do
 (six cells); the others mended the trials on the first soft netlist (run
-s3). These are the soft revision's own values in ``flow/settings.tcl``, and
-the base's database is built from the base's values alone.
+s3). Since run r27 its tree stage also puts the buffer that a clock gate
+drives alone beside the gate, its repair after the tree keeps 0.3 ns of
+setup in hand where the base's keeps 0.6, and its ECO gives the nets still
+over the slew limit after the repair rounds, and again after the output
+buffers are made stronger, a ``buf_8`` at the far point of their wire where
+it runs 100 um or more. These are the soft revision's own values in
+``flow/settings.tcl``, and the base's database is built from the base's
+values alone.
 
 The drop brings utilization to about 48% in the frozen outline, against the
 base's 44%, and the floorplan check holds the soft revision to that target.
@@ -1043,6 +1049,16 @@ cell's guessed delay 1.3 times, so the finest cell (some 0.24 ns, counted
 may now end its leaf up to the balancing tolerance of 0.03 ns past the
 target, which took the soft revision to 282 ps at ss and the base from 267
 to 262 ps.
+
+With the function mends the soft netlist grew by 3,700 cells in the same
+west zone, and its leaves ended 0.45 ns apart at ss (447 ps by ``make
+skew``, run r27). The latest 100 were those behind the block table's
+vector gates, each 150 to 250 um from the buffer that the builder put amid
+its registers and driving that wire at 0.40 to 0.46 ns of slew, and the
+ECO's leaf rounds found no room near the early leaves for their delay
+cells. With each gate's lone buffer beside the gate from the tree stage on,
+the soft revision's leaves end 0.35 ns apart (349 ps at ss, 238 at tt, 171
+at ff), still over the target at ss.
 
 Power grid
 ----------

@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
-figures that sign-off recorded in r26 (r25's base, and r23's, r22's, r21's, r19's, r17's and r18's until then).
+figures that sign-off recorded in r27 for the soft revision and in r26 for the base (r25's base, and r23's, r22's, r21's, r19's, r17's and r18's until then).
 
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
@@ -61,6 +61,8 @@ r25  d5a0840          sign-off, frozen outline      +0.555     0       +0.094  1
 r25  d5a0840          the same, soft                --         --      --      3,182      --       --             ECO stopped: no room for delay cells
 r26  92493ae          sign-off, base, ECO room      +0.377     0       +0.097  1,415      0        0.503 mm2      SIGNOFF PASS; skew 277 ps
 r26  92493ae          the same, soft                +0.128     0       +0.091  2,073      0        0.555 mm2      FAIL: electrical; skew 451, zone 70%
+r27  df17cc0          sign-off, soft, reset bypass  +0.104     0       +0.090  2,073      0        0.555 mm2      OPEN: goals; skew 447, zone 70%
+r27  ec32878          sign-off, soft, gate buffers  +0.613     0       +0.090  2,069      0        0.561 mm2      OPEN: goals; skew 349, zone 70%
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.

@@ -17,17 +17,17 @@ rpr,timed_endpoints,32141
 rpr,wire_length_um,2.4378e+06
 rpr_soft,bench_latency_excess_cycles,112
 rpr_soft,bench_pixels_per_cycle,1
-rpr_soft,cell_area_um2,554813
+rpr_soft,cell_area_um2,560839
 rpr_soft,core_area_um2,3.74893e+06
 rpr_soft,die_area_um2,3.83562e+06
-rpr_soft,excepted_endpoints,2679
+rpr_soft,excepted_endpoints,2657
 rpr_soft,exceptions,14
-rpr_soft,hold_slack_ns,0.09087
+rpr_soft,hold_slack_ns,0.089911
 rpr_soft,latency_spread_cycles,0
 rpr_soft,max_delays_ns,89.158
 rpr_soft,period_ns,12.121
-rpr_soft,power_mw,193.389
-rpr_soft,setup_slack_ns,0.127773
+rpr_soft,power_mw,194.047
+rpr_soft,setup_slack_ns,0.613388
 rpr_soft,synth_cells,32779
-rpr_soft,timed_endpoints,34717
-rpr_soft,wire_length_um,2.7793e+06
+rpr_soft,timed_endpoints,34695
+rpr_soft,wire_length_um,2.75918e+06
