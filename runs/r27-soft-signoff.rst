@@ -150,3 +150,11 @@ planted fault passed. Two failed:
 * the floorplan check: the west zone placed at 70.0% of 0.524 mm2 against
   the soft revision's cap of 69%. The placement of stage 5 is as in r26,
   since nothing before the tree changed.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of commit 76211e9 outside the working
+checkout, with an empty ``HOME`` and 4 threads, passed 12 of 12 steps in
+56 min, the equivalence of the placed base netlist among them
+(``EQUIVALENT``).
