@@ -51,21 +51,21 @@ Trials, each in a copy of the flow outside the tree:
 =====  =============  ===========================================  =====================
 trial  from           change                                       ``clk`` leaves at ss
 =====  =============  ===========================================  =====================
-t3     r26, stage 10  the ECO's leaf rounds go on after a round     4.444 - 4.878 ns (one
-                      that widened, with each leaf's measured       of five rounds kept)
+t3     r26, stage 10  the ECO's leaf rounds go on after a round    4.444 - 4.878 ns (one
+                      that widened, with each leaf's measured      of five rounds kept)
                       factor over the table's delay
-t4     r26, stage 10  the ECO moves each gate's buffer beside its   104 buffers legalized
-                      gate                                          over 12 rows away
-t5     r26, stage 10  t4, a buffer legalized over 50 um from its    3 of 94 moved
+t4     r26, stage 10  the ECO moves each gate's buffer beside its  104 buffers legalized
+                      gate                                         over 12 rows away
+t5     r26, stage 10  t4, a buffer legalized over 50 um from its   3 of 94 moved
                       gate going back
-cts    netlist        the tree stage puts each gate's buffer        4.136 - 4.650 ns
+cts    netlist        the tree stage puts each gate's buffer       4.136 - 4.650 ns
                       beside its gate
-e1     netlist        the repair after the tree keeps 0.3 ns of     4.457 - 4.957 ns,
-                      setup in hand, not 0.6                        -0.117 ns at the end
-e2     netlist        both, the cts trial and e1                    4.228 - 4.583 ns
-t7     e2, stage 10   eight leaf rounds with the leaf factors, and  4.170 - 4.674 ns
-                      delay cells kept up to 100 um away
-t8     e2, stage 10   eight leaf rounds with the leaf factors       4.240 - 4.583 ns
+e1     netlist        the repair after the tree keeps 0.3 ns of    4.457 - 4.957 ns,
+                      setup in hand, not 0.6                       -0.117 ns at the end
+e2     netlist        both, the cts trial and e1                   4.228 - 4.583 ns
+t7     e2, stage 10   eight leaf rounds with the leaf factors,     4.170 - 4.674 ns
+                      and delay cells kept up to 100 um away
+t8     e2, stage 10   eight leaf rounds with the leaf factors      4.240 - 4.583 ns
 =====  =============  ===========================================  =====================
 
 e2 was taken (commit 0db33aa: ``cts::gate_roots`` and
