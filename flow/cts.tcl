@@ -114,17 +114,16 @@ foreach pass {1 2} {
 }
 puts "Clock buffers moved back among their sinks: $moved"
 # The buffer that a clock gate drives alone goes beside the gate where cts::gate_roots asks, so
-# that the gate's weak output drives a short wire and the buffer the long one to its leaves
+# that the gate's weak output drives a short wire and the buffer the long one to its leaves, as
+# the trunk's large gates drive one buffer beside them (flow/trunk.tcl)
 if {$cts::gate_roots} {
     set beside 0
     foreach gate [$block getInsts] {
-        if {![string match $cts::gate_cells [[$gate getMaster] getName]]} {
+        set output [$gate findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
             continue
         }
-        set net [[$gate findITerm GCLK] getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
+        set net [$output getNet]
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
             continue

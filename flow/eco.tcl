@@ -916,8 +916,7 @@ for {set round 1} {$round <= $eco::repair_rounds} {incr round} {
 # output, whose upsizing the legalizer would have moved 217 um and which was taken back, drove
 # 216 um at 0.79 ns of slew. The step is taken back if it leaves as many misses or loses setup.
 proc split_left_misses {label} {
-    set misses [slew_misses]
-    if {!$misses || $::eco::split_length eq "" || $::eco::detour_buffer eq ""} {
+    if {$::eco::split_length eq "" || $::eco::detour_buffer eq "" || ![set misses [slew_misses]]} {
         return
     }
     set start [timer_number [functional_slack slow] "the setup slack"]
@@ -933,8 +932,11 @@ proc split_left_misses {label} {
         report_corners "eco splits"
     }
     set left [slew_misses]
-    if {!$split || [repair_lost $start] || $left >= $misses} {
-        if {[trial_end 0] && $split} {
+    if {!$split} {
+        trial_end 0
+        puts "ECO splits $label: no net over the limit runs $::eco::split_length um"
+    } elseif {[repair_lost $start] || $left >= $misses} {
+        if {[trial_end 0]} {
             report_corners "eco splits taken back"
         }
         puts "ECO splits $label: $split, taken back with $left slew misses for $misses"

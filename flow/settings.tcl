@@ -294,7 +294,6 @@ namespace eval cts {
     # up to 0.15 ns later than any other. Moving the buffers in the ECO found no room near the
     # gates for 91 of 94 (run r27).
     variable gate_roots 0
-    variable gate_cells {*__sdlclkp_*}
     variable tap_tolerance 0.05
     # Below the taps every tree is small: the builder's rule for root nets would give one to
     # each of them (419 nets in a trial, against 4 for the builder's own tree), and the channels
@@ -459,8 +458,9 @@ namespace eval eco {
     variable detour_buffer ""
     variable detour_ratio 1.5
     variable detour_length 400.0
-    # A net still over eco::max_slew after the repair rounds gets a detour_buffer at the far point
-    # of its wire where that runs at least this many um; empty for none (the soft revision sets it)
+    # A net still over eco::max_slew after the repair rounds, and again after the output buffers
+    # are made stronger, gets a detour_buffer at the far point of its wire where that runs at
+    # least this many um; empty for none (the soft revision sets it)
     variable split_length ""
     # An output port that misses eco::max_slew behind a cell that is no buffer, such as a delay
     # cell that hold repair put there, gets a buffer of this cell between them; empty for none
