@@ -151,6 +151,16 @@ planted fault passed. Two failed:
   the soft revision's cap of 69%. The placement of stage 5 is as in r26,
   since nothing before the tree changed.
 
+Review
+------
+
+Commit 89e5f92 finds clock gates in the tree stage by their ``GCLK`` pin,
+as ``flow/trunk.tcl`` does, in place of a setting of cell names, and lets
+the ECO's splitting step read no slews where it is off. ``make
+layout-final`` and ``make soft-layout`` with it in the working checkout
+gave both final DEFs of this run to the byte (base a898628d..., soft
+d0394d6e...).
+
 Continuous integration
 ----------------------
 
