@@ -168,3 +168,5 @@ Continuous integration
 checkout, with an empty ``HOME`` and 4 threads, passed 12 of 12 steps in
 56 min, the equivalence of the placed base netlist among them
 (``EQUIVALENT``).
+The same in a clean clone of commit 51071cc, after the review, passed 12
+of 12 steps in 56 min.
