@@ -123,13 +123,15 @@ a write to a *frame* field during a frame        the frame keeps its copy; the n
 an access in the first cycle after a reset       accepted: ``reg_clk`` side waits for the old
                                                  acknowledge to drop, and for core-ready
 a strip row being written while another is read  never on one word: the slot being written is
-                                                 never in the reach of the line being output
-a block table entry being rewritten              each block-row parity has its own bank, so a
-                                                 row writes the bank that the row two above
-                                                 used, after its last line has left (see the
-                                                 specification's Broken lines for the limit)
+                                                 never in the reach of a line being output that
+                                                 can be replaced
+a block table entry being rewritten              the banks go by block row modulo 3, so a row
+                                                 writes the bank of the row three above, whose
+                                                 last line has left
 a stripe line starting while the last one        the last one is short (see the specification),
   is still running                               and the new one starts with its own pixels and
-                                                 vectors. A line that finds its stripe slot
-                                                 still waiting is lost and sets ``OVERRUN``
+                                                 vectors. A line that finds the line of its
+                                                 stripe slot or of the next still waiting is
+                                                 lost and sets ``OVERRUN``, which lines within
+                                                 ``P`` of their predicted times never do
 ===============================================  ===============================================

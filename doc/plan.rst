@@ -186,12 +186,12 @@ every tie.
 
 The corrected vector is what the block puts out as ``out_vector``: the chosen
 vector if the block is replaced, and ``v`` otherwise. The block table has a
-bank for each block-row parity, each with an entry for each of the 32 block
-columns. Every line of a block row writes the vector at each block's first
+bank for each block row modulo 3, each with an entry for each of the 32
+block columns. Every line of a block row writes the vector at each block's first
 column into its row's bank, and the decision (the chosen alias's step from
 ``v``) joins it. Each line reads its own row's bank, and a block whose
-decision has not come leaves unchanged with ``v``. The other bank serves as
-the upper neighbour.
+decision has not come leaves unchanged with ``v``. The bank of the block row
+above serves as the upper neighbour.
 
 Replacement
 -----------
@@ -217,7 +217,8 @@ A block is replaced only when all of these hold:
   ``16 * bx + 15 + dx <= L - 1``,
 * none of the block row's lines broke the stripe rules (see below).
 
-The strips keep six rows of each reference. While output row ``y`` leaves,
+The strips keep ``N`` rows of each reference (6 to 8, see Broken lines).
+While output row ``y`` leaves,
 row ``y + 3`` is still arriving, so rows ``y - 1`` to ``y + 2`` are the reach.
 With the rounding above that serves vertical components of -3 to +3 at
 ``a = 1/2``. ``FRAME_LINES`` stops the top and bottom block rows from reading
@@ -255,30 +256,46 @@ breaks its rules sets ``STATUS.PREV_TIMING`` or ``STATUS.NEXT_TIMING`` when
 its window closes, and the lines that need it pass unchanged.
 
 These outcomes hold for lines that move by less than ``P`` cycles from their
-predicted times, which is all the checks need to see a breach, within the
-limits below. The block table has a bank for each block-row parity, which
-every line of the row fills, so each line reads its own row's vectors and
-decisions. A block row's first line that starts less than ``3T + 98`` cycles
-(``3T + 96`` in the ``soft`` revision) after the last line of the block row
-two above shares that row's bank while it is still read, as five lines each
-83 cycles early at ``T`` 256 do, and the outputs of both rows are then
-unspecified. A fourth line more than 97 cycles late (95 in ``soft``) comes
-after its row's first line has read the table, which then shows the vectors
-of the row's earlier lines, unchanged.
+predicted times, which is all the checks need to see a breach. Within that
+rule no line is lost and no row's references are kept from a line that can
+use them; the losses below need lines that move by ``P`` or more. The block
+table has a bank for each block row modulo 3, which every line of the row
+fills, so each line reads its own row's vectors and decisions, and a row's
+first line writes the bank of the row three above, whose last line left at
+least nine line starts before. A fourth line more than 97 cycles late (95 in
+``soft``) comes after its row's first line has read the table, which then
+shows the vectors of the row's earlier lines, unchanged.
 
-The stripe delay holds six lines in slots taken in turn, from slot 0 at each
-``sof``. A line waits from its ``sol`` until its output starts, ``D - 7``
-cycles later (``D - 9`` in ``soft``). A line whose slot still holds a waiting
-line is lost, and so is a block row's first line while the line of the next
-slot waits. A lost line never leaves (``out_valid`` stays low in its cycles),
-writes nothing into the block table and sets ``STATUS.OVERRUN``. A row's
-references are not stored while the line of the next slot waits or while the
-line being output is of the slot before its own, its own or the next one.
-Output lines ``n - 2`` to ``n + 1`` then pass unchanged, as do lines ``n - 8``
-to ``n - 5`` that still wait, and ``OVERRUN`` is set. Slots are taken in turn
-whether a line is stored or not. Within the rule on moves these losses need
-several lines in a row early by most of ``P``, which can happen at
-``LINE_PERIOD`` up to about 330.
+The stripe delay and both reference strips hold ``N`` lines each, in slots
+of 384 pixels where ``L`` is at most 384 (``N = 8``), of 432 where ``L`` is at
+most 432 (``N = 7``) and of 512 above (``N = 6``). Slots are taken in turn,
+from slot 0 at each ``sof``, whether a line is stored or not, and row ``n``'s
+references go into the slot of stripe line ``n``. A stored line waits from
+its ``sol`` until its output starts, ``D - 7`` cycles later (``D - 9`` in
+``soft``), and is then output until its last column. A line is stored only
+where neither the last stored line of its slot nor that of the next slot
+waits. A lost line never leaves (``out_valid`` stays low in its cycles),
+writes nothing into the block table and sets ``STATUS.OVERRUN``.
+
+A line can be replaced while its block row has broken no rule, a short
+fourth line aside. Row ``n``'s references are written into its slot only
+where line ``n`` is stored and one of lines ``n - 2`` to ``n + 1`` can be
+replaced. They are not written, and ``OVERRUN`` is set, while a line of the
+slots from two before its own to the next one is being output with its
+reference rows good and can be replaced, since it may read the slot's old
+row anywhere. The old row counts as gone once row ``n``'s window opens: a line
+of the next slot that can be replaced and still waits then passes unchanged
+and sets ``OVERRUN``. Row ``n`` counts as whole only where it was written,
+arrived whole inside its window, and no such line still waits when the
+window closes. Where it does not, lines ``n - 2`` to ``n + 1`` pass unchanged.
+
+At ``T`` of at least 256 and ``L + 64``, line ``n + N - 1`` starts more than
+``D - 7`` cycles after line ``n`` where every line moves by less than ``P``, so
+no line is lost. A slot comes round again ``N`` line starts later, and that
+can fall while a line that reads the old row is output only where the lines
+between are early by most of ``P``. Those early lines then have broken the
+block rows of the lines that read the old row, or of all that read the new
+one, so no row is kept out.
 
 Edge-softened replacement (``soft``)
 ------------------------------------
@@ -697,15 +714,17 @@ beside the macro's output pins, with half a period to reach them.
 ==============  =======================================  =====  ========================================
 role            macro                                    count  organization
 ==============  =======================================  =====  ========================================
-stripe delay    ``sky130_sram_2kbyte_1rw1r_32x512_8``    3      six line slots of 512 pixels, two a word
-previous strip  same                                     3      six rows, row ``r`` in slot ``r mod 6``
+stripe delay    ``sky130_sram_2kbyte_1rw1r_32x512_8``    3      ``N`` line slots (6 to 8), two pixels a word
+previous strip  same                                     3      ``N`` rows, row ``r`` in slot ``r mod N``
 next strip      same                                     3      as the previous strip
 vote            ``sky130_sram_1kbyte_1rw1r_32x256_8``    1      32 block columns of 256 bits
 ==============  =======================================  =====  ========================================
 
-A slot of 512 pixels takes 256 words, so each 512-word macro holds two slots.
-A write and a read can meet in one macro but never on one word, because the
-slot being written is never one being read.
+The three macros of a stream form one space of 1,536 words, macro ``a / 512``
+at address ``a mod 512``, and slot ``k`` starts at word ``k * W``, with ``W``
+192, 216 or 256 words for ``N`` 8, 7 or 6. A slot can cross from one macro into
+the next. A write and a read can meet in one macro but never on one word,
+because the slot being written is never one being read.
 
 Registers
 ---------

@@ -113,21 +113,25 @@ module rpr #(
   logic [11:0] corr_tag;
   logic        vector_valid;
   logic [4:0]  vector_block;
-  logic        vector_parity;
+  logic [1:0]  vector_bank;
   logic [19:0] vector_value;
   logic        sweep_valid;
   logic [4:0]  sweep_block;
-  logic        sweep_parity;
+  logic [1:0]  sweep_bank;
   logic        vec_valid;
   logic [4:0]  vec_block;
   logic [19:0] vec_vector;
   logic        vec_ok;
+  logic [1:0]  vec_bank;
   logic        start_valid;
   logic [11:0] start_row;
   logic [2:0]  start_slot;
+  logic [1:0]  start_bank;
   logic        start_sof;
-  logic [5:0]  slot_waiting;
-  logic [5:0]  slot_reading;
+  logic [7:0]  slot_waiting;
+  logic        output_live;
+  logic [2:0]  output_slot;
+  logic [1:0]  output_quad;
   logic        stripe_wr_valid;
   logic [2:0]  stripe_wr_slot;
   logic [8:0]  stripe_wr_column;
@@ -140,8 +144,8 @@ module rpr #(
   logic [2:0]  next_wr_slot;
   logic [8:0]  next_wr_column;
   logic [15:0] next_wr_pixel;
-  logic [5:0]  prev_good;
-  logic [5:0]  next_good;
+  logic [7:0]  prev_good;
+  logic [7:0]  next_good;
 
   rpr_line_timing u_line_timing (
     .clk             (clk),
@@ -181,21 +185,25 @@ module rpr #(
     .corr_tag        (corr_tag),
     .vector_valid    (vector_valid),
     .vector_block    (vector_block),
-    .vector_parity   (vector_parity),
+    .vector_bank     (vector_bank),
     .vector_value    (vector_value),
     .sweep_valid     (sweep_valid),
     .sweep_block     (sweep_block),
-    .sweep_parity    (sweep_parity),
+    .sweep_bank      (sweep_bank),
     .vec_valid       (vec_valid),
     .vec_block       (vec_block),
     .vec_vector      (vec_vector),
     .vec_ok          (vec_ok),
+    .vec_bank          (vec_bank),
     .start_valid     (start_valid),
     .start_row       (start_row),
     .start_slot      (start_slot),
+    .start_bank      (start_bank),
     .start_sof       (start_sof),
     .slot_waiting    (slot_waiting),
-    .slot_reading    (slot_reading),
+    .output_live     (output_live),
+    .output_slot     (output_slot),
+    .output_quad     (output_quad),
     .stripe_wr_valid (stripe_wr_valid),
     .stripe_wr_slot  (stripe_wr_slot),
     .stripe_wr_column(stripe_wr_column),
@@ -268,7 +276,7 @@ module rpr #(
 
   // selection
   logic [4:0]  table_block;
-  logic        table_parity;
+  logic [1:0]  table_bank;
   logic [19:0] table_incoming;
   logic [19:0] table_corrected;
   logic        table_replaced;
@@ -285,18 +293,19 @@ module rpr #(
     .vec_block      (vec_block),
     .vec_vector     (vec_vector),
     .vec_ok         (vec_ok),
+    .vec_bank         (vec_bank),
     .vector_valid   (vector_valid),
     .vector_block   (vector_block),
-    .vector_parity  (vector_parity),
+    .vector_bank    (vector_bank),
     .vector_value   (vector_value),
     .sweep_valid    (sweep_valid),
     .sweep_block    (sweep_block),
-    .sweep_parity   (sweep_parity),
+    .sweep_bank     (sweep_bank),
     .line_length    (line_length),
     .frame_lines    (frame_lines),
     .phase          (phase),
     .table_block    (table_block),
-    .table_parity   (table_parity),
+    .table_bank     (table_bank),
     .table_incoming (table_incoming),
     .table_corrected(table_corrected),
     .table_replaced (table_replaced)
@@ -313,9 +322,12 @@ module rpr #(
     .start_valid     (start_valid),
     .start_row       (start_row),
     .start_slot      (start_slot),
+    .start_bank      (start_bank),
     .start_sof       (start_sof),
     .slot_waiting    (slot_waiting),
-    .slot_reading    (slot_reading),
+    .output_live     (output_live),
+    .output_slot     (output_slot),
+    .output_quad     (output_quad),
     .stripe_wr_valid (stripe_wr_valid),
     .stripe_wr_slot  (stripe_wr_slot),
     .stripe_wr_column(stripe_wr_column),
@@ -331,7 +343,7 @@ module rpr #(
     .prev_good       (prev_good),
     .next_good       (next_good),
     .table_block     (table_block),
-    .table_parity    (table_parity),
+    .table_bank      (table_bank),
     .table_incoming  (table_incoming),
     .table_corrected (table_corrected),
     .table_replaced  (table_replaced),

@@ -53,23 +53,27 @@ module rpr_line_timing (
   // block vectors and entries for the selector
   output logic        vector_valid,
   output logic [4:0]  vector_block,
-  output logic        vector_parity,
+  output logic [1:0]  vector_bank,
   output logic [19:0] vector_value,
   output logic        sweep_valid,
   output logic [4:0]  sweep_block,
-  output logic        sweep_parity,
+  output logic [1:0]  sweep_bank,
   output logic        vec_valid,
   output logic [4:0]  vec_block,
   output logic [19:0] vec_vector,
   output logic        vec_ok,
+  output logic [1:0]  vec_bank,
 
   // line starts for the output queue
   output logic        start_valid,
   output logic [11:0] start_row,
   output logic [2:0]  start_slot,
+  output logic [1:0]  start_bank,
   output logic        start_sof,
-  input  logic [5:0]  slot_waiting,
-  input  logic [5:0]  slot_reading,
+  input  logic [7:0]  slot_waiting,
+  input  logic        output_live,
+  input  logic [2:0]  output_slot,
+  input  logic [1:0]  output_quad,
 
   // memory write streams, one pixel a cycle
   output logic        stripe_wr_valid,
@@ -86,8 +90,8 @@ module rpr_line_timing (
   output logic [15:0] next_wr_pixel,
 
   // reference rows that arrived whole inside their window, by slot
-  output logic [5:0]  prev_good,
-  output logic [5:0]  next_good
+  output logic [7:0]  prev_good,
+  output logic [7:0]  next_good
 );
 
   localparam logic [14:0] LATENCY_EXCESS = 15'd112;
@@ -170,6 +174,8 @@ module rpr_line_timing (
   logic [8:0]  column;
   logic [11:0] row;
   logic [2:0]  row_slot;
+  logic [1:0]  row_bank;
+  logic [2:0]  last_slot;
   logic [13:0] since_sol;
   logic        row_broken;
   logic [8:0]  last_column;
@@ -177,6 +183,7 @@ module rpr_line_timing (
   logic        new_line;
   logic [11:0] new_row;
   logic [2:0]  new_slot;
+  logic [1:0]  new_bank;
   logic        off_time;
   logic        pixel_seen;
   logic        line_done;
@@ -189,13 +196,35 @@ module rpr_line_timing (
   assign sol_seen = stripe_valid_q & stripe_sol_q;
   assign new_line = sol_seen & accepted;
   assign new_row = stripe_sof_q ? 12'd0 : row + 12'd1;
-  assign new_slot = (stripe_sof_q || row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
+  assign new_slot = (stripe_sof_q || row_slot == last_slot) ? 3'd0 : row_slot + 3'd1;
   assign off_time = new_line & ~stripe_sof_q & (since_sol != {1'b0, line_period});
   assign pixel_seen = stripe_valid_q & ~stripe_sol_q & line_active;
   assign line_done = pixel_seen & (column == last_column);
   assign cut_short = sol_seen & line_active;
   assign valid_dropped = ~stripe_valid_q & line_active;
   assign short_line = cut_short | valid_dropped;
+
+  // The slots share each stream's 3,072 pixels, so short lines get more of them.
+  always_comb begin
+    if (line_length <= 10'd384) begin
+      last_slot = 3'd7;
+    end else if (line_length <= 10'd432) begin
+      last_slot = 3'd6;
+    end else begin
+      last_slot = 3'd5;
+    end
+  end
+
+  // table bank by block row modulo 3
+  always_comb begin
+    if (stripe_sof_q) begin
+      new_bank = 2'd0;
+    end else if (new_row[1:0] != 2'd0) begin
+      new_bank = row_bank;
+    end else begin
+      new_bank = (row_bank == 2'd2) ? 2'd0 : row_bank + 2'd1;
+    end
+  end
 
   // A block row is broken by a timing breach on any of its lines or a short line among its first
   // three. The flag starts again with each row's first line, whose own breach it takes.
@@ -219,6 +248,7 @@ module rpr_line_timing (
       column <= '0;
       row <= '0;
       row_slot <= '0;
+      row_bank <= '0;
       since_sol <= '0;
       row_broken <= 1'b0;
     end else begin
@@ -229,6 +259,7 @@ module rpr_line_timing (
         column <= 9'd1;
         row <= new_row;
         row_slot <= new_slot;
+        row_bank <= new_bank;
       end else if (line_done || short_line) begin
         line_active <= 1'b0;
       end else if (pixel_seen) begin
@@ -245,33 +276,55 @@ module rpr_line_timing (
   end
 
   // slot checks
-  // A line is stored only where the last line of its slot has begun to leave, so that the output
-  // reads each stripe word before the new line writes it. A block row's first line also waits for
-  // the line of the next slot, the last of the block row two above, whose table bank it starts
-  // afresh. A line not stored never leaves. The line of the next slot still needs the row above
-  // it, which the new row's references replace, and a replaced line reads the references of rows
-  // y-1 to y+2 at any column. So a row's references are not stored while the line of the next
-  // slot waits, or while the line of the slot before its own, of its own or of the next one
-  // leaves with replacement. Either loss sets OVERRUN.
-  logic [2:0] before_slot;
-  logic [2:0] after_slot;
-  logic       slot_free;
-  logic       references_free;
-  logic       line_stored;
-  logic       window_stored;
-  logic       window_store_next;
-  logic [2:0] closing_next_slot;
+  // A line is stored only where the lines of its own slot and of the next one have begun to
+  // leave, so that the output reads each stripe word before the new line writes it, and no more
+  // than seven lines wait. A line not stored never leaves. A row's references are written only
+  // where a line of rows n-2 to n+1 can still be replaced. They overwrite row n-N, which the lines
+  // of the slots from two before to the next one read at any column, so they are kept out while
+  // such a line leaves with replacement. A line of the next slot that can still be replaced and
+  // still waits loses its row above. Either loss sets OVERRUN.
+  logic [2:0]  after_slot;
+  logic [2:0]  before_slot;
+  logic [2:0]  early_slot;
+  logic [3:0]  row_clean;
+  logic [1:0]  current_block;
+  logic [3:0]  reader_row;
+  logic        slot_free;
+  logic        rows_wanted;
+  logic        old_row_read;
+  logic        reader_waits;
+  logic        references_free;
+  logic        line_stored;
+  logic        window_stored;
+  logic        window_store_next;
 
-  assign before_slot = (new_slot == 3'd0) ? 3'd5 : new_slot - 3'd1;
-  assign after_slot = (new_slot == 3'd5) ? 3'd0 : new_slot + 3'd1;
-  assign slot_free = ~slot_waiting[new_slot] & ~(slot_waiting[after_slot] & (new_row[1:0] == 2'd0));
-  assign references_free = slot_free & ~slot_waiting[after_slot] & ~slot_reading[before_slot] &
-                           ~slot_reading[new_slot] & ~slot_reading[after_slot];
+  assign after_slot = (new_slot == last_slot) ? 3'd0 : new_slot + 3'd1;
+  assign before_slot = (new_slot == 3'd0) ? last_slot : new_slot - 3'd1;
+  assign early_slot = (before_slot == 3'd0) ? last_slot : before_slot - 3'd1;
+  assign slot_free = ~slot_waiting[new_slot] & ~slot_waiting[after_slot];
+
+  // whether each of the last four block rows is still clean, by block row modulo 4
+  assign current_block = new_line ? new_row[3:2] : row[3:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_clean <= '0;
+    end else begin
+      row_clean[current_block] <= ~row_broken_next;
+    end
+  end
+
+  assign rows_wanted = (new_row[1:0] == 2'd3) | ~row_broken_next |
+                       ((new_row[1:0] <= 2'd1) & (new_row[11:2] != 10'd0) & row_clean[new_row[3:2] - 2'd1]);
+
+  assign old_row_read = output_live & row_clean[output_quad] &
+                        ((output_slot == early_slot) | (output_slot == before_slot) |
+                         (output_slot == new_slot) | (output_slot == after_slot));
+  assign reader_row = new_row[3:0] - {1'b0, last_slot};
+  assign reader_waits = slot_waiting[after_slot] & row_clean[reader_row[3:2]];
+
+  assign references_free = slot_free & rows_wanted & ~old_row_read;
   assign window_store_next = new_line ? references_free : window_stored;
-
-  // A closing window's row is taken as good only once no line of the next slot waits, since that
-  // line would find the new row in the slot of the row above it.
-  assign closing_next_slot = (row_slot == 3'd5) ? 3'd0 : row_slot + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,7 +343,7 @@ module rpr_line_timing (
   assign corr_tag = new_row;
 
   // block vectors
-  // Each block row's vectors go to the table bank of its parity. Only cycles with valid carry a
+  // Each block row's vectors go to its table bank. Only cycles with valid carry a
   // vector, so a block whose first column is missing from a line keeps the one of the last line
   // that held it.
   logic column_first;
@@ -307,7 +360,7 @@ module rpr_line_timing (
 
   always_ff @(posedge clk) begin
     vector_block <= new_line ? 5'd0 : column[8:4];
-    vector_parity <= new_line ? new_row[2] : row[2];
+    vector_bank <= new_line ? new_bank : row_bank;
     vector_value <= stripe_vector_q;
   end
 
@@ -336,7 +389,7 @@ module rpr_line_timing (
       sweep_count <= '0;
       sweep_valid <= 1'b0;
       sweep_block <= '0;
-      sweep_parity <= 1'b0;
+      sweep_bank <= '0;
     end else begin
       sweep_due <= sweep_due_next & ~row_start;
       sweep_active <= sweeping & (sweep_now != last_column);
@@ -346,7 +399,7 @@ module rpr_line_timing (
       sweep_valid <= sweeping & (sweep_now[3:0] == 4'd0);
       sweep_block <= sweep_now[8:4];
       if (row_start) begin
-        sweep_parity <= new_row[2];
+        sweep_bank <= new_bank;
       end
     end
   end
@@ -361,6 +414,7 @@ module rpr_line_timing (
   logic       vector_live;
   logic       vector_row_ok;
   logic       vector_row_stored;
+  logic [1:0] vector_row_bank;
   logic       block_ok;
   logic [19:0] block_vector;
   logic       fourth_start;
@@ -380,6 +434,7 @@ module rpr_line_timing (
       vector_live <= 1'b0;
       vector_row_ok <= 1'b0;
       vector_row_stored <= 1'b0;
+      vector_row_bank <= '0;
       block_ok <= 1'b0;
       vec_valid <= 1'b0;
       vec_block <= '0;
@@ -394,6 +449,7 @@ module rpr_line_timing (
         vector_live <= 1'b1;
         vector_row_ok <= ~row_broken_next;
         vector_row_stored <= ~(sweep_due_next & ~row_start);
+        vector_row_bank <= new_bank;
       end else if (sol_seen || line_done || valid_dropped) begin
         vector_live <= 1'b0;
       end
@@ -420,6 +476,7 @@ module rpr_line_timing (
   end
 
   assign vec_vector = block_vector;
+  assign vec_bank = vector_row_bank;
 
   // output queue entry and stripe delay write
   always_ff @(posedge clk or negedge rst_n) begin
@@ -435,6 +492,7 @@ module rpr_line_timing (
   always_ff @(posedge clk) begin
     start_row <= new_row;
     start_slot <= new_slot;
+    start_bank <= new_bank;
     start_sof <= stripe_sof_q;
     stripe_wr_slot <= new_line ? new_slot : row_slot;
     stripe_wr_column <= new_line ? 9'd0 : column;
@@ -470,11 +528,19 @@ module rpr_line_timing (
   logic [1:0]  ref_write;
   logic [8:0]  ref_write_column [2];
   logic [1:0]  ref_late;
-  logic [5:0]  ref_good [2];
+  logic [3:0]  closing_reader;
+  logic        closing_reader_waits;
+  logic [7:0]  ref_good [2];
 
   assign ref_valid = {next_valid_q, prev_valid_q};
   assign ref_sof = {next_sof_q, prev_sof_q};
   assign ref_sol = {next_sol_q, prev_sol_q};
+  // A closing window's row is taken as good only while no line of the next slot that can still be
+  // replaced waits, since that line would find the new row in the slot of the row above it.
+  assign closing_reader = row[3:0] - {1'b0, last_slot};
+  assign closing_reader_waits = slot_waiting[(row_slot == last_slot) ? 3'd0 : row_slot + 3'd1] &
+                                row_clean[closing_reader[3:2]];
+
   assign ref_pixel[0] = prev_pixel_q;
   assign ref_pixel[1] = next_pixel_q;
 
@@ -485,7 +551,7 @@ module rpr_line_timing (
     logic [8:0]  ref_column;
     logic        matched;
     logic        arrived;
-    logic [5:0]  good;
+    logic [7:0]  good;
     logic        line_start;
     logic        known_now;
     logic [11:0] row_now;
@@ -545,7 +611,7 @@ module rpr_line_timing (
 
         // a closing window writes its slot first, the row that opens clears its own
         if (window_close) begin
-          good[row_slot] <= arrived & window_stored & ~slot_waiting[closing_next_slot];
+          good[row_slot] <= arrived & window_stored & ~closing_reader_waits;
         end
         if (new_line) begin
           good[new_slot] <= 1'b0;
@@ -590,7 +656,7 @@ module rpr_line_timing (
       status_set[0] <= off_time | short_line;
       status_set[1] <= ref_late[0];
       status_set[2] <= ref_late[1];
-      status_set[3] <= new_line & ~references_free;
+      status_set[3] <= new_line & (~slot_free | (rows_wanted & old_row_read) | reader_waits);
     end
   end
 

@@ -18,9 +18,12 @@ module rpr_regather (
   input  logic        start_valid,
   input  logic [11:0] start_row,
   input  logic [2:0]  start_slot,
+  input  logic [1:0]  start_bank,
   input  logic        start_sof,
-  output logic [5:0]  slot_waiting,
-  output logic [5:0]  slot_reading,
+  output logic [7:0]  slot_waiting,
+  output logic        output_live,
+  output logic [2:0]  output_slot,
+  output logic [1:0]  output_quad,
 
   // memory write streams
   input  logic        stripe_wr_valid,
@@ -35,12 +38,12 @@ module rpr_regather (
   input  logic [2:0]  next_wr_slot,
   input  logic [8:0]  next_wr_column,
   input  logic [15:0] next_wr_pixel,
-  input  logic [5:0]  prev_good,
-  input  logic [5:0]  next_good,
+  input  logic [7:0]  prev_good,
+  input  logic [7:0]  next_good,
 
   // block table
   output logic [4:0]  table_block,
-  output logic        table_parity,
+  output logic [1:0]  table_bank,
   input  logic [19:0] table_incoming,
   input  logic [19:0] table_corrected,
   input  logic        table_replaced,
@@ -59,16 +62,31 @@ module rpr_regather (
   localparam logic [14:0] LAUNCH_AHEAD = 15'd16;
   localparam int QUEUE_DEPTH = 8;
 
-  function automatic logic [2:0] slot_step(input logic [2:0] slot, input logic [2:0] offset);
-    logic [3:0] sum;
-    sum = {1'b0, slot} + {offset[2], offset};
-    if (sum[3]) begin
-      return 3'(sum + 4'd6);
+  // slot + offset modulo the slot count, for offsets of -4 to 3
+  function automatic logic [2:0] slot_step(input logic [2:0] slot, input logic [2:0] offset,
+                                           input logic [2:0] last);
+    logic signed [4:0] sum;
+    sum = $signed({2'b00, slot}) + $signed({{2{offset[2]}}, offset});
+    if (sum < 0) begin
+      return 3'(sum + $signed({2'b00, last}) + 5'sd1);
     end
-    if (sum >= 4'd6) begin
-      return 3'(sum - 4'd6);
+    if (sum > $signed({2'b00, last})) begin
+      return 3'(sum - $signed({2'b00, last}) - 5'sd1);
     end
     return sum[2:0];
+  endfunction
+
+  // first word of a slot: 256, 216 or 192 words a slot for six, seven or eight slots
+  function automatic logic [10:0] slot_base(input logic [2:0] slot, input logic [2:0] last);
+    logic [10:0] wide;
+    wide = {8'd0, slot};
+    if (last == 3'd5) begin
+      return wide << 8;
+    end
+    if (last == 3'd6) begin
+      return (wide << 7) + (wide << 6) + (wide << 4) + (wide << 3);
+    end
+    return (wide << 7) + (wide << 6);
   endfunction
 
   // frame settings
@@ -80,6 +98,7 @@ module rpr_regather (
   logic [4:0]  frame_phase;
   logic [14:0] frame_lead;
   logic [8:0]  last_column;
+  logic [2:0]  last_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,6 +115,16 @@ module rpr_regather (
   end
 
   assign last_column = 9'(frame_length - 10'd1);
+
+  always_comb begin
+    if (frame_length <= 10'd384) begin
+      last_slot = 3'd7;
+    end else if (frame_length <= 10'd432) begin
+      last_slot = 3'd6;
+    end else begin
+      last_slot = 3'd5;
+    end
+  end
 
   // cycle count for the start times
   // due_now runs frame_lead ahead of now, so an entry only copies it.
@@ -115,13 +144,14 @@ module rpr_regather (
   // output timestamp queue
   // need holds which of rows y-1, y, y+1 and y+2 lie inside the frame, since only those must
   // have arrived whole in both references for the line to be replaced. The line timing stores a
-  // line only in a slot whose last line has begun to leave, so no more than six lines wait and
-  // the queue never fills.
+  // line only where the lines of its slot and the next have begun to leave, so no more than seven
+  // lines wait and the queue never fills.
   logic [14:0] entry_due [QUEUE_DEPTH];
   logic [2:0]  entry_slot [QUEUE_DEPTH];
   logic        entry_sof [QUEUE_DEPTH];
   logic [3:0]  entry_need [QUEUE_DEPTH];
-  logic        entry_parity [QUEUE_DEPTH];
+  logic [3:0]  entry_row [QUEUE_DEPTH];
+  logic [1:0]  entry_bank [QUEUE_DEPTH];
   logic [2:0]  head;
   logic [2:0]  tail;
   logic [3:0]  count;
@@ -129,6 +159,7 @@ module rpr_regather (
   logic        arrival;
   logic [11:0] arrival_row;
   logic [2:0]  arrival_slot;
+  logic [1:0]  arrival_bank;
   logic        arrival_sof;
   logic [12:0] row_wide;
   logic [3:0]  need;
@@ -144,6 +175,7 @@ module rpr_regather (
   always_ff @(posedge clk) begin
     arrival_row <= start_row;
     arrival_slot <= start_slot;
+    arrival_bank <= start_bank;
     arrival_sof <= start_sof;
   end
 
@@ -180,35 +212,39 @@ module rpr_regather (
       entry_slot[tail] <= arrival_slot;
       entry_sof[tail] <= arrival_sof;
       entry_need[tail] <= need;
-      entry_parity[tail] <= arrival_row[2];
+      entry_row[tail] <= arrival_row[3:0];
+      entry_bank[tail] <= arrival_bank;
     end
   end
 
   // line launch
   // A line is replaced only where rows y-1 to y+2 of both references that lie inside the frame
   // arrived whole.
-  logic [7:0] both_good;
-  logic [3:0] rows_ok;
-  logic [2:0] line_slot;
-  logic       line_sof;
-  logic       line_ok;
-  logic [4:0] launch_delay;
+  logic [7:0]  both_good;
+  logic [3:0]  rows_ok;
+  logic [2:0]  line_slot;
+  logic [3:0]  line_row;
+  logic        line_sof;
+  logic        line_ok;
+  logic [4:0]  launch_delay;
 
-  assign both_good = {2'b00, prev_good & next_good};
+  assign both_good = prev_good & next_good;
 
   for (genvar k = 0; k < 4; k++) begin : g_rows
-    assign rows_ok[k] = ~entry_need[head][k] | both_good[slot_step(entry_slot[head], 3'(k - 1))];
+    assign rows_ok[k] = ~entry_need[head][k] | both_good[slot_step(entry_slot[head], 3'(k - 1), last_slot)];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_slot <= '0;
+      line_row <= '0;
       line_sof <= 1'b0;
       line_ok <= 1'b0;
       launch_delay <= '0;
     end else begin
       if (launch) begin
         line_slot <= entry_slot[head];
+        line_row <= entry_row[head];
         line_sof <= entry_sof[head];
         line_ok <= &rows_ok;
       end
@@ -216,21 +252,25 @@ module rpr_regather (
     end
   end
 
-  // Each launch carries its slot, sof flag and replacement along the delay to the pixel counter,
-  // because the next line can be launched within those five cycles.
-  logic [2:0] delay_slot [4];
-  logic [3:0] delay_sof;
-  logic [3:0] delay_ok;
+  // Each launch carries its slot, row, sof flag and replacement along the delay to the pixel
+  // counter, because the next line can be launched within those five cycles.
+  logic [2:0]  delay_slot [4];
+  logic [3:0]  delay_row [4];
+  logic [3:0]  delay_sof;
+  logic [3:0]  delay_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_slot <= '{default: '0};
+      delay_row <= '{default: '0};
       delay_sof <= '0;
       delay_ok <= '0;
     end else begin
       delay_slot[0] <= line_slot;
+      delay_row[0] <= line_row;
       for (int k = 1; k < 4; k++) begin
         delay_slot[k] <= delay_slot[k-1];
+        delay_row[k] <= delay_row[k-1];
       end
       delay_sof <= {delay_sof[2:0], line_sof};
       delay_ok <= {delay_ok[2:0], line_ok};
@@ -251,14 +291,14 @@ module rpr_regather (
       front_active <= 1'b0;
       front_column <= '0;
       front_ok <= 1'b0;
-      table_parity <= 1'b0;
+      table_bank <= '0;
       read_done <= 1'b0;
       read_block <= '0;
     end else begin
       if (launch) begin
         front_active <= 1'b1;
         front_column <= '0;
-        table_parity <= entry_parity[head];
+        table_bank <= entry_bank[head];
       end else if (front_active) begin
         front_active <= front_column != last_column;
         front_column <= front_column + 9'd1;
@@ -275,7 +315,7 @@ module rpr_regather (
   // The output takes the decisions in the order they were read, one at each block start, ten
   // cycles after the read. Lines cut short can put several block starts into those cycles, so
   // the store holds eight decisions in that order rather than one per line and block parity.
-  // At most six lines launch within any D - 7 cycles, so no more than seven decisions wait.
+  // No more than seven lines wait, so no more than eight decisions do.
   logic        block_replaced;
   logic [19:0] block_vector;
   logic [20:0] vector_store [8];
@@ -411,12 +451,14 @@ module rpr_regather (
   end
 
   // pixel counter, 7 cycles ahead of the output
-  logic       pixel_active;
-  logic [8:0] pixel_column;
-  logic [2:0] pixel_slot;
-  logic       pixel_sof;
-  logic       pixel_ok;
-  logic       block_start;
+  logic        pixel_active;
+  logic [8:0]  pixel_column;
+  logic [2:0]  pixel_slot;
+  logic [10:0] pixel_base;
+  logic [3:0]  pixel_row;
+  logic        pixel_sof;
+  logic        pixel_ok;
+  logic        block_start;
 
   assign block_start = pixel_active & (pixel_column[3:0] == 4'd0);
 
@@ -425,6 +467,8 @@ module rpr_regather (
       pixel_active <= 1'b0;
       pixel_column <= '0;
       pixel_slot <= '0;
+      pixel_base <= '0;
+      pixel_row <= '0;
       pixel_sof <= 1'b0;
       pixel_ok <= 1'b0;
     end else begin
@@ -432,6 +476,8 @@ module rpr_regather (
         pixel_active <= 1'b1;
         pixel_column <= '0;
         pixel_slot <= delay_slot[3];
+        pixel_base <= slot_base(delay_slot[3], last_slot);
+        pixel_row <= delay_row[3];
         pixel_sof <= delay_sof[3];
         pixel_ok <= delay_ok[3];
       end else if (pixel_active) begin
@@ -450,7 +496,7 @@ module rpr_regather (
     if (!rst_n) begin
       slot_waiting <= '0;
     end else begin
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 8; k++) begin
         if (arrival && arrival_slot == 3'(k)) begin
           slot_waiting[k] <= 1'b1;
         end else if (pixel_active && pixel_column == 9'd0 && pixel_slot == 3'(k)) begin
@@ -460,24 +506,24 @@ module rpr_regather (
     end
   end
 
-  for (genvar k = 0; k < 6; k++) begin : g_slot_reading
-    assign slot_reading[k] = pixel_active & pixel_ok & (pixel_slot == 3'(k));
-  end
+  assign output_live = pixel_active & pixel_ok;
+  assign output_slot = pixel_slot;
+  assign output_quad = pixel_row[3:2];
 
   // read addresses
   // The reference columns run on from the block's start column. A block's rows and banks are
   // fixed for its 16 pixels.
-  logic       address_valid;
-  logic [8:0] address_column;
-  logic [2:0] address_slot;
-  logic       address_sof;
-  logic       address_replaced;
-  logic [2:0] address_slot_prev;
-  logic [2:0] address_slot_next;
-  logic [8:0] address_column_prev;
-  logic [8:0] address_column_next;
-  logic       address_odd_prev;
-  logic       address_odd_next;
+  logic        address_valid;
+  logic [8:0]  address_column;
+  logic [10:0] address_base;
+  logic        address_sof;
+  logic        address_replaced;
+  logic [10:0] address_base_prev;
+  logic [10:0] address_base_next;
+  logic [8:0]  address_column_prev;
+  logic [8:0]  address_column_next;
+  logic        address_odd_prev;
+  logic        address_odd_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -493,11 +539,11 @@ module rpr_regather (
 
   always_ff @(posedge clk) begin
     address_column <= pixel_column;
-    address_slot <= pixel_slot;
+    address_base <= pixel_base;
     address_sof <= pixel_sof;
     if (block_start) begin
-      address_slot_prev <= slot_step(pixel_slot, row_offset_prev);
-      address_slot_next <= slot_step(pixel_slot, row_offset_next);
+      address_base_prev <= slot_base(slot_step(pixel_slot, row_offset_prev, last_slot), last_slot);
+      address_base_next <= slot_base(slot_step(pixel_slot, row_offset_next, last_slot), last_slot);
       address_column_prev <= start_column_prev;
       address_column_next <= start_column_next;
       address_odd_prev <= odd_offset_prev;
@@ -509,14 +555,21 @@ module rpr_regather (
   end
 
   // macro read ports
-  // Stripe words are read at even columns and hold for the odd one. A slot's two halves share a
-  // bank, so bank = slot / 2 and the slot's low bit is the top address bit.
-  logic [2:0] stripe_rd_en;
-  logic [8:0] stripe_rd_addr;
-  logic [2:0] prev_rd_en;
-  logic [8:0] prev_rd_addr;
-  logic [2:0] next_rd_en;
-  logic [8:0] next_rd_addr;
+  // Stripe words are read at even columns and hold for the odd one. A stream's three macros
+  // are one space of 1,536 words, and a slot can run from one macro into the next.
+  logic [2:0]  stripe_rd_en;
+  logic [8:0]  stripe_rd_addr;
+  logic [2:0]  prev_rd_en;
+  logic [8:0]  prev_rd_addr;
+  logic [2:0]  next_rd_en;
+  logic [8:0]  next_rd_addr;
+  logic [10:0] stripe_word;
+  logic [10:0] prev_word;
+  logic [10:0] next_word;
+
+  assign stripe_word = address_base + {3'd0, address_column[8:1]};
+  assign prev_word = address_base_prev + {3'd0, address_column_prev[8:1]};
+  assign next_word = address_base_next + {3'd0, address_column_next[8:1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -525,17 +578,17 @@ module rpr_regather (
       next_rd_en <= '0;
     end else begin
       for (int m = 0; m < 3; m++) begin
-        stripe_rd_en[m] <= address_valid & ~address_column[0] & (address_slot[2:1] == 2'(m));
-        prev_rd_en[m] <= address_valid & address_replaced & (address_slot_prev[2:1] == 2'(m));
-        next_rd_en[m] <= address_valid & address_replaced & (address_slot_next[2:1] == 2'(m));
+        stripe_rd_en[m] <= address_valid & ~address_column[0] & (stripe_word[10:9] == 2'(m));
+        prev_rd_en[m] <= address_valid & address_replaced & (prev_word[10:9] == 2'(m));
+        next_rd_en[m] <= address_valid & address_replaced & (next_word[10:9] == 2'(m));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    stripe_rd_addr <= {address_slot[0], address_column[8:1]};
-    prev_rd_addr <= {address_slot_prev[0], address_column_prev[8:1]};
-    next_rd_addr <= {address_slot_next[0], address_column_next[8:1]};
+    stripe_rd_addr <= stripe_word[8:0];
+    prev_rd_addr <= prev_word[8:0];
+    next_rd_addr <= next_word[8:0];
   end
 
   // pixel pipeline across the read
@@ -571,9 +624,9 @@ module rpr_regather (
     stage_odd_offset_prev <= {stage_odd_offset_prev[STAGES-2:0], address_odd_prev};
     stage_odd_column_next <= {stage_odd_column_next[STAGES-2:0], address_column_next[0]};
     stage_odd_offset_next <= {stage_odd_offset_next[STAGES-2:0], address_odd_next};
-    stage_bank_stripe[0] <= address_slot[2:1];
-    stage_bank_prev[0] <= address_slot_prev[2:1];
-    stage_bank_next[0] <= address_slot_next[2:1];
+    stage_bank_stripe[0] <= stripe_word[10:9];
+    stage_bank_prev[0] <= prev_word[10:9];
+    stage_bank_next[0] <= next_word[10:9];
     for (int s = 1; s < 3; s++) begin
       stage_bank_stripe[s] <= stage_bank_stripe[s-1];
       stage_bank_prev[s] <= stage_bank_prev[s-1];
@@ -600,6 +653,9 @@ module rpr_regather (
   logic [8:0]  stripe_wr_addr;
   logic [8:0]  prev_wr_addr;
   logic [8:0]  next_wr_addr;
+  logic [10:0] stripe_wr_word;
+  logic [10:0] prev_wr_word;
+  logic [10:0] next_wr_word;
   logic [31:0] stripe_rd_data [3];
   logic [31:0] prev_rd_data [3];
   logic [31:0] next_rd_data [3];
@@ -616,13 +672,17 @@ module rpr_regather (
     end
   end
 
+  assign stripe_wr_word = slot_base(stripe_wr_slot, last_slot) + {3'd0, stripe_wr_column[8:1]};
+  assign prev_wr_word = slot_base(prev_wr_slot, last_slot) + {3'd0, prev_wr_column[8:1]};
+  assign next_wr_word = slot_base(next_wr_slot, last_slot) + {3'd0, next_wr_column[8:1]};
+
   always_ff @(posedge clk) begin
-    stripe_pending_bank <= stripe_wr_slot[2:1];
-    prev_pending_bank <= prev_wr_slot[2:1];
-    next_pending_bank <= next_wr_slot[2:1];
-    stripe_wr_addr <= {stripe_wr_slot[0], stripe_wr_column[8:1]};
-    prev_wr_addr <= {prev_wr_slot[0], prev_wr_column[8:1]};
-    next_wr_addr <= {next_wr_slot[0], next_wr_column[8:1]};
+    stripe_pending_bank <= stripe_wr_word[10:9];
+    prev_pending_bank <= prev_wr_word[10:9];
+    next_pending_bank <= next_wr_word[10:9];
+    stripe_wr_addr <= stripe_wr_word[8:0];
+    prev_wr_addr <= prev_wr_word[8:0];
+    next_wr_addr <= next_wr_word[8:0];
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_write
@@ -631,13 +691,13 @@ module rpr_regather (
     assign next_wr_en[m] = next_pending & (next_pending_bank == 2'(m));
 
     always_ff @(posedge clk) begin
-      if (stripe_wr_valid && !stripe_wr_column[0] && stripe_wr_slot[2:1] == 2'(m)) begin
+      if (stripe_wr_valid && !stripe_wr_column[0] && stripe_wr_word[10:9] == 2'(m)) begin
         stripe_hold[m] <= stripe_wr_pixel;
       end
-      if (prev_wr_valid && !prev_wr_column[0] && prev_wr_slot[2:1] == 2'(m)) begin
+      if (prev_wr_valid && !prev_wr_column[0] && prev_wr_word[10:9] == 2'(m)) begin
         prev_hold[m] <= prev_wr_pixel;
       end
-      if (next_wr_valid && !next_wr_column[0] && next_wr_slot[2:1] == 2'(m)) begin
+      if (next_wr_valid && !next_wr_column[0] && next_wr_word[10:9] == 2'(m)) begin
         next_hold[m] <= next_wr_pixel;
       end
     end

@@ -5,7 +5,7 @@
 // products, choice among the candidates 0, +1, -1, +2, -2 periods (the first
 // least cost wins), the chosen vector's rounded offset, and the reach check,
 // and the decision is written a cycle later. The table has a bank for each
-// block row parity, which every line of the row fills with the vectors at the
+// block row modulo 3, which every line of the row fills with the vectors at the
 // blocks' first columns and the decisions then join, so each line of a block
 // row reads its own row's bank and the row below reads it as the upper neighbour.
 module rpr_select (
@@ -20,18 +20,19 @@ module rpr_select (
   input  logic [4:0]  vec_block,
   input  logic [19:0] vec_vector,
   input  logic        vec_ok,
+  input  logic [1:0]  vec_bank,
   input  logic        vector_valid,
   input  logic [4:0]  vector_block,
-  input  logic        vector_parity,
+  input  logic [1:0]  vector_bank,
   input  logic [19:0] vector_value,
   input  logic        sweep_valid,
   input  logic [4:0]  sweep_block,
-  input  logic        sweep_parity,
+  input  logic [1:0]  sweep_bank,
   input  logic [9:0]  line_length,
   input  logic [11:0] frame_lines,
   input  logic [4:0]  phase,
   input  logic [4:0]  table_block,
-  input  logic        table_parity,
+  input  logic [1:0]  table_bank,
   output logic [19:0] table_incoming,
   output logic [19:0] table_corrected,
   output logic        table_replaced
@@ -57,20 +58,31 @@ module rpr_select (
 
   // The column offset of one reference. 16bx is even, so the chroma column
   // (dx & ~1) passes the left edge whenever the luma column does.
+  // one of three banks' values
+  function automatic logic [27:0] bank_entry(input logic [1:0] bank, input logic [27:0] entry0,
+                                             input logic [27:0] entry1, input logic [27:0] entry2);
+    if (bank == 2'd2) begin
+      return entry2;
+    end
+    if (bank == 2'd1) begin
+      return entry1;
+    end
+    return entry0;
+  endfunction
+
   function automatic logic column_fits(input logic signed [13:0] dx, input logic [4:0] block,
                                        input logic signed [10:0] block_room);
     return 15'(dx) >= -$signed({6'b000000, block, 4'b0000}) && 15'(dx) <= 15'(block_room);
   endfunction
 
-  // Table, one bank per block row parity. A row's first line clears each
+  // Table, one bank per block row modulo 3. A row's first line clears each
   // entry's seen and decided flags as it passes, so a block reads 0 until one of
   // the row's lines holds its first column, and a decision counts only for the
-  // row that made it. The last line of the row two above reads the same entries,
-  // so that first line must start at least 3T + 98 cycles after it.
-  logic [19:0] entry_incoming [2][32];
-  logic [31:0] entry_seen [2];
-  logic [31:0] entry_decided [2];
-  logic [7:0]  entry_step [2][32];
+  // row that made it.
+  logic [19:0] entry_incoming [3][32];
+  logic [31:0] entry_seen [3];
+  logic [31:0] entry_decided [3];
+  logic [7:0]  entry_step [3][32];
   logic [11:0] left_x;
 
   // Waiting vectors, one slot per block modulo 4. A row's first vector clears
@@ -80,9 +92,12 @@ module rpr_select (
   logic [4:0]  waiting_block [4];
   logic [19:0] waiting_vector [4];
   logic        waiting_ok [4];
+  logic [1:0]  waiting_bank [4];
+  logic [1:0]  waiting_upper [4];
   logic [1:0]  slot;
   logic        paired;
-  logic        upper_parity;
+  logic [1:0]  upper_bank;
+  logic [27:0] upper_entry [3];
   logic [19:0] upper_vector;
   logic [7:0]  upper_step;
 
@@ -113,14 +128,21 @@ module rpr_select (
         waiting_block[i] <= vec_block;
         waiting_vector[i] <= vec_vector;
         waiting_ok[i] <= vec_ok;
+        waiting_bank[i] <= vec_bank;
+        waiting_upper[i] <= (vec_bank == 2'd0) ? 2'd2 : vec_bank - 2'd1;
       end
     end
   end
 
   // neighbour read
-  assign upper_parity = ~peak_row[2];
-  assign upper_vector = entry_seen[upper_parity][peak_block] ? entry_incoming[upper_parity][peak_block] : 20'd0;
-  assign upper_step = entry_decided[upper_parity][peak_block] ? entry_step[upper_parity][peak_block] : 8'd0;
+  assign upper_bank = waiting_upper[slot];
+
+  for (genvar p = 0; p < 3; p++) begin : g_upper
+    assign upper_entry[p] = {entry_seen[p][peak_block] ? entry_incoming[p][peak_block] : 20'd0,
+                             entry_decided[p][peak_block] ? entry_step[p][peak_block] : 8'd0};
+  end
+
+  assign {upper_vector, upper_step} = bank_entry(upper_bank, upper_entry[0], upper_entry[1], upper_entry[2]);
 
   logic        pair_valid;
   logic [4:0]  pair_block;
@@ -132,6 +154,7 @@ module rpr_select (
   logic        pair_has_up;
   logic        pair_has_left;
   logic [9:0]  pair_block_row;
+  logic [1:0]  pair_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,6 +175,7 @@ module rpr_select (
       pair_has_up <= peak_row[11:2] != 10'd0;
       pair_has_left <= peak_block != 5'd0;
       pair_block_row <= peak_row[11:2];
+      pair_bank <= waiting_bank[slot];
     end
   end
 
@@ -180,6 +204,7 @@ module rpr_select (
   logic               sum_has_neighbour;
   logic               sum_has_up;
   logic [9:0]         sum_block_row;
+  logic [1:0]         sum_bank;
   logic signed [13:0] sum_offset;
   logic [11:0]        sum_spread;
   logic signed [17:0] sum_phase_x;
@@ -203,6 +228,7 @@ module rpr_select (
       sum_has_neighbour <= pair_has_left || pair_has_up;
       sum_has_up <= pair_has_up;
       sum_block_row <= pair_block_row;
+      sum_bank <= pair_bank;
       sum_offset <= (14'(incoming_x) - 14'(first_neighbour)) + (14'(incoming_x) - 14'(second_neighbour));
       sum_spread <= neighbour_spread[13] ? 12'(-neighbour_spread) : neighbour_spread[11:0];
       sum_phase_x <= $signed({1'b0, phase}) * $signed(pair_vector[11:0]) + 18'sd15;
@@ -265,7 +291,7 @@ module rpr_select (
 
   logic               choice_valid;
   logic [4:0]         choice_block;
-  logic               choice_parity;
+  logic [1:0]         choice_bank;
   logic [19:0]        choice_vector;
   logic               choice_ok;
   logic [5:0]         choice_lag;
@@ -287,7 +313,7 @@ module rpr_select (
   always_ff @(posedge clk) begin
     if (sum_valid) begin
       choice_block <= sum_block;
-      choice_parity <= sum_block_row[0];
+      choice_bank <= sum_bank;
       choice_vector <= sum_vector;
       choice_ok <= sum_ok;
       choice_lag <= sum_lag;
@@ -326,7 +352,7 @@ module rpr_select (
 
   logic               reach_valid;
   logic [4:0]         reach_block;
-  logic               reach_parity;
+  logic [1:0]         reach_bank;
   logic [19:0]        reach_vector;
   logic               reach_wanted;
   logic signed [12:0] reach_x;
@@ -344,7 +370,7 @@ module rpr_select (
   always_ff @(posedge clk) begin
     if (choice_valid) begin
       reach_block <= choice_block;
-      reach_parity <= choice_parity;
+      reach_bank <= choice_bank;
       reach_vector <= choice_vector;
       reach_wanted <= choice_ok && choice_alias && choice_rows_fit;
       reach_x <= $signed({choice_vector[11], choice_vector[11:0]}) + step_x;
@@ -380,7 +406,7 @@ module rpr_select (
   // the chosen alias's step from v, within 80 either way, and 0 where the block is not replaced.
   logic        write_valid;
   logic [4:0]  write_block;
-  logic        write_parity;
+  logic [1:0]  write_bank;
   logic [7:0]  write_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -394,7 +420,7 @@ module rpr_select (
   always_ff @(posedge clk) begin
     if (reach_valid) begin
       write_block <= reach_block;
-      write_parity <= reach_parity;
+      write_bank <= reach_bank;
       write_step <= replace ? reach_step : 8'd0;
     end
   end
@@ -402,7 +428,7 @@ module rpr_select (
   // Table writes. Every entry has one gated clock for the vector that the lines
   // bring and one for the decision. Their flops need no reset, since the seen
   // and decided flags stand for them until they are written.
-  for (genvar p = 0; p < 2; p++) begin : g_bank
+  for (genvar p = 0; p < 3; p++) begin : g_bank
     for (genvar i = 0; i < 32; i++) begin : g_entry
       logic        vector_clk;
       logic        decision_clk;
@@ -411,14 +437,14 @@ module rpr_select (
 
       rpr_clock_gate u_vector_gate (
         .clk    (clk),
-        .enable (vector_valid && vector_parity == 1'(p) && vector_block == 5'(i)),
+        .enable (vector_valid && vector_bank == 2'(p) && vector_block == 5'(i)),
         .scan_en(scan_en),
         .gclk   (vector_clk)
       );
 
       rpr_clock_gate u_decision_gate (
         .clk    (clk),
-        .enable (write_valid && write_parity == 1'(p) && write_block == 5'(i)),
+        .enable (write_valid && write_bank == 2'(p) && write_block == 5'(i)),
         .scan_en(scan_en),
         .gclk   (decision_clk)
       );
@@ -441,14 +467,14 @@ module rpr_select (
         entry_decided[p] <= '0;
       end else begin
         for (int i = 0; i < 32; i++) begin
-          if (sweep_valid && sweep_parity == 1'(p) && sweep_block == 5'(i)) begin
+          if (sweep_valid && sweep_bank == 2'(p) && sweep_block == 5'(i)) begin
             entry_seen[p][i] <= 1'b0;
             entry_decided[p][i] <= 1'b0;
           end
-          if (vector_valid && vector_parity == 1'(p) && vector_block == 5'(i)) begin
+          if (vector_valid && vector_bank == 2'(p) && vector_block == 5'(i)) begin
             entry_seen[p][i] <= 1'b1;
           end
-          if (write_valid && write_parity == 1'(p) && write_block == 5'(i)) begin
+          if (write_valid && write_bank == 2'(p) && write_block == 5'(i)) begin
             entry_decided[p][i] <= 1'b1;
           end
         end
@@ -457,11 +483,16 @@ module rpr_select (
   end
 
   // table read port
+  logic [27:0] read_entry [3];
   logic [19:0] read_vector;
   logic [7:0]  read_step;
 
-  assign read_vector = entry_seen[table_parity][table_block] ? entry_incoming[table_parity][table_block] : 20'd0;
-  assign read_step = entry_decided[table_parity][table_block] ? entry_step[table_parity][table_block] : 8'd0;
+  for (genvar p = 0; p < 3; p++) begin : g_read
+    assign read_entry[p] = {entry_seen[p][table_block] ? entry_incoming[p][table_block] : 20'd0,
+                            entry_decided[p][table_block] ? entry_step[p][table_block] : 8'd0};
+  end
+
+  assign {read_vector, read_step} = bank_entry(table_bank, read_entry[0], read_entry[1], read_entry[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
