@@ -110,12 +110,17 @@ pins without ``stripe_valid`` shows as a random value on ``out_vector``.
 Lost lines
 ^^^^^^^^^^
 
-The stripe delay has six slots. Where lines come early or close together, a
-new line can find its slot still held by a line that has not left, and the
-block then drops it, or drops the references of its row so that the lines
-around it pass unchanged. The model marks every line that the slot rules put
-at risk, with bit 3 of the mask on each of its outputs. The bench takes one of
-three outcomes for each output of such a line:
+The stripe delay and both reference strips hold ``N`` lines, 8, 7 or 6 by
+``LINE_LENGTH`` (specification, Broken lines). A line is lost where the last
+stored line of its slot or of the next slot still waits for its output, and a
+row's references are kept out where a line that reads the slot's old row can
+still use it. Lines that each move by less than ``P`` never meet either, so
+the model expects their cases in full and the bench wants ``STATUS.OVERRUN``
+clear. Only where lines move by ``P`` or more does the model mark lines at
+risk, with bit 3 of the mask on each of their outputs: a lost line, the lines
+that read a row that is or may be kept out, and the lines that hold the
+slot's old row. The bench takes one of three outcomes for each output of such
+a line:
 
 * the expected output, as for any other line,
 * nothing: ``out_valid`` and every other output at 0, the line lost,
@@ -128,6 +133,27 @@ run the bench reads ``STATUS.OVERRUN``: it must be set where an output was
 lost or unchanged, and clear where the case has no line at risk. Where lines
 were at risk and all left as expected the bit is not checked, because a row's
 references can be lost without a visible change.
+
+The specification does not say in which cycle the old row's readers are
+judged, so the model judges them at the new line's ``sol`` and widens that by
+two cycles each way. It counts a reader that is being output whatever its
+reference rows, and takes a line that reads the new row as one that can be
+replaced until a breach of its block row has come. Each of these choices can
+only add lines at risk.
+
+The model's tests hold it to the specification's claim for moves below ``P``.
+They play every ``LINE_LENGTH`` from 16 to 512 at the shortest
+``LINE_PERIOD`` that the registers allow and at 48 cycles more, with runs of
+one to fifteen lines early by 56 to 111 cycles or late by 111, and 100 random
+patterns of moves up to 111 cycles either way. Each pattern runs in two
+frames, the second as soon after the first as the rules allow, in both
+revisions. No line may be lost, no row kept from a line that can use it,
+``OVERRUN`` set or line marked. With the model held to six slots the test
+failed on its first pattern (``L`` 16, ``T`` 256, rows 1 to 4 each 111 cycles
+early, row 5 lost). With breaches ignored, so that every line can be
+replaced, it failed at ``L`` 144 and ``T`` 256 with rows 1 to 8 each 111
+cycles early, where row 8 comes while line 1, which reads row 0, is still
+being output. Neither change was kept.
 
 The check was seen to fail on wrong expected outputs. As first written, with
 three expected pixels of row 9 of ``overrun_early`` changed, it gave ``3
@@ -227,8 +253,8 @@ short_fourth_vector  short_line   fourth lines that drop ``stripe_valid`` after 
                                   that holds them, as output and as upper neighbour
 unseen_blocks        short_line   every line of a block row stops after 20 or 40
                                   pixels, so the blocks past it leave with vector 0
-                                  and not with what the same bank kept from the row
-                                  two above or the frame before
+                                  and not with what the same bank kept from an
+                                  earlier block row or the frame before
 edge_periods         short_line   period 8 on the left half of each line and 5 on
                                   the right, so block 0's peak shows if the last
                                   block's counts run on into it
@@ -290,6 +316,19 @@ late_fourth_line     line_timing  block row 0's fourth line 80 cycles late, alon
                                   incoming vector
 early_lines          line_timing  rows 9 to 11 each 80 cycles early, while row 7
                                   still leaves with block row 1's decisions
+early_lines_176      line_timing  as ``early_lines`` at ``L`` 176: block row 3, at
+                                  its times, is replaced
+early_five           line_timing  ``L`` 192, rows 4 to 8 each 83 cycles early and
+                                  each cutting the one before: row 8, a block row's
+                                  first line, leaves unchanged
+early_five_144       line_timing  as ``early_five`` at ``L`` 144, where no line is
+                                  cut
+early_run            line_timing  ``L`` 192, rows 5 to 10 each 111 cycles early and
+                                  cut after 145 pixels, so seven lines wait at once:
+                                  none is lost, and block row 3 is replaced
+early_run_400        line_timing  ``L`` 256 and ``T`` 400, rows 7 to 11 each 111
+                                  cycles early: row 12 comes while row 7 is output,
+                                  and block row 3 is replaced
 fourth_line_cut      boundary     ``L`` 256 and ``T`` 320, fourth lines cut by a
                                   ``sol`` 70 to 108 cycles early: the blocks before
                                   each cut keep their decisions
@@ -313,7 +352,8 @@ window lies inside one wave.
 
 Of the further cases, ``short_fourth_vector``, ``overrun_cut``,
 ``overrun_early``, ``frame_4092``, ``one_pixel_line``, ``few_pixel_cut``,
-``late_fourth_line``, ``early_lines``, ``fourth_line_cut``,
+``late_fourth_line``, ``early_lines``, ``early_lines_176``, ``early_five``,
+``early_five_144``, ``early_run``, ``early_run_400``, ``fourth_line_cut``,
 ``early_fourth_cut`` and ``early_after_fourth``, and ``soften_overlap`` in the
 soft revision, also run alone under their own ``+test`` name after a
 power-up. The others run only inside their run.
@@ -342,8 +382,9 @@ overrun_early        468    388
 frame_4092           384    384
 ===================  =====  =====
 
-The masks of ``overrun_cut`` and ``overrun_early`` have changed since, with
-the model's slot rules. ``one_pixel_line`` and ``fourth_line_cut`` were known
+The expected outputs of ``overrun_cut`` and ``overrun_early`` have changed
+since, with the model's slot rules (see Cases of the stripe slots).
+``one_pixel_line`` and ``fourth_line_cut`` were known
 misses until then. ``one_pixel_line`` failed with one mismatch, row 5's pixel
 leaving as a copy of row 6's first one, and ``fourth_line_cut`` with 652
 (base) and 716 (soft), every block from the first whose look-ahead reaches
@@ -370,6 +411,49 @@ late_last_pixel  the next stream's done taken without a valid    short_line  176
 early_reference  ``prev_wr_valid`` stuck at 1                    short_line  64 (39
                                                                              soft)
 ===============  ==============================================  ==========  ==========
+
+Cases of the stripe slots
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stripe delay and the strips first had six slots, and a row's references
+were kept out while the line of the next slot waited or a line of a slot
+beside it was output, whether or not those lines could be replaced. Five
+cases test the ``N`` slots of the specification's Broken lines. Each is one
+frame of 16 lines at phase 16 and ``VOTE_MIN`` 2, with most blocks aliased,
+and every line moves by less than ``P``. So every output is expected in full
+and ``OVERRUN`` must stay clear. A reference window shorter than ``L``, where
+a line is cut, takes only the pixels that fit, and the lines that need that
+row pass unchanged.
+
+Each case was run alone on the RTL of commit e5ee96a, the last with six
+slots, in a checkout of that commit with the bench and case files of this
+change, built in Verilator as sign-off builds it. Both revisions failed as
+below, and in every case ``STATUS.OVERRUN`` read set. Where a line was lost,
+the latency check also failed (for example ``latency less 3T varies from 112
+to 483 cycles`` in ``early_run``).
+
+===============  ================================================  =====  =====
+case             outputs that mismatched                           base   soft
+===============  ================================================  =====  =====
+early_run        rows 8 and 10 lost, row 12 unchanged               385    385
+early_five       row 8 lost                                         192    192
+early_five_144   row 8 lost, and in the base row 3 unchanged        256    144
+early_lines_176  rows 12 to 14 unchanged                            144    144
+early_run_400    rows 12 and 13 unchanged                           160    160
+===============  ================================================  =====  =====
+
+The model's new rules also changed the expected outputs of five cases whose
+lines move by ``P`` or more. ``double_cut``, ``block_cut`` and
+``one_pixel_line`` no longer have lines at risk, and on e5ee96a each failed
+on ``OVERRUN`` alone. ``overrun_early`` has none either and failed with 337
+mismatches, rows 8 and 10 lost. ``overrun_cut`` keeps rows 9 to 15 at risk,
+since rows 11 to 14 find the line of the next slot waiting. It failed with
+10 mismatches, in row 10, which that RTL lost and the new rules store, and in
+the first cycles of row 11, where row 10's missing columns are due.
+Sign-off's ``design`` and ``bench`` on that checkout failed the runs
+``line_timing`` (1,137 output mismatches and 9 other errors in the base,
+1,025 and 9 in soft) and ``reference`` (347 and 2 in both), and passed the
+other ten. ``line_timing`` took 2.6 s.
 
 Core reset
 ^^^^^^^^^^
@@ -1079,8 +1163,10 @@ What the bench does not show
   may still read. The model does not follow a block row whose lines are all
   lost, so no case reaches it, and nothing but this reasoning says what it
   would change.
-* Some mutants of the stripe slots' checks are reached only by
-  ``overrun_cut`` and ``overrun_early``, so those checks rest on two cases.
+* Only ``overrun_cut`` loses lines to the stripe slots, and only through the
+  at-risk mask. No stream case keeps a row's references out because a line
+  that reads the slot's old row can still use it, so that rule rests on the
+  model's tests alone.
 * ``frame_4092`` writes 23 MB of case files for the two revisions, and it
   takes 12.7 of the ``frame_edge`` run's 16.5 ms of simulated time.
 * The 0.5 ns setup window in which ``port_reset_write`` counts a moving write

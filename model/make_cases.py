@@ -826,6 +826,45 @@ def case_overrun_early(rng, lags):
     return config, [data], {"shifts": shifts, "lines": lines}
 
 
+def early_run(rng, lags, length, period, rows, early, true_vector, texture):
+    # Rows each come the same count of cycles early, and where that leaves less than a line they cut
+    # the row before. Every block row is mostly aliased, at VOTE_MIN 2.
+    config = configuration(lags, length, period, 16, vote_min=2)
+    frames = [aliased_frame(rng, config, 16, true_vector, texture, share=0.8)]
+
+    # vertical components that the top and bottom block rows can reach at phase 16
+    vectors = frames[0]["vectors"]
+    vectors[0] = [(vx, block % 2) for block, (vx, _) in enumerate(vectors[0])]
+    vectors[-1] = [(vx, 0) for vx, _ in vectors[-1]]
+    shifts = {(0, row): -early for row in rows}
+    lines = {(0, row - 1): {"valid": period - early} for row in rows if period - early < length}
+    return config, frames, {"shifts": shifts, "lines": lines}
+
+
+def case_early_run(rng, lags):
+    # Rows 5 to 10 each come 111 cycles early and cut the row before after 145 pixels, so seven
+    # lines wait for their outputs at once. Block rows 1 and 2 pass unchanged, and no line is lost.
+    return early_run(rng, lags, 192, 256, range(5, 11), 111, (-3, 0), 12)
+
+
+def case_early_five(rng, lags, length=192):
+    # Rows 4 to 8 each come 83 cycles early, so row 8, block row 2's first line, starts 865 cycles
+    # after row 3, less than D - 7. It leaves unchanged like the rest of its block row.
+    return early_run(rng, lags, length, 256, range(4, 9), 83, (4, 0), 10)
+
+
+def case_early_lines_176(rng, lags):
+    # Rows 9 to 11 each come 80 cycles early at L 176. Block row 3 comes at its times, with its
+    # reference rows whole in their windows, and is replaced.
+    return early_run(rng, lags, 176, 256, range(9, 12), 80, (5, 0), 14)
+
+
+def case_early_run_400(rng, lags):
+    # Rows 7 to 11 each come 111 cycles early at T 400. Row 12 comes T after row 11 while row 7 is
+    # still being output, and block row 3 is replaced.
+    return early_run(rng, lags, 256, 400, range(7, 12), 111, (2, 0), 9)
+
+
 def case_frame_4092(rng, lags):
     # The tallest frame. Block row 512 starts at line 2048: its blocks take the block row above as
     # their upper neighbour, block 1 reads a row above its own, and in the soft revision its upper
@@ -850,7 +889,7 @@ def case_unseen_blocks(rng, lags):
     # Every line of block row 2 drops stripe_valid after 20 pixels in the first frame, and every line
     # of block row 1 after 40 in the second. No line of those rows holds the first column of the
     # blocks after the drop, so they leave with vector 0 and not with the entries that the same
-    # bank kept from the row two above or from the frame before.
+    # bank kept from an earlier block row or from the frame before.
     config = configuration(lags, 128, 256, 12)
     frames = [aliased_frame(rng, config, 16, (4, 0), 10), aliased_frame(rng, config, 16, (-5, 0), 14)]
     lines = {(0, row): {"valid": 20} for row in range(8, 12)}
@@ -1234,6 +1273,11 @@ CASES = {
     "early_lines": case_early_lines,
     "overrun_cut": case_overrun_cut,
     "overrun_early": case_overrun_early,
+    "early_run": case_early_run,
+    "early_five": case_early_five,
+    "early_five_144": lambda rng, lags: case_early_five(rng, lags, length=144),
+    "early_lines_176": case_early_lines_176,
+    "early_run_400": case_early_run_400,
     "frame_4092": case_frame_4092,
     "unseen_blocks": case_unseen_blocks,
     "far_blocks": case_far_blocks,

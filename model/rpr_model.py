@@ -7,7 +7,6 @@ import numpy as np
 
 P = 112
 BIN_MAX = 63
-STRIPE_SLOTS = 6
 
 # Mask bits of an expected output: pixel, vector and replaced are checked, and AT_RISK marks a line
 # that may be lost or pass unchanged, which then sets STATUS.OVERRUN.
@@ -366,73 +365,145 @@ def output_length(line, length):
     return length if line["cut"] is None else min(length, line["cut"] - line["sol"])
 
 
-# The six stripe slots are taken in turn, from slot 0 at each sof. A stored line waits from its
-# sol until its output starts, which the output path begins 7 cycles ahead of D (9 in the soft
-# revision). A line is stored only where the last stored line of its slot no longer waits, and a
-# block row's first line also that of the next slot. Its references are stored only where,
-# besides, the line of the next slot no longer waits and the line being output is not of the slot
-# before its own, its own or the next one. Either loss sets STATUS.OVERRUN.
+# The stripe delay and both reference strips hold N lines, in slots taken in turn from slot 0 at
+# each sof. A stored line waits from its sol until its output starts, which the output path begins
+# 7 cycles ahead of D (9 in the soft revision), and is output until its last column.
 OUTPUT_LEAD = 7
 SOFT_OUTPUT_LEAD = 9
 
+# The strips' reach: line y reads rows y - 1 to y + 2, so row n is read by lines n - 2 to n + 1.
+READ_ABOVE = 1
+READ_BELOW = 2
 
-def slot_outcomes(lines, config, lead):
-    """Per line in sol order: whether it is stored and whether its references are stored."""
+# The conflict with the slot's old row is taken this many cycles wider at each end for the lines
+# at risk, since the specification does not give the cycle at which it is judged.
+CONFLICT_MARGIN = 2
+
+
+def stripe_slots(length):
+    # slots of 384, 432 or 512 pixels in the 1,536 words of a stream
+    if length <= 384:
+        return 8
+    if length <= 432:
+        return 7
+    return 6
+
+
+def mark_block_rows(frames):
+    # A line can be replaced while its block row has broken no rule, a short fourth line aside.
+    # known_broken is the first cycle from which the block row is seen to be broken.
+    for index, frame in enumerate(frames):
+        lines = frame["lines"]
+        for first in range(0, len(lines), 4):
+            row_lines = lines[first:first + 4]
+            seen = [line["sol"] for line in row_lines if line["breach"]]
+            seen += [line["sol"] + len(line["columns"]) for line in row_lines[:3] if line["short"]]
+            for line in row_lines:
+                line["frame"] = index
+                line["replaceable"] = not seen
+                line["known_broken"] = min(seen) if seen else None
+
+
+def replaceable_at(line, cycle):
+    return line["known_broken"] is None or line["known_broken"] > cycle
+
+
+def slot_outcomes(lines, config, lead, slots=None):
+    """Per line in sol order, the slot rules' outcome.
+
+    stored: the line is stored (else lost); written: its row's references are written; kept_out:
+    a line that can be replaced reads the row, which is not written; overrun: the line sets
+    STATUS.OVERRUN; conflict: lines that read the slot's old row and hold it, judged
+    CONFLICT_MARGIN cycles wider. A line being output counts whatever its reference rows, so
+    conflict and kept_out are supersets of the specification's.
+    """
     latency = delay(config)
     length = config["line_length"]
+    slots = slots or stripe_slots(length)
+    wait = latency - lead
+    by_row = {(line["frame"], line["row"]): line for line in lines}
     last_stored = {}
-    outputs = []
+    last_taken = {}
+    previous_stored = None
     outcomes = []
-    slot = 0
     for line in lines:
-        slot = 0 if line["row"] == 0 else (slot + 1) % STRIPE_SLOTS
+        slot = line["row"] % slots
         sol = line["sol"]
-        waiting = {k for k, last in last_stored.items() if sol - last < latency - lead}
-        next_waits = (slot + 1) % STRIPE_SLOTS in waiting
-        stored = slot not in waiting and not (next_waits and line["row"] % 4 == 0)
 
-        # Whether the line being output can be replaced is left aside, and its run is taken a
-        # cycle wider at both ends, so the set of lines whose references may be lost is a superset.
-        near = {(slot + step) % STRIPE_SLOTS for step in (-1, 0, 1)}
-        reading = any(k in near and start - 2 <= sol <= start + length - 1 for start, k in outputs)
-        outcomes.append((stored, stored and not next_waits and not reading))
+        # a line is stored only where neither its slot's last stored line nor the next slot's waits
+        waiting = [last_stored.get(slot), last_stored.get((slot + 1) % slots)]
+        stored = not any(other is not None and sol - other["sol"] < wait for other in waiting)
         if stored:
-            last_stored[slot] = sol
-            outputs.append((sol + latency - lead, slot))
+            if previous_stored is not None:
+                previous_stored["output_end"] = min(previous_stored["sol"] + length, sol)
+            line["output_end"] = sol + length
+            previous_stored = line
+
+        # lines n - 2 to n + 1 read the new row, and the lines round the slot's old row read that
+        readers = [by_row.get((line["frame"], line["row"] + step)) for step in range(-READ_BELOW, READ_ABOVE + 1)]
+        readers = [reader for reader in readers if reader is not None]
+        usable = any(reader["replaceable"] for reader in readers)
+        usable_now = any(replaceable_at(reader, sol) for reader in readers)
+        old = last_taken.get(slot)
+        holding = []
+        exact = False
+        if old is not None:
+            for step in range(-READ_BELOW, READ_ABOVE + 1):
+                reader = by_row.get((old["frame"], old["row"] + step))
+                if reader is None or not reader["stored"] or not reader["replaceable"]:
+                    continue
+                busy_until = reader["output_end"] + wait
+                if sol < busy_until:
+                    exact = True
+                if sol - CONFLICT_MARGIN < busy_until + CONFLICT_MARGIN:
+                    holding.append(reader)
+
+        written = stored and usable and not exact
+        outcomes.append({
+            "stored": stored,
+            "written": written,
+            "kept_out": usable and not written,
+            "overrun": not stored or (usable_now and exact),
+            "conflict": holding if stored and usable_now else [],
+            "readers": readers,
+        })
+        line["stored"] = stored
+        last_taken[slot] = line
+        if stored:
+            last_stored[slot] = line
     return outcomes
 
 
-def mark_at_risk(frames, config, soft=False):
-    # A lost line never leaves. Where a row's references are lost, lines n - 2 to n + 1 can pass
-    # unchanged, and so can those of lines n - 8 to n - 5 that still wait, which need row n - 6,
-    # because the new line clears the good flag of its slot.
+def mark_at_risk(frames, config, soft=False, slots=None):
+    # A lost line never leaves. Where a row's references are not written, or may not be, lines
+    # n - 2 to n + 1 can pass unchanged, and so can the lines that read the slot's old row.
+    mark_block_rows(frames)
     lines = sorted((line for frame in frames for line in frame["lines"]), key=lambda line: line["sol"])
+    for line in lines:
+        line.pop("output_end", None)
+        line.pop("covered_until", None)
     lead = SOFT_OUTPUT_LEAD if soft else OUTPUT_LEAD
-    outcomes = slot_outcomes(lines, config, lead)
+    outcomes = slot_outcomes(lines, config, lead, slots)
     at_risk = set()
-    for index, (stored, references) in enumerate(outcomes):
-        if not references:
-            sol = lines[index]["sol"]
-            at_risk.update(earlier for earlier in range(max(index - 8, 0), max(index - 4, 0))
-                           if lines[earlier]["sol"] + delay(config) - lead >= sol - 2)
-            at_risk.update(range(max(index - 2, 0), min(index + 2, len(lines))))
-    for index, line in enumerate(lines):
-        line["lost"] = not outcomes[index][0]
-        line["at_risk"] = index in at_risk
+    for line, outcome in zip(lines, outcomes):
+        if not outcome["stored"]:
+            at_risk.add(id(line))
+        if outcome["kept_out"] or outcome["conflict"]:
+            at_risk.update(id(reader) for reader in outcome["readers"])
+            at_risk.update(id(reader) for reader in outcome["conflict"])
+    for line, outcome in zip(lines, outcomes):
+        line["lost"] = not outcome["stored"]
+        line["at_risk"] = id(line) in at_risk
 
     # A line's output runs on until the next stored line's starts, so a line cut by a lost line
     # leaves its missing columns too, in cycles of the lost line.
-    length = config["line_length"]
-    stored = [line for line in lines if not line["lost"]]
-    for line, following in zip(stored, stored[1:] + [None]):
-        end = line["sol"] + length
-        line["output_end"] = end if following is None else min(end, following["sol"])
     covered = None
     for line in lines:
         if line["lost"] and covered is not None:
             line["covered_until"] = covered
         elif not line["lost"]:
             covered = line["output_end"]
+    return outcomes
 
 
 def row_pixels(reference_frame, frame_lines, length):

@@ -244,51 +244,148 @@ def sols_stripe(sols, counts, length):
     return stripe
 
 
-def test_a_line_is_lost_while_the_line_of_its_slot_waits():
-    # rows 5 to 10 come 111 cycles early, each cutting the one before after 145 pixels
+def timed_frames(config, frame_sols):
+    # the stripe lines of frames at the given sols, each cut by the next where that comes sooner
+    length = config["line_length"]
+    frames = []
+    for sols in frame_sols:
+        lines = []
+        for row, sol in enumerate(sols):
+            following = sols[row + 1] if row + 1 < len(sols) else None
+            count = length if following is None else min(length, following - sol)
+            lines.append({"row": row, "sol": sol, "columns": [None] * count,
+                          "cut": following if count < length else None,
+                          "breach": row > 0 and sol - sols[row - 1] != config["line_period"],
+                          "short": count < length})
+        frames.append({"sof": sols[0], "lines": lines})
+    return frames
+
+
+def early_sols(config, moves, first=32):
+    # moves: row -> cycles off the time T after the row before
+    sols = [first]
+    for row in range(1, config["frame_lines"]):
+        sols.append(sols[-1] + config["line_period"] + moves.get(row, 0))
+    return sols
+
+
+def test_slots_follow_the_line_length():
+    assert [model.stripe_slots(length) for length in (16, 192, 384, 400, 432, 448, 512)] == [8, 8, 8, 7, 7, 6, 6]
+
+
+def test_timed_frames_are_the_lines_of_the_stream():
     config = configuration(line_length=192, line_period=256, frame_lines=16)
-    sols = [32 + 256 * row for row in range(5)] + [32 + 1024 + 145 * (row - 4) for row in range(5, 11)]
-    sols += [sols[10] + 256 * (row - 10) for row in range(11, 16)]
-    counts = [192] * 4 + [145] * 6 + [192] * 6
+    sols = early_sols(config, {row: -111 for row in range(5, 11)})
+    counts = [min(192, later - sol) for sol, later in zip(sols, sols[1:])] + [192]
+    split = model.split_stripe(sols_stripe(sols, counts, 192), config)[0]["lines"]
+    timed = timed_frames(config, [sols])[0]["lines"]
+    for line, other in zip(split, timed):
+        assert (line["row"], line["sol"], line["breach"], line["short"], len(line["columns"])) == (
+            other["row"], other["sol"], other["breach"], other["short"], len(other["columns"]))
+
+
+def test_six_early_lines_are_all_stored():
+    # Rows 5 to 10 come 111 cycles early, each cutting the one before after 145 pixels, so seven
+    # lines wait at once. Eight slots hold them, and no row that a line can use is kept out.
+    config = configuration(line_length=192, line_period=256, frame_lines=16)
+    sols = early_sols(config, {row: -111 for row in range(5, 11)})
+    counts = [min(192, later - sol) for sol, later in zip(sols, sols[1:])] + [192]
     frames = model.split_stripe(sols_stripe(sols, counts, 192), config)
+    outcomes = model.mark_at_risk(frames, config)
     lines = frames[0]["lines"]
+    assert all(outcome["stored"] and not outcome["kept_out"] and not outcome["overrun"] for outcome in outcomes)
+    assert not any(line["lost"] or line["at_risk"] for line in lines)
+    assert [row for row, line in enumerate(lines) if line["replaceable"]] == [0, 1, 2, 3, 12, 13, 14, 15]
 
-    # Output starts D - 7 = 873 cycles after the sol. Row 8, a block row's first line, comes 836
-    # cycles after row 3 of the next slot and is lost. Row 9 comes 981 after row 3 of its own slot
-    # and is stored, but its references are not, since row 4 of the next slot waits. Row 10 comes
-    # 870 after row 4 of its own slot and is lost.
-    outcomes = model.slot_outcomes(lines, config, model.OUTPUT_LEAD)
-    assert [row for row, (stored, _) in enumerate(outcomes) if not stored] == [8, 10]
-    assert [row for row, (_, references) in enumerate(outcomes) if not references][:4] == [6, 7, 8, 9]
-    model.mark_at_risk(frames, config)
-    assert [row for row, line in enumerate(lines) if line["lost"]] == [8, 10]
-    at_risk = [row for row, line in enumerate(lines) if line["at_risk"]]
-    assert {3, 4, 5, 6, 7, 8, 9, 10, 11} <= set(at_risk)
-    assert 0 not in at_risk and 15 not in at_risk
+    # with six slots rows 8 to 11 would be lost
+    outcomes = model.mark_at_risk(frames, config, slots=6)
+    assert [row for row, outcome in enumerate(outcomes) if not outcome["stored"]] == [8, 9, 10, 11]
 
-    # Rows 7 and 9, cut by the lost rows 8 and 10, leave their missing columns 145 to 191 in the
-    # first cycles of those rows.
+    # every line leaves D after it came in, the cut ones with their own columns only
     expect, stats = model.run(config, sols_stripe(sols, counts, 192), [], [])
-    assert stats["at_risk"] == len(at_risk)
+    assert stats["at_risk"] == 0
     latency = model.delay(config)
-    tail = [entry for entry in expect if sols[8] + latency <= entry[0] < sols[7] + latency + 192]
-    assert len(tail) == 47 and all(entry[1] == -1 and entry[3] == 0 and entry[7] == 6 | model.AT_RISK for entry in tail)
-    starts = {entry[1] for entry in expect if entry[7] & model.AT_RISK and entry[3]}
-    assert starts == {sols[row] for row in at_risk if row not in (8, 10)}
-    assert all(entry[7] & 7 == 7 for entry in expect if entry[1] != -1)
-    assert len([entry for entry in expect if sols[10] + latency <= entry[0] < sols[9] + latency + 192]) == 47
+    starts = [entry[1] for entry in expect if entry[3]]
+    assert starts == sols
+    assert all(entry[0] - entry[1] == latency and entry[7] == 7 for entry in expect)
+    assert len(expect) == sum(counts)
+
+
+def test_a_line_is_lost_while_its_slot_or_the_next_one_waits():
+    # Rows 1 to 8 come 20 cycles apart, and rows 9 on at their times after row 8. At L 64 there
+    # are eight slots and a line waits 873 cycles. Row 7 finds row 0 of the next slot waiting,
+    # row 8 row 0 of its own, and rows 9 to 11 rows 1 to 3 of theirs. Row 12 comes 1104 cycles
+    # after row 4.
+    config = configuration(line_length=64, line_period=256, frame_lines=16)
+    sols = early_sols(config, {row: 20 - 256 for row in range(1, 9)})
+    frames = timed_frames(config, [sols])
+    outcomes = model.mark_at_risk(frames, config)
+    lines = frames[0]["lines"]
+    assert [row for row, outcome in enumerate(outcomes) if not outcome["stored"]] == [7, 8, 9, 10, 11]
+    assert all(outcomes[row]["overrun"] for row in (7, 8, 9, 10, 11))
+    assert [row for row, line in enumerate(lines) if line["lost"]] == [7, 8, 9, 10, 11]
+    assert all(lines[row]["at_risk"] for row in (7, 8, 9, 10, 11))
 
 
 def test_soft_slots_free_two_cycles_sooner():
     # A frame's row 0 takes slot 0 D - 8 cycles after the last frame's: lost in the base, whose
     # output starts 7 cycles ahead of D, and stored in the soft revision, whose output starts 9 ahead.
-    config = configuration(line_length=64, line_period=256, frame_lines=16)
+    config = configuration(line_length=64, line_period=256, frame_lines=1)
     latency = model.delay(config)
-    lines = [{"row": 0, "sol": 32}, {"row": 0, "sol": 32 + latency - 8}]
-    assert model.slot_outcomes(lines, config, model.OUTPUT_LEAD)[1][0] is False
-    assert model.slot_outcomes(lines, config, model.SOFT_OUTPUT_LEAD)[1][0] is True
-    lines[1]["sol"] += 1
-    assert model.slot_outcomes(lines, config, model.OUTPUT_LEAD)[1][0] is True
+    for gap, base, soft in ((latency - 8, False, True), (latency - 7, True, True)):
+        frames = timed_frames(config, [[32], [32 + gap]])
+        assert model.mark_at_risk(frames, config)[1]["stored"] is base
+        assert model.mark_at_risk(frames, config, soft=True)[1]["stored"] is soft
+
+
+def waiting_reader_sols(config, late_row=None):
+    # Rows 0 to 7 at their times, rows 8 to 11 within 90 cycles, and rows 12 on at their times
+    # after row 11, which comes 896 cycles after row 4. Line 4 reads row 3, the old row of
+    # row 11's slot, and waits until 1024 + 64 + 873 = 1961, after row 11's sol at 1920.
+    sols = [256 * row for row in range(8)] + [1830, 1860, 1890, 1920]
+    sols += [1920 + 256 * (row - 11) for row in range(12, config["frame_lines"])]
+    if late_row is not None:
+        sols[late_row:] = [sol + 1 for sol in sols[late_row:]]
+    return sols
+
+
+def test_references_wait_for_a_line_that_reads_the_old_row():
+    # Line 4 can be replaced and still waits, and line 12, which reads row 11, can be replaced too:
+    # row 11 is not written, lines 9 to 12 pass unchanged, and OVERRUN is set. Rows 12 to 14 come
+    # in the same way while lines 5 to 7 still wait, so lines 9 to 15 can pass unchanged.
+    config = configuration(line_length=64, line_period=256, frame_lines=16)
+    frames = timed_frames(config, [waiting_reader_sols(config)])
+    outcomes = model.mark_at_risk(frames, config)
+    lines = frames[0]["lines"]
+    assert all(outcome["stored"] for outcome in outcomes)
+    assert [row for row, outcome in enumerate(outcomes) if outcome["kept_out"]] == [11, 12, 13, 14]
+    assert [row for row, outcome in enumerate(outcomes) if outcome["overrun"]] == [11, 12, 13, 14]
+    assert [[line["row"] for line in outcomes[row]["conflict"]] for row in range(11, 15)] == [[4], [5], [6], [7]]
+    assert [row for row, line in enumerate(lines) if line["at_risk"]] == [4, 5, 6, 7] + list(range(9, 16))
+
+
+def test_a_reader_that_cannot_be_replaced_does_not_hold_the_row():
+    # The same with row 6 a cycle late: block row 1 is broken, line 4 needs no reference row, and
+    # row 11 is written.
+    config = configuration(line_length=64, line_period=256, frame_lines=16)
+    frames = timed_frames(config, [waiting_reader_sols(config, late_row=6)])
+    outcomes = model.mark_at_risk(frames, config)
+    assert all(outcome["stored"] and not outcome["kept_out"] and not outcome["overrun"] for outcome in outcomes)
+    assert outcomes[11]["written"] and outcomes[11]["conflict"] == []
+    assert not any(line["at_risk"] for line in frames[0]["lines"])
+
+
+def test_a_row_that_no_line_can_use_is_not_written_and_sets_nothing():
+    # Row 10 comes while line 3, which reads row 2, still waits, but lines 8 to 11, which read row
+    # 10, are all of block row 2, which row 8 has broken.
+    config = configuration(line_length=64, line_period=256, frame_lines=16)
+    sols = [256 * row for row in range(5)] + [1100, 1110, 1120, 1130, 1400, 1650]
+    sols += [1650 + 256 * (row - 10) for row in range(11, 16)]
+    frames = timed_frames(config, [sols])
+    outcomes = model.mark_at_risk(frames, config)
+    assert all(outcome["stored"] for outcome in outcomes)
+    assert not outcomes[10]["written"] and not outcomes[10]["kept_out"] and not outcomes[10]["overrun"]
+    assert not any(line["at_risk"] for line in frames[0]["lines"])
 
 
 def test_lines_at_their_times_are_never_lost():
@@ -297,6 +394,45 @@ def test_lines_at_their_times_are_never_lost():
     frames = model.split_stripe(sols_stripe(sols, [192] * 16, 192), config)
     model.mark_at_risk(frames, config)
     assert not any(line["at_risk"] for line in frames[0]["lines"])
+
+
+def move_patterns(rng, frame_lines):
+    # runs of lines early or late by up to 111 cycles, and lines moved at random
+    patterns = []
+    for move in (-111, -100, -83, -56, 111):
+        for first in range(1, frame_lines):
+            for count in range(1, frame_lines - first + 1):
+                patterns.append({row: move for row in range(first, first + count)})
+    for _ in range(100):
+        patterns.append({row: int(rng.integers(-111, 112)) for row in range(1, frame_lines) if rng.random() < 0.7})
+    return patterns
+
+
+def test_moves_below_p_lose_no_line_and_keep_no_row_out():
+    # At T of at least 256 and L + 64, lines that each move by less than P: every line is stored,
+    # every row that a line can use is written, OVERRUN stays clear and no line is at risk. Each
+    # pattern is played in two frames, the second as soon after the first as the rules allow.
+    rng = np.random.default_rng(12)
+    frame_lines = 16
+    for length in range(16, 513, 16):
+        tightest = max(256, length + 64)
+        for period in (tightest, tightest + 48):
+            config = configuration(line_length=length, line_period=period, frame_lines=frame_lines)
+            latency = model.delay(config)
+            for moves in move_patterns(rng, frame_lines):
+                first = early_sols(config, moves)
+                second = early_sols(config, moves, first[-1] + latency + length + 16)
+                for soft in (False, True):
+                    frames = timed_frames(config, [first, second])
+                    outcomes = model.mark_at_risk(frames, config, soft)
+                    lines = [line for frame in frames for line in frame["lines"]]
+                    lines.sort(key=lambda line: line["sol"])
+                    for line, outcome in zip(lines, outcomes):
+                        where = (length, period, soft, moves, line["frame"], line["row"])
+                        assert outcome["stored"], where
+                        assert not outcome["kept_out"], where
+                        assert not outcome["overrun"], where
+                        assert not line["at_risk"], where
 
 
 # soft revision

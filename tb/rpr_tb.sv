@@ -819,7 +819,7 @@ module rpr_tb;
       end
       "line_timing": begin
         test_cases('{"line_timing", "double_cut", "block_cut", "one_pixel_line", "few_pixel_cut", "late_fourth_line",
-                     "early_lines"});
+                     "early_lines", "early_lines_176", "early_five", "early_five_144", "early_run", "early_run_400"});
       end
       "short_line": begin
         test_cases('{"short_line", "short_line_32", "short_fourth_vector", "unseen_blocks", "edge_periods",
@@ -833,6 +833,9 @@ module rpr_tb;
       end
       "frame_edge": begin
         test_cases('{"frame_edge", "tall_frame", "frame_4092", "far_blocks", "upper_step"});
+      end
+      "early_lines_176", "early_five", "early_five_144", "early_run", "early_run_400": begin
+        test_cases('{test});
       end
       "core_reset": begin
         reset_case_pair(1'b0);
