@@ -108,13 +108,13 @@ namespace eval floorplan {
     variable gcell 6.9
 
     # West-zone regions, stacked north from the vote macro: name, cells and placed density.
-    # The stripe pins face the correlation region. The block table's bank for each block-row
-    # parity took the selector from 60,000 to 90,000 um2, and at 50% the three regions need
-    # 110 um more than the zone's height, so each is filled to 58%.
+    # The stripe pins face the correlation region. The block table's three banks take the
+    # selector's cells from 60,000 to 144,000 um2, and the three regions fill the zone's height
+    # at 66%.
     variable regions {
-        vote {u_vote.*} 0.58
-        corr {u_corr.*} 0.58
-        select {u_select.*} 0.58
+        vote {u_vote.*} 0.66
+        corr {u_corr.*} 0.66
+        select {u_select.*} 0.66
     }
     # The regions leave a strip this wide along the west pins to the input stage that registers
     # them. Covering the pins, they pushed that stage to their edges, and its port nets ran
@@ -158,24 +158,24 @@ namespace eval floorplan {
     # Floorplan check. The final layout's utilization as the specification gives it, the share
     # of it that placement reaches with this revision's tree and repair (cells and taps, run r19),
     # and how far under and over that the placement may lie.
-    # The specification's 44% sized the outline. The netlist with the block table's second bank
-    # fills the frozen outline to about 49.5% (placed at 44.4%, run r24).
-    variable final_utilization 0.495
-    variable placed_share 0.897
+    # The specification's 44% sized the outline. The netlist with the block table's three banks
+    # and up to eight stripe slots fills the frozen outline to 58.4% (placed at 50.2%, run r28).
+    variable final_utilization 0.584
+    variable placed_share 0.860
     variable utilization_window {0.01 0.03}
     # West zone's placed density at most, from its overflow at global route and its growth to the
-    # final layout (runs r19, r21 and r24, whose soft layout routed with the zone placed at 68.6%)
-    variable west_zone_density 0.65
+    # final layout (run r28, whose base layout routed with the zone placed at 71.8%)
+    variable west_zone_density 0.72
 }
 
 # Soft revision: its floorplan is the base's (FLOORPLAN_FROM), with regions made for its own cells
 namespace eval soft {
-    # West-zone regions. The drop and the block table's second bank leave the three units taller
-    # than the frozen zone at 59%, so each region is filled to 63%.
+    # West-zone regions. The drop and the block table's three banks fill the frozen zone's
+    # height at 73%.
     variable regions {
-        vote {u_vote.*} 0.63
-        corr {u_corr.*} 0.63
-        select {u_select.*} 0.63
+        vote {u_vote.*} 0.73
+        corr {u_corr.*} 0.73
+        select {u_select.*} 0.73
     }
     # Read capture strips. The ECO's balancing puts clkbuf_16 delay cells beside the macro clock
     # leaves, and in the base's strips at 50% two of them found no room in the soft layout.
