@@ -125,10 +125,9 @@ an access in the first cycle after a reset       accepted: ``reg_clk`` side wait
 a strip row being written while another is read  never on one word: the slot being written is
                                                  never in the reach of a line being output that
                                                  can be replaced
-a block table entry being rewritten              the vectors' banks go by block row modulo 3
-                                                 and the decisions' by block-row parity, so a
-                                                 row writes entries whose last reader has left
-                                                 (see the specification's Broken lines)
+a block table entry being rewritten              the banks go by block row modulo 3, so a row
+                                                 writes the bank of the row three above, whose
+                                                 last line has left
 a stripe line starting while the last one        the last one is short (see the specification),
   is still running                               and the new one starts with its own pixels and
                                                  vectors. A line that finds the line of its

@@ -185,14 +185,13 @@ candidate in the order above with the least cost is chosen, so ``v`` wins
 every tie.
 
 The corrected vector is what the block puts out as ``out_vector``: the chosen
-vector if the block is replaced, and ``v`` otherwise. The block table has an
-entry for each of the 32 block columns in each of its banks. Every line of a
-block row writes the vector at each block's first column into its row's bank,
-one for each block row modulo 3, and the decision (the chosen alias's step
-from ``v``) goes to a bank for each block-row parity (see Broken lines). Each
-line reads its own row's entries, and a block whose decision has not come
-leaves unchanged with ``v``. The entries of the block row above serve as the
-upper neighbour.
+vector if the block is replaced, and ``v`` otherwise. The block table has a
+bank for each block row modulo 3, each with an entry for each of the 32
+block columns. Every line of a block row writes the vector at each block's first
+column into its row's bank, and the decision (the chosen alias's step from
+``v``) joins it. Each line reads its own row's bank, and a block whose
+decision has not come leaves unchanged with ``v``. The bank of the block row
+above serves as the upper neighbour.
 
 Replacement
 -----------
@@ -260,17 +259,12 @@ These outcomes hold for lines that move by less than ``P`` cycles from their
 predicted times, which is all the checks need to see a breach. Within that
 rule no line is lost and no row's references are kept from a line that can
 use them; the losses below need lines that move by ``P`` or more. The block
-table keeps the vectors in a bank for each block row modulo 3, which every
-line of the row fills, so a row's first line writes the bank of the row three
-above, whose last line left at least nine line starts before. The decisions
-come with the fourth line and go to a bank for each block-row parity, where
-the row two below writes its own eight line starts later. So each line reads
-its own row's vectors and decisions. Only a fourth line that comes less than
-``D`` after the last line of the row two above, which needs lines that move by
-``P`` or more, overwrites that row's decisions while they are read. A fourth
-line more than 97 cycles late (95 in ``soft``) comes after its row's first
-line has read the table, which then shows the vectors of the row's earlier
-lines, unchanged.
+table has a bank for each block row modulo 3, which every line of the row
+fills, so each line reads its own row's vectors and decisions, and a row's
+first line writes the bank of the row three above, whose last line left at
+least nine line starts before. A fourth line more than 97 cycles late (95 in
+``soft``) comes after its row's first line has read the table, which then
+shows the vectors of the row's earlier lines, unchanged.
 
 The stripe delay and both reference strips hold ``N`` lines each, in slots
 of 384 pixels where ``L`` is at most 384 (``N = 8``), of 432 where ``L`` is at

@@ -277,7 +277,6 @@ module rpr #(
   // selection
   logic [4:0]  table_block;
   logic [1:0]  table_bank;
-  logic        table_parity;
   logic [19:0] table_incoming;
   logic [19:0] table_corrected;
   logic        table_replaced;
@@ -307,7 +306,6 @@ module rpr #(
     .phase          (phase),
     .table_block    (table_block),
     .table_bank     (table_bank),
-    .table_parity   (table_parity),
     .table_incoming (table_incoming),
     .table_corrected(table_corrected),
     .table_replaced (table_replaced)
@@ -346,7 +344,6 @@ module rpr #(
     .next_good       (next_good),
     .table_block     (table_block),
     .table_bank      (table_bank),
-    .table_parity    (table_parity),
     .table_incoming  (table_incoming),
     .table_corrected (table_corrected),
     .table_replaced  (table_replaced),

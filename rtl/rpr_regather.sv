@@ -44,7 +44,6 @@ module rpr_regather (
   // block table
   output logic [4:0]  table_block,
   output logic [1:0]  table_bank,
-  output logic        table_parity,
   input  logic [19:0] table_incoming,
   input  logic [19:0] table_corrected,
   input  logic        table_replaced,
@@ -293,7 +292,6 @@ module rpr_regather (
       front_column <= '0;
       front_ok <= 1'b0;
       table_bank <= '0;
-      table_parity <= 1'b0;
       read_done <= 1'b0;
       read_block <= '0;
     end else begin
@@ -301,7 +299,6 @@ module rpr_regather (
         front_active <= 1'b1;
         front_column <= '0;
         table_bank <= entry_bank[head];
-        table_parity <= entry_row[head][2];
       end else if (front_active) begin
         front_active <= front_column != last_column;
         front_column <= front_column + 9'd1;

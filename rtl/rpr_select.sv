@@ -4,11 +4,10 @@
 // through five stages: neighbour read, neighbour sums with the rounding
 // products, choice among the candidates 0, +1, -1, +2, -2 periods (the first
 // least cost wins), the chosen vector's rounded offset, and the reach check,
-// and the decision is written a cycle later. The table has a bank of vectors for
-// each block row modulo 3, which every line of the row fills with the vectors at
-// the blocks' first columns, and a bank of decisions for each block row parity,
-// so each line of a block row reads its own row's entries and the row below
-// reads them as the upper neighbour.
+// and the decision is written a cycle later. The table has a bank for each
+// block row modulo 3, which every line of the row fills with the vectors at the
+// blocks' first columns and the decisions then join, so each line of a block
+// row reads its own row's bank and the row below reads it as the upper neighbour.
 module rpr_select (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,7 +33,6 @@ module rpr_select (
   input  logic [4:0]  phase,
   input  logic [4:0]  table_block,
   input  logic [1:0]  table_bank,
-  input  logic        table_parity,
   output logic [19:0] table_incoming,
   output logic [19:0] table_corrected,
   output logic        table_replaced
@@ -60,9 +58,9 @@ module rpr_select (
 
   // The column offset of one reference. 16bx is even, so the chroma column
   // (dx & ~1) passes the left edge whenever the luma column does.
-  // one of three banks' decided flag and vector
-  function automatic logic [20:0] bank_entry(input logic [1:0] bank, input logic [20:0] entry0,
-                                             input logic [20:0] entry1, input logic [20:0] entry2);
+  // one of three banks' values
+  function automatic logic [27:0] bank_entry(input logic [1:0] bank, input logic [27:0] entry0,
+                                             input logic [27:0] entry1, input logic [27:0] entry2);
     if (bank == 2'd2) begin
       return entry2;
     end
@@ -77,17 +75,14 @@ module rpr_select (
     return 15'(dx) >= -$signed({6'b000000, block, 4'b0000}) && 15'(dx) <= 15'(block_room);
   endfunction
 
-  // Table. A row's first line clears each entry's seen and decided flags as it
-  // passes, so a block reads 0 until one of the row's lines holds its first
-  // column, and a decision counts only for the row that made it. The flags and
-  // vectors have a bank per block row modulo 3, because a row's first line can
-  // come while the last line of the row two above still reads its entries. The
-  // decisions only come with the fourth line, after that read, so the steps
-  // have a bank per block row parity.
+  // Table, one bank per block row modulo 3. A row's first line clears each
+  // entry's seen and decided flags as it passes, so a block reads 0 until one of
+  // the row's lines holds its first column, and a decision counts only for the
+  // row that made it.
   logic [19:0] entry_incoming [3][32];
   logic [31:0] entry_seen [3];
   logic [31:0] entry_decided [3];
-  logic [7:0]  entry_step [2][32];
+  logic [7:0]  entry_step [3][32];
   logic [11:0] left_x;
 
   // Waiting vectors, one slot per block modulo 4. A row's first vector clears
@@ -102,9 +97,7 @@ module rpr_select (
   logic [1:0]  slot;
   logic        paired;
   logic [1:0]  upper_bank;
-  logic        upper_parity;
-  logic [20:0] upper_entry [3];
-  logic        upper_decided;
+  logic [27:0] upper_entry [3];
   logic [19:0] upper_vector;
   logic [7:0]  upper_step;
 
@@ -143,15 +136,13 @@ module rpr_select (
 
   // neighbour read
   assign upper_bank = waiting_upper[slot];
-  assign upper_parity = ~peak_row[2];
 
   for (genvar p = 0; p < 3; p++) begin : g_upper
-    assign upper_entry[p] = {entry_decided[p][peak_block],
-                             entry_seen[p][peak_block] ? entry_incoming[p][peak_block] : 20'd0};
+    assign upper_entry[p] = {entry_seen[p][peak_block] ? entry_incoming[p][peak_block] : 20'd0,
+                             entry_decided[p][peak_block] ? entry_step[p][peak_block] : 8'd0};
   end
 
-  assign {upper_decided, upper_vector} = bank_entry(upper_bank, upper_entry[0], upper_entry[1], upper_entry[2]);
-  assign upper_step = upper_decided ? entry_step[upper_parity][peak_block] : 8'd0;
+  assign {upper_vector, upper_step} = bank_entry(upper_bank, upper_entry[0], upper_entry[1], upper_entry[2]);
 
   logic        pair_valid;
   logic [4:0]  pair_block;
@@ -301,7 +292,6 @@ module rpr_select (
   logic               choice_valid;
   logic [4:0]         choice_block;
   logic [1:0]         choice_bank;
-  logic               choice_parity;
   logic [19:0]        choice_vector;
   logic               choice_ok;
   logic [5:0]         choice_lag;
@@ -324,7 +314,6 @@ module rpr_select (
     if (sum_valid) begin
       choice_block <= sum_block;
       choice_bank <= sum_bank;
-      choice_parity <= sum_block_row[0];
       choice_vector <= sum_vector;
       choice_ok <= sum_ok;
       choice_lag <= sum_lag;
@@ -364,7 +353,6 @@ module rpr_select (
   logic               reach_valid;
   logic [4:0]         reach_block;
   logic [1:0]         reach_bank;
-  logic               reach_parity;
   logic [19:0]        reach_vector;
   logic               reach_wanted;
   logic signed [12:0] reach_x;
@@ -383,7 +371,6 @@ module rpr_select (
     if (choice_valid) begin
       reach_block <= choice_block;
       reach_bank <= choice_bank;
-      reach_parity <= choice_parity;
       reach_vector <= choice_vector;
       reach_wanted <= choice_ok && choice_alias && choice_rows_fit;
       reach_x <= $signed({choice_vector[11], choice_vector[11:0]}) + step_x;
@@ -420,7 +407,6 @@ module rpr_select (
   logic        write_valid;
   logic [4:0]  write_block;
   logic [1:0]  write_bank;
-  logic        write_parity;
   logic [7:0]  write_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -435,7 +421,6 @@ module rpr_select (
     if (reach_valid) begin
       write_block <= reach_block;
       write_bank <= reach_bank;
-      write_parity <= reach_parity;
       write_step <= replace ? reach_step : 8'd0;
     end
   end
@@ -446,7 +431,9 @@ module rpr_select (
   for (genvar p = 0; p < 3; p++) begin : g_bank
     for (genvar i = 0; i < 32; i++) begin : g_entry
       logic        vector_clk;
+      logic        decision_clk;
       logic [19:0] incoming;
+      logic [7:0]  step;
 
       rpr_clock_gate u_vector_gate (
         .clk    (clk),
@@ -455,11 +442,23 @@ module rpr_select (
         .gclk   (vector_clk)
       );
 
+      rpr_clock_gate u_decision_gate (
+        .clk    (clk),
+        .enable (write_valid && write_bank == 2'(p) && write_block == 5'(i)),
+        .scan_en(scan_en),
+        .gclk   (decision_clk)
+      );
+
       always_ff @(posedge vector_clk) begin
         incoming <= vector_value;
       end
 
+      always_ff @(posedge decision_clk) begin
+        step <= write_step;
+      end
+
       assign entry_incoming[p][i] = incoming;
+      assign entry_step[p][i] = step;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -483,39 +482,17 @@ module rpr_select (
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_decision_bank
-    for (genvar i = 0; i < 32; i++) begin : g_entry
-      logic       decision_clk;
-      logic [7:0] step;
-
-      rpr_clock_gate u_decision_gate (
-        .clk    (clk),
-        .enable (write_valid && write_parity == 1'(p) && write_block == 5'(i)),
-        .scan_en(scan_en),
-        .gclk   (decision_clk)
-      );
-
-      always_ff @(posedge decision_clk) begin
-        step <= write_step;
-      end
-
-      assign entry_step[p][i] = step;
-    end
-  end
-
   // table read port
-  logic [20:0] read_entry [3];
-  logic        read_decided;
+  logic [27:0] read_entry [3];
   logic [19:0] read_vector;
   logic [7:0]  read_step;
 
   for (genvar p = 0; p < 3; p++) begin : g_read
-    assign read_entry[p] = {entry_decided[p][table_block],
-                            entry_seen[p][table_block] ? entry_incoming[p][table_block] : 20'd0};
+    assign read_entry[p] = {entry_seen[p][table_block] ? entry_incoming[p][table_block] : 20'd0,
+                            entry_decided[p][table_block] ? entry_step[p][table_block] : 8'd0};
   end
 
-  assign {read_decided, read_vector} = bank_entry(table_bank, read_entry[0], read_entry[1], read_entry[2]);
-  assign read_step = read_decided ? entry_step[table_parity][table_block] : 8'd0;
+  assign {read_vector, read_step} = bank_entry(table_bank, read_entry[0], read_entry[1], read_entry[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
