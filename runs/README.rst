@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Slack is sign-off's where the run went
 through it, else the flow's own at the slow corner; hold is the worst of all
 corners. Each run has a record beside this file, and ``signoff.csv`` holds the
-figures that sign-off recorded in r27 for the soft revision and in r26 for the base (r25's base, and r23's, r22's, r21's, r19's, r17's and r18's until then).
+figures that sign-off recorded in r28 for the base and in r27 for the soft revision (r26's base, r25's base, and r23's, r22's, r21's, r19's, r17's and r18's until then).
 
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 run  commit           stage reached                 setup WNS  TNS     hold    overflow   DRC      cell area      note
@@ -63,6 +63,9 @@ r26  92493ae          sign-off, base, ECO room      +0.377     0       +0.097  1
 r26  92493ae          the same, soft                +0.128     0       +0.091  2,073      0        0.555 mm2      FAIL: electrical; skew 451, zone 70%
 r27  df17cc0          sign-off, soft, reset bypass  +0.104     0       +0.090  2,073      0        0.555 mm2      OPEN: goals; skew 447, zone 70%
 r27  ec32878          sign-off, soft, gate buffers  +0.613     0       +0.090  2,069      0        0.561 mm2      OPEN: goals; skew 349, zone 70%
+r28  247ba4a          sign-off, base, N slots       +0.123     0       +0.086  1,777      0        0.567 mm2      SIGNOFF PASS; skew 490 ps
+r28  247ba4a          the same, soft                -0.825     --      +0.101  3,781      --       --             stopped at global route, zone 73%
+r28  6f2d8dc          trials, decisions by parity   --         --      --      4,671      0        --             soft ECO 419 slews; base 38 slews
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
