@@ -365,10 +365,11 @@ module rpr_line_timing (
   end
 
   // The row's first stored line starts each block's entry afresh as it passes the block's first
-  // column, in step with its vector, and not all at its sol, because the last line of the row two
-  // above may still read the entries further on. A lost line writes nothing into the table, since
-  // the lines of the row two above can still wait for it. A cycle count runs on past a break, so
-  // every block is reached.
+  // column, in step with its vector, and not all at its sol. The bank is the one that the row
+  // three above used, and the last line of the row two above may still read those entries
+  // further on as its upper neighbours. A lost line writes nothing into the table, so a row whose
+  // lines are all lost leaves the entries of the row three above in its bank. A cycle count runs
+  // on past a break, so every block is reached.
   logic       row_start;
   logic       sweep_due;
   logic       sweep_due_next;

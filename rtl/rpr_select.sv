@@ -56,8 +56,6 @@ module rpr_select (
     return dy >= -10'sd1 && dy <= 10'sd2 && (has_row_above || dy >= 10'sd0) && 13'(dy) <= room_below;
   endfunction
 
-  // The column offset of one reference. 16bx is even, so the chroma column
-  // (dx & ~1) passes the left edge whenever the luma column does.
   // one of three banks' values
   function automatic logic [27:0] bank_entry(input logic [1:0] bank, input logic [27:0] entry0,
                                              input logic [27:0] entry1, input logic [27:0] entry2);
@@ -70,6 +68,8 @@ module rpr_select (
     return entry0;
   endfunction
 
+  // The column offset of one reference. 16bx is even, so the chroma column
+  // (dx & ~1) passes the left edge whenever the luma column does.
   function automatic logic column_fits(input logic signed [13:0] dx, input logic [4:0] block,
                                        input logic signed [10:0] block_room);
     return 15'(dx) >= -$signed({6'b000000, block, 4'b0000}) && 15'(dx) <= 15'(block_room);
