@@ -275,7 +275,10 @@ its ``sol`` until its output starts, ``D - 7`` cycles later (``D - 9`` in
 ``soft``), and is then output until its last column. A line is stored only
 where neither the last stored line of its slot nor that of the next slot
 waits. A lost line never leaves (``out_valid`` stays low in its cycles),
-writes nothing into the block table and sets ``STATUS.OVERRUN``.
+writes nothing into the block table and sets ``STATUS.OVERRUN``. A block row
+whose lines are all lost writes nothing, so its bank keeps the entries of the
+block row three above it, and the next block row takes that row's corrected
+vectors as its upper neighbours.
 
 A line can be replaced while its block row has broken no rule, a short
 fourth line aside. Row ``n``'s references are written into its slot only
@@ -283,11 +286,14 @@ where line ``n`` is stored and one of lines ``n - 2`` to ``n + 1`` can be
 replaced. They are not written, and ``OVERRUN`` is set, while a line of the
 slots from two before its own to the next one is being output with its
 reference rows good and can be replaced, since it may read the slot's old
-row anywhere. The old row counts as gone once row ``n``'s window opens: a line
-of the next slot that can be replaced and still waits then passes unchanged
-and sets ``OVERRUN``. Row ``n`` counts as whole only where it was written,
-arrived whole inside its window, and no such line still waits when the
-window closes. Where it does not, lines ``n - 2`` to ``n + 1`` pass unchanged.
+row anywhere. The old row counts as gone once row ``n``'s window opens. A
+line's replacement is settled when it is launched, some cycles before its
+wait ends, so a line of the next slot that can be replaced and then has more
+than 7 cycles of its wait to run passes unchanged, one with 7 or fewer keeps
+its replacement, and ``OVERRUN`` is set. Row ``n`` counts as whole only
+where it was written, arrived whole inside its window, and no such line
+still waits when the window closes. Where it does not, lines ``n - 2`` to
+``n + 1`` pass unchanged.
 
 At ``T`` of at least 256 and ``L + 64``, line ``n + N - 1`` starts more than
 ``D - 7`` cycles after line ``n`` where every line moves by less than ``P``, so
