@@ -578,14 +578,14 @@ floorplan and are identical to the base's. Only the placement regions are
 made again for the soft netlist's cells, and then every stage from taps to
 the ECO runs as in the base.
 
-The drop's cells go into the base's regions. The three west-zone units
-need about 58% of the zone's 504 x 940 um with the scan swap and the 21% that
-placement adds, so the soft regions are filled to 59% where the base's are at
-50%. The blend stages sit in the output assembly with the decision store
+The drop's cells go into the base's regions. With the block table's three
+banks the three west-zone units need 73% of the zone's height (the base's
+regions are at 66%), which ``flow/settings.tcl`` gives all three regions.
+The blend stages sit in the output assembly with the decision store
 that they read, and with the logic ahead of the blend and ``out_pixel``
 registers, found by tracing their inputs back to the next register. That
-region runs the whole read channel from column 0 to the east zone, about 29%
-full. The read capture strips are filled to 35% in place of 50%, which
+region runs the whole read channel from column 0 to the east zone, about 30%
+full (run r28). The read capture strips are filled to 35% in place of 50%, which
 leaves room for the clock delay cells that the ECO adds beside the macro
 clock pins.
 
@@ -613,30 +613,17 @@ it runs 100 um or more. These are the soft revision's own values in
 ``flow/settings.tcl``, and the base's database is built from the base's
 values alone.
 
-The drop brings utilization to about 48% in the frozen outline, against the
-base's 44%, and the floorplan check holds the soft revision to that target.
-Its tree was the builder's up to release 1.4, and with the ECO's added steps
-it added more after placement than the base's trunk does. In run r19 the soft revision placed
-427,197 um2 of its final 495,000 um2, a share of 0.863, so its 48% becomes
-41.4% at placement, and the check allows 40.4% to 44.4%, 1 point under and 3
-over as in the base. The soft west zone is held to 63%, derived with the
-base's cap in the floorplan section.
-
-==================================  =========  =========  =========  =========
-figure                              base r19   soft r19   base r21   soft r21
-==================================  =========  =========  =========  =========
-utilization target, final           44%        48%        44%        48%
-core less the macros, placed        40.7%      42.8%      40.7%      43.8%
-core less the macros, final         45.4%      49.6%      46.4%      50.3%
-west zone, placed                   55.8%      60.7%      55.8%      62.3%
-global route, gcell edges over      1,554      813        1,297      1,200
-==================================  =========  =========  =========  =========
-
-Both placements of r19 lie inside their windows, and like the base the soft
-revision ends above its target, since the outline is frozen. In r21 the
-soft revision has the trunk and the drop's netlist after the design
-review's rows (29,048 cells); its west zone placed at 62.3%, over the cap of
-61% then, and routed with no violation, which took the cap to 63%.
+The floorplan check holds the soft revision to a final utilization of 57%,
+of which placement reaches a share of 0.863, so it expects 49.2% at
+placement and allows 48.2% to 52.2%, and it caps the soft west zone at 69%.
+These values were set with the block table's second bank (run r24). The
+last soft layout that closed, run r27's, of the RTL before the stripe slots
+and the third table bank, placed the zone at 70.0% and routed with no
+violation. No soft layout of the present RTL has closed: in run r28
+its placement filled the zone to 79.4% and global route left 3,781 gcell
+edges over, and the trials of run r29 are in its run record, so the soft
+revision's floorplan check fails on these values until a layout of it is
+seen to route.
 
 Register port
 -------------
@@ -875,13 +862,14 @@ swap and the 21% that timing-driven placement adds (measured on the first full
 pass).
 
 The floorplan check reads the placement, before the clock tree, repair and
-the ECO add their cells, so it expects the target times the share of the
-final cells that placement reaches. That share depends on the tree. With the
-trunk, the base placed 405,789 um2 of its final 452,479 um2 in run r19, a
-share of 0.897, so its 44% becomes 39.5% at placement. The check allows 1
-point under and 3 over, 38.5% to 42.5%. The base places at 40.7% and ends at
-45.4%, above the target, because the macro columns set the width. The soft
-revision's target is derived in the same way in the drop's layout section.
+the ECO add their cells, so it expects the final utilization times the share
+of the final cells that placement reaches, and allows 1 point under and 3
+over. The outline was sized for 44%, but the netlist with the block table's
+three banks and up to eight stripe slots fills it to 58.4% in the base's
+final layout, of which placement reaches a share of 0.860 (run r28). So the
+check expects 50.2% at placement and allows 49.2% to 53.2%, and the base
+places at 50.2%. The soft revision's figures are in the drop's layout
+section.
 
 Channels are sized from the traffic that must run along them, counted by
 ``runs/channel_demand.py`` from a placement (nets whose pins lie in or beside
@@ -933,57 +921,35 @@ remain under the macros' halos for the write paths.
 The west zone is the vote macro's width and 25 um. Three placement regions are stacked
 north of the macro: the vote unit next to its macro's read pins, the
 correlation array beside the ``stripe_*`` pins, and the selector with its
-block table. Each region is sized at 50% density, and placement's buffers
-bring the zone to 55.8% (run r19). A 40 um strip along the west pins is kept
-for the input registers.
+block table. Each region is sized at 66% density (73% in the soft
+revision), and placement's buffers bring the base's zone to 71.8% (run
+r28). A 40 um strip along the west pins is kept for the input registers.
 
 The floorplan check caps the zone's placed density by what has been seen to
 route there. The tree, repair and the ECO add cells in the zone up to the
-final layout, and global route counts the zone's gcell edges over capacity.
-The edges below are counted by ``runs/congestion_zones.py`` on the report of
-global route after repair, in the zone as far as column 0 and without those
-over the vote macro:
+final layout, and global route counts the zone's gcell edges over capacity
+(``runs/congestion_zones.py`` on the report of global route after repair,
+in the zone as far as column 0 and without those over the vote macro;
+``runs/west_zone_cells.py`` for the densities, counted with the taps and end
+caps):
 
-=======================================  ================  ==========  ==========
-west zone                                base r19          soft r19    soft r21
-=======================================  ================  ==========  ==========
-placed density                           55.8%             60.7%       62.3%
-final density                            61.8%             70.2%       70.4%
-cells added, placement to final          2,619             4,117       2,723
-edges over, global route after repair    79 (167 tracks)   9 (9)       143 (186)
-edges over, the ECO's global route       0                 1           1
-router violations                        0                 0           0
-cap of the floorplan check               58%               61%         63%
-=======================================  ================  ==========  ==========
+=======================================  ================  ==========
+west zone                                base r28          soft r27
+=======================================  ================  ==========
+region density                           66%               63%
+placed density                           71.8%             70.0%
+final density                            83.8%             --
+edges over, global route after repair    102 (177 tracks)  --
+router violations                        0                 0
+cap of the floorplan check               72%               69%
+=======================================  ================  ==========
 
-Of the base's 79 edges, 39 (108 tracks) lie along the west edge just above
-the vote macro, where repair's buffers drive nets down past the macro's west
-end to its port 0 pins and to the south channel. They come from that traffic,
-not from the regions' density. The soft zone, the denser one, left only edges
-over by one track. Denser still, trial s1 placed the soft zone at 65.0%, global
-route left 158 edges over by 371 tracks there, and one correlation path lost
-2.3 ns in its wires. So 70.2% is the highest final density known to route in
-the zone.
-
-Each revision's cap is its own placed density plus 2 points for placement's
-noise, but no more than the density that its own growth (final over placed,
-1.107 in the base and 1.156 in the soft revision) takes to 70.2%. For the base
-that bound is 63.4%, and the cap stays at 58%. For the soft revision the bound
-is 60.7%, which the cap takes to the whole percent, 61%. That leaves no room
-for noise, so a denser soft placement fails the check until a layout of it is
-seen to route.
-
-Release 1.5's soft netlist (run r21) placed the zone at 62.3%, over that cap,
-and its layout routed with no violation. Of the 143 edges over after repair,
-37 lie at the vote macro's north-east corner, where the vote unit's nets turn
-into the column gap, and nearly all the rest are over by one track, spread
-over the correlation array's region. So 70.4% is now the highest final
-density known to route in the zone. With r21's own growth of 1.130 the soft
-bound is 62.3%, which the cap takes to the whole percent, 63%. That is still
-2 points under the 65.0% of trial s1, which did not route. The base's cap is
-unchanged, since its r21 placement (55.8%) and growth (1.142) give the same
-58%. The r21 cells were counted on the DEFs without macros, taps, decaps and
-fill.
+The base's cap is the whole percent over its r28 placement, which routed
+with no violation. The soft revision's cap of 69% was set by the rule of the
+earlier runs, its own placed density plus 2 points but no more than what its
+growth takes to the densest final zone then known to route; its r27 layout
+routed at 70.0%, over that cap, and the present soft RTL has no layout that
+closed (see the drop's layout section), so its cap stays until one does.
 
 Pins are on met3 on the west and east edges and met2 on the north and south
 edges, in the order of ``flow/pins.order``: ``prev_*`` north, ``stripe_*`` in
