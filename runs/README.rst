@@ -66,6 +66,8 @@ r27  ec32878          sign-off, soft, gate buffers  +0.613     0       +0.090  2
 r28  247ba4a          sign-off, base, N slots       +0.123     0       +0.086  1,777      0        0.567 mm2      SIGNOFF PASS; skew 490 ps
 r28  247ba4a          the same, soft                -0.825     --      +0.101  3,781      --       --             stopped at global route, zone 73%
 r28  6f2d8dc          trials, decisions by parity   --         --      --      4,671      0        --             soft ECO 419 slews; base 38 slews
+r29  ef65c6e          base rebuilt, comments only   +0.123     0       +0.086  1,777      0        0.567 mm2      final DEF r28's to the byte; r28's PASS
+r29  ef65c6e          soft trials, zone room (3)    +0.129     0       +0.423  1,129      0        --             best (sp3): ECO found no room; no layout
 ===  ===============  ============================  =========  ======  ======  =========  =======  =============  =====================================
 
 (1) logic area from synthesis, before the scan swap, the clock tree and repair.
