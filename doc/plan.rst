@@ -579,8 +579,9 @@ made again for the soft netlist's cells, and then every stage from taps to
 the ECO runs as in the base.
 
 The drop's cells go into the base's regions. With the block table's three
-banks the three west-zone units need 73% of the zone's height (the base's
-regions are at 66%), which ``flow/settings.tcl`` gives all three regions.
+banks the three west-zone units fit the zone's height only with their
+regions at 73% (the base's are at 66%), which ``flow/settings.tcl`` gives
+all three.
 The blend stages sit in the output assembly with the decision store
 that they read, and with the logic ahead of the blend and ``out_pixel``
 registers, found by tracing their inputs back to the next register. That
@@ -948,8 +949,8 @@ The base's cap is the whole percent over its r28 placement, which routed
 with no violation. The soft revision's cap of 69% was set by the rule of the
 earlier runs, its own placed density plus 2 points but no more than what its
 growth takes to the densest final zone then known to route; its r27 layout
-routed at 70.0%, over that cap, and the present soft RTL has no layout that
-closed (see the drop's layout section), so its cap stays until one does.
+routed at 70.0%, over that cap. The drop's layout section says why it
+stands.
 
 Pins are on met3 on the west and east edges and met2 on the north and south
 edges, in the order of ``flow/pins.order``: ``prev_*`` north, ``stripe_*`` in
